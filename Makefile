@@ -1,0 +1,90 @@
+# mudgee-sched build and test
+
+SHELL := /bin/bash
+BUILD ?= build
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
+RTL_IO := $(sort $(wildcard rtl/io/*.v))
+RTL_LINK := $(sort $(wildcard rtl/link/*.v))
+RTL_CORE := $(sort $(wildcard rtl/core/*.v))
+RTL_MGMT := $(sort $(wildcard rtl/mgmt/*.v))
+RTL := $(RTL_COMMON) $(RTL_IO) $(RTL_LINK) $(RTL_CORE) $(RTL_MGMT) rtl/top/mudgee_top.v
+LPF := constraints/mudgee.lpf
+
+.PHONY: ci lint pin-check refmodel-test tb-smoke synth pack faults model pnr pnr-seeds \
+        design-point refmodel-long results clean
+
+# CI: every check that runs on a landing
+ci:
+	scripts/ci.sh
+
+# lint the whole design
+lint:
+	@echo "lint: verilator on $(words $(RTL)) files"
+	verilator --lint-only -Wall -Wno-MULTITOP -Irtl/common --top-module mudgee_top \
+	    -DSYNTHESIS $(RTL) tb/primitives/ecp5_cells_lint.vh 2>&1 | tee $(BUILD)/lint.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# committed pin table against the constraints
+pin-check:
+	python3 scripts/check_pins.py
+
+# reference model and checker unit tests
+refmodel-test:
+	$(MAKE) -C refmodel test BUILD=$(abspath $(BUILD))/refmodel
+
+# short top-level testbench
+tb-smoke:
+	$(MAKE) -C tb smoke BUILD=$(abspath $(BUILD))/tb
+
+# synthesis of the whole design, redone when the content of its inputs changes
+$(BUILD)/synth/inputs.stamp: FORCE
+	@scripts/content_stamp.sh $@ $(RTL) flow/synth.tcl
+
+$(BUILD)/synth/mudgee_top.json: $(BUILD)/synth/inputs.stamp
+	@echo "synth: yosys synth_ecp5 on mudgee_top"
+	RTL="$(RTL)" OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	python3 scripts/utilization.py $(BUILD)/synth/yosys.log | tee $(BUILD)/synth/utilization.txt
+
+synth: $(BUILD)/synth/mudgee_top.json
+
+# packing for the device
+pack: $(BUILD)/synth/mudgee_top.json
+	@echo "pack: nextpnr-ecp5 --pack-only on LFE5U-85F-8BG756"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) \
+	    --json $< --pack-only --log $(BUILD)/synth/pack.log >/dev/null
+	@grep -E "Device utilisation" -A12 $(BUILD)/synth/pack.log | head -14
+
+# planted faults
+faults:
+	python3 scripts/faults.py run --table tests/faults/faults.csv --build $(BUILD)/faults
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model all BUILD=$(abspath $(BUILD))/model
+
+# full place and route on one seed
+pnr: $(BUILD)/synth/mudgee_top.json
+	flow/pnr.sh $(BUILD)/synth/mudgee_top.json $(BUILD)/pnr/seed$(SEED) $(SEED)
+
+# four seeds side by side
+pnr-seeds: $(BUILD)/synth/mudgee_top.json
+	for s in $(SEEDS); do flow/pnr.sh $< $(BUILD)/pnr/seed$$s $$s & done; wait
+
+# the 1 ms run at the design point
+design-point:
+	$(MAKE) -C tb design-point BUILD=$(abspath $(BUILD))/tb
+
+# long reference model run
+refmodel-long:
+	$(MAKE) -C refmodel long BUILD=$(abspath $(BUILD))/refmodel
+
+# every full-size result from committed files
+results: pnr-seeds design-point refmodel-long model
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

@@ -1,0 +1,246 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reviewers who had only
+the requirements and the plan, and a second set of cases was worked through
+the plan later. Each row below is a fault that a concrete case showed, the
+fix that the specification now carries, and the test or run that covers it.
+A cover that does not exist yet, or that exists but has not passed, is
+marked open and stays in the known issues of the README until it passes.
+
+Faults in the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Once anything is spilled every new event goes to the SRAM, so
+       writes and refill reads share its bandwidth at 11.7 M events/s each
+       and the device delivers 11.7 of the offered 40 M events/s for as
+       long as the load lasts.
+     - high
+     - Three spill modes. While draining, new events wait in the ingress
+       buffers with credits withheld and the SRAM serves refill reads only,
+       up to 23.3 M events/s. The spill is empty only when the SRAM, the
+       refill FIFO and the enqueue pipeline hold no spilled event.
+     - Open. Top-level case at 50 M events/s for 1 ms then 40 M events/s,
+       reporting the drain time. The spill is not built.
+   * - R2
+     - The latency budget counted one burst ahead. With the other three
+       cores of the link each holding bursts, up to 4,736 bits wait ahead
+       of a free flow's header, 2,295 ns pin to pin.
+     - high
+     - Frames of different cores interleave at frame boundaries with a slot
+       per core in the transmitter. Enqueue and assemblers go ahead of
+       completions in the flow engine, and the store reader is shared per
+       read. The budget is redone with the worst wait at every stage.
+     - Open. Full-length Verilator run with every other core of the link
+       busy, reporting the maximum pin-to-pin latency.
+   * - R3
+     - A flow with three events is dispatched with k = 3, and an enqueue of
+       a fourth arrives before the head write-back. The write-back then
+       points the head into the free list and the new event is lost.
+     - high
+     - When k equals pending the dispatch empties the list and no
+       write-back is issued.
+     - Murphi pipeline model and its broken variant. Directed top-level
+       case (open until it runs on the integrated design).
+   * - R4
+     - A link drop with a burst waiting in the transmitter either sends a
+       burst that was already returned, so two cores hold the flow, or
+       leaves the flow bound to a dead core.
+     - high
+     - The record is written with the bind. On a drop the assembler stops,
+       finishes its walks and discards its frames, the frame FIFO and slots
+       are flushed, and only then are the records returned.
+     - Open. Top-level case dropping the link with bursts in every stage of
+       the outbound path.
+   * - R5
+     - Link init did not carry the outbound sequence number, so after a
+       drop the device went on at 130 while the host expected 120 and the
+       link never delivered again.
+     - high
+     - Link init carries the expected inbound number, the next outbound
+       number, the free credits and the epoch.
+     - Murphi message model. Top-level drop case with frames lost in both
+       directions (open).
+   * - R6
+     - A core reset cleared the epochs, so a completion sent before the
+       reset matched a new burst with the same tag and released a flow still
+       being worked on.
+     - high
+     - Epochs are cleared by power-on only and increment at every link
+       init, forced ones included. Tags also carry a record generation.
+     - Open. Top-level case with a core reset in mid-traffic and
+       completions outstanding.
+   * - R7
+     - A link fabric reset cleared the ingress buffers and the expected
+       inbound sequence numbers, losing up to 1,024 acknowledged events.
+     - high
+     - Ingress buffers, sequence numbers and freed-slot counts are cleared
+       by power-on only. The ingress buffer is the crossing into the core,
+       so no second FIFO holds accepted events.
+     - Open. Top-level case with a link fabric reset while the ingress
+       buffers are full.
+   * - R8
+     - A host that stays down stops the others. Events for queues that only
+       its cores serve fill the store in 0.8 ms, then the spill, and every
+       link's credits stop about 15 ms after the drop.
+     - high
+     - A queue with no live core is orphaned. Its new events are rejected,
+       and the board controller is interrupted to reassign it. Events of it
+       already on chip keep their slots, which is a listed limitation.
+     - Open. Top-level case with one link down for 20 ms.
+   * - R9
+     - Bank 4 has 24 user pins, and the SRAM clock, address and control
+       need 29 to 30.
+     - medium
+     - Bank 4 takes the clock, A[18:0], WE, CE1, ADV/LD and OE. Byte
+       writes sit with their data bytes in the lower side banks, CEN and ZZ
+       beside them, and CE2, CE3 and MODE are strapped.
+     - Pin check in CI and the routed clock and I/O skeleton.
+   * - R10
+     - The flow table needs 52 bits a flow, 23 block RAMs at least, and the
+       plan gave 16.
+     - low
+     - Flow table budgeted at 24 block RAMs in two banks.
+     - Synthesis utilization report of the full design.
+
+Cases from the second review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Host 0 drops while the spill holds two events of flow F, whose queue
+       only host 0's cores serve. In draining they return to the spill tail
+       for ever, so direct mode never comes back and hosts 1 to 3 stay
+       stopped. If the queue is reassigned between the two, the second
+       enters the store first and the flow's order breaks.
+     - high
+     - Events of orphaned queues at the spill head, and every later event
+       of their flows, move in order to a parking FIFO in the SRAM that
+       does not count toward the spill being empty. On reassignment the
+       parking FIFO is passed through once, with the masks frozen and new
+       events held, before anything newer enters the store.
+     - Open. The spill is not built. Case in the test plan.
+   * - S2
+     - Flow F is idle and its queue orphaned. The host sends A0 and A1 back
+       to back. A0 is rejected, the mask changes before A1 is checked, A1
+       is accepted and dispatched, and the host resends A0 afterwards, so F
+       leaves as A1, A0.
+     - high
+     - A rejected frame is not accepted at the link level. The receiver
+       discards every later frame until the host resends from the rejected
+       number, so A1 cannot enter before the host knows of the reject, and
+       the host holds back the later events of the flow.
+     - Murphi message model. Top-level case with the mask changed between
+       A0 and A1 (open until the register port is built).
+   * - S3
+     - Data and forwarded clock ODDRX2F cells share one 300 MHz edge clock,
+       so the outbound clock switches with the data instead of 833 ps
+       later, and the host samples on data transitions.
+     - high
+     - The transmit clock is shifted against the data, as the pin plan
+       states with its tolerance budget.
+     - Routed clock and I/O skeleton, and the primitive models of the
+       testbench.
+   * - S4
+     - A link fabric reset asserted asynchronously just before a clock edge
+       reaches the expected sequence number and the ingress write pointer on
+       different sides of the edge, so an acknowledged event is lost or
+       duplicated.
+     - high
+     - Domain-only resets of the link fabric, core and SRAM domains are
+       synchronous in assertion and release. Power-on and receive domains
+       assert asynchronously.
+     - Open. Top-level case with a link fabric reset in mid-traffic.
+   * - S5
+     - A link fabric reset clears the write pointer of the link-to-core FIFO
+       after its events were acknowledged and their credits returned, so the
+       events vanish or old entries are read again.
+     - high
+     - There is no separate link-to-core FIFO: the ingress buffer is the
+       crossing, and both its pointers are cleared by power-on only.
+     - Open. Same case as R7.
+   * - S6
+     - Cores 0 to 2 of a link have just been given bursts of eight when an
+       event for idle core 3 arrives. The assembler may finish the 24 reads
+       first, adding 1,067 ns and taking the total to 2,014 ns.
+     - high
+     - Each assembler alternates its store reads among its bursts one event
+       at a time, so at most three of its own reads and one of each other
+       assembler go first.
+     - Open. Full-length latency run with every other core busy.
+
+Faults found while writing the specification
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - Credits returned as increments in unsequenced control frames are lost
+       for good when such a frame fails its check, so a host slowly runs
+       out of credits.
+     - high
+     - Acknowledges carry the count of slots freed since link init, modulo
+       512.
+     - Testbench frame errors on outbound control frames (open).
+   * - D2
+     - A reject frame that fails its check leaves the host believing the
+       event was accepted, once a later acknowledge passes it.
+     - high
+     - A rejected frame is never acknowledged (see S2), so a lost reject
+       is recovered by the retransmission timer like a lost retry request.
+     - Murphi message model.
+   * - D3
+     - A session that starts and ends within a few core cycles is missed by
+       a level synchronizer, so the core never recovers the link or keeps
+       the grant for a session that already ended.
+     - medium
+     - Sessions are signalled by toggles, which cannot be missed, and the
+       link uses each grant once.
+     - Open. Testbench drop case.
+   * - D4
+     - The free list's tail slot has no valid next pointer until the next
+       splice, so a pop of the last free slot reads garbage.
+     - medium
+     - The free list never reads the next pointer of its tail and tracks an
+       empty list.
+     - Open. Long top-level run with the store full.
+   * - D5
+     - A drop return needs the last slot of each burst, which is known only
+       after the walk, and a completion could arrive before the write-back
+       of its flow.
+     - high
+     - The walks of bursts in preparation finish before the return, and the
+       last frame of a burst waits for its write-back to be accepted.
+     - Murphi pipeline model. Simulation assertion in the flow engine.
+   * - D6
+     - A core reset clears the read pointer of the ingress buffer while the
+       link domain keeps the write pointer.
+     - high
+     - The ingress buffer keeps its events across a core reset and both its
+       pointers are cleared by power-on only.
+     - Open. Top-level core reset case.

@@ -1,0 +1,1365 @@
+Specification
+=============
+
+The mudgee-sched coprocessor is an atomic-flow ordered-dequeue engine in one
+LFE5U-85F-8BG756. Four hosts send 16-byte event descriptors over links of the
+project's own framing. The device holds the events in an on-chip store of
+8,192 slots, linked into per-flow lists, and keeps the flows that have events
+waiting in 64 ready lists at four priority levels. Each of the sixteen host
+cores (four per host) is handed bursts of up to eight events of one flow. A
+flow is bound to at most one core from the moment a burst of it is chosen
+until that core reports the burst complete, so the events of a flow are
+processed one burst at a time and leave in arrival order.
+
+This document is the design as built. Where it departs from the plan that
+preceded it, the reason is given in place. The pins and registers that you
+see from outside are specified in the interface document, and the review of
+the plan in the design review document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 20 44
+
+   * - Unit
+     - Count
+     - Clock
+     - Contents
+   * - Link receiver
+     - 4
+     - rx n, clk_link
+     - IDDRX2F gearing, bit alignment, frame delimiting and check, sequence
+       check, ingress buffer write, credit and acknowledge state, link monitor
+   * - Link transmitter
+     - 4
+     - clk_link
+     - per-core frame slots, frame arbitration, sequence numbers, check code,
+       retry buffer, control frames, ODDRX2F gearing, forwarded clock
+   * - Enqueue
+     - 1
+     - clk_core
+     - ingress arbitration, slot allocation, store write, flow-table enqueue
+   * - Queue lists
+     - 1
+     - clk_core
+     - 64 ready lists, append buffer, pop arbitration, eligibility vector
+   * - Event store and link memory
+     - 1
+     - clk_core
+     - 8,192 x 153 store with SECDED, next-pointer memory in two copies,
+       free list, shared store reader
+   * - Flow engine
+     - 1
+     - clk_core
+     - flow table in two banks, read-modify-write pipelines with same-flow
+       bypass, request arbitration
+   * - In-flight lists
+     - 1 (16 cores)
+     - clk_core
+     - burst records, completion check, chain release, drop return walk
+   * - Burst assembler
+     - 4
+     - clk_core
+     - core and queue choice, dispatch, store reads, frame output
+   * - Link sessions
+     - 1
+     - clk_core
+     - per-link session state, epochs, drop recovery sequencing
+   * - Spill
+     - 1
+     - clk_core, clk_sram
+     - spill FIFO pointers, SRAM command engine, refill
+   * - Management
+     - 1
+     - clk_mgmt, clk_core
+     - QSPI target, register bridge, configuration, counters, interrupts
+
+Data formats
+------------
+
+Bit numbering
+~~~~~~~~~~~~~
+
+A frame of N bits is written F[N-1:0]. F[N-1] is sent first. The frame is
+cut into link words from the top: inbound words are 12 bits and outbound
+words 16 bits, and word 0 is F[N-1:N-W]. Lane l of a word carries bits
+[4l+3:4l] of the word, bit 4l+3 first on the wire, so every lane carries four
+bits per 150 MHz word cycle at 600 Mb/s.
+
+The check code of every frame is CRC-8 with the polynomial
+x^8 + x^5 + x^3 + x^2 + x + 1 (0x2F), initial value 0xFF, no reflection and
+no final inversion. It is computed over F[N-1:8], taking F[N-1] first, and
+sent in F[7:0].
+
+Descriptor
+~~~~~~~~~~
+
+The descriptor D[127:0] is the host's 16-byte event. The device reads two
+fields and carries the rest unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - D[12:0]
+     - flow
+     - atomic flow number, 0 to 8,191
+   * - D[15:13]
+     - reserved
+     - carried unchanged
+   * - D[21:16]
+     - queue
+     - queue number, 0 to 63
+   * - D[127:22]
+     - payload
+     - carried unchanged
+
+Stored event
+~~~~~~~~~~~~
+
+A store slot holds 144 data bits and 9 check bits. The data bits are
+E[127:0] = D[127:0], E[129:128] = the number of the link that delivered the
+event, E[130] = set when the event came back from the spill, and
+E[143:131] = zero. The check bits are an extended Hamming code: bits 1 to 8
+of the syndrome locate a single-bit error in the 152-bit Hamming word, and an
+overall parity bit tells a single error from a double error. A single error
+is corrected on every read and counted. A double error is counted, raises the
+ECC interrupt, and the event is delivered as read.
+
+Inbound frames
+~~~~~~~~~~~~~~
+
+Inbound frames run from host to device and are whole 12-bit words. The first
+two bits of every frame give its type. Between frames the host sends idle
+words (12'hCCC, each lane sending 1100), and it sends idle words only while
+the link is being aligned.
+
+.. list-table:: Inbound frame types
+   :header-rows: 1
+
+   * - F[N-1:N-2]
+     - Frame
+     - Length
+   * - 01
+     - event
+     - 144 bits, 12 words
+   * - 10
+     - completion
+     - 36 bits, 3 words
+   * - 00
+     - control
+     - 36 bits, 3 words
+   * - 11
+     - idle word
+     - 12 bits, exactly 12'hCCC
+
+.. list-table:: Inbound event frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [143:142]
+     - type, 01
+   * - [141:140]
+     - reserved, zero
+   * - [139:136]
+     - sequence number
+   * - [135:8]
+     - descriptor D[127:0]
+   * - [7:0]
+     - check code
+
+The requirements give a 32-bit completion. Inbound words are 12 bits, so a
+completion occupies a slot of three words (36 bits). The 32 bits below the
+type and core fields are the completion proper.
+
+.. list-table:: Inbound completion frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [35:34]
+     - type, 10
+   * - [33:32]
+     - core, 0 to 3 on this link
+   * - [31:28]
+     - sequence number
+   * - [27:15]
+     - burst tag, copied from the burst header
+   * - [14:8]
+     - reserved, zero
+   * - [7:0]
+     - check code
+
+.. list-table:: Inbound control frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [35:34]
+     - type, 00
+   * - [33:31]
+     - kind: 000 acknowledge, 001 retry request, 010 link init request
+   * - [30:27]
+     - acknowledge: the next outbound sequence number the host expects.
+       Retry request: the outbound sequence number to resend from.
+       Link init request: zero
+   * - [26:8]
+     - reserved, zero
+   * - [7:0]
+     - check code
+
+Outbound frames
+~~~~~~~~~~~~~~~
+
+Outbound frames run from device to host and are whole 16-bit words. The idle
+word is 16'hCCCC.
+
+.. list-table:: Outbound frame types
+   :header-rows: 1
+
+   * - F[N-1:N-2]
+     - Frame
+     - Length
+   * - 01
+     - burst header
+     - 32 bits, 2 words
+   * - 10
+     - event
+     - 144 bits, 9 words
+   * - 00
+     - control
+     - 32 bits, 2 words, or 64 bits, 4 words, for link init
+   * - 11
+     - idle word
+     - 16 bits, exactly 16'hCCCC
+
+.. list-table:: Burst header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:30]
+     - type, 01
+   * - [29:28]
+     - core, 0 to 3 on this link
+   * - [27:24]
+     - sequence number
+   * - [23:21]
+     - event count minus one, 1 to 8 events
+   * - [20:8]
+     - burst tag
+   * - [7:0]
+     - check code
+
+.. list-table:: Burst tag
+   :header-rows: 1
+
+   * - Tag bits
+     - Field
+   * - [12:7]
+     - link epoch, modulo 64
+   * - [6:4]
+     - in-flight record of the core, 0 to 7
+   * - [3:0]
+     - record generation, incremented each time the record is used
+
+.. list-table:: Outbound event frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [143:142]
+     - type, 10
+   * - [141:140]
+     - core, 0 to 3 on this link
+   * - [139:136]
+     - sequence number
+   * - [135:8]
+     - descriptor D[127:0]
+   * - [7:0]
+     - check code
+
+.. list-table:: Outbound control frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:30]
+     - type, 00
+   * - [29:27]
+     - kind: 000 acknowledge, 001 retry request, 011 reject
+   * - [26:23]
+     - acknowledge: the next inbound sequence number the device expects.
+       Retry request: the inbound sequence number to resend from.
+       Reject: the sequence number of the rejected event frame
+   * - [22:14]
+     - acknowledge: ingress slots freed since link init, modulo 512.
+       Otherwise zero
+   * - [13:8]
+     - reserved, zero
+   * - [7:0]
+     - check code
+
+.. list-table:: Outbound link init frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:62]
+     - type, 00
+   * - [61:59]
+     - kind, 100
+   * - [58:55]
+     - next inbound sequence number the device expects
+   * - [54:51]
+     - next outbound sequence number the device will send
+   * - [50:42]
+     - free ingress slots, 0 to 256
+   * - [41:36]
+     - link epoch of the new session
+   * - [35:8]
+     - reserved, zero
+   * - [7:0]
+     - check code
+
+Link protocol
+-------------
+
+Alignment
+~~~~~~~~~
+
+A receiver aligns by choosing, for all lanes of its link together, one of
+the four bit offsets at which every lane shows the nibble 1100 of the idle
+word. It is aligned after 64 successive idle words at one offset. It loses
+alignment after 16 successive frames with a bad type or check code, and then
+hunts again. Each side sends idle words whenever it has no frame to send.
+
+Sequence numbers and retry
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Event, completion, burst header and outbound event frames carry a 4-bit
+sequence number and are resent by go-back-N. Control frames carry none and
+are never resent: every field they carry is cumulative or is repeated by a
+later frame, so a lost control frame costs time but no state.
+
+A receiver accepts a sequenced frame only if its check code is good and its
+sequence number is the one expected, and then advances the expected number.
+It discards every other sequenced frame. After the first discard it sends a
+retry request naming the expected number, and sends no other retry request
+until a frame has been accepted or 4 us have passed. A sender keeps at most
+15 unacknowledged frames, keeps each until a cumulative acknowledge passes
+it, and goes back to the oldest unacknowledged frame on a retry request that
+names it or when no acknowledge has advanced for 4 us. Each side sends an
+acknowledge within 0.5 us of accepting a frame and at least every 2 us
+while the link is up, and no more often than every 0.4 us.
+
+Credits
+~~~~~~~
+
+The ingress buffer of a link holds 256 events. The host may send an event
+frame only with a credit. Link init gives the host the number of free slots.
+Every acknowledge carries the count of slots freed since link init, modulo
+512, and the host adds the difference from the last count it saw. A host
+takes a credit back for every event frame that the device did not accept.
+Completion and control frames take no credit. A host has at most 32 bursts
+outstanding (four cores of eight records), so the 32-entry completion FIFO
+of a link cannot overflow.
+
+Reject
+~~~~~~
+
+A queue is orphaned when no live core has it in its queue mask. The link
+receiver checks the queue field of every in-sequence event frame with a good
+check code against a copy of the orphan vector. For an orphaned queue it
+does not accept the frame: it sends a reject naming the frame's sequence
+number and from then on discards frames as after a check error, until the
+host resends from that number. The host sets the rejected event aside
+together with every later unaccepted event of the same flow, and resends the
+other frames from the rejected sequence number. It resends the set-aside
+events later in their order, first the rejected one, and the device rejects
+them again for as long as the queue stays orphaned. A lost reject is
+recovered like a lost retry request. Because the frames after a rejected one
+are discarded, no later event of its flow can overtake it, whatever the
+orphan vector does in the meantime.
+
+This rule departs from the plan, in which a rejected frame was acknowledged
+and the later frames of the flow already on the link could be accepted
+before the host learnt of the reject.
+
+Link init and sessions
+~~~~~~~~~~~~~~~~~~~~~~
+
+A link session starts with link init and ends when the link is declared
+down, when the link fabric or the core is reset, or when a link init request
+arrives during a session. The host sends link init requests, about every
+2 us, until it receives a link init frame. The device answers a request only
+when it is aligned and the core has granted the link a new session, and it
+grants one only after the drop recovery of the last session has finished and
+the link epoch has been incremented.
+
+Link init carries the next inbound sequence number, the next outbound
+sequence number, the free credit count and the new epoch. The host resends
+from that inbound number every frame not yet accepted, adopts the outbound
+numbering, and sets its credits to the free count. The expected inbound
+sequence number, the ingress buffer and the count of freed slots survive the
+end of a session and a link fabric reset. The transmitter's retry buffer
+does not, because the bursts in it are returned by the drop recovery.
+
+A link that has no forwarded clock, or is not aligned, for 100 us is
+declared down.
+
+Scheduling
+----------
+
+Flow states
+~~~~~~~~~~~
+
+A flow is idle, ready or bound. It is ready from the operation that makes it
+eligible until the dispatch that binds it, which covers the time it spends in
+a ready list and the few cycles between its pop and its dispatch. Only the
+flow engine changes a flow's state.
+
+.. list-table:: Flow-table entry, 52 bits
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - state
+     - 2
+     - 00 idle, 01 ready, 10 bound
+   * - owner
+     - 4
+     - core while bound
+   * - queue
+     - 6
+     - queue of the event that made the flow non-idle
+   * - head
+     - 13
+     - first pending event, valid when pending is not zero
+   * - tail
+     - 13
+     - last pending event, valid when pending is not zero
+   * - pending
+     - 14
+     - events in the flow's list, 0 to 8,192
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Operation
+     - Source
+     - Effect
+   * - enqueue
+     - enqueue unit
+     - If pending is zero, head and tail become the slot. Otherwise the
+       link memory gets next[tail] = slot and tail becomes the slot. Pending
+       increments. An idle flow takes the event's queue, becomes ready and is
+       appended to that queue's ready list. An event that names a queue other
+       than the flow's is counted.
+   * - dispatch
+     - assembler
+     - Takes k = min(pending, 8). The flow becomes bound to the core. The
+       response gives head, k and whether k is less than pending. If k
+       equals pending, pending becomes zero and the list is empty, so a
+       later enqueue starts a new list. Otherwise pending drops by k and the
+       head is left stale until the write-back.
+   * - write-back
+     - assembler
+     - Sets head to the next pointer of the k-th event, read by the
+       assembler's walk. Issued only when k was less than pending.
+   * - complete
+     - in-flight lists
+     - The flow becomes ready and is appended to its queue's ready list if
+       pending is not zero, and idle otherwise.
+   * - return
+     - in-flight lists
+     - Puts a burst's chain (first, last, k) back at the head: if pending
+       is not zero the link memory gets next[last] = head. Head becomes
+       first, pending grows by k, and the flow becomes ready and is appended
+       to its queue's ready list.
+
+The walk over the link memory follows only pointers that were written before
+the dispatch, because all k events of a burst, and the event after them when
+k is less than pending, were enqueued before the dispatch operation.
+
+The completion splices the burst's chain onto the tail of the free list with
+one link-memory write, next[free tail] = first, and the free tail becomes
+last.
+
+Flow-engine pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+Flows are split into two banks by bit 0 of the flow number, and each bank
+accepts one operation per cycle. An operation passes four stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - arbitration, table read address registered at the end of the cycle
+   * - S1
+     - table read data registered
+   * - S2
+     - new entry computed, with bypass, and written to the table at the end
+       of the cycle
+   * - S3
+     - responses, link-memory write and ready-list appends issued
+
+A read at the end of S0 misses the writes of the two operations ahead of it
+in the same bank: the one in S1 writes a cycle later and the one in S2
+writes at the same clock edge, and the table returns the old data when a
+read and a write meet on one address. S2 therefore takes the entry from the
+result of the operation one ahead (now in S3) if it names the same flow,
+else from the result of the operation two ahead if it names the same flow,
+else from the table. There are no other stalls or bypasses in the table
+path.
+
+Arbitration serves the enqueue port and the assembler ports ahead of the
+completion port, and grants the completion port at least one cycle in four.
+Enqueue and return operations write the link memory, and at most one of them
+enters the pipelines in a cycle, so the flow engine issues at most one
+link-memory write per cycle. That write has priority over every other writer
+of the link memory, so a pointer written by an enqueue is in memory before
+any walk can read it. Operations that can append to a ready list are held
+in S0 while the append buffer has fewer than eight free entries.
+
+Choice
+~~~~~~
+
+Each of the 64 queues has a 2-bit priority (3 highest). Each core has a
+64-bit queue mask. An assembler serves its four cores round robin, skipping
+a core that is not live, has no in-flight record free within its limit, or
+already has a burst in preparation. For the chosen core it takes the highest
+priority level that has an eligible queue in the core's mask, and within the
+level the next eligible queue after the last one it served at that level. It
+pops the flow at the head of that queue's ready list. A pop can find the
+queue empty, because another assembler emptied it first, and the assembler
+then chooses again.
+
+Bursts and reads
+~~~~~~~~~~~~~~~~
+
+The in-flight record is written from the dispatch response, in the same
+pipeline slot as the bind. The assembler sends the burst header as soon as
+the response returns, then reads the k events through the shared store
+reader, which also returns each slot's next pointer. An assembler has at
+most one burst in preparation per core and alternates its reads among those
+bursts one event at a time, so an event for an idle core waits behind at
+most three reads of its own assembler and one read of each other assembler.
+The record's last slot is filled when the walk reaches the k-th event, and
+the write-back is issued then. The last event frame of a burst is passed to
+the link only after its write-back has been accepted, so no completion can
+reach the flow engine ahead of the write-back.
+
+Each core has up to two frames between the assembler and its link's
+serializer. The transmitter holds each core's frames in a slot of their own
+and picks among cores round robin at frame boundaries, so a burst header
+waits for at most the frame in progress and one frame of each other core.
+Control frames go ahead of the next core's frame.
+
+Completions
+~~~~~~~~~~~
+
+A completion names the core and the burst tag. It is dropped and counted if
+the record it names is not in use, if the epoch is not the link's current
+epoch, or if the generation differs. Otherwise the chain is spliced onto the
+free list, a complete operation goes to the flow engine, and the record is
+freed.
+
+Spill
+-----
+
+The spill is not built yet. Its rules are fixed here so that the units
+around it keep to them.
+
+The SRAM holds two FIFOs of events in arrival order: the spill FIFO of
+131,072 events and a parking FIFO for events of orphaned queues. An event
+takes four 36-bit words (144 data bits, no ECC in the SRAM).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Entered when
+     - New events go to
+     - SRAM serves
+   * - direct
+     - the spill FIFO is empty
+     - the store
+     - parking moves only
+   * - spilling
+     - free store slots fall below the spill threshold
+     - the spill FIFO
+     - writes only
+   * - draining
+     - the store has room above the refill threshold and the spill FIFO is
+       not empty
+     - nowhere, they wait in the ingress buffers and credits stop
+     - refill reads only
+
+Because every new event follows the spilled ones, order within every flow
+holds. The spill FIFO is empty only when the SRAM, the refill FIFO and the
+enqueue pipeline hold no event of it.
+
+An event at the head of the spill FIFO whose queue is orphaned, or whose
+flow already has an event in the parking FIFO, moves to the parking FIFO
+instead of the store. The parking FIFO does not count toward the spill
+being empty, so direct mode returns while orphaned events wait. A per-flow
+parked bit (8,192 bits) records which flows have parked events. When a
+queue stops being orphaned, the parking FIFO is passed through once from
+head to tail while new events are held and the queue masks are frozen:
+each event enters the store if its queue is served and its flow has no
+earlier event left in the parking FIFO, and goes back to the parking tail
+otherwise. Nothing newer enters the store before the pass ends, so the
+flows keep their order.
+
+The spill pointers live in clk_core. The SRAM domain executes read and write
+commands only, so a reset of the SRAM domain alone aborts the commands in
+flight and the spill unit reissues them.
+
+Drop recovery
+-------------
+
+When a session ends the core domain runs the recovery of that link in this
+order.
+
+1. The link's four cores are marked not live and its assembler stops
+   choosing.
+2. The assembler finishes the walks of the bursts it has in preparation and
+   issues their write-backs, and discards their frames. The transmitter
+   discards every frame it holds or receives while the link is not in a
+   session. The core domain waits until its side of the core-to-link FIFO
+   is empty and every frame slot has been taken.
+3. Each in-use record of the four cores is returned to the head of its flow
+   by a return operation, and the returned events are counted. A flow has at
+   most one burst in flight, so the order among records does not matter.
+4. The link epoch increments and the link is granted a new session.
+
+The other links are not stalled by any of this.
+
+Session handshake
+~~~~~~~~~~~~~~~~~
+
+The link and core domains agree on sessions through two toggles and one
+level. The link receiver flips up_toggle when a session starts and
+down_toggle when it ends. The core drives grant, with the epoch beside it.
+The link starts a session only while grant is high and only if it has seen
+grant low since its last session started. The core raises grant when a
+recovery has finished and drops it when it sees up_toggle flip. The toggles
+cannot be missed by the synchronizers, so no session start or end is lost
+however short the session.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset of one domain
+     - Effect
+   * - rx n
+     - Link n loses alignment and hunts again. If it stays down for 100 us
+       the session ends and the drop recovery runs.
+   * - link fabric
+     - Every session ends and the link layers restart, then each link goes
+       through link init. The ingress buffers with both their pointers, the
+       expected inbound sequence numbers, the next outbound sequence numbers
+       and the freed-slot counts keep their state. Bursts in flight are
+       returned by the drop recovery.
+   * - core
+     - Every event on chip is discarded and counted, the flow table is
+       cleared, every session ends and each link goes through link init.
+       Epochs and the discarded-event count keep their values.
+   * - SRAM
+     - SRAM commands in flight are aborted and reissued.
+   * - management
+     - A QSPI transfer in progress is aborted. Configuration and counters
+       keep their values.
+
+The state that outlives its domain's reset is cleared by power-on only. The
+link fabric, core and SRAM domains hold such state, so their domain-only
+resets are synchronous: assertion and release both pass through a
+synchronizer in the domain and drive synchronous reset inputs. An
+asynchronous assertion from an unrelated clock could reach two retained
+registers on different sides of a clock edge. Power-on and the receive
+domains keep asynchronous assertion with synchronized release. A port whose
+logic is in reset accepts no transfer, and a crossing into a domain in reset
+shows empty or not ready on the other side until both sides are out of
+reset.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the formats and rules above. Cycle
+counts marked as assumed are the design's targets and are replaced by
+measured figures as the units are timed in simulation.
+
+Link loads
+~~~~~~~~~~
+
+The design point is 10 M events/s per link with an average burst of four,
+so 2.5 M bursts and 2.5 M completions per second per link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Traffic
+     - Gb/s
+   * - inbound
+     - events, 10 M/s x 144 bits
+     - 1.440
+   * - inbound
+     - completions, 2.5 M/s x 36 bits
+     - 0.090
+   * - inbound
+     - acknowledges, at most 2.5 M/s x 36 bits
+     - 0.090
+   * - inbound
+     - total of 1.8 Gb/s (3 pairs x 600 Mb/s)
+     - 1.620 (90 %)
+   * - outbound
+     - burst headers, 2.5 M/s x 32 bits
+     - 0.080
+   * - outbound
+     - events, 10 M/s x 144 bits
+     - 1.440
+   * - outbound
+     - acknowledges, at most 2.5 M/s x 32 bits
+     - 0.080
+   * - outbound
+     - total of 2.4 Gb/s (4 pairs x 600 Mb/s)
+     - 1.600 (67 %)
+
+The requirements give about 1.52 Gb/s inbound, which counts events and
+completions only. The acknowledges add up to 0.09 Gb/s at their highest
+rate, which leaves 10 % of the inbound link for retries.
+
+Retry window and credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Inbound
+     - Outbound
+   * - frame on the wire
+     - 80 ns (event)
+     - 60 ns (event)
+   * - receiver to acceptance
+     - 70 ns (assumed)
+     - 70 ns (assumed, host)
+   * - acknowledge delay, worst
+     - 500 ns
+     - 500 ns
+   * - wait for the frame in progress on the return link
+     - 60 ns
+     - 80 ns
+   * - acknowledge frame
+     - 13 ns
+     - 20 ns
+   * - round trip
+     - 723 ns
+     - 730 ns
+   * - window of 15 frames
+     - 1,200 ns
+     - 900 ns
+
+Both windows cover the round trip at the link's full rate of event frames,
+so the window never stalls a busy link. The credit loop adds the time an
+event waits in the ingress buffer, which is short whenever the enqueue port
+keeps up. At 10 M events/s a round trip of 1 us needs 10 credits, and the
+256 slots of the ingress buffer absorb 25 us of a host's traffic when the
+core stops taking events.
+
+Port rates in clk_core
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Demand at the design point
+     - Capacity
+     - Use
+   * - enqueue port
+     - 40 M + 11.7 M refill events/s
+     - 90 M/s
+     - 57 %
+   * - store write, read
+     - 51.7 M, 40 M/s
+     - 90 M/s each
+     - 57 %, 44 %
+   * - flow engine
+     - 40 M enqueue + 10 M dispatch + 10 M write-back (at most) + 10 M
+       complete = 70 M/s
+     - 180 M/s (two banks)
+     - 39 %
+   * - link memory write
+     - 40 M enqueue + 10 M splice
+     - 90 M/s
+     - 56 %
+   * - link memory reads
+     - 40 M free pops (copy A), 40 M walks (copy B)
+     - 90 M/s a copy
+     - 44 %
+   * - ready lists
+     - 20 M appends, 10 M pops
+     - 90 M/s each
+     - 22 %, 11 %
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget runs from the first bit of an event at the input pins to the
+first bit of its burst header at the output pins, for a free flow whose link
+has credit, with no backlog in the ingress buffer, the spill empty and no
+retry in progress. Every other core of the link may be busy. Each row takes
+the worst wait the rules above allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ns
+   * - inbound frame, 144 bits at 1.8 Gb/s
+     - 80
+   * - deserialize, align, frame check, 4 rx cycles
+     - 27
+   * - receive frame FIFO into clk_link, 4 cycles
+     - 27
+   * - sequence check and ingress write, 2 cycles
+     - 13
+   * - ingress buffer into clk_core, 4 cycles
+     - 44
+   * - enqueue arbitration, four sources ahead
+     - 44
+   * - slot, store write and request, 3 cycles
+     - 33
+   * - flow engine, four operations ahead and four stages
+     - 89
+   * - append buffer, eight appends ahead, and the list update
+     - 111
+   * - choice and pop, three pops ahead
+     - 89
+   * - dispatch, four operations ahead and four stages
+     - 89
+   * - frame FIFO into clk_link, 6 cycles
+     - 40
+   * - frame in progress and one frame of each other core, 4 x 144 bits
+     - 240
+   * - one control frame
+     - 13
+   * - transmit PHY
+     - 13
+   * - total
+     - 952 of 1,500
+
+The header goes out before the first event is read. The first event frame
+follows after at most three reads of the same assembler and one of each
+other assembler, 7 x 11.1 ns, plus the ECC decode, so it starts within about
+150 ns of the header's end and within the 1.5 us as well.
+
+Unit interfaces
+---------------
+
+Every valid and ready pair transfers on a clock edge at which both are high.
+Widths are in bits. All ports of the core units are in clk_core.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Crossing
+     - From, to
+     - Form
+   * - ingress buffer
+     - clk_link, clk_core
+     - asynchronous FIFO of 256 descriptors per link, Gray-coded pointers
+       cleared by power-on only. It is the ingress buffer: a slot is freed,
+       and a credit returned, when the core side reads it.
+   * - completion FIFO
+     - clk_link, clk_core
+     - asynchronous FIFO of 32 entries per link: core (2) and tag (13)
+   * - frame FIFO
+     - clk_core, clk_link
+     - asynchronous FIFO of 16 entries per link: kind (1, 0 header, 1
+       event), core (2), payload (128). A header's payload holds the count
+       minus one in [15:13] and the tag in [12:0]
+   * - frame slots taken
+     - clk_link, clk_core
+     - per core, a 2-bit Gray count of frames the transmitter has taken
+       from its slot
+   * - session toggles
+     - clk_link, clk_core
+     - up_toggle, down_toggle per link, two-register synchronizers
+   * - grant and epoch
+     - clk_core, clk_link
+     - grant level and 6-bit epoch per link. The epoch is stable while
+       grant is high
+   * - orphan vector
+     - clk_core, clk_link
+     - 64-bit vector, request and acknowledge handshake
+   * - aligned, clock seen
+     - rx n, clk_link
+     - level and toggle, two-register synchronizers
+   * - rx frames
+     - rx n, clk_link
+     - asynchronous FIFO of checked frames, with idle words removed
+   * - registers
+     - clk_mgmt, clk_core
+     - request and acknowledge handshake with held address and data
+
+Enqueue unit
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ingress_valid
+     - in
+     - 4
+     - link n's ingress buffer is not empty (show-ahead)
+   * - ingress_data
+     - in
+     - 4 x 128
+     - descriptor at the head of each buffer
+   * - ingress_pop
+     - out
+     - 4
+     - take the head descriptor
+   * - refill_valid, refill_data, refill_pop
+     - in, in, out
+     - 1, 144, 1
+     - events from the spill, in order; held low until the spill is built
+   * - alloc_valid, alloc_slot, alloc_take
+     - in, in, out
+     - 1, 13, 1
+     - free slot from the link memory
+   * - store_write, store_write_slot, store_write_data
+     - out
+     - 1, 13, 144
+     - stored event E
+   * - enq_valid, enq_ready
+     - out, in
+     - 1, 1
+     - enqueue request to the flow engine
+   * - enq_flow, enq_queue, enq_slot
+     - out
+     - 13, 6, 13
+     - request fields
+
+Link memory and free list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free list hands out never-used slots from a counter after reset and
+then slots from a linked list, so no clearing sweep is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - alloc_valid, alloc_slot, alloc_take
+     - out, out, in
+     - 1, 13, 1
+     - free slot, show-ahead
+   * - free_valid, free_ready
+     - in, out
+     - 1, 1
+     - splice a chain onto the free list
+   * - free_first, free_last, free_count
+     - in
+     - 13, 13, 4
+     - chain
+   * - link_write, link_write_slot, link_write_next
+     - in
+     - 1, 13, 13
+     - next[slot] = next, from the flow engine, accepted every cycle
+   * - walk_read, walk_slot
+     - in
+     - 1, 13
+     - read next[slot] through the store reader
+   * - walk_next
+     - out
+     - 13
+     - two cycles after walk_read
+   * - free_slots
+     - out
+     - 14
+     - free slot count
+
+Store reader
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - read_valid, read_ready
+     - in, out
+     - 4, 4
+     - one request port per assembler, round robin per read
+   * - read_slot
+     - in
+     - 4 x 13
+     - slot to read
+   * - read_tag
+     - in
+     - 4 x 6
+     - opaque to the reader, returned with the data
+   * - data_valid, data_port, data_tag
+     - out
+     - 1, 2, 6
+     - response, a fixed number of cycles after the request
+   * - data_event, data_next
+     - out
+     - 144, 13
+     - corrected event and the slot's next pointer
+   * - data_corrected, data_uncorrectable
+     - out
+     - 1, 1
+     - ECC result
+
+Flow engine
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - enq_valid, enq_ready, enq_flow, enq_queue, enq_slot
+     - in, out, in, in, in
+     - 1, 1, 13, 6, 13
+     - enqueue
+   * - asm_valid, asm_ready
+     - in, out
+     - 4, 4
+     - one port per assembler
+   * - asm_op
+     - in
+     - 4 x 1
+     - 0 dispatch, 1 write-back
+   * - asm_flow, asm_core, asm_head
+     - in
+     - 4 x 13, 4 x 4, 4 x 13
+     - flow, core for dispatch, new head for write-back
+   * - resp_valid
+     - out
+     - 4
+     - dispatch response, three cycles after acceptance
+   * - resp_head, resp_count, resp_more
+     - out
+     - 13, 4, 1
+     - first slot, k from 1 to 8, k less than pending
+   * - cpl_valid, cpl_ready
+     - in, out
+     - 1, 1
+     - completion port
+   * - cpl_op
+     - in
+     - 1
+     - 0 complete, 1 return
+   * - cpl_flow, cpl_first, cpl_last, cpl_count
+     - in
+     - 13, 13, 13, 4
+     - return fields
+   * - link_write, link_write_slot, link_write_next
+     - out
+     - 1, 13, 13
+     - to the link memory
+   * - append_valid, append_flow, append_queue
+     - out
+     - 2, 2 x 13, 2 x 6
+     - to the queue lists, one per bank
+   * - append_space
+     - in
+     - 1
+     - the append buffer has at least eight free entries
+   * - busy
+     - out
+     - 1
+     - the table is being cleared after reset
+
+Queue lists
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - append_valid, append_flow, append_queue
+     - in
+     - 2, 2 x 13, 2 x 6
+     - appends, buffered
+   * - append_space
+     - out
+     - 1
+     - at least eight entries free in the append buffer
+   * - pop_valid, pop_ready
+     - in, out
+     - 4, 4
+     - one port per assembler
+   * - pop_queue
+     - in
+     - 4 x 6
+     - queue to pop
+   * - pop_done, pop_flow, pop_empty
+     - out
+     - 4, 13, 4
+     - result per port. pop_empty means the queue was empty
+   * - queue_eligible
+     - out
+     - 64
+     - non-empty queues, gated by the rate shaper when it is built
+
+Burst assembler
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - core_live, core_room
+     - in
+     - 4, 4
+     - per local core: live, and a record free within its limit
+   * - queue_mask, queue_priority
+     - in
+     - 4 x 64, 64 x 2
+     - configuration
+   * - queue_eligible
+     - in
+     - 64
+     - from the queue lists
+   * - pop and flow-engine ports
+     - 
+     - 
+     - as above
+   * - bind_valid, bind_core, bind_flow, bind_first, bind_count
+     - out
+     - 1, 2, 13, 13, 4
+     - write the in-flight record, in the cycle of the dispatch response
+   * - bind_tag
+     - in
+     - 4 x 13
+     - tag of the record each local core will use next
+   * - walked_valid, walked_core, walked_last
+     - out
+     - 1, 2, 13
+     - the walk has reached the k-th event
+   * - read ports
+     - 
+     - 
+     - to the store reader
+   * - frame_valid, frame_ready, frame_kind, frame_core, frame_payload
+     - out, in, out, out, out
+     - 1, 1, 1, 2, 128
+     - to the frame FIFO
+   * - frames_taken
+     - in
+     - 4 x 2
+     - Gray counts from the transmitter, synchronized
+   * - idle
+     - out
+     - 1
+     - no burst in preparation and no frame owed
+
+In-flight lists
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - inflight_limit
+     - in
+     - 16 x 4
+     - records a core may use, 1 to 8
+   * - core_room, next_tag
+     - out
+     - 16, 16 x 13
+     - per core
+   * - bind and walked ports
+     - in
+     - 4 each
+     - one per assembler
+   * - completion_valid, completion_core, completion_tag, completion_pop
+     - in, in, in, out
+     - 4, 4 x 2, 4 x 13, 4
+     - completion FIFOs, show-ahead
+   * - free port
+     - out
+     - 
+     - to the link memory
+   * - cpl port
+     - out
+     - 
+     - to the flow engine
+   * - epoch
+     - in
+     - 4 x 6
+     - current epoch per link
+   * - return_start, return_done
+     - in, out
+     - 4, 4
+     - drop return of a link's records
+   * - count_returned, count_stale
+     - out
+     - pulses
+     - counters
+
+Link unit
+~~~~~~~~~
+
+A link unit holds the receiver and transmitter of one link and the
+crossings listed above, so its ports are in three clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - rx_clk, rx_reset, rx_nibbles
+     - in
+     - 1, 1, 12
+     - from the receive PHY, lane l at [4l+3:4l], bit 4l+3 earliest
+   * - clk_link, link_reset, link_power_on_reset
+     - in
+     - 1, 1, 1
+     - link fabric clock, its domain reset and its power-on reset
+   * - tx_word
+     - out
+     - 16
+     - to the transmit PHY, one word per clk_link cycle
+   * - clk_core, core_reset, core_power_on_reset
+     - in
+     - 1, 1, 1
+     - scheduler clock and resets
+   * - ingress_valid, ingress_data, ingress_pop
+     - out, out, in
+     - 1, 128, 1
+     - core side of the ingress buffer, show-ahead
+   * - completion_valid, completion_core, completion_tag, completion_pop
+     - out, out, out, in
+     - 1, 2, 13, 1
+     - core side of the completion FIFO, show-ahead
+   * - frame_valid, frame_ready, frame_kind, frame_core, frame_payload
+     - in, out, in, in, in
+     - 1, 1, 1, 2, 128
+     - core side of the frame FIFO
+   * - frames_taken
+     - out
+     - 4 x 2
+     - Gray counts, already synchronized to clk_core
+   * - frame_fifo_empty
+     - out
+     - 1
+     - the frame FIFO is empty as seen from clk_core
+   * - session_up, session_down
+     - out
+     - 1, 1
+     - one-cycle pulses in clk_core when a session starts or ends
+   * - grant, epoch
+     - in
+     - 1, 6
+     - from the link sessions unit, clk_core
+   * - orphan
+     - in
+     - 64
+     - orphaned queues, clk_core
+   * - link_up
+     - out
+     - 1
+     - in a session, clk_link, for the status pin
+   * - counters
+     - out
+     - 8 x 32
+     - frames accepted, check errors, sequence discards, retries sent,
+       retries received, rejects, link init requests, down events; clk_link
+
+The ingress buffer keeps its events across a core reset. They belong to
+the link domain's retained state, and the enqueue unit takes them once the
+core is out of reset.
+
+Top level
+~~~~~~~~~
+
+The top level mudgee_top holds the I/O ring (PHYs, PLLs, reset
+generation), four link units, the scheduler core sched_core and the
+management unit. The ports are listed in the interface document and the
+pins in the pin plan.
+
+Common cells
+~~~~~~~~~~~~
+
+rtl/common holds the cells every unit uses, and a unit uses these rather
+than its own copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Parameters
+     - Ports
+   * - sync_bits
+     - WIDTH
+     - clk, d, q. Two registers, each bit independent
+   * - async_fifo
+     - WIDTH, DEPTH_LOG2
+     - write_clk, write_reset, write_valid, write_data, write_ready,
+       write_count; read_clk, read_reset, read_valid, read_data, read_pop,
+       read_count. Show-ahead, Gray-coded pointers. Each side's reset
+       clears only that side's pointer copies, so the caller connects
+       power-on resets where the pointers must survive a domain reset, and
+       gates the ports while either side is in reset
+   * - vector_sync
+     - WIDTH
+     - source_clk, source_reset, source_data; destination_clk,
+       destination_reset, destination_data. Request and acknowledge
+       handshake that copies a quasi-static vector
+   * - pulse_sync
+     - none
+     - source_clk, source_reset, source_pulse; destination_clk,
+       destination_reset, destination_pulse. Toggle based, pulses must be
+       at least three destination cycles apart

@@ -584,9 +584,10 @@ Spill
 The spill is not built yet. Its rules are fixed here so that the units
 around it keep to them.
 
-The SRAM holds two FIFOs of events in arrival order: the spill FIFO of
-131,072 events and a parking FIFO for events of orphaned queues. An event
-takes four 36-bit words (144 data bits, no ECC in the SRAM).
+The SRAM holds two FIFOs of events in arrival order, each event in four
+36-bit words (144 data bits, no ECC in the SRAM): the spill FIFO of 114,688
+events and a parking FIFO of 16,384 events for events of orphaned queues.
+Together they fill the 512K x 36 part.
 
 .. list-table::
    :header-rows: 1
@@ -596,9 +597,10 @@ takes four 36-bit words (144 data bits, no ECC in the SRAM).
      - New events go to
      - SRAM serves
    * - direct
-     - the spill FIFO is empty
-     - the store
-     - parking moves only
+     - the spill FIFO is empty, or the store regains room while spilling
+       with the spill FIFO empty
+     - the store, or the parking FIFO if their flow has a parked event
+     - parking writes only
    * - spilling
      - free store slots fall below the spill threshold
      - the spill FIFO
@@ -607,23 +609,30 @@ takes four 36-bit words (144 data bits, no ECC in the SRAM).
      - the store has room above the refill threshold and the spill FIFO is
        not empty
      - nowhere, they wait in the ingress buffers and credits stop
-     - refill reads only
+     - refill reads and parking writes
 
-Because every new event follows the spilled ones, order within every flow
-holds. The spill FIFO is empty only when the SRAM, the refill FIFO and the
-enqueue pipeline hold no event of it.
+Draining never returns to spilling. Because every new event follows the
+spilled ones, order within every flow holds. The spill FIFO is empty only
+when the SRAM, the refill FIFO and the enqueue pipeline hold no event of it.
 
 An event at the head of the spill FIFO whose queue is orphaned, or whose
 flow already has an event in the parking FIFO, moves to the parking FIFO
-instead of the store. The parking FIFO does not count toward the spill
-being empty, so direct mode returns while orphaned events wait. A per-flow
-parked bit (8,192 bits) records which flows have parked events. When a
-queue stops being orphaned, the parking FIFO is passed through once from
-head to tail while new events are held and the queue masks are frozen:
-each event enters the store if its queue is served and its flow has no
-earlier event left in the parking FIFO, and goes back to the parking tail
-otherwise. Nothing newer enters the store before the pass ends, so the
-flows keep their order.
+instead of the store, and sets its flow's parked bit (8,192 bits). In direct
+mode an event from an ingress buffer whose flow's parked bit is set goes to
+the parking FIFO too, so no event overtakes its flow's parked events,
+whatever queue it names. The parking FIFO does not count toward the spill
+being empty, so direct mode returns while orphaned events wait. While the
+parking FIFO is full, draining stops.
+
+When a queue stops being orphaned, and the store has room, a pass runs
+over the parking FIFO from head to tail while new events, spill writes and
+refill reads are held and queue-mask writes wait. The pass clears every
+parked bit when it starts. Each event enters the store if its queue is
+served and its flow's parked bit is still clear, and otherwise goes back to
+the parking tail and sets its flow's parked bit. An event that finds no free
+store slot goes back to the tail the same way and another pass is started
+when the store has room. Nothing newer enters the store during a pass, so
+the flows keep their order.
 
 The spill pointers live in clk_core. The SRAM domain executes read and write
 commands only, so a reset of the SRAM domain alone aborts the commands in
@@ -642,10 +651,14 @@ order.
    discards every frame it holds or receives while the link is not in a
    session. The core domain waits until its side of the core-to-link FIFO
    is empty and every frame slot has been taken.
-3. Each in-use record of the four cores is returned to the head of its flow
+3. Completions that reached the in-flight lists before this step are
+   processed as usual. Later ones are dropped as stale. For a completion
+   sent just before a drop, which of the two happens is free, and in the
+   second case its burst is returned and handed out again.
+4. Each in-use record of the four cores is returned to the head of its flow
    by a return operation, and the returned events are counted. A flow has at
    most one burst in flight, so the order among records does not matter.
-4. The link epoch increments and the link is granted a new session.
+5. The link epoch increments and the link is granted a new session.
 
 The other links are not stalled by any of this.
 

@@ -1,0 +1,445 @@
+Reference model and scoreboard
+==============================
+
+The reference model is a transaction-level C++ model of the scheduler,
+driven by random traffic from four hosts and checked by the scoreboard. The
+scoreboard is a library that judges the device only by what is seen at its
+pins: events accepted from the hosts, burst headers and event frames
+reaching the cores, completions sent by the cores, and links that drop and
+come back. It is also the scoreboard of the top-level testbench, so the
+model and the RTL are held to one set of rules.
+
+Both live in ``refmodel/``. The scoreboard is ``refmodel/checker/`` (header
+``scoreboard.h``), the model is ``refmodel/model/`` and the unit tests of
+the scoreboard are ``refmodel/tests/``.
+
+Scoreboard
+----------
+
+Every event carries a unique 64-bit id, which the host models place in the
+payload bits of the descriptor, so the device carries it unchanged. The
+scoreboard keeps each accepted event in a stream per source host and flow,
+in acceptance order, and follows it through the bursts that carry it. A
+burst is opened by its header on a core (0 to 15), collects the event frames
+that follow on that core, and is live until the core sends its completion or
+the core's link drops.
+
+Calls
+~~~~~
+
+Every call takes a time stamp in the caller's units, which the scoreboard
+only copies into its reports. The C calls take the handle from
+``sb_create()`` as their first argument and are plain ``extern "C"``
+functions, so a testbench can reach them through DPI as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - C++ call
+     - C call
+     - When the caller makes it
+   * - ``accepted(time, id, host, flow, queue)``
+     - ``sb_accepted``
+     - The device has accepted the event, which the host sees as an
+       acknowledge covering its frame with no reject. Calls for one host
+       come in the device's acceptance order.
+   * - ``burst_header(time, core, tag, count)``
+     - ``sb_burst_header``
+     - A burst header for global core ``core`` has arrived.
+   * - ``delivered(time, core, id)``
+     - ``sb_delivered``
+     - An event frame for the core has arrived.
+   * - ``completed(time, core, tag)``
+     - ``sb_completed``
+     - The core model sends the completion of the burst with this tag.
+   * - ``link_down(time, host)``
+     - ``sb_link_down``
+     - The host's link is broken for long enough that the device ends the
+       session, at the moment the host stops taking frames of the session.
+   * - ``link_up(time, host)``
+     - ``sb_link_up``
+     - Link init has completed.
+   * - ``finish(time)``
+     - ``sb_finish``
+     - The traffic has stopped and the device has drained. Returns the
+       number of violations.
+
+If a testbench sees an event delivered before the acknowledge that covers
+its frame, it calls ``accepted()`` first, for that frame and for every
+earlier frame of the host that the device must have accepted before it.
+Frames are accepted in sequence order, so the host model knows them.
+
+.. list-table:: Settings
+   :header-rows: 1
+   :widths: 30 70
+
+   * - C++ call or option
+     - Effect
+   * - ``set_abort_on_first(bool)``
+     - Print the first violation and call ``abort()``, for a debugger.
+   * - ``set_settle_time(time)``
+     - Longest time from a completion leaving the core model to its arrival
+       at the in-flight lists, retries included. The default is forever.
+   * - ``set_inflight_limit(core, n)``
+     - Check that the core never has more than n live bursts. Zero, the
+       default, checks nothing.
+   * - ``set_print_limit(n)``, ``set_log(file)``
+     - Print at most n reports of each kind to the file (20 to stderr by
+       default). Later ones are counted only.
+   * - ``on_violation(function)``, ``sb_set_callback``
+     - Call back with every report.
+   * - ``ScoreboardOptions::recall``
+     - Number of consumed ids kept to tell a duplicate from an unknown id
+       (1,048,576).
+
+``violations(kind)``, ``total_violations()``, ``stat(which)`` and
+``reports()`` give the counts, the statistics and the first thousand
+reports. ``print_summary()`` prints them all.
+
+Rules
+~~~~~
+
+An event is consumed when the burst that carries it is completed and that
+completion is settled (see below). At ``finish()`` every accepted event must
+have been consumed exactly once.
+
+Within a stream, the next event a core may receive is the oldest one that
+is neither consumed nor in a live burst. An event delivered ahead of an
+older waiting one marks the older one as overtaken. If the overtaken event
+is delivered later, that is an order violation, and if it never is, it is
+reported as lost at the end. A reorder and a loss therefore each give
+exactly one kind of report.
+
+A flow is held by a burst from the burst's first delivered event until its
+completion is sent or its link drops. An event of a flow held by another
+burst, on another core or on the same core, is a double binding.
+
+When a link drops, every burst of its four cores that has not been
+completed is void. Its events go back to the head of their streams, and the
+next delivery of each stream must start with them, in their order. They may
+go to any core.
+
+A completion is not final at once. The device may never receive a
+completion that was on the wire when the link dropped, and then it returns
+the burst at the drop recovery and sends the events again. A completion sent
+less than the settle time before a drop therefore puts its burst in doubt.
+The next delivery of the flow decides the doubt. If it is an event of the
+doubtful burst, the completion was lost and the burst is treated as void,
+otherwise the burst is consumed. A completion sent earlier than that is
+final, and a second delivery of its events is a duplication.
+
+.. list-table:: Violations
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Kind
+     - Raised when
+   * - double_binding
+     - an event is delivered while another live burst holds its flow (once
+       per burst)
+   * - order
+     - an event is delivered after a later event of its host and flow
+   * - loss
+     - at ``finish()``, an accepted event has not been consumed
+   * - duplication
+     - an event is delivered while it is in a live burst, after its burst
+       was completed and not voided, or after it was consumed
+   * - unknown_event
+     - a delivered id was never accepted, or was consumed longer ago than
+       the recall window
+   * - framing
+     - an event frame arrives with no open burst or beyond the header's
+       count, a header arrives before the previous burst of the core is
+       full, a count is outside 1 to 8, a tag is already live on the core,
+       a frame arrives for a link that is down, a completion comes before
+       all events of its burst, or a burst is still short at the end
+   * - mixed_flow
+     - a burst carries events of two flows (once per burst)
+   * - inflight_limit
+     - a header arrives while the core already has its limit of live
+       bursts
+   * - id_reuse
+     - ``accepted()`` names an id that the scoreboard still holds
+
+Each report gives the kind, the time stamp, the event id, the host, the
+flow, the core and, where there is one, the other core involved. A
+completion whose tag matches no live burst of the core is counted in the
+statistics and otherwise ignored, because completions of void bursts are
+expected after a drop.
+
+The scoreboard does not check order between events of different hosts in
+one flow, because the order in which the device accepts them is not seen at
+the pins. It does not check that k equals min(pending, 8) either. A burst
+still in doubt at ``finish()`` is counted as consumed, so a device that
+returned such a burst and then lost it would not be caught.
+
+Reference model
+---------------
+
+The model steps once per clk_core cycle (90 MHz). Each operation of the
+specification is atomic in the model, and the rates of the links and of the
+SRAM are enforced with budgets per cycle.
+
+.. list-table:: Device model
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Model
+   * - Ingress buffers
+     - 256 events per link. A host sends only while its buffer has room,
+       at up to 12.5 M event frames/s (1.8 Gb/s).
+   * - Reject
+     - The orphan vector is checked when the host sends. A rejected event
+       and every later event of its flow are set aside by the host.
+   * - Enqueue
+     - One event a cycle from the four buffers in turn, or one refill or
+       parking move.
+   * - Store
+     - 8,192 slots with next pointers, handed out from a never-used counter
+       and then from the free list. A completion splices its chain onto the
+       free list.
+   * - Flow table
+     - State, owner, queue, head, tail and pending per flow. Enqueue,
+       dispatch, complete and return as in the Operations section of the
+       specification. Dispatch and its write-back are one step.
+   * - Queue lists
+     - 64 ready lists, an eligibility vector and a 2-bit priority per
+       queue.
+   * - Assemblers
+     - One per link, at most one dispatch a cycle, round robin over its
+       cores, highest priority level first, round robin over the queues of
+       a level.
+   * - In-flight records
+     - Eight per core within the core's limit. The tag holds the epoch,
+       the record and a 4-bit generation.
+   * - Transmitters
+     - A frame queue per core, served round robin at frame boundaries at
+       2.4 Gb/s (32 bits a header, 144 an event).
+   * - Completions
+     - Dropped and counted when the record is not in use, or the epoch or
+       generation differs.
+   * - Drop recovery
+     - Runs 100 us after the link breaks, in the order of the Drop
+       recovery section: cores not live, frames flushed, records returned,
+       epoch incremented.
+   * - Spill
+     - Direct, spilling and draining modes. Spill writes are paced at
+       11.7 M events/s and refill reads and parking moves at 23.3 M
+       events/s. The spill FIFO and the parking FIFO share the SRAM's
+       131,072 places.
+
+.. list-table:: Traffic
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Model
+   * - Load phases
+     - Normal phases of 2 to 8 ms offer 3.6 to 7.2 M events/s per host.
+       Overload phases of 0.3 to 1.5 ms offer the full link rate, and in
+       three of ten of them the cores work three times slower.
+   * - Flows
+     - 30 % of events go to 32 hot flows, 40 % to 512 warm flows and the
+       rest to any of the 8,192. Each flow has a usual queue, and 1 % of
+       events name a random queue instead.
+   * - Queues
+     - Random priorities. Queues 0 to 31 are served by cores of two hosts,
+       queues 32 to 63 by cores of one host only, so a drop orphans them.
+   * - Cores
+     - An in-flight limit of 8 (seven cores in ten) or 1 to 7. A burst is
+       completed 50 to 250 cycles plus k times 100 to 250 cycles (times 0.5
+       to 1.5) after its last frame, so completions come in random order
+       within and across cores.
+   * - Completion path
+     - 20 to 60 cycles to the device, with 2 % retried for another 4 to
+       8 us. Completions on the wire or sent while the link is down are
+       resent after link init and are stale.
+   * - Drops
+     - Each link drops after an exponential gap with a mean of 15 ms and
+       stays down 110 us to 2.1 ms.
+   * - Board controller
+     - 20 to 500 us after a recovery it lends each orphaned queue to one or
+       two cores of a live host, and 20 to 500 us after link init it takes
+       lent queues back from the borrowers. It waits while the masks are
+       frozen.
+   * - Set-aside events
+     - Resent at every reassignment, at link init and every 100 us.
+
+The model leaves out the frame-level link protocol (alignment, sequence
+numbers, check codes, retry, credits in flight), which the Murphi message
+model covers, and the cycle timing of the flow engine with its bypasses,
+which the Murphi pipeline model covers. It also leaves out the store reader
+and ECC, resets of single domains, the management unit and the latency
+target. A core reset discards events by design, so the scoreboard would
+report them as lost.
+
+Model choices
+~~~~~~~~~~~~~
+
+The specification leaves the following open, and the model decides them as
+shown. The testbench and the RTL should make the same choices or say where
+they differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Question
+     - Choice in the model
+   * - a core whose mask has no eligible queue
+     - The assembler skips it like a core without room.
+   * - a burst in preparation
+     - A core has one while more than two of its frames wait for the
+       transmitter.
+   * - spill and refill thresholds
+     - Spilling starts below 512 free slots. The store has room from 4,096
+       free slots, and refill pauses at 512 or fewer.
+   * - mode changes not in the table
+     - Spilling returns to direct when the store has room and the spill
+       FIFO is empty. Draining never returns to spilling.
+   * - parking FIFO size
+     - The spill FIFO alone takes the whole SRAM (131,072 events of four
+       words), so the two FIFOs share it and spill writes stop when both
+       together are full.
+   * - a parking pass with a full store
+     - A pass starts only when the store has more than 512 free slots. An
+       event that could enter but finds no slot stays, and another pass
+       follows.
+   * - what a pass holds
+     - Ingress, spill writes and refill reads all wait for the pass.
+   * - how a host learns that a queue is served again
+     - The board controller tells the hosts when it reassigns a queue.
+   * - in-flight limit n
+     - A core uses records 0 to n - 1.
+
+Events of orphaned queues
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``--spill-orphan`` selects what happens to an event of an orphaned queue
+that reaches the head of the spill FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Rule
+     - Behaviour
+   * - tail
+     - It is written back at the spill tail, as in the plan.
+   * - park
+     - It moves to the parking FIFO, as does every spill-head event of a
+       flow whose parked bit is set, as the Spill section of the
+       specification states.
+   * - park-all
+     - As park, and in direct mode an event from an ingress buffer whose
+       flow has its parked bit set moves to the parking FIFO too. This is
+       the default.
+
+Under park, an event of a parked flow that waited in an ingress buffer
+while the spill drained, or that names another queue than the orphaned
+one, enters the store directly and overtakes the flow's parked events.
+Park-all closes that path, because every way into the store then honours
+the parked bit.
+
+Running
+-------
+
+``make -C refmodel`` builds the library, the model and the unit tests into
+``build/refmodel`` (set ``BUILD`` to change it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``test``
+     - the scoreboard unit tests, ending in ``N passed, N failed``
+   * - ``smoke``
+     - 2 million events on seed 1 (``SEED``, ``EVENTS``)
+   * - ``planted``
+     - each planted fault in a run of 300,000 events, which must fail
+   * - ``spill-rules``
+     - the three spill rules on seed 2, where tail and park must fail and
+       park-all must pass
+   * - ``check``
+     - ``test``, ``smoke`` and ``planted``
+   * - ``long``
+     - seeds 11, 12 and 13 side by side, 100 million events each
+       (``LONG_SEEDS``, ``LONG_EVENTS``)
+
+.. list-table:: Model options
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Effect
+   * - ``--seed N``, ``--events N``
+     - seed (1) and events generated (2,000,000)
+   * - ``--no-drops``, ``--no-overload``, ``--no-orphans``,
+       ``--no-hot-flows``
+     - turn off link drops, overload phases, queues served by one host
+       only, and hot and warm flows
+   * - ``--ordered-completions``
+     - each core completes its bursts in the order it received them
+   * - ``--drop-interval-us N``
+     - mean gap between drops of one link (15,000)
+   * - ``--spill-threshold N``, ``--refill-threshold N``
+     - free slots below which spilling starts (512) and from which the
+       store has room (4,096)
+   * - ``--spill-orphan RULE``
+     - tail, park or park-all (park-all)
+   * - ``--plant FAULT``
+     - plant one fault: ``double-binding`` binds the flow of a delivered
+       burst to a second core, ``reorder`` swaps the first two events of a
+       burst, ``loss`` frees one burst at a drop instead of returning it,
+       ``duplication`` sends the first event of a burst twice
+   * - ``--abort-on-first``
+     - abort at the first violation
+   * - ``--progress N``
+     - accepted events between progress lines (10,000,000, 0 for none)
+
+The model prints a progress line as it runs and a summary of the model's
+and the scoreboard's counts at the end.
+
+.. list-table:: Exit status
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Status
+     - Meaning
+   * - 0
+     - drained with no violation and no internal error
+   * - 1
+     - violations, or an internal inconsistency of the model
+   * - 2
+     - the device stopped moving for 50 ms of model time, or a bad option
+   * - 3
+     - a planted fault found no place to go in
+
+Results
+-------
+
+The runs below were made at one commit and are recorded together in
+runs/2026-12-20-refmodel-long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Result
+   * - ``make -C refmodel test``
+     - 28 passed, 0 failed. With the order check disabled in a copy of the
+       scoreboard, 24 passed, 4 failed, exit status 1.
+   * - ``make -C refmodel planted``
+     - Every planted fault caught, each as its own kind only:
+       double_binding 1, order 1, loss 4 (a burst of four), duplication 1.
+   * - ``make -C refmodel spill-rules``
+     - tail 676 and park 648 order violations, park-all none.
+   * - ``make -C refmodel long``
+     - 300 million events on three seeds with drops, overload, orphaned
+       queues and random completion order, and no violation, in 8 min 5 s
+       on three cores.

@@ -1,0 +1,156 @@
+/* Event scoreboard */
+
+#ifndef SCHED_SCOREBOARD_H
+#define SCHED_SCOREBOARD_H
+
+#include <stdint.h>
+#include <stdio.h>
+
+#ifdef __cplusplus
+extern "C" {
+#endif
+
+enum sb_kind {
+    SB_DOUBLE_BINDING = 0,
+    SB_ORDER,
+    SB_LOSS,
+    SB_DUPLICATION,
+    SB_UNKNOWN_EVENT,
+    SB_FRAMING,
+    SB_MIXED_FLOW,
+    SB_INFLIGHT_LIMIT,
+    SB_ID_REUSE,
+    SB_KIND_COUNT
+};
+
+enum sb_stat {
+    SB_STAT_ACCEPTED = 0,
+    SB_STAT_DELIVERED,
+    SB_STAT_REDELIVERED,
+    SB_STAT_BURSTS,
+    SB_STAT_COMPLETED,
+    SB_STAT_COMPLETIONS_IGNORED,
+    SB_STAT_CONSUMED,
+    SB_STAT_VOID_BURSTS,
+    SB_STAT_VOID_EVENTS,
+    SB_STAT_DOUBT_BURSTS,
+    SB_STAT_DOUBT_RETURNED,
+    SB_STAT_DOUBT_CONSUMED,
+    SB_STAT_LINK_DOWNS,
+    SB_STAT_COUNT
+};
+
+typedef struct sb_report {
+    int kind;
+    uint64_t time;
+    uint64_t id;
+    int host;
+    int flow;
+    int core;
+    int other_core;
+    const char *text;
+} sb_report;
+
+typedef struct sb_scoreboard sb_scoreboard;
+typedef void (*sb_callback)(const sb_report *report, void *context);
+
+sb_scoreboard *sb_create(void);
+void sb_destroy(sb_scoreboard *board);
+
+void sb_set_abort_on_first(sb_scoreboard *board, int enable);
+void sb_set_settle_time(sb_scoreboard *board, uint64_t time);
+void sb_set_inflight_limit(sb_scoreboard *board, int core, int limit);
+void sb_set_print_limit(sb_scoreboard *board, unsigned limit);
+void sb_set_log(sb_scoreboard *board, FILE *log);
+void sb_set_callback(sb_scoreboard *board, sb_callback callback, void *context);
+
+void sb_accepted(sb_scoreboard *board, uint64_t time, uint64_t id, int host, int flow, int queue);
+void sb_burst_header(sb_scoreboard *board, uint64_t time, int core, unsigned tag, int count);
+void sb_delivered(sb_scoreboard *board, uint64_t time, int core, uint64_t id);
+void sb_completed(sb_scoreboard *board, uint64_t time, int core, unsigned tag);
+void sb_link_down(sb_scoreboard *board, uint64_t time, int host);
+void sb_link_up(sb_scoreboard *board, uint64_t time, int host);
+uint64_t sb_finish(sb_scoreboard *board, uint64_t time);
+
+uint64_t sb_violations(const sb_scoreboard *board, int kind);
+uint64_t sb_total_violations(const sb_scoreboard *board);
+uint64_t sb_stat_value(const sb_scoreboard *board, int stat);
+const char *sb_kind_name(int kind);
+const char *sb_stat_name(int stat);
+
+#ifdef __cplusplus
+}
+
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+namespace sched {
+
+constexpr int kHosts = 4;
+constexpr int kCoresPerHost = 4;
+constexpr int kCores = kHosts * kCoresPerHost;
+constexpr int kFlows = 8192;
+constexpr int kQueues = 64;
+constexpr int kBurstMax = 8;
+constexpr uint64_t kForever = ~uint64_t(0);
+
+struct Report {
+    sb_kind kind;
+    uint64_t time;
+    uint64_t id;
+    int host;
+    int flow;
+    int core;
+    int other_core;
+    std::string text;
+};
+
+struct ScoreboardOptions {
+    bool abort_on_first = false;
+    uint64_t settle_time = kForever;
+    size_t recall = size_t(1) << 20;
+    unsigned print_limit = 20;
+    size_t keep_reports = 1000;
+    FILE *log = stderr;
+};
+
+class Scoreboard {
+public:
+    explicit Scoreboard(const ScoreboardOptions &options = ScoreboardOptions());
+    ~Scoreboard();
+    Scoreboard(const Scoreboard &) = delete;
+    Scoreboard &operator=(const Scoreboard &) = delete;
+
+    void set_abort_on_first(bool enable);
+    void set_settle_time(uint64_t time);
+    void set_inflight_limit(int core, int limit);
+    void set_print_limit(unsigned limit);
+    void set_log(FILE *log);
+    void on_violation(std::function<void(const Report &)> callback);
+
+    void accepted(uint64_t time, uint64_t id, int host, int flow, int queue);
+    void burst_header(uint64_t time, int core, unsigned tag, int count);
+    void delivered(uint64_t time, int core, uint64_t id);
+    void completed(uint64_t time, int core, unsigned tag);
+    void link_down(uint64_t time, int host);
+    void link_up(uint64_t time, int host);
+    uint64_t finish(uint64_t time);
+
+    uint64_t violations(sb_kind kind) const;
+    uint64_t total_violations() const;
+    uint64_t stat(sb_stat which) const;
+    const std::vector<Report> &reports() const;
+    void print_summary(FILE *out) const;
+
+private:
+    struct State;
+    std::unique_ptr<State> state_;
+};
+
+}  // namespace sched
+
+#endif
+
+#endif

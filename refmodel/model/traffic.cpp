@@ -1,0 +1,503 @@
+// Hosts, cores and board controller
+
+#include "traffic.h"
+
+#include <algorithm>
+#include <chrono>
+#include <cinttypes>
+#include <cmath>
+#include <cstdio>
+
+namespace sched {
+
+namespace {
+
+// Inbound link budget in bits per clk_core cycle: 1.8 Gb/s at 90 MHz
+constexpr int kInboundPerCycle = 20;
+constexpr int kEventFrameBits = 144;
+constexpr int kCompletionBits = 36;
+
+constexpr uint32_t kRateUnit = 1u << 16;
+constexpr size_t kOutboxDepth = 64;
+constexpr int kHotFlows = 32;
+constexpr int kWarmFlows = 512;
+constexpr uint64_t kRetryInterval = 100 * kCyclesPerMicrosecond;
+constexpr uint64_t kFrozenRetry = 10 * kCyclesPerMicrosecond;
+constexpr uint64_t kStallLimit = 50000 * kCyclesPerMicrosecond;
+
+double wall_seconds()
+{
+    using namespace std::chrono;
+    return duration<double>(steady_clock::now().time_since_epoch()).count();
+}
+
+const char *mode_name(SpillMode mode)
+{
+    switch (mode) {
+    case SpillMode::direct:
+        return "direct";
+    case SpillMode::spilling:
+        return "spilling";
+    default:
+        return "draining";
+    }
+}
+
+}  // namespace
+
+Traffic::Traffic(const TrafficOptions &options, Scoreboard &board)
+    : options_(options), board_(board), random_(options.seed), device_(options.device, *this)
+{
+}
+
+bool Traffic::fault_placed() const
+{
+    return options_.device.fault != Fault::none && device_.counters().planted > 0;
+}
+
+void Traffic::setup()
+{
+    // Draw queue priorities and the flows' usual queues
+    for (int queue = 0; queue < kQueues; queue++)
+        device_.priority[queue] = uint8_t(random_.below(kLevels));
+    for (uint16_t &queue : flow_queue_)
+        queue = uint16_t(random_.below(kQueues));
+    for (int i = 0; i < kHotFlows; i++)
+        hot_flows_.push_back(uint16_t(random_.below(kFlows)));
+    for (int i = 0; i < kWarmFlows; i++)
+        warm_flows_.push_back(uint16_t(random_.below(kFlows)));
+
+    // Serve the low queues from two hosts and the high ones from one host only
+    for (int queue = 0; queue < kQueues; queue++) {
+        uint16_t cores = 0;
+        bool local = options_.orphans && queue >= kQueues / 2;
+        int first = int(random_.below(kHosts));
+        int second = (first + 1 + int(random_.below(kHosts - 1))) % kHosts;
+        for (int host : {first, second}) {
+            int picks = local ? int(random_.between(1, 4)) : int(random_.between(1, 2));
+            for (int i = 0; i < picks; i++)
+                cores |= uint16_t(1u << (host * kCoresPerHost + int(random_.below(kCoresPerHost))));
+            if (local)
+                break;
+        }
+        home_cores_[queue] = cores;
+    }
+    for (int core = 0; core < kCores; core++) {
+        bool served = false;
+        for (int queue = 0; queue < kQueues; queue++)
+            served |= (home_cores_[queue] >> core) & 1;
+        if (!served)
+            home_cores_[random_.below(kQueues / 2)] |= uint16_t(1u << core);
+    }
+    for (int queue = 0; queue < kQueues; queue++)
+        for (int core = 0; core < kCores; core++)
+            if ((home_cores_[queue] >> core) & 1)
+                device_.queue_mask[core] |= uint64_t(1) << queue;
+
+    // Draw core limits and speeds
+    for (int core = 0; core < kCores; core++) {
+        int limit = random_.chance(0.7) ? kRecords : int(random_.between(1, kRecords - 1));
+        device_.inflight_limit[core] = limit;
+        board_.set_inflight_limit(core, limit);
+        cores_[core].speed = int(random_.between(100, 250));
+    }
+
+    // Start every session
+    device_.configure();
+    for (int link = 0; link < kLinks; link++) {
+        device_.set_wire(link, true);
+        device_.session_start(0, link);
+    }
+
+    // Schedule drops, retries and the first load phase
+    for (int host = 0; host < kHosts; host++) {
+        if (options_.drops) {
+            uint64_t first = uint64_t(-std::log(1.0 - random_.uniform()) * double(options_.drop_interval));
+            if (options_.device.fault == Fault::loss && host == 0)
+                first = 1000 * kCyclesPerMicrosecond;
+            wheel_.schedule(now_, first, Action{kDrop, uint8_t(host), 0});
+        }
+        wheel_.schedule(now_, kRetryInterval + host, Action{kRetry, uint8_t(host), 0});
+    }
+    next_phase();
+    fault_armed_ = options_.device.fault == Fault::double_binding;
+}
+
+void Traffic::next_phase()
+{
+    uint64_t length;
+    if (!options_.overload || overload_) {
+        overload_ = false;
+        slow_factor_ = 1;
+        for (Host &host : hosts_)
+            host.rate = uint32_t(random_.between(40, 80) * kRateUnit / 1000);
+        length = random_.between(2000, 8000) * kCyclesPerMicrosecond;
+    } else {
+        // Offer more than the cores can take, sometimes with slow cores too
+        overload_ = true;
+        counters_.overload_phases++;
+        slow_factor_ = random_.chance(0.3) ? 3 : 1;
+        if (slow_factor_ > 1)
+            counters_.slow_phases++;
+        for (Host &host : hosts_)
+            host.rate = kRateUnit;
+        length = random_.between(300, 1500) * kCyclesPerMicrosecond;
+    }
+    wheel_.schedule(now_, now_ + length, Action{kPhase, 0, 0});
+}
+
+void Traffic::generate(Host &host, int index)
+{
+    host.generate_credit += host.rate;
+    while (host.generate_credit >= kRateUnit) {
+        if (host.outbox.size() >= kOutboxDepth || counters_.generated >= options_.events) {
+            host.generate_credit = kRateUnit;
+            break;
+        }
+        host.generate_credit -= kRateUnit;
+
+        // Draw a hot, warm or any flow, mostly in its usual queue
+        uint16_t flow;
+        uint64_t draw = random_.below(100);
+        if (options_.hot_flows && draw < 30)
+            flow = hot_flows_[random_.below(kHotFlows)];
+        else if (options_.hot_flows && draw < 70)
+            flow = warm_flows_[random_.below(kWarmFlows)];
+        else
+            flow = uint16_t(random_.below(kFlows));
+        uint8_t queue = uint8_t(random_.chance(0.01) ? random_.below(kQueues) : flow_queue_[flow]);
+        uint64_t id = uint64_t(index) << 56 | host.next_id++;
+        host.outbox.push_back(Descriptor{id, flow, queue, uint8_t(index)});
+        counters_.generated++;
+    }
+    if (counters_.generated >= options_.events && generating_) {
+        generating_ = false;
+        print_progress("generation done");
+    }
+}
+
+void Traffic::send(Host &host, int index)
+{
+    if (!host.wire_up || host.outbox.empty())
+        return;
+    host.inbound_budget = std::min(host.inbound_budget + kInboundPerCycle, kEventFrameBits);
+    while (host.inbound_budget >= kEventFrameBits && !host.outbox.empty()) {
+        Descriptor event = host.outbox.front();
+
+        // Hold back a flow that has events set aside
+        if (host.set_aside_count[event.flow] > 0) {
+            host.outbox.pop_front();
+            host.set_aside.push_back(event);
+            host.set_aside_count[event.flow]++;
+            continue;
+        }
+        if (!device_.ingress_room(index))
+            break;
+
+        // Send the frame, which the receiver takes or rejects
+        host.outbox.pop_front();
+        host.inbound_budget -= kEventFrameBits;
+        if (device_.orphaned(event.queue)) {
+            counters_.rejected++;
+            host.set_aside.push_back(event);
+            host.set_aside_count[event.flow]++;
+            continue;
+        }
+        device_.ingress_push(index, event);
+        board_.accepted(now_, event.id, index, event.flow, event.queue);
+        counters_.accepted++;
+    }
+}
+
+void Traffic::resend_set_aside(Host &host)
+{
+    if (host.set_aside.empty())
+        return;
+    for (const Descriptor &event : host.set_aside)
+        host.set_aside_count[event.flow] = 0;
+    counters_.resent += host.set_aside.size();
+    host.outbox.insert(host.outbox.begin(), host.set_aside.begin(), host.set_aside.end());
+    host.set_aside.clear();
+}
+
+void Traffic::burst_header(uint64_t now, int core, unsigned tag, int count)
+{
+    board_.burst_header(now, core, tag, count);
+    CoreModel &model = cores_[core];
+    model.tag = tag;
+    model.count = count;
+    model.received = 0;
+}
+
+void Traffic::event_frame(uint64_t now, int core, const Descriptor &event)
+{
+    board_.delivered(now, core, event.id);
+    counters_.delivered++;
+    CoreModel &model = cores_[core];
+    if (++model.received != model.count)
+        return;
+
+    // Work on the burst, then complete it
+    uint64_t work = uint64_t(model.count) * uint64_t(model.speed) * uint64_t(slow_factor_);
+    uint64_t due = now + random_.between(50, 250) + work * random_.between(50, 150) / 100;
+    if (!options_.shuffled_completions) {
+        due = std::max(due, model.last_completion + 1);
+        model.last_completion = due;
+    }
+    wheel_.schedule(now, due, Action{kSendCompletion, uint8_t(core), uint16_t(model.tag)});
+
+    if (fault_armed_ && device_.plant_second_binding(now, core, model.tag))
+        fault_armed_ = false;
+}
+
+void Traffic::send_completion(int core, unsigned tag)
+{
+    Host &host = hosts_[core / kCoresPerHost];
+    board_.completed(now_, core, tag);
+    counters_.completions_sent++;
+    Action arrival{kArriveCompletion, uint8_t(core), uint16_t(tag)};
+    if (!host.wire_up) {
+        host.held.push_back(arrival);
+        counters_.completions_held++;
+        return;
+    }
+
+    // Cross the inbound link, sometimes after a retry
+    host.inbound_budget -= kCompletionBits;
+    uint64_t latency = random_.between(20, 60);
+    if (random_.chance(0.02))
+        latency += random_.between(360, 720);
+    wheel_.schedule(now_, now_ + latency, arrival);
+}
+
+void Traffic::deliver_completion(int core, unsigned tag)
+{
+    Host &host = hosts_[core / kCoresPerHost];
+
+    // Hold a completion caught on the wire by a drop until link init
+    if (!host.wire_up) {
+        host.held.push_back(Action{kArriveCompletion, uint8_t(core), uint16_t(tag)});
+        counters_.completions_held++;
+        return;
+    }
+    device_.completion(now_, core, tag);
+}
+
+void Traffic::drop(int index)
+{
+    Host &host = hosts_[index];
+    if (!generating_ || !host.wire_up)
+        return;
+    counters_.drops++;
+    host.wire_up = false;
+    device_.set_wire(index, false);
+    board_.link_down(now_, index);
+    for (int core = index * kCoresPerHost; core < (index + 1) * kCoresPerHost; core++)
+        cores_[core].count = 0;
+
+    uint64_t down = kDropDetect + random_.between(10, 2000) * kCyclesPerMicrosecond;
+    wheel_.schedule(now_, now_ + kDropDetect, Action{kDeclareDown, uint8_t(index), 0});
+    wheel_.schedule(now_, now_ + down, Action{kRestore, uint8_t(index), 0});
+}
+
+void Traffic::declare_down(int index)
+{
+    device_.session_end(now_, index);
+    if (device_.orphan_vector() != 0 && !reassign_pending_) {
+        reassign_pending_ = true;
+        uint64_t delay = random_.between(20, 500) * kCyclesPerMicrosecond;
+        wheel_.schedule(now_, now_ + delay, Action{kReassign, 0, 0});
+    }
+}
+
+void Traffic::restore(int index)
+{
+    Host &host = hosts_[index];
+
+    // Run link init
+    host.wire_up = true;
+    host.inbound_budget = 0;
+    device_.set_wire(index, true);
+    device_.session_start(now_, index);
+    board_.link_up(now_, index);
+
+    // Resend completions of the old session, which the device drops as stale
+    for (const Action &arrival : host.held)
+        wheel_.schedule(now_, now_ + random_.between(20, 60), arrival);
+    host.held.clear();
+    for (int other = 0; other < kHosts; other++)
+        resend_set_aside(hosts_[other]);
+
+    // Schedule the next drop and the return of borrowed queues
+    if (options_.drops) {
+        uint64_t gap = uint64_t(-std::log(1.0 - random_.uniform()) * double(options_.drop_interval));
+        wheel_.schedule(now_, now_ + gap, Action{kDrop, uint8_t(index), 0});
+    }
+    uint64_t delay = random_.between(20, 500) * kCyclesPerMicrosecond;
+    wheel_.schedule(now_, now_ + delay, Action{kRestoreHome, uint8_t(index), 0});
+}
+
+void Traffic::reassign()
+{
+    // Wait while the device holds the masks for a parking pass
+    if (device_.masks_frozen()) {
+        wheel_.schedule(now_, now_ + kFrozenRetry, Action{kReassign, 0, 0});
+        return;
+    }
+    reassign_pending_ = false;
+    uint64_t orphans = device_.orphan_vector();
+    if (orphans == 0)
+        return;
+
+    // Find live cores
+    std::vector<int> hosts;
+    for (int host = 0; host < kHosts; host++)
+        if (device_.live(host * kCoresPerHost))
+            hosts.push_back(host);
+    if (hosts.empty()) {
+        reassign_pending_ = true;
+        wheel_.schedule(now_, now_ + kRetryInterval, Action{kReassign, 0, 0});
+        return;
+    }
+
+    // Lend each orphaned queue to one or two cores of a live host
+    for (int queue = 0; queue < kQueues; queue++) {
+        if (!((orphans >> queue) & 1))
+            continue;
+        int host = hosts[random_.below(hosts.size())];
+        int picks = int(random_.between(1, 2));
+        for (int i = 0; i < picks; i++) {
+            int core = host * kCoresPerHost + int(random_.below(kCoresPerHost));
+            device_.queue_mask[core] |= uint64_t(1) << queue;
+            borrowed_cores_[queue] |= uint16_t(1u << core);
+        }
+        counters_.reassignments++;
+    }
+    device_.update_orphans();
+    for (Host &host : hosts_)
+        resend_set_aside(host);
+}
+
+void Traffic::restore_home(int index)
+{
+    if (device_.masks_frozen()) {
+        wheel_.schedule(now_, now_ + kFrozenRetry, Action{kRestoreHome, uint8_t(index), 0});
+        return;
+    }
+    for (int queue = 0; queue < kQueues; queue++) {
+        if (borrowed_cores_[queue] == 0)
+            continue;
+        bool home_live = false;
+        for (int core = 0; core < kCores; core++)
+            if ((home_cores_[queue] >> core) & 1)
+                home_live |= device_.live(core);
+        if (!home_live)
+            continue;
+
+        // Take the queue back from the cores that borrowed it
+        for (int core = 0; core < kCores; core++)
+            if (((borrowed_cores_[queue] & ~home_cores_[queue]) >> core) & 1)
+                device_.queue_mask[core] &= ~(uint64_t(1) << queue);
+        borrowed_cores_[queue] = 0;
+        counters_.restores++;
+    }
+    device_.update_orphans();
+}
+
+void Traffic::handle(const Action &action)
+{
+    switch (action.kind) {
+    case kSendCompletion:
+        send_completion(action.target, action.tag);
+        break;
+    case kArriveCompletion:
+        deliver_completion(action.target, action.tag);
+        break;
+    case kDrop:
+        drop(action.target);
+        break;
+    case kDeclareDown:
+        declare_down(action.target);
+        break;
+    case kRestore:
+        restore(action.target);
+        break;
+    case kReassign:
+        reassign();
+        break;
+    case kRestoreHome:
+        restore_home(action.target);
+        break;
+    case kRetry:
+        resend_set_aside(hosts_[action.target]);
+        wheel_.schedule(now_, now_ + kRetryInterval, action);
+        break;
+    case kPhase:
+        next_phase();
+        break;
+    }
+}
+
+bool Traffic::drained() const
+{
+    if (generating_ || counters_.accepted != counters_.generated)
+        return false;
+    for (const Host &host : hosts_)
+        if (!host.wire_up || !host.outbox.empty() || !host.set_aside.empty())
+            return false;
+    return device_.empty();
+}
+
+void Traffic::print_progress(const char *label)
+{
+    printf("refmodel: %s: %" PRIu64 " accepted, %" PRIu64 " delivered, %.1f ms, spill %s %d, parked %d, %" PRIu64
+           " drops, %" PRIu64 " violations, %.0f s\n",
+           label, counters_.accepted, counters_.delivered, double(now_) / (1000.0 * kCyclesPerMicrosecond),
+           mode_name(device_.mode()), device_.spill_depth(), device_.parking_depth(), counters_.drops,
+           board_.total_violations(),
+           wall_seconds() - wall_start_);
+    fflush(stdout);
+}
+
+bool Traffic::run()
+{
+    wall_start_ = wall_seconds();
+    setup();
+    uint64_t activity = 0;
+    uint64_t activity_time = 0;
+    auto handler = [this](const Action &action) { handle(action); };
+
+    for (;; now_++) {
+        wheel_.run(now_, handler);
+        for (int index = 0; index < kHosts; index++) {
+            if (generating_)
+                generate(hosts_[index], index);
+            send(hosts_[index], index);
+        }
+        device_.step(now_);
+
+        // Report progress
+        if (counters_.accepted >= last_progress_ + options_.progress) {
+            last_progress_ = counters_.accepted / options_.progress * options_.progress;
+            print_progress("progress");
+        }
+        if ((now_ & 1023) != 0)
+            continue;
+
+        // Stop when drained, or fail when nothing moves
+        if (drained())
+            break;
+        uint64_t moved = counters_.delivered + device_.counters().completions;
+        if (moved != activity) {
+            activity = moved;
+            activity_time = now_;
+        } else if (now_ - activity_time > kStallLimit) {
+            print_progress("drain stalled");
+            return false;
+        }
+    }
+    print_progress("drained");
+    return true;
+}
+
+}  // namespace sched

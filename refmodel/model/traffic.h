@@ -1,0 +1,145 @@
+// Hosts, cores and board controller
+
+#ifndef SCHED_TRAFFIC_H
+#define SCHED_TRAFFIC_H
+
+#include <cstdint>
+#include <deque>
+#include <vector>
+
+#include "device.h"
+#include "random.h"
+#include "scoreboard.h"
+#include "wheel.h"
+
+namespace sched {
+
+// Model time is counted in clk_core cycles of 90 MHz
+constexpr uint64_t kCyclesPerMicrosecond = 90;
+constexpr uint64_t kDropDetect = 100 * kCyclesPerMicrosecond;
+
+struct TrafficOptions {
+    uint64_t seed = 1;
+    uint64_t events = 2000000;
+    bool drops = true;
+    bool overload = true;
+    bool orphans = true;
+    bool hot_flows = true;
+    bool shuffled_completions = true;
+    uint64_t drop_interval = 15000 * kCyclesPerMicrosecond;
+    uint64_t progress = 10000000;
+    Device::Config device;
+};
+
+struct TrafficCounters {
+    uint64_t generated = 0;
+    uint64_t accepted = 0;
+    uint64_t rejected = 0;
+    uint64_t resent = 0;
+    uint64_t delivered = 0;
+    uint64_t completions_sent = 0;
+    uint64_t completions_held = 0;
+    uint64_t drops = 0;
+    uint64_t reassignments = 0;
+    uint64_t restores = 0;
+    uint64_t overload_phases = 0;
+    uint64_t slow_phases = 0;
+};
+
+class Traffic : public FrameSink {
+public:
+    Traffic(const TrafficOptions &options, Scoreboard &board);
+
+    // Run until every event is generated and the device has drained
+    bool run();
+
+    uint64_t now() const { return now_; }
+    const TrafficCounters &counters() const { return counters_; }
+    Device &device() { return device_; }
+    bool fault_placed() const;
+
+    void burst_header(uint64_t now, int core, unsigned tag, int count) override;
+    void event_frame(uint64_t now, int core, const Descriptor &event) override;
+
+private:
+    enum ActionKind : uint8_t {
+        kSendCompletion,
+        kArriveCompletion,
+        kDrop,
+        kDeclareDown,
+        kRestore,
+        kReassign,
+        kRestoreHome,
+        kRetry,
+        kPhase,
+    };
+
+    struct Action {
+        uint8_t kind;
+        uint8_t target;
+        uint16_t tag;
+    };
+
+    struct Host {
+        std::deque<Descriptor> outbox;
+        std::deque<Descriptor> set_aside;
+        std::vector<uint32_t> set_aside_count = std::vector<uint32_t>(kFlows);
+        std::vector<Action> held;
+        uint64_t next_id = 0;
+        uint32_t rate = 0;
+        uint32_t generate_credit = 0;
+        int inbound_budget = 0;
+        bool wire_up = true;
+    };
+
+    struct CoreModel {
+        unsigned tag = 0;
+        int count = 0;
+        int received = 0;
+        int speed = 0;
+        uint64_t last_completion = 0;
+    };
+
+    void setup();
+    void handle(const Action &action);
+    void generate(Host &host, int index);
+    void send(Host &host, int index);
+    void resend_set_aside(Host &host);
+    void send_completion(int core, unsigned tag);
+    void deliver_completion(int core, unsigned tag);
+    void drop(int host);
+    void declare_down(int host);
+    void restore(int host);
+    void reassign();
+    void restore_home(int host);
+    void next_phase();
+    bool drained() const;
+    void print_progress(const char *label);
+
+    TrafficOptions options_;
+    Scoreboard &board_;
+    Random random_;
+    Device device_;
+    Wheel<Action> wheel_;
+    TrafficCounters counters_;
+    uint64_t now_ = 0;
+    bool fault_armed_ = false;
+    bool generating_ = true;
+    bool overload_ = false;
+    int slow_factor_ = 1;
+    uint64_t last_progress_ = 0;
+    double wall_start_ = 0;
+
+    Host hosts_[kHosts];
+    CoreModel cores_[kCores];
+    std::vector<uint16_t> flow_queue_ = std::vector<uint16_t>(kFlows);
+    std::vector<uint16_t> hot_flows_;
+    std::vector<uint16_t> warm_flows_;
+    uint16_t home_cores_[kQueues] = {};
+    uint16_t borrowed_cores_[kQueues] = {};
+    bool reassign_pending_ = false;
+};
+
+}  // namespace sched
+
+#endif

@@ -134,9 +134,8 @@ Inbound frames
 ~~~~~~~~~~~~~~
 
 Inbound frames run from host to device and are whole 12-bit words. The first
-two bits of every frame give its type. Between frames the host sends idle
-words (12'hCCC, each lane sending 1100), and it sends idle words only while
-the link is being aligned.
+two bits of every frame give its type. The host sends idle words
+(12'hCCC, each lane sending 1100) whenever it has no frame to send.
 
 .. list-table:: Inbound frame types
    :header-rows: 1
@@ -339,6 +338,15 @@ word. It is aligned after 64 successive idle words at one offset. It loses
 alignment after 16 successive frames with a bad type or check code, and then
 hunts again. Each side sends idle words whenever it has no frame to send.
 
+A receiver finds the next frame from the type and length of the one before,
+so a bit error in a type field would misframe every later word. After any
+frame with a bad check code or type, a receiver therefore hunts for frame
+boundaries: it ignores every word, control frames included, until it has
+seen two successive idle words, and takes the word after them as the start
+of a frame. A sender puts at least four idle words in front of every
+go-back resend, and a receiver that discarded a frame sends a retry request,
+so a hunt always ends at the resend.
+
 Sequence numbers and retry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -411,7 +419,9 @@ end of a session and a link fabric reset. The transmitter's retry buffer
 does not, because the bursts in it are returned by the drop recovery.
 
 A link that has no forwarded clock, or is not aligned, for 100 us is
-declared down.
+declared down. The device sends an acknowledge at least every 2 us during a
+session, so a host that has seen no acknowledge for 10 us takes the session
+as ended, whatever ended it, and starts link init.
 
 Scheduling
 ----------

@@ -1,0 +1,224 @@
+Interface
+=========
+
+This document describes everything that you see of the device at its pins
+and registers. The frame formats and the link protocol are given in the
+specification, sections Data formats and Link protocol, and are part of this
+interface. The balls, banks and I/O standards of every port are in the pin
+plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Standard
+     - Function
+   * - osc_25m
+     - in
+     - LVCMOS33
+     - 25 MHz oscillator, the reference of every clock
+   * - board_reset_n
+     - in
+     - LVCMOS33
+     - power-on reset of the whole device, low active
+   * - link_rx_clk[n]
+     - in
+     - LVDS
+     - forwarded clock of host n, 300 MHz, data centre-aligned to both
+       edges
+   * - link_rx_data[3n+2:3n]
+     - in
+     - LVDS
+     - inbound lanes 2 to 0 of host n, 600 Mb/s each
+   * - link_tx_clk[n]
+     - out
+     - LVDS
+     - forwarded clock to host n, 300 MHz, edges centred in the data bits
+   * - link_tx_data[4n+3:4n]
+     - out
+     - LVDS
+     - outbound lanes 3 to 0 to host n, 600 Mb/s each
+   * - sram_clk
+     - out
+     - LVCMOS33
+     - SRAM clock, 133.33 MHz
+   * - sram_addr[18:0], sram_we_n, sram_ce1_n, sram_adv_ld, sram_oe_n,
+       sram_bw_n[3:0], sram_cen_n, sram_zz
+     - out
+     - LVCMOS33
+     - SRAM address and control. The SRAM's CE2, CE3 and MODE are strapped
+       on the board
+   * - sram_dq[35:0]
+     - inout
+     - LVCMOS33
+     - SRAM data, byte lane a at [8:0] to d at [35:27]
+   * - qspi_sck, qspi_cs_n
+     - in
+     - LVCMOS33
+     - QSPI target clock and select
+   * - qspi_io[3:0]
+     - inout
+     - LVCMOS33
+     - QSPI data
+   * - irq_n
+     - out
+     - LVCMOS33
+     - interrupt to the board controller, low while any enabled interrupt
+       status bit is set
+   * - status[n]
+     - out
+     - LVCMOS33
+     - high while link n is in a session
+
+Host links
+----------
+
+A link carries 12 bits per 150 MHz word inbound and 16 bits outbound, as
+four bits per lane per word. The hosts' forwarded clocks may drift against
+the device oscillator, and each receiver works in the domain of its
+forwarded clock, so the host needs no common reference. A host must keep to
+these rules, in addition to the formats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Requirement on the host
+   * - alignment
+     - Send idle words whenever no frame is ready, and at least 64 before
+       the first link init request after its clock starts.
+   * - link init
+     - After alignment, and whenever no acknowledge has arrived for 10 us,
+       send a link init request about every 2 us until a link init frame
+       arrives. Then resend from the inbound sequence number it names,
+       expect the outbound number it names, and take the free count as the
+       credits.
+   * - credits
+     - Send an event frame only with a credit, and take one credit back for
+       every event frame that the device did not accept.
+   * - window
+     - Keep at most 15 frames unacknowledged, and send at least four idle
+       words before every go-back resend.
+   * - acknowledge
+     - Acknowledge outbound frames within 0.5 us, at least every 2 us and
+       not more often than every 0.4 us.
+   * - reject
+     - Set the rejected event aside with every later unaccepted event of
+       its flow, resend the rest from the rejected sequence number, and
+       resend the set-aside events later in their order.
+   * - completion
+     - Complete each burst once, with the tag of its header, after the
+       core has finished every event of it.
+   * - bursts
+     - Take each event frame to the core it names. A burst header precedes
+       the events of its burst, and frames of different cores interleave.
+
+The device acknowledges within 0.5 us, retries after 4 us without progress,
+and declares the link down after 100 us without a clock or alignment. After
+a drop every unfinished burst of the link's cores goes back to the head of
+its flow and is handed out again, possibly to another host's core. A
+completion of such a burst that arrives after link init carries an old
+epoch and is dropped.
+
+QSPI target
+-----------
+
+The board controller reaches the registers through a QSPI target in SPI
+mode 0, sampled by the 50 MHz management clock. qspi_sck may run up to
+5 MHz. A transfer starts when qspi_cs_n falls and ends when it rises. The
+command byte comes on qspi_io[0], most significant bit first. The address
+and data come four bits per clock on qspi_io[3:0], the most significant
+nibble first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Byte
+     - Sequence after the command
+   * - write register
+     - 0x38
+     - 16-bit address (4 clocks), 32-bit data (8 clocks)
+   * - read register
+     - 0xEB
+     - 16-bit address (4 clocks), 8 turnaround clocks, 32-bit data driven
+       by the device (8 clocks)
+
+Address bits [11:0] select a 32-bit register and bits [15:12] must be zero.
+The device drives read data after each falling edge of qspi_sck from the
+first falling edge after the turnaround, and releases qspi_io after the last
+data clock. A write takes effect after its last data clock. Any other
+command byte makes the device ignore the rest of the transfer. A transfer
+cut short by qspi_cs_n rising does nothing.
+
+Two registers live in the management domain and answer at once. Every
+other address is passed to the core domain through a handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Meaning
+   * - 0xFF0
+     - domain reset
+     - Writing a one to bit 0 to 3 resets receive domain 0 to 3, bit 4 the
+       link fabric, bit 5 the core, bit 6 the SRAM domain and bit 7 the
+       management domain, each for 4 us. Reads return the last value
+       written.
+   * - 0xFF1
+     - bridge status
+     - Bit 0 is set when an access was refused because the core domain was
+       in reset, bit 1 when an access was abandoned because the core domain
+       went into reset or did not answer within 5 us. Writing a one clears
+       the bit.
+
+A refused or abandoned read returns 0xFFFFFFFF, and a refused or abandoned
+write does nothing. A read whose data is not back by the end of the
+turnaround also returns 0xFFFFFFFF, which cannot happen at 5 MHz or less.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - enqueue, dispatch, completion and drop return on one flow
+     - They take effect in the order the flow engine accepts them. In one
+       cycle the enqueue and assembler requests are accepted ahead of a
+       completion. An enqueue accepted after a dispatch that took every
+       pending event starts a new list that the next dispatch serves. A
+       completion accepted after an enqueue finds the event pending and
+       makes the flow ready. A drop return never meets a completion of the
+       same burst, because it runs only after the session has ended and the
+       completions of an ended session are dropped.
+   * - events of one flow from two hosts
+     - Their order is the order in which the enqueue unit takes them from
+       the two ingress buffers, which is free.
+   * - two assemblers on one queue
+     - Pops are served one per cycle in round robin. An assembler that
+       finds the queue already emptied chooses again. Which assembler gets
+       a given flow is free.
+   * - a register write against a counter update in the same cycle
+     - See the register map.
+   * - a reset during a transfer
+     - A frame in progress on a link whose receive or link fabric domain is
+       reset is discarded and resent by go-back-N. A QSPI transfer during a
+       management reset is aborted. A register access whose core domain
+       goes into reset is abandoned as described above.
+   * - an access in the first cycle after a reset ends
+     - The core domain accepts register accesses from the first cycle after
+       its reset, and scheduling ports accept events once the flow table
+       has been cleared, 4,096 cycles later. A link accepts frames only
+       after alignment and link init. The management domain accepts a QSPI
+       transfer that starts with qspi_cs_n falling after its reset has
+       ended.

@@ -1,0 +1,305 @@
+// Case file settings
+#include "case_config.h"
+
+#include <fstream>
+#include <sstream>
+#include <stdexcept>
+
+namespace tb {
+
+namespace {
+
+struct Line {
+    std::string file;
+    int number = 0;
+    std::vector<std::string> words;
+    size_t next = 0;
+
+    [[noreturn]] void fail(const std::string& message) const {
+        throw std::runtime_error(file + ":" + std::to_string(number) + ": " + message);
+    }
+    bool more() const { return next < words.size(); }
+    std::string word() {
+        if (!more()) fail("missing value");
+        return words[next++];
+    }
+    bool take(const std::string& keyword) {
+        if (more() && words[next] == keyword) {
+            next++;
+            return true;
+        }
+        return false;
+    }
+    void done() const {
+        if (more()) fail("unexpected '" + words[next] + "'");
+    }
+
+    double number_value(const std::string& text, const std::string& what) const {
+        try {
+            size_t used = 0;
+            double value = std::stod(text, &used);
+            if (used != text.size()) fail("bad " + what + " '" + text + "'");
+            return value;
+        } catch (const std::logic_error&) {
+            fail("bad " + what + " '" + text + "'");
+        }
+    }
+
+    // Times carry a unit: ps, ns, us or ms
+    double time() {
+        std::string text = word();
+        static const struct { const char* suffix; double scale; } units[] = {
+            {"ps", 1}, {"ns", 1e3}, {"us", 1e6}, {"ms", 1e9}};
+        for (const auto& unit : units) {
+            std::string suffix = unit.suffix;
+            if (text.size() > suffix.size() && text.compare(text.size() - suffix.size(), suffix.size(), suffix) == 0)
+                return number_value(text.substr(0, text.size() - suffix.size()), "time") * unit.scale;
+        }
+        fail("time '" + text + "' needs a unit (ps, ns, us, ms)");
+    }
+
+    // Rates may carry k or M
+    double rate() {
+        std::string text = word();
+        double scale = 1;
+        if (!text.empty() && (text.back() == 'k' || text.back() == 'M')) {
+            scale = text.back() == 'k' ? 1e3 : 1e6;
+            text.pop_back();
+        }
+        return number_value(text, "rate") * scale;
+    }
+
+    double real() { return number_value(word(), "number"); }
+
+    long integer() {
+        std::string text = word();
+        double value = number_value(text, "integer");
+        if (value != double(long(value))) fail("'" + text + "' is not an integer");
+        return long(value);
+    }
+};
+
+std::vector<int> parse_list(Line& line, int limit) {
+    std::vector<int> values;
+    while (line.more()) {
+        std::string text = line.word();
+        size_t dash = text.find('-');
+        long first = 0, last = 0;
+        try {
+            if (dash == std::string::npos) {
+                first = last = std::stol(text);
+            } else {
+                first = std::stol(text.substr(0, dash));
+                last = std::stol(text.substr(dash + 1));
+            }
+        } catch (const std::logic_error&) {
+            line.fail("bad list item '" + text + "'");
+        }
+        if (first < 0 || last >= limit || first > last) line.fail("list item '" + text + "' out of range");
+        for (long value = first; value <= last; value++) values.push_back(int(value));
+    }
+    return values;
+}
+
+void parse_host(Config& config, Line& line) {
+    std::string which = line.word();
+    std::vector<int> hosts;
+    if (which == "all") {
+        for (int h = 0; h < HOSTS; h++) hosts.push_back(h);
+    } else {
+        long h = line.number_value(which, "host");
+        if (h < 0 || h >= HOSTS) line.fail("host must be 0 to 3 or all");
+        hosts.push_back(int(h));
+    }
+    std::string key = line.word();
+    size_t resume = line.next;
+    for (int h : hosts) {
+        line.next = resume;
+        HostSettings& host = config.hosts[h];
+        if (key == "rate") {
+            double rate = line.rate();
+            if (line.take("after")) {
+                host.rate_changes.push_back({line.time(), rate});
+                host.active = true;
+            } else {
+                host.rate = rate;
+                host.active = host.rate > 0 || !host.rate_changes.empty();
+            }
+        } else if (key == "off") {
+            host.active = false;
+            host.rate = 0;
+        } else if (key == "pattern") {
+            host.pattern = line.word();
+            if (host.pattern == "groups") {
+                host.group_size = int(line.integer());
+                host.group_gap_ps = line.time();
+                if (host.group_size < 1) line.fail("group size must be at least 1");
+            } else if (host.pattern != "poisson" && host.pattern != "periodic") {
+                line.fail("pattern must be poisson, periodic or groups");
+            }
+        } else if (key == "flows") {
+            host.flows = int(line.integer());
+            if (host.flows < 1 || host.flows > 2048) line.fail("flows must be 1 to 2048");
+            host.cold_flows = 0;
+            host.cold_share = 0;
+            while (line.more()) {
+                if (line.take("skew")) {
+                    host.skew = line.real();
+                } else if (line.take("base")) {
+                    host.flow_base = int(line.integer());
+                } else if (line.take("cold")) {
+                    host.cold_flows = int(line.integer());
+                    host.cold_share = line.real();
+                    if (host.cold_share < 0 || host.cold_share > 1) line.fail("cold share must be 0 to 1");
+                } else {
+                    line.fail("expected skew, base or cold");
+                }
+            }
+        } else if (key == "ppm") {
+            host.ppm = line.real();
+            if (line.more()) {
+                host.ppm_swing = line.real();
+                host.swing_period_ps = line.time();
+            }
+        } else {
+            line.fail("unknown host setting '" + key + "'");
+        }
+        line.done();
+    }
+}
+
+Window parse_window(Line& line, int limit, const char* what) {
+    Window window;
+    window.host = int(line.integer());
+    if (window.host < 0 || window.host >= limit) line.fail(std::string(what) + " out of range");
+    if (!line.take("at")) line.fail("expected 'at'");
+    window.at_ps = line.time();
+    if (!line.take("for")) line.fail("expected 'for'");
+    window.length_ps = line.time();
+    line.done();
+    return window;
+}
+
+}  // namespace
+
+Config load_case(const std::string& path) {
+    std::ifstream input(path);
+    if (!input) throw std::runtime_error("cannot open case file " + path);
+    Config config;
+    config.path = path;
+    std::string text;
+    int number = 0;
+    while (std::getline(input, text)) {
+        number++;
+        size_t hash = text.find('#');
+        std::string comment = hash == std::string::npos ? "" : text.substr(hash + 1);
+        if (hash != std::string::npos) text = text.substr(0, hash);
+        Line line;
+        line.file = path;
+        line.number = number;
+        std::istringstream stream(text);
+        for (std::string word; stream >> word;) line.words.push_back(word);
+        if (line.words.empty()) continue;
+        std::string key = line.word();
+        if (key == "name") {
+            config.name = line.word();
+        } else if (key == "describe") {
+            std::string rest;
+            while (line.more()) rest += (rest.empty() ? "" : " ") + line.word();
+            config.description += (config.description.empty() ? "" : " ") + rest;
+        } else if (key == "seed") {
+            config.seed = uint64_t(line.integer());
+        } else if (key == "run") {
+            config.run_ps = line.time();
+        } else if (key == "drain") {
+            config.drain_ps = line.time();
+        } else if (key == "reset") {
+            config.reset_ps = line.time();
+        } else if (key == "startup") {
+            config.start_limit_ps = line.time();
+        } else if (key == "host") {
+            parse_host(config, line);
+        } else if (key == "queues") {
+            config.queues = parse_list(line, 64);
+            for (const HostSettings& host : config.hosts)
+        if (host.flows + host.cold_flows > 2048)
+            throw std::runtime_error(path + ": a host has more than 2048 flows");
+    if (config.queues.empty()) line.fail("queues needs at least one queue");
+        } else if (key == "hold") {
+            Hold hold;
+            hold.kind = line.word();
+            if (hold.kind == "fixed" || hold.kind == "exp") {
+                hold.first_ps = line.time();
+            } else if (hold.kind == "uniform") {
+                hold.first_ps = line.time();
+                hold.second_ps = line.time();
+                if (hold.second_ps < hold.first_ps) line.fail("uniform bounds reversed");
+            } else {
+                line.fail("hold must be fixed, uniform or exp");
+            }
+            if (line.take("after")) config.hold_changes.push_back({line.time(), hold});
+            else config.hold = hold;
+        } else if (key == "frame_error") {
+            while (line.more()) {
+                if (line.take("in")) config.frame_error_in = line.real();
+                else if (line.take("out")) config.frame_error_out = line.real();
+                else if (line.take("type")) config.frame_error_type = true;
+                else line.fail("expected in, out or type");
+            }
+        } else if (key == "stall") {
+            config.stalls.push_back(parse_window(line, HOSTS, "host"));
+            continue;
+        } else if (key == "drop") {
+            config.drops.push_back(parse_window(line, HOSTS, "host"));
+            continue;
+        } else if (key == "expect") {
+            std::string what = line.word();
+            if (what == "delivered_min") config.expect.delivered_min = line.integer();
+            else if (what == "latency_max") config.expect.latency_max_ps = line.time();
+            else if (what == "rate_min") config.expect.rate_min = line.rate();
+            else if (what == "rejects_min") config.expect.rejects_min = line.integer();
+            else if (what == "returned_min") config.expect.returned_min = line.integer();
+            else line.fail("unknown expectation '" + what + "'");
+        } else if (key == "requires") {
+            while (line.more()) config.requires_features.push_back(line.word());
+        } else if (key == "stub_fault") {
+            StubFault fault;
+            fault.kind = line.word();
+            if (fault.kind != "duplicate" && fault.kind != "lose" && fault.kind != "exclusive"
+                && fault.kind != "reorder")
+                line.fail("stub fault must be duplicate, lose, exclusive or reorder");
+            if (!line.take("at")) line.fail("expected 'at'");
+            fault.at_ps = line.time();
+            config.stub_faults.push_back(fault);
+        } else if (key == "stub_orphan") {
+            config.stub_orphans.push_back(parse_window(line, 64, "queue"));
+            continue;
+        } else if (key == "plusarg") {
+            config.plusargs.push_back("+" + line.word());
+        } else if (key == "report") {
+            std::string what = line.word();
+            if (what == "dispatch_gap") config.report_dispatch_gap = true;
+            else if (what == "rate_timeline") config.rate_timeline_ps = line.time();
+            else line.fail("unknown report '" + what + "'");
+        } else if (key == "resend_idles") {
+            config.resend_idles = int(line.integer());
+        } else if (key == "rx_window") {
+            config.rx_setup_ps = line.time();
+            config.rx_hold_ps = line.time();
+        } else if (key == "reject_retry") {
+            config.reject_retry_ps = line.time();
+        } else {
+            line.fail("unknown keyword '" + key + "'");
+        }
+        line.done();
+        (void)comment;
+    }
+    for (const HostSettings& host : config.hosts)
+        if (host.flows + host.cold_flows > 2048)
+            throw std::runtime_error(path + ": a host has more than 2048 flows");
+    if (config.queues.empty())
+        for (int q = 0; q < 64; q++) config.queues.push_back(q);
+    return config;
+}
+
+}  // namespace tb

@@ -1,0 +1,148 @@
+// Pin-level scoreboard
+#pragma once
+
+#include <cstdint>
+#include <functional>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+#include "case_config.h"
+#include "frames.h"
+
+#ifdef TB_HAS_SCOREBOARD
+#include "scoreboard.h"
+#endif
+
+namespace tb {
+
+class Checker {
+public:
+    Checker();
+
+    // Failures
+    void error(double time_ps, const char* format, ...) __attribute__((format(printf, 3, 4)));
+    long errors() const { return error_count_; }
+
+    // Events from the hosts
+    uint32_t new_event(int host, int flow, int queue, double time_ps);
+    const EventFields& fields(uint32_t id) const { return events_[id].fields; }
+    void event_sent(uint32_t id, double first_bit_ps);
+    void event_rejected(uint32_t id);
+
+    // Bursts at the host pins; mark is the host's disturbance count when the header arrived
+    int burst_started(int host, int core, int tag, int count, double header_ps);
+    void burst_event(int burst, const Descriptor& descriptor, double time_ps);
+    bool burst_complete(int burst) const;
+    void burst_abandoned(int burst, double time_ps);
+    void completion_sent(int burst, double time_ps);
+    void completion_accepted(int burst, double time_ps);
+
+    // Session changes seen by a host
+    void host_disturbed(int host) { disturbances_[host]++; }
+    void session_renewed(int host, double time_ps);
+
+    // Shared scoreboard of the reference model, fed alongside this one
+    void event_accepted(uint32_t id, double time_ps);
+    void set_accept_through(std::function<void(int host, uint32_t id, double time_ps)> accept_through) {
+        accept_through_ = accept_through;
+    }
+    void link_down(int host, double time_ps);
+    void link_up(int host, double time_ps);
+    void completion_leaves(int host, int core, int tag, double time_ps);
+    bool shared_scoreboard() const;
+    long shared_violations(double time_ps);
+    void shared_summary(FILE* out) const;
+
+    // Measurement window and final checks
+    void set_window(double start_ps, double end_ps) { window_start_ = start_ps; window_end_ = end_ps; }
+    long outstanding() const { return generated_ - completed_; }
+    bool drained() const { return outstanding() == 0; }
+    void final_check(double time_ps);
+    void report(FILE* out, const Config& config) const;
+    double latency_max_ps() const { return latency_max_; }
+    long delivered() const { return delivered_; }
+    long completed() const { return completed_; }
+    long rejects() const { return rejects_; }
+    long returned_bursts() const { return returned_bursts_; }
+    double window_rate() const;
+
+private:
+    enum BurstState { RECEIVING, HELD, COMPLETION_SENT, ACCEPTED, RETURNED };
+
+    struct EventRecord {
+        EventFields fields;
+        int host = 0;
+        double first_bit_ps = -1;
+        int sends = 0;
+        bool free_flow = false;
+        int deliveries = 0;
+    };
+
+    struct FlowRecord {
+        int host = 0;
+        std::vector<uint32_t> ids;
+        uint32_t committed = 0;
+        uint32_t first_sent = 0;
+        int current = -1;
+    };
+
+    struct BurstRecord {
+        int host = 0;
+        int core = 0;
+        int tag = 0;
+        int count = 0;
+        int received = 0;
+        int flow = -1;
+        uint32_t first_index = 0;
+        BurstState state = RECEIVING;
+        long mark = 0;
+        bool inferred_accepted = false;
+        bool inferred_returned = false;
+        double header_ps = 0;
+        double completion_ps = 0;
+    };
+
+    struct SharedBurstKey {
+        int core;
+        int tag;
+    };
+
+    void dispatch_gap_report(FILE* out) const;
+    void start_flow_burst(int burst, BurstRecord& record, const EventFields& fields, double time_ps);
+    void commit(BurstRecord& record);
+
+    std::vector<EventRecord> events_;
+    std::vector<bool> accepted_;
+    std::function<void(int, uint32_t, double)> accept_through_;
+#ifdef TB_HAS_SCOREBOARD
+    sched::Scoreboard shared_;
+#endif
+    std::unordered_map<int, FlowRecord> flows_;
+    std::vector<BurstRecord> bursts_;
+    std::vector<int> open_bursts_[HOSTS];
+    long disturbances_[HOSTS] = {0, 0, 0, 0};
+
+    long error_count_ = 0;
+    long generated_ = 0;
+    long delivered_ = 0;
+    long completed_ = 0;
+    long delivered_in_window_ = 0;
+    std::vector<double> first_deliveries_ps_;
+    long bursts_delivered_ = 0;
+    long burst_events_ = 0;
+    long rejects_ = 0;
+    long returned_bursts_ = 0;
+    double window_start_ = 0;
+    double window_end_ = 0;
+
+    // Free-flow latency, 25 ns bins to 3 us
+    static constexpr int BINS = 120;
+    static constexpr double BIN_PS = 25e3;
+    long latency_bins_[BINS + 1] = {};
+    long latency_count_ = 0;
+    double latency_sum_ = 0;
+    double latency_max_ = 0;
+};
+
+}  // namespace tb

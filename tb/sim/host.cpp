@@ -1,0 +1,622 @@
+// Host model: link PHY, link layer, traffic and four cores
+#include "host.h"
+
+#include <cmath>
+#include <cstdio>
+
+namespace tb {
+
+namespace {
+constexpr double NOMINAL_PERIOD_PS = 1e6 / 300.0;
+constexpr double RETRY_TIMEOUT_PS = 4e6;
+constexpr double ACK_DELAY_PS = 0.25e6;
+constexpr double ACK_INTERVAL_PS = 1.5e6;
+constexpr double INIT_INTERVAL_PS = 2e6;
+constexpr double SESSION_LOSS_PS = 20e6;
+constexpr size_t WINDOW = 15;
+constexpr int ALIGN_IDLES = 64;
+constexpr int LOSS_FRAMES = 16;
+}  // namespace
+
+Host::Host(int index, const Config& config, Checker& checker, uint64_t seed)
+    : index_(index), config_(config), settings_(config.hosts[index]), checker_(checker), random_(seed) {
+    // Start each host at its own phase
+    bit_start_ps_ = std::uniform_real_distribution<double>(0, NOMINAL_PERIOD_PS)(random_);
+    next_pin_ps_ = uint64_t(std::llround(bit_start_ps_));
+
+    // Weight the host's flows by a Zipf law
+    for (int i = 0; i < settings_.flows; i++) flow_weights_.push_back(1.0 / std::pow(i + 1.0, settings_.skew));
+    flow_choice_ = std::discrete_distribution<int>(flow_weights_.begin(), flow_weights_.end());
+}
+
+double Host::period_ps(double now) const {
+    double ppm = settings_.ppm;
+    if (settings_.ppm_swing != 0) ppm += settings_.ppm_swing * std::sin(2 * M_PI * now / settings_.swing_period_ps + index_);
+    return NOMINAL_PERIOD_PS / (1 + ppm * 1e-6);
+}
+
+bool Host::in_window(const std::vector<Window>& windows, double now, double* end) const {
+    for (const Window& window : windows) {
+        if (window.host == index_ && now >= window.at_ps && now < window.at_ps + window.length_ps) {
+            if (end) *end = window.at_ps + window.length_ps;
+            return true;
+        }
+    }
+    return false;
+}
+
+// Alternate a data change at the bit start with a clock edge a quarter period later
+void Host::fire(uint64_t now_ps) {
+    double now = double(now_ps);
+    double period = period_ps(now);
+    double drop_end = 0;
+    if (edge_next_) {
+        if (!clock_ && in_window(config_.drops, now, &drop_end)) {
+            // Hold the clock low through the drop
+            if (!dropped_) drop_begin(now);
+            bit_start_ps_ = drop_end;
+            edge_next_ = false;
+        } else {
+            if (dropped_) {
+                dropped_ = false;
+                bit_in_word_ = 0;
+                restart(now);
+            }
+            clock_ = !clock_;
+            bit_start_ps_ += period / 2;
+            edge_next_ = false;
+        }
+        next_pin_ps_ = uint64_t(std::llround(bit_start_ps_));
+        if (next_pin_ps_ <= now_ps) next_pin_ps_ = now_ps + 1;
+        return;
+    }
+    if (!dropped_) {
+        if (bit_in_word_ == 0) word_ = next_word(now);
+        unsigned bits = 0;
+        for (int lane = 0; lane < 3; lane++)
+            if ((word_ >> (4 * lane + 3 - bit_in_word_)) & 1) bits |= 1u << lane;
+        data_ = bits;
+        bit_in_word_ = (bit_in_word_ + 1) % 4;
+    }
+    edge_next_ = true;
+    next_pin_ps_ = uint64_t(std::llround(bit_start_ps_ + period / 4));
+    if (next_pin_ps_ <= now_ps) next_pin_ps_ = now_ps + 1;
+}
+
+void Host::drop_begin(double now) {
+    dropped_ = true;
+    phase_ = DOWN;
+    word_phase_ = -1;
+    for (int& run : idle_run_) run = 0;
+    rx_words_.clear();
+    tx_words_.clear();
+    tx_position_ = 0;
+    checker_.host_disturbed(index_);
+    checker_.link_down(index_, now);
+    printf("host %d: link dropped at %.3f us\n", index_, now * 1e-6);
+}
+
+void Host::restart(double now) {
+    if (phase_ != DOWN) {
+        checker_.host_disturbed(index_);
+        checker_.link_down(index_, now);
+    }
+    phase_ = ALIGNING;
+    align_words_left_ = 128;
+    printf("host %d: link restarting at %.3f us\n", index_, now * 1e-6);
+}
+
+void Host::start_traffic(double start_ps, double end_ps) {
+    traffic_on_ = settings_.active;
+    traffic_start_ps_ = start_ps;
+    traffic_end_ps_ = end_ps;
+    next_arrival_ps_ = start_ps;
+}
+
+// Offered rate, with the case's later rate changes applied in order
+double Host::rate_at(double time_ps) const {
+    double rate = settings_.rate;
+    for (const auto& change : settings_.rate_changes)
+        if (time_ps >= traffic_start_ps_ + change.first) rate = change.second;
+    return rate;
+}
+
+// Create events up to now, by pattern
+void Host::generate(double now) {
+    if (!traffic_on_) return;
+    std::uniform_real_distribution<double> unit(0, 1);
+    while (next_arrival_ps_ <= now && next_arrival_ps_ < traffic_end_ps_) {
+        double rate = rate_at(next_arrival_ps_);
+        if (rate <= 0) {
+            next_arrival_ps_ += 100e3;
+            continue;
+        }
+        int count = settings_.pattern == "groups" ? settings_.group_size : 1;
+        int base = settings_.flow_base >= 0 ? settings_.flow_base : index_ * 2048;
+        int offset = flow_choice_(random_);
+        if (settings_.cold_flows > 0 && unit(random_) < settings_.cold_share)
+            offset = settings_.flows + std::uniform_int_distribution<int>(0, settings_.cold_flows - 1)(random_);
+        int flow = (base + offset) & 0x1FFF;
+        int queue = config_.queues[(unsigned(flow) * 2654435761u >> 7) % config_.queues.size()];
+        for (int i = 0; i < count; i++) {
+            pending_events_.push_back(checker_.new_event(index_, flow, queue, next_arrival_ps_));
+            generated_++;
+        }
+        if (settings_.pattern == "periodic") next_arrival_ps_ += 1e12 / rate;
+        else if (settings_.pattern == "groups") next_arrival_ps_ += settings_.group_gap_ps * (0.5 + unit(random_));
+        else next_arrival_ps_ += -std::log(1 - unit(random_)) * 1e12 / rate;
+    }
+    if (next_arrival_ps_ >= traffic_end_ps_) traffic_on_ = false;
+}
+
+bool Host::idle() const {
+    bool cores_idle = true;
+    for (const Core& core : cores_) cores_idle = cores_idle && !core.receiving && core.held.empty();
+    return window_.empty() && pending_events_.empty() && pending_completions_.empty() && set_aside_.empty()
+        && cores_idle;
+}
+
+std::string Host::state() const {
+    static const char* names[] = {"down", "aligning", "initializing", "up"};
+    char text[256];
+    size_t aside = 0;
+    for (const auto& entry : set_aside_) aside += entry.second.size();
+    snprintf(text, sizeof text, "%s, window %zu, pending %zu, set aside %zu, credits %d", names[phase_], window_.size(),
+             pending_events_.size(), aside, credits_);
+    return text;
+}
+
+// Load a frame into the word stream, flipping one bit at the configured rate
+void Host::start_frame(const Bits& frame) {
+    Bits sent = frame;
+    if (config_.frame_error_in > 0 && std::uniform_real_distribution<double>(0, 1)(random_) < config_.frame_error_in) {
+        // Keep the type field so that the frame length stays right, unless asked
+        int top = config_.frame_error_type ? sent.width - 1 : sent.width - 3;
+        sent.flip(std::uniform_int_distribution<int>(0, top)(random_));
+        counters_.errors_injected_in++;
+    }
+    tx_words_ = to_words(sent, 12);
+    tx_position_ = 0;
+    counters_.frames_sent++;
+}
+
+uint16_t Host::next_word(double now) {
+    if (tx_position_ < tx_words_.size()) return tx_words_[tx_position_++];
+    generate(now);
+    run_cores(now);
+    release_set_aside(now);
+    if (in_window(config_.stalls, now)) return INBOUND_IDLE;
+    if (choose_frame(now)) return tx_words_[tx_position_++];
+    return INBOUND_IDLE;
+}
+
+// Pick the next frame: control first, then the sequenced window, then new frames
+bool Host::choose_frame(double now) {
+    if (phase_ == ALIGNING) {
+        if (--align_words_left_ > 0) return false;
+        phase_ = INITIALIZING;
+        next_init_request_ps_ = now;
+    }
+    if (phase_ == INITIALIZING) {
+        if (now < next_init_request_ps_) return false;
+        next_init_request_ps_ = now + INIT_INTERVAL_PS;
+        counters_.link_init_requests++;
+        start_frame(inbound_control(IN_INIT_REQUEST, 0));
+        return true;
+    }
+    if (phase_ != UP) return false;
+
+    // Lose the session when the device has sent nothing valid for a long time
+    if (now - last_rx_valid_ps_ > SESSION_LOSS_PS) {
+        counters_.session_losses++;
+        printf("host %d: no valid frame from the device for %.1f us, requesting link init\n", index_,
+               (now - last_rx_valid_ps_) * 1e-6);
+        restart(now);
+        return false;
+    }
+
+    if (!window_.empty() && next_index_ > 0 && now - last_progress_ps_ > RETRY_TIMEOUT_PS) {
+        counters_.timeouts++;
+        go_back(0, now);
+    }
+    if (resend_idles_left_ > 0) {
+        resend_idles_left_--;
+        return false;
+    }
+
+    if (retry_due_) {
+        retry_due_ = false;
+        retry_sent_ps_ = now;
+        counters_.retries_sent++;
+        start_frame(inbound_control(IN_RETRY, expected_outbound_));
+        return true;
+    }
+    if ((ack_due_ && now >= ack_due_ps_) || now - last_ack_ps_ > ACK_INTERVAL_PS) {
+        ack_due_ = false;
+        last_ack_ps_ = now;
+        start_frame(inbound_control(IN_ACK, expected_outbound_));
+        return true;
+    }
+
+    // Admit a new frame into the window, completions ahead of events
+    if (next_index_ == window_.size() && window_.size() < WINDOW) {
+        if (!pending_completions_.empty()) {
+            Completion completion = pending_completions_.front();
+            pending_completions_.pop_front();
+            Frame frame;
+            frame.core = completion.core;
+            frame.tag = completion.tag;
+            frame.burst = completion.burst;
+            window_.push_back(frame);
+        } else {
+            while (!pending_events_.empty() && set_aside_.count(checker_.fields(pending_events_.front()).flow)) {
+                uint32_t id = pending_events_.front();
+                pending_events_.pop_front();
+                set_aside_[checker_.fields(id).flow].push_back(id);
+            }
+            if (!pending_events_.empty() && credits_ > 0) {
+                Frame frame;
+                frame.is_event = true;
+                frame.id = pending_events_.front();
+                pending_events_.pop_front();
+                window_.push_back(frame);
+            }
+        }
+    }
+
+    // Send the next frame of the window
+    if (next_index_ < window_.size()) {
+        Frame& frame = window_[next_index_];
+        int sequence = (base_sequence_ + int(next_index_)) & 15;
+        if (frame.is_event) {
+            if (credits_ <= 0) return false;
+            credits_--;
+            if (frame.sent_once) counters_.resent_frames++;
+            Descriptor descriptor = make_descriptor(checker_.fields(frame.id));
+            start_frame(inbound_event(sequence, descriptor));
+            // The first bit is sampled a quarter period after it is driven
+            checker_.event_sent(frame.id, now + period_ps(now) / 4);
+        } else {
+            if (frame.sent_once) counters_.resent_frames++;
+            start_frame(inbound_completion(frame.core, sequence, frame.tag));
+            if (!frame.sent_once) {
+                checker_.completion_sent(frame.burst, now);
+                checker_.completion_leaves(index_, frame.core, frame.tag, now);
+            }
+        }
+        // Start the retry timer when this frame is the only one outstanding
+        if (next_index_ == 0) last_progress_ps_ = now;
+        frame.sent_once = true;
+        next_index_++;
+        if (next_index_ > sent_high_) sent_high_ = next_index_;
+        return true;
+    }
+    return false;
+}
+
+// Retire every frame before the named sequence number
+void Host::advance_to(int sequence, double now) {
+    size_t accepted = size_t((sequence - base_sequence_) & 15);
+    if (accepted > sent_high_) {
+        checker_.error(now, "host %d: device acknowledges sequence %d, only %zu frames from %d were sent", index_,
+                       sequence, sent_high_, base_sequence_);
+        return;
+    }
+    for (size_t i = 0; i < accepted; i++) {
+        Frame& frame = window_.front();
+        if (frame.is_event) checker_.event_accepted(frame.id, now);
+        else checker_.completion_accepted(frame.burst, now);
+        window_.pop_front();
+    }
+    base_sequence_ = sequence & 15;
+    next_index_ = next_index_ > accepted ? next_index_ - accepted : 0;
+    sent_high_ -= accepted;
+    if (accepted > 0 || window_.empty()) last_progress_ps_ = now;
+}
+
+// The device delivered an event before its acknowledge: it accepted every earlier frame too
+void Host::accept_through(uint32_t id, double now) {
+    for (size_t i = 0; i < window_.size() && i < sent_high_; i++) {
+        if (!window_[i].is_event) continue;
+        checker_.event_accepted(window_[i].id, now);
+        if (window_[i].id == id) return;
+    }
+}
+
+void Host::go_back(size_t index, double now) {
+    for (size_t i = index; i < next_index_; i++)
+        if (window_[i].is_event) credits_++;
+    if (next_index_ > index) counters_.go_backs++;
+    next_index_ = index;
+    resend_idles_left_ = config_.resend_idles;
+    last_progress_ps_ = now;
+}
+
+// Set the rejected event aside with every later unaccepted event of its flow
+void Host::reject(int sequence, double now) {
+    advance_to(sequence, now);
+    if (window_.empty() || !window_.front().is_event || next_index_ == 0) {
+        checker_.error(now, "host %d: reject names sequence %d, which is not a sent event frame", index_, sequence);
+        return;
+    }
+    int flow = checker_.fields(window_.front().id).flow;
+    checker_.event_rejected(window_.front().id);
+    go_back(0, now);
+    std::deque<uint32_t>& aside = set_aside_[flow];
+    std::deque<Frame> kept;
+    for (Frame& frame : window_) {
+        if (frame.is_event && checker_.fields(frame.id).flow == flow) aside.push_back(frame.id);
+        else kept.push_back(frame);
+    }
+    window_.swap(kept);
+    sent_high_ = 0;
+    std::deque<uint32_t> others;
+    for (uint32_t id : pending_events_) {
+        if (checker_.fields(id).flow == flow) aside.push_back(id);
+        else others.push_back(id);
+    }
+    pending_events_.swap(others);
+    set_aside_until_[flow] = now + config_.reject_retry_ps;
+}
+
+// Put set-aside events back at the head of the queue when their time has come
+void Host::release_set_aside(double now) {
+    for (auto entry = set_aside_until_.begin(); entry != set_aside_until_.end();) {
+        if (now < entry->second) {
+            ++entry;
+            continue;
+        }
+        std::deque<uint32_t>& aside = set_aside_[entry->first];
+        pending_events_.insert(pending_events_.begin(), aside.begin(), aside.end());
+        set_aside_.erase(entry->first);
+        entry = set_aside_until_.erase(entry);
+    }
+}
+
+double Host::hold_time(double now) {
+    std::uniform_real_distribution<double> unit(0, 1);
+    const Hold* chosen = &config_.hold;
+    for (const auto& change : config_.hold_changes)
+        if (traffic_start_ps_ > 0 && now >= traffic_start_ps_ + change.first) chosen = &change.second;
+    const Hold& hold = *chosen;
+    if (hold.kind == "fixed") return hold.first_ps;
+    if (hold.kind == "uniform") return hold.first_ps + unit(random_) * (hold.second_ps - hold.first_ps);
+    return -std::log(1 - unit(random_)) * hold.first_ps;
+}
+
+// Return completions whose hold time has passed
+void Host::run_cores(double now) {
+    for (int c = 0; c < CORES_PER_HOST; c++) {
+        Core& core = cores_[c];
+        for (auto held = core.held.begin(); held != core.held.end();) {
+            if (held->due > now) {
+                ++held;
+                continue;
+            }
+            pending_completions_.push_back({c, held->tag, held->burst});
+            held = core.held.erase(held);
+        }
+    }
+}
+
+// Sample on both edges of the forwarded clock, with the data as it was just before the edge
+void Host::observe(uint64_t now_ps, bool clock, unsigned data) {
+    double now = double(now_ps);
+    if (data != seen_data_) {
+        if (now - edge_ps_ < config_.rx_hold_ps && phase_ != DOWN) {
+            if (counters_.hold_violations++ == 0)
+                checker_.error(now, "host %d: outbound data changed %.0f ps after the clock edge (hold %.0f ps)",
+                               index_, now - edge_ps_, config_.rx_hold_ps);
+        }
+        data_before_ = seen_data_;
+        data_changed_ps_ = now;
+        seen_data_ = data;
+    }
+    if (clock == seen_clock_) return;
+    seen_clock_ = clock;
+    // A change at the edge itself counts as zero setup, and the old value is sampled
+    unsigned sampled = data_changed_ps_ == now ? data_before_ : seen_data_;
+    if (now - data_changed_ps_ < config_.rx_setup_ps && phase_ != DOWN) {
+        if (counters_.setup_violations++ == 0)
+            checker_.error(now, "host %d: outbound data changed %.0f ps before the clock edge (setup %.0f ps)",
+                           index_, now - data_changed_ps_, config_.rx_setup_ps);
+    }
+    edge_ps_ = now;
+    if (phase_ == DOWN) return;
+    rx_bit(now, sampled);
+}
+
+// Hunt for the idle nibble 1100 on all four lanes, then cut words at that offset
+void Host::rx_bit(double now, unsigned bits) {
+    for (int lane = 0; lane < 4; lane++) lane_history_[lane] = ((lane_history_[lane] << 1) | ((bits >> lane) & 1)) & 0xFF;
+    bit_times_[bit_count_ % 4] = now;
+    int phase = int(bit_count_ % 4);
+    bit_count_++;
+    if (word_phase_ < 0) {
+        bool idle = true;
+        for (int lane = 0; lane < 4; lane++) idle = idle && (lane_history_[lane] & 0xF) == 0xC;
+        idle_run_[phase] = idle ? idle_run_[phase] + 1 : 0;
+        if (idle_run_[phase] >= ALIGN_IDLES) {
+            word_phase_ = phase;
+            bad_run_ = 0;
+            rx_words_.clear();
+            counters_.alignments++;
+        }
+        return;
+    }
+    if (phase != word_phase_) return;
+    uint16_t word = 0;
+    for (int lane = 3; lane >= 0; lane--) word = uint16_t((word << 4) | (lane_history_[lane] & 0xF));
+    rx_word(now, word, bit_times_[(bit_count_ - 4) % 4]);
+}
+
+void Host::rx_word(double now, uint16_t word, double first_bit_ps) {
+    if (rx_words_.empty()) {
+        rx_length_ = outbound_length(word);
+        if (rx_length_ == 0) {
+            if (word != OUTBOUND_IDLE) {
+                counters_.bad_frames++;
+                if (++bad_run_ >= LOSS_FRAMES) {
+                    word_phase_ = -1;
+                    for (int& run : idle_run_) run = 0;
+                }
+            }
+            return;
+        }
+        rx_first_bit_ps_ = first_bit_ps;
+        rx_flip_bit_ = -1;
+        if (config_.frame_error_out > 0 && std::uniform_real_distribution<double>(0, 1)(random_) < config_.frame_error_out) {
+            // The type and kind bits set an outbound frame's length, so keep them unless asked
+            int first = config_.frame_error_type ? 0 : 5;
+            rx_flip_bit_ = std::uniform_int_distribution<int>(first, rx_length_ * 16 - 1)(random_);
+            counters_.errors_injected_out++;
+            if (rx_flip_bit_ < 16) {
+                word ^= uint16_t(0x8000 >> rx_flip_bit_);
+                rx_length_ = outbound_length(word);
+                if (rx_length_ == 0) rx_length_ = 1;
+            }
+        }
+    } else if (rx_flip_bit_ >= 0 && rx_flip_bit_ / 16 == int(rx_words_.size())) {
+        word ^= uint16_t(0x8000 >> (rx_flip_bit_ % 16));
+    }
+    rx_words_.push_back(word);
+    if (int(rx_words_.size()) < rx_length_) return;
+    std::vector<uint16_t> words;
+    words.swap(rx_words_);
+    rx_frame(now, words, rx_first_bit_ps_);
+}
+
+void Host::rx_discard(double now) {
+    counters_.discarded++;
+    if (phase_ != UP) return;
+    if (!retry_blocked_ || now - retry_sent_ps_ > RETRY_TIMEOUT_PS) {
+        retry_due_ = true;
+        retry_blocked_ = true;
+    }
+}
+
+void Host::rx_frame(double now, const std::vector<uint16_t>& words, double first_bit_ps) {
+    Bits frame = from_words(words, 16);
+    int type = int(frame.get(frame.width - 1, frame.width - 2));
+    bool good = frame.width >= 32 && check_code_good(frame);
+    if (!good) {
+        counters_.bad_frames++;
+        if (++bad_run_ >= LOSS_FRAMES) {
+            word_phase_ = -1;
+            for (int& run : idle_run_) run = 0;
+        }
+        if (type != CONTROL) rx_discard(now);
+        return;
+    }
+    bad_run_ = 0;
+    if (type == CONTROL) {
+        int kind = int(frame.get(frame.width - 3, frame.width - 5));
+        if (kind == OUT_INIT && frame.width == 64) {
+            link_init(now, frame);
+            return;
+        }
+        if (phase_ != UP) return;
+        last_rx_valid_ps_ = now;
+        int value = int(frame.get(26, 23));
+        if (kind == OUT_ACK) {
+            advance_to(value, now);
+            int freed = int(frame.get(22, 14));
+            credits_ += (freed - last_freed_) & 511;
+            last_freed_ = freed;
+        } else if (kind == OUT_RETRY) {
+            counters_.retries_received++;
+            advance_to(value, now);
+            if (!window_.empty()) go_back(0, now);
+        } else if (kind == OUT_REJECT) {
+            counters_.rejects_received++;
+            reject(value, now);
+        } else {
+            checker_.error(now, "host %d: unknown outbound control kind %d", index_, kind);
+        }
+        return;
+    }
+
+    // Accept sequenced frames in order only
+    if (phase_ != UP) return;
+    int sequence = int(frame.get(frame.width - 5, frame.width - 8));
+    if (sequence != expected_outbound_) {
+        rx_discard(now);
+        return;
+    }
+    expected_outbound_ = (expected_outbound_ + 1) & 15;
+    retry_blocked_ = false;
+    last_rx_valid_ps_ = now;
+    if (!ack_due_) {
+        ack_due_ = true;
+        ack_due_ps_ = now + ACK_DELAY_PS;
+    }
+    if (type == TYPE_01) deliver_header(now, frame, first_bit_ps);
+    else deliver_event(now, frame);
+}
+
+// Adopt the device's numbering and credits, resend every frame it did not accept
+void Host::link_init(double now, const Bits& frame) {
+    if (phase_ != INITIALIZING && phase_ != UP) return;
+    int next_inbound = int(frame.get(58, 55));
+    int next_outbound = int(frame.get(54, 51));
+    int free_slots = int(frame.get(50, 42));
+    int epoch = int(frame.get(41, 36));
+    if (phase_ == UP) {
+        checker_.host_disturbed(index_);
+        checker_.link_down(index_, now);
+    }
+    advance_to(next_inbound, now);
+    base_sequence_ = next_inbound;
+    checker_.session_renewed(index_, now);
+    checker_.link_up(index_, now);
+
+    // Cores drop every burst of the old session
+    for (Core& core : cores_) {
+        core.receiving = false;
+        core.held.clear();
+    }
+    next_index_ = 0;
+    sent_high_ = 0;
+    credits_ = free_slots;
+    last_freed_ = 0;
+    expected_outbound_ = next_outbound;
+    retry_due_ = false;
+    retry_blocked_ = false;
+    ack_due_ = false;
+    last_progress_ps_ = now;
+    last_rx_valid_ps_ = now;
+    last_ack_ps_ = now;
+    phase_ = UP;
+    ever_up_ = true;
+    counters_.link_inits++;
+    if (free_slots > 256) checker_.error(now, "host %d: link init offers %d credits", index_, free_slots);
+    printf("host %d: link up at %.3f us, epoch %d, inbound from %d, outbound from %d, %d credits, %zu frames to resend\n",
+           index_, now * 1e-6, epoch, next_inbound, next_outbound, free_slots, window_.size());
+}
+
+void Host::deliver_header(double now, const Bits& frame, double first_bit_ps) {
+    int core_index = int(frame.get(29, 28));
+    Core& core = cores_[core_index];
+    if (core.receiving)
+        checker_.error(now, "host %d core %d: burst header before the previous burst was complete", index_, core_index);
+    core.receiving = true;
+    core.count = int(frame.get(23, 21)) + 1;
+    core.tag = int(frame.get(20, 8));
+    core.received = 0;
+    core.burst = checker_.burst_started(index_, core_index, core.tag, core.count, first_bit_ps);
+}
+
+void Host::deliver_event(double now, const Bits& frame) {
+    int core_index = int(frame.get(141, 140));
+    Core& core = cores_[core_index];
+    if (!core.receiving) {
+        checker_.error(now, "host %d core %d: event frame without a burst header", index_, core_index);
+        return;
+    }
+    checker_.burst_event(core.burst, descriptor_of(frame), now);
+    if (++core.received < core.count) return;
+    core.receiving = false;
+    core.held.push_back({core.burst, core.tag, now + hold_time(now)});
+}
+
+}  // namespace tb

@@ -1,0 +1,197 @@
+// Host model: link PHY, link layer, traffic and four cores
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "case_config.h"
+#include "checker.h"
+#include "frames.h"
+
+namespace tb {
+
+struct HostCounters {
+    long frames_sent = 0;
+    long resent_frames = 0;
+    long go_backs = 0;
+    long timeouts = 0;
+    long retries_sent = 0;
+    long retries_received = 0;
+    long rejects_received = 0;
+    long link_init_requests = 0;
+    long link_inits = 0;
+    long errors_injected_in = 0;
+    long errors_injected_out = 0;
+    long discarded = 0;
+    long bad_frames = 0;
+    long alignments = 0;
+    long setup_violations = 0;
+    long hold_violations = 0;
+    long session_losses = 0;
+};
+
+class Host {
+public:
+    Host(int index, const Config& config, Checker& checker, uint64_t seed);
+
+    // Inbound pins, driven by the host
+    uint64_t next_pin_time() const { return next_pin_ps_; }
+    void fire(uint64_t now);
+    bool clock_pin() const { return clock_; }
+    unsigned data_pins() const { return data_; }
+
+    // Outbound pins, sampled by the host
+    void observe(uint64_t now, bool clock, unsigned data);
+
+    // Run control
+    bool up() const { return phase_ == UP; }
+    bool ever_up() const { return ever_up_; }
+    void start_traffic(double start_ps, double end_ps);
+    bool idle() const;
+    std::string state() const;
+    const HostCounters& counters() const { return counters_; }
+    long generated() const { return generated_; }
+    void accept_through(uint32_t id, double now);
+
+private:
+    enum Phase { DOWN, ALIGNING, INITIALIZING, UP };
+
+    struct Frame {
+        bool is_event = false;
+        uint32_t id = 0;
+        int core = 0;
+        int tag = 0;
+        int burst = -1;
+        bool sent_once = false;
+    };
+
+    struct Completion {
+        int core;
+        int tag;
+        int burst;
+    };
+
+    struct Core {
+        bool receiving = false;
+        int burst = -1;
+        int count = 0;
+        int received = 0;
+        int tag = 0;
+        struct Held {
+            int burst;
+            int tag;
+            double due;
+        };
+        std::deque<Held> held;
+    };
+
+    // PHY
+    double period_ps(double now) const;
+    void drop_begin(double now);
+    bool in_window(const std::vector<Window>& windows, double now, double* end = nullptr) const;
+    void rx_bit(double now, unsigned bits);
+    void rx_word(double now, uint16_t word, double first_bit_ps);
+
+    // Link layer, transmit side
+    uint16_t next_word(double now);
+    void start_frame(const Bits& frame);
+    bool choose_frame(double now);
+    void generate(double now);
+    double rate_at(double time_ps) const;
+    void advance_to(int sequence, double now);
+    void go_back(size_t index, double now);
+    void reject(int sequence, double now);
+    void restart(double now);
+    void release_set_aside(double now);
+
+    // Link layer, receive side
+    void rx_frame(double now, const std::vector<uint16_t>& words, double first_bit_ps);
+    void rx_discard(double now);
+    void link_init(double now, const Bits& frame);
+    void deliver_header(double now, const Bits& frame, double first_bit_ps);
+    void deliver_event(double now, const Bits& frame);
+    void run_cores(double now);
+    double hold_time(double now);
+
+    int index_;
+    const Config& config_;
+    const HostSettings& settings_;
+    Checker& checker_;
+    std::mt19937_64 random_;
+    HostCounters counters_;
+
+    // PHY transmit state
+    double bit_start_ps_ = 0;
+    bool edge_next_ = false;
+    uint64_t next_pin_ps_ = 0;
+    bool clock_ = false;
+    unsigned data_ = 0;
+    int bit_in_word_ = 0;
+    uint16_t word_ = INBOUND_IDLE;
+    bool dropped_ = false;
+
+    // PHY receive state
+    bool seen_clock_ = false;
+    unsigned seen_data_ = 0;
+    unsigned data_before_ = 0;
+    double data_changed_ps_ = -1e18;
+    double edge_ps_ = -1e18;
+    unsigned lane_history_[4] = {0, 0, 0, 0};
+    double bit_times_[4] = {0, 0, 0, 0};
+    long bit_count_ = 0;
+    int idle_run_[4] = {0, 0, 0, 0};
+    int word_phase_ = -1;
+    int bad_run_ = 0;
+    std::vector<uint16_t> rx_words_;
+    double rx_first_bit_ps_ = 0;
+    int rx_length_ = 0;
+    int rx_flip_bit_ = -1;
+
+    // Link state
+    Phase phase_ = ALIGNING;
+    bool ever_up_ = false;
+    int align_words_left_ = 128;
+    double next_init_request_ps_ = 0;
+    std::vector<uint16_t> tx_words_;
+    size_t tx_position_ = 0;
+    int resend_idles_left_ = 0;
+
+    std::deque<Frame> window_;
+    int base_sequence_ = 0;
+    size_t next_index_ = 0;
+    size_t sent_high_ = 0;
+    double last_progress_ps_ = 0;
+    int credits_ = 0;
+    int last_freed_ = 0;
+
+    std::deque<uint32_t> pending_events_;
+    std::deque<Completion> pending_completions_;
+    std::map<int, std::deque<uint32_t>> set_aside_;
+    std::map<int, double> set_aside_until_;
+
+    int expected_outbound_ = 0;
+    bool retry_due_ = false;
+    double retry_sent_ps_ = -1e18;
+    bool retry_blocked_ = false;
+    bool ack_due_ = false;
+    double ack_due_ps_ = 0;
+    double last_ack_ps_ = 0;
+    double last_rx_valid_ps_ = 0;
+
+    Core cores_[CORES_PER_HOST];
+
+    // Traffic
+    bool traffic_on_ = false;
+    double traffic_start_ps_ = 0;
+    double traffic_end_ps_ = 0;
+    double next_arrival_ps_ = 0;
+    long generated_ = 0;
+    std::vector<double> flow_weights_;
+    std::discrete_distribution<int> flow_choice_;
+};
+
+}  // namespace tb

@@ -1,0 +1,436 @@
+// Link transmitter
+`default_nettype none
+
+module link_transmitter (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         power_on_reset,
+
+    // Frame FIFO, kind in [130], core in [129:128], payload below
+    input  wire         fifo_valid,
+    input  wire [130:0] fifo_data,
+    output wire         fifo_pop,
+
+    // Session and link init fields
+    input  wire         in_session,
+    input  wire         link_init_owed,
+    output wire         link_init_sent,
+    input  wire [5:0]   epoch,
+    input  wire [3:0]   expected,
+    input  wire [8:0]   free_slots,
+    input  wire [8:0]   freed,
+
+    // Control frames
+    input  wire         ack_request,
+    output wire         ack_sent,
+    input  wire         nak_owed,
+    input  wire         nak_reject,
+    output wire         nak_sent,
+    input  wire         ack_received,
+    input  wire         retry_received,
+    input  wire [3:0]   received_number,
+
+    output reg  [15:0]  tx_word,
+    output reg  [7:0]   frames_taken,
+    output reg          count_retry_sent
+);
+
+    localparam [15:0] IDLE_WORD = 16'hCCCC;
+
+    // 4 us at 150 MHz
+    localparam [9:0] ACK_TIMEOUT = 10'd600;
+
+    integer i, j, n, r;
+
+    // Move frames from the FIFO into two slots per core. The slot path and
+    // the taken counts survive a link reset, so they stay in step with the
+    // assembler; the slots are flushed afterwards because no session is up.
+    reg  [1:0]   slot_count [0:3];
+    reg  [3:0]   slot_write_index;
+    reg  [3:0]   slot_read_index;
+    reg  [127:0] slot_memory [0:7];
+    reg  [7:0]   slot_event;
+
+    // Hold the FIFO head in a register
+    reg          holding_valid;
+    reg  [130:0] holding;
+
+    // Room is registered from the counts. Slot writes are at least two
+    // cycles apart and takes only make room, so it is never optimistic.
+    reg  [3:0]   slot_room;
+    wire [1:0]   holding_core = holding[129:128];
+    wire         slot_write   = holding_valid && slot_room[holding_core];
+
+    always @(posedge clk)
+        for (r = 0; r < 4; r = r + 1)
+            slot_room[r] <= slot_count[r] != 2'd2;
+
+    assign fifo_pop = fifo_valid && !holding_valid;
+
+    always @(posedge clk)
+        if (fifo_pop)
+            holding <= fifo_data;
+
+    always @(posedge clk)
+        if (slot_write) begin
+            slot_memory[{holding_core, slot_write_index[holding_core]}] <= holding[127:0];
+            slot_event[{holding_core, slot_write_index[holding_core]}]  <= holding[130];
+        end
+
+    // Pick the next core round robin, one cycle ahead
+    reg        pick_valid;
+    reg  [1:0] pick_core;
+    reg  [1:0] last_core;
+    wire       took;
+    reg        found;
+    reg  [1:0] candidate;
+    reg  [1:0] chosen;
+
+    always @(*) begin
+        found  = 1'b0;
+        chosen = last_core;
+        for (i = 1; i <= 4; i = i + 1) begin
+            candidate = last_core + i[1:0];
+            if (!found && slot_count[candidate] != 2'd0) begin
+                found  = 1'b1;
+                chosen = candidate;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        pick_valid <= found;
+        pick_core  <= chosen;
+    end
+
+    wire [2:0] pick_address = {pick_core, slot_read_index[pick_core]};
+
+    wire pick_event = slot_event[pick_address];
+
+    // Sequence window. The flags are registered, and a frame is chosen only
+    // when the window did not change at the last edge, so they are current.
+    reg  [3:0] sent_end;
+    reg  [3:0] base;
+    reg  [3:0] send_position;
+    reg        kind_table [0:15];
+    reg        window_open;
+    reg        replay_pending;
+    reg        replay_event;
+    reg        changed;
+    reg        timeout;
+    reg        apply_ack;
+
+    wire [3:0] outstanding = sent_end - base;
+
+    always @(posedge clk) begin
+        window_open    <= outstanding != 4'd15;
+        replay_pending <= send_position != sent_end;
+        replay_event   <= kind_table[send_position];
+    end
+
+    // Choose link init, control, resent or new frame
+    reg        staging_valid;
+    reg        load_pending;
+    wire       s0_take;
+
+    wire choose           = in_session && !staging_valid && !load_pending && !changed &&
+                            !ack_received && !retry_received && !apply_ack && !timeout;
+    wire choose_link_init = choose && link_init_owed;
+    wire choose_control   = choose && !link_init_owed && (nak_owed || ack_request);
+    wire choose_sequenced = choose && !link_init_owed && !nak_owed && !ack_request;
+    wire choose_replay    = choose_sequenced && replay_pending;
+    wire choose_new       = choose_sequenced && !replay_pending && window_open && pick_valid && !took;
+    wire flush            = !in_session && pick_valid && !took;
+    wire take             = choose_new || flush;
+
+    // Apply a take to the slot state in the next cycle, and take again only
+    // once the pick has seen it
+    reg        take_pending;
+    reg  [1:0] take_core;
+    reg        take_settling;
+
+    assign took = take_pending || take_settling;
+
+    reg        load_link_init;
+    reg        load_control;
+    reg        load_replay;
+    reg        load_new;
+    reg        load_event;
+    reg  [3:0] load_number;
+    reg  [1:0] load_core;
+    reg  [2:0] load_address;
+
+    always @(posedge clk) begin
+        load_pending   <= !reset && (choose_link_init || choose_control || choose_replay || choose_new);
+        load_link_init <= choose_link_init;
+        load_control   <= choose_control;
+        load_replay    <= choose_replay;
+        load_new       <= choose_new;
+        load_event     <= choose_replay ? replay_event : pick_event;
+        load_number    <= choose_replay ? send_position : sent_end;
+        load_core      <= pick_core;
+        load_address   <= pick_address;
+    end
+
+    // Load the staging register. Control fields are read here, in the same
+    // cycle as the strobes that tell their owners.
+    reg  [143:0] staging_frame;
+    reg  [3:0]   staging_last;
+    reg          staging_replay;
+    reg          staging_store;
+    reg  [3:0]   staging_number;
+
+    wire [127:0] slot_frame = slot_memory[load_address];
+    wire         load       = load_pending && in_session;
+
+    assign link_init_sent = load && load_link_init;
+    assign nak_sent       = load && load_control && nak_owed;
+    assign ack_sent       = load && load_control && !nak_owed;
+
+    always @(posedge clk) begin
+        if (reset || !in_session)
+            staging_valid <= 1'b0;
+        else if (load)
+            staging_valid <= 1'b1;
+        else if (s0_take)
+            staging_valid <= 1'b0;
+    end
+
+    always @(posedge clk)
+        if (load_pending) begin
+            staging_replay <= load_replay;
+            staging_store  <= load_new;
+            staging_number <= load_number;
+            staging_last   <= load_link_init ? 4'd3 : (load_replay || load_new) && load_event ? 4'd8 : 4'd1;
+            if (load_link_init)
+                staging_frame <= {2'b00, 3'b100, expected, load_number, free_slots, epoch, 28'd0, 88'd0};
+            else if (load_control)
+                staging_frame <= {2'b00, nak_owed ? (nak_reject ? 3'b011 : 3'b001) : 3'b000, expected,
+                                  nak_owed ? 9'd0 : freed, 6'd0, 120'd0};
+            else if (load_event)
+                staging_frame <= {2'b10, load_core, load_number, slot_frame, 8'd0};
+            else
+                staging_frame <= {2'b01, load_core, load_number, slot_frame[15:0], 120'd0};
+        end
+
+    // Take frames from the slots, counting flushed ones as taken
+    reg [1:0] gray_next [0:3];
+
+    always @(*)
+        for (j = 0; j < 4; j = j + 1)
+            case (frames_taken[2*j +: 2])
+                2'b00:   gray_next[j] = 2'b01;
+                2'b01:   gray_next[j] = 2'b11;
+                2'b11:   gray_next[j] = 2'b10;
+                default: gray_next[j] = 2'b00;
+            endcase
+
+    always @(posedge clk) begin
+        if (power_on_reset) begin
+            holding_valid    <= 1'b0;
+            for (n = 0; n < 4; n = n + 1)
+                slot_count[n] <= 2'd0;
+            slot_write_index <= 4'd0;
+            slot_read_index  <= 4'd0;
+            frames_taken     <= 8'd0;
+            last_core        <= 2'd0;
+            take_pending     <= 1'b0;
+            take_settling    <= 1'b0;
+        end else begin
+            take_pending  <= take;
+            take_core     <= pick_core;
+            take_settling <= take_pending;
+            holding_valid <= fifo_pop || (holding_valid && !slot_write);
+            for (n = 0; n < 4; n = n + 1)
+                slot_count[n] <= slot_count[n]
+                                 + (slot_write && holding_core == n[1:0] ? 2'd1 : 2'd0)
+                                 - (take_pending && take_core == n[1:0] ? 2'd1 : 2'd0);
+            if (slot_write)
+                slot_write_index[holding_core] <= ~slot_write_index[holding_core];
+            if (take_pending) begin
+                slot_read_index[take_core]     <= ~slot_read_index[take_core];
+                frames_taken[2*take_core +: 2] <= gray_next[take_core];
+                last_core                      <= take_core;
+            end
+        end
+    end
+
+    always @(posedge clk)
+        if (choose_new)
+            kind_table[sent_end] <= pick_event;
+
+    // Check an acknowledge against the window as it arrives and apply it in
+    // the next cycle. Nothing else moves the window in between, because
+    // inbound frames are two cycles apart and no frame is chosen meanwhile.
+    wire [3:0] advance = received_number - base;
+
+    reg        apply_retry;
+    reg        apply_behind;
+    reg        apply_progress;
+    reg  [3:0] apply_number;
+    reg  [9:0] ack_timer;
+    reg        window_empty;
+
+    // Hold a timeout off while an acknowledge is on its way through, so
+    // the position is never set behind the new base
+    wire       timeout_now = timeout && !ack_received && !retry_received && !apply_ack;
+
+    always @(posedge clk) begin
+        apply_ack      <= (ack_received || retry_received) && advance <= outstanding;
+        apply_retry    <= retry_received && advance <= outstanding;
+        apply_behind   <= send_position - base < advance;
+        apply_progress <= advance != 4'd0 || retry_received;
+        apply_number   <= received_number;
+        window_empty   <= outstanding == 4'd0;
+    end
+
+    always @(posedge clk) begin
+        if (power_on_reset)
+            sent_end <= 4'd0;
+        else if (choose_new)
+            sent_end <= sent_end + 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (reset || !in_session) begin
+            base          <= sent_end;
+            send_position <= sent_end;
+        end else begin
+            if (apply_ack)
+                base <= apply_number;
+            if (apply_retry || (apply_ack && apply_behind))
+                send_position <= apply_number;
+            else if (timeout_now)
+                send_position <= base;
+            else if (choose_replay || choose_new)
+                send_position <= send_position + 1'b1;
+        end
+        changed <= apply_ack || timeout_now || choose_replay || choose_new;
+    end
+
+    always @(posedge clk) begin
+        if (reset || !in_session || window_empty || timeout_now || (apply_ack && apply_progress)) begin
+            ack_timer <= 10'd0;
+            timeout   <= 1'b0;
+        end else begin
+            if (!timeout)
+                ack_timer <= ack_timer + 1'b1;
+            timeout <= timeout || ack_timer == ACK_TIMEOUT - 1'b1;
+        end
+    end
+
+    // Serialize: S0 shifts the frame out and runs the check code, S1 writes
+    // new frames to the retry buffer and reads resent ones, S2 waits for the
+    // second read register, S3 drives the PHY
+    reg          s0_active;
+    reg          s0_at_last;
+    reg  [143:0] s0_shift;
+    reg  [3:0]   s0_index;
+    reg  [3:0]   s0_last;
+    reg          s0_replay;
+    reg          s0_store;
+    reg  [3:0]   s0_number;
+    reg  [7:0]   s0_crc;
+    wire [7:0]   crc_word;
+    wire [7:0]   crc_final;
+
+    wire s0_end = !s0_active || s0_at_last;
+    assign s0_take = s0_end && staging_valid;
+
+    crc8 #(.WIDTH(16)) word_crc (
+        .crc (s0_crc),
+        .data(s0_shift[143:128]),
+        .next(crc_word)
+    );
+
+    crc8 #(.WIDTH(8)) final_crc (
+        .crc (s0_crc),
+        .data(s0_shift[143:136]),
+        .next(crc_final)
+    );
+
+    always @(posedge clk) begin
+        if (reset) begin
+            s0_active  <= 1'b0;
+            s0_at_last <= 1'b0;
+        end else if (s0_take) begin
+            s0_active  <= 1'b1;
+            s0_at_last <= 1'b0;
+            s0_index   <= 4'd0;
+        end else if (s0_end) begin
+            s0_active  <= 1'b0;
+            s0_at_last <= 1'b0;
+        end else begin
+            s0_at_last <= s0_index + 1'b1 == s0_last;
+            s0_index   <= s0_index + 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s0_take) begin
+            s0_shift  <= staging_frame;
+            s0_last   <= staging_last;
+            s0_replay <= staging_replay;
+            s0_store  <= staging_store;
+            s0_number <= staging_number;
+            s0_crc    <= 8'hFF;
+        end else begin
+            s0_shift  <= {s0_shift[127:0], 16'd0};
+            s0_crc    <= crc_word;
+        end
+    end
+
+    wire [15:0] s0_word = !s0_active ? IDLE_WORD :
+                          s0_at_last ? {s0_shift[143:136], crc_final} :
+                                       s0_shift[143:128];
+
+    reg         s1_replay;
+    reg         s1_store;
+    reg  [15:0] s1_word;
+    reg  [7:0]  s1_address;
+    wire [15:0] replay_word;
+
+    always @(posedge clk) begin
+        s1_replay  <= !reset && s0_active && s0_replay;
+        s1_store   <= !reset && s0_active && s0_store;
+        s1_word    <= s0_word;
+        s1_address <= {s0_number, s0_index};
+    end
+
+    link_retry_buffer retry_buffer (
+        .clk          (clk),
+        .write_enable (s1_store),
+        .write_address(s1_address),
+        .write_data   (s1_word),
+        .read_address ({s0_number, s0_index}),
+        .read_data    (replay_word)
+    );
+
+    reg        s2_replay;
+    reg [15:0] s2_word;
+
+    always @(posedge clk) begin
+        s2_replay <= !reset && s1_replay;
+        s2_word   <= s1_word;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            tx_word <= IDLE_WORD;
+        else
+            tx_word <= s2_replay ? replay_word : s2_word;
+        count_retry_sent <= !reset && nak_sent && !nak_reject;
+    end
+
+`ifndef SYNTHESIS
+    // The assembler keeps at most two frames of a core between it and here
+    always @(posedge clk)
+        if (!power_on_reset && holding_valid && slot_count[holding_core] == 2'd2) begin
+            $display("ERROR: %m third frame for core %0d", holding_core);
+            $stop;
+        end
+`endif
+
+endmodule
+
+`default_nettype wire

@@ -364,7 +364,12 @@ until a frame has been accepted or 4 us have passed. A sender keeps at most
 it, and goes back to the oldest unacknowledged frame on a retry request that
 names it or when no acknowledge has advanced for 4 us. Each side sends an
 acknowledge within 0.5 us of accepting a frame and at least every 2 us
-while the link is up, and no more often than every 0.4 us.
+while the link is up, and no more often than every 0.4 us. The device also
+owes an acknowledge when its count of freed slots has changed. A retry
+request that names a sequence number also acknowledges every frame before
+it. An in-sequence event that finds the ingress buffer full, or a completion
+that finds the completion FIFO full, is discarded like a frame with a bad
+check code.
 
 Credits
 ~~~~~~~
@@ -408,14 +413,21 @@ arrives during a session. The host sends link init requests, about every
 2 us, until it receives a link init frame. The device answers a request only
 when it is aligned and the core has granted the link a new session, and it
 grants one only after the drop recovery of the last session has finished and
-the link epoch has been incremented.
+the link epoch has been incremented. A link init request that arrives within
+2 us of a session start is ignored, because the host may have sent it before
+the link init frame reached it.
 
 Link init carries the next inbound sequence number, the next outbound
 sequence number, the free credit count and the new epoch. The host resends
 from that inbound number every frame not yet accepted, adopts the outbound
 numbering, and sets its credits to the free count. The expected inbound
 sequence number, the ingress buffer and the count of freed slots survive the
-end of a session and a link fabric reset. The transmitter's retry buffer
+end of a session and a link fabric reset. So do the session toggles, the
+record of whether grant has been seen low, the per-core frame slots and
+their frames-taken counts, because the core domain keeps counts against
+them. The slots are flushed after the reset, since no session is up. A core
+reset ends the session of every link, because each link unit synchronizes
+the core reset and ends its session itself. The transmitter's retry buffer
 does not, because the bursts in it are returned by the drop recovery.
 
 A link that has no forwarded clock, or is not aligned, for 100 us is
@@ -494,8 +506,8 @@ Operations
    * - return
      - in-flight lists
      - Puts a burst's chain (first, last, k) back at the head: if pending
-       is not zero the link memory gets next[last] = head. Head becomes
-       first, pending grows by k, and the flow becomes ready and is appended
+       is not zero the link memory gets next[last] = head, and otherwise
+       tail becomes last. Head becomes first, pending grows by k, and the flow becomes ready and is appended
        to its queue's ready list.
 
 The walk over the link memory follows only pointers that were written before
@@ -537,13 +549,24 @@ else from the table. There are no other stalls or bypasses in the table
 path.
 
 Arbitration serves the enqueue port and the assembler ports ahead of the
-completion port, and grants the completion port at least one cycle in four.
+completion port, and grants the completion port at least one cycle in four
+of those in which it could be granted. The dispatch response port is
+shared, so at most one dispatch is accepted per cycle across both banks,
+and a dispatch can wait a cycle for its bank's turn. A ready output depends
+on the valid inputs in the same cycle, so a source raises valid without
+waiting for ready. After reset the tables are cleared for 4,097 cycles with
+every ready low. Each table word holds the 52-bit entry and a 53rd bit that
+is set while pending is not zero, which takes the zero test of pending off
+the critical path at no cost in block RAM.
 Enqueue and return operations write the link memory, and at most one of them
 enters the pipelines in a cycle, so the flow engine issues at most one
 link-memory write per cycle. That write has priority over every other writer
 of the link memory, so a pointer written by an enqueue is in memory before
 any walk can read it. Operations that can append to a ready list are held
-in S0 while the append buffer has fewer than eight free entries.
+in S0 while the append buffer has fewer than eight free entries. Up to
+eight appends can follow the last cycle in which append_space was high
+(two banks in S1 to S3 and two just accepted), so append_space must count
+every append taken up to the previous clock edge.
 
 Choice
 ~~~~~~

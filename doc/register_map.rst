@@ -1,0 +1,222 @@
+Register map
+============
+
+The scheduler's configuration, interrupt and counter registers sit in the
+core clock domain (clk_core), in the core_registers block. The management
+bridge reaches them over a register bus of 32-bit words with 12-bit word
+addresses. The configuration is cleared by the core power-on reset only, so
+a management reset or a core reset leaves scheduling as you set it.
+
+The reset values let the device run with no configuration at all. Every
+queue has priority 0, every core serves every queue, and every core may
+have four bursts in flight.
+
+Register bus
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - reg_valid
+     - in
+     - 1
+     - request, held with its fields until reg_ready
+   * - reg_ready
+     - out
+     - 1
+     - request done, high for one cycle
+   * - reg_write
+     - in
+     - 1
+     - 1 write, 0 read
+   * - reg_address
+     - in
+     - 12
+     - word address
+   * - reg_write_data
+     - in
+     - 32
+     - data to write
+   * - reg_read_data
+     - out
+     - 32
+     - data read, valid while reg_ready is high
+
+A request is taken in the first cycle in which reg_valid is high and the
+block is idle. A write takes effect at the end of the next cycle, and
+reg_ready is high in the cycle after that, so an access takes three cycles
+counted from the first cycle of reg_valid. The configuration outputs show a
+written value from the cycle in which reg_ready is high. Drop reg_valid, or
+present the next request, in the cycle after reg_ready. While the core
+reset or the core power-on reset is asserted, no request is taken and
+reg_ready stays low.
+
+Reads of an address that is not listed below return zero, and writes to it
+are ignored.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000 to 0x003
+     - QUEUE_PRIORITY n
+     - RW
+     - 0x00000000
+     - Priority of queues 16n to 16n+15. Queue 16n+i is in bits
+       [2i+1:2i], and 3 is the highest priority.
+   * - 0x010 to 0x02F
+     - QUEUE_MASK c, h at 0x010 + 2c + h
+     - RW
+     - 0xFFFFFFFF
+     - Queues that core c serves. Queue 32h+i is in bit i.
+   * - 0x030 to 0x031
+     - INFLIGHT_LIMIT n
+     - RW
+     - 0x44444444
+     - In-flight records that core 8n+i may use, in bits [4i+3:4i]. A
+       field written as 0 is stored as 1, and one written above 8 is stored
+       as 8.
+   * - 0x040
+     - SPILL_THRESHOLD
+     - RW
+     - 256
+     - Bits [13:0]. New events start to go to the spill when the free
+       store slots fall below this count.
+   * - 0x041
+     - REFILL_THRESHOLD
+     - RW
+     - 4,096
+     - Bits [13:0]. The spill drains back into the store only while the
+       free store slots are above this count.
+   * - 0x050
+     - INTERRUPT_STATUS
+     - RW1C
+     - 0x00000000
+     - Interrupt events, one bit each as listed below. Writing 1 to a bit
+       clears it.
+   * - 0x051
+     - INTERRUPT_ENABLE
+     - RW
+     - 0x0000007F
+     - The interrupt request is asserted while any status bit and its
+       enable bit are both set.
+   * - 0x060
+     - FREE_SLOTS
+     - RO
+     - 8,192
+     - Bits [13:0], free store slots.
+   * - 0x061
+     - ORPHAN_LOW
+     - RO
+     - 0x00000000
+     - Orphaned queues 0 to 31, queue i in bit i.
+   * - 0x062
+     - ORPHAN_HIGH
+     - RO
+     - 0x00000000
+     - Orphaned queues 32 to 63, queue 32+i in bit i.
+   * - 0x080 to 0x08B
+     - counters
+     - RO, write clears
+     - 0
+     - Event counters, listed below.
+
+The wide configuration is also available to the scheduler as packed
+outputs: queue_priority[127:0] holds queue q in [2q+1:2q],
+queue_mask[1023:0] holds core c in [64c+63:64c], and inflight_limit[63:0]
+holds core c in [4c+3:4c]. QUEUE_PRIORITY n drives queue_priority
+[32n+31:32n], the mask word at 0x010 + w drives queue_mask [32w+31:32w],
+and INFLIGHT_LIMIT n drives inflight_limit [32n+31:32n].
+
+Interrupts
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 3 to 0
+     - link n went down (a session ended)
+   * - 4
+     - a queue became orphaned
+   * - 5
+     - an event was read with an uncorrectable ECC error
+   * - 6
+     - a stale completion was dropped
+
+The orphan event is raised when any queue enters the orphan vector. Read
+ORPHAN_LOW and ORPHAN_HIGH to find which queues no live core serves, then
+reassign them in QUEUE_MASK. The interrupt status and enable are cleared by
+the core power-on reset only, so an event that a core reset causes is still
+seen afterwards.
+
+Counters
+--------
+
+Every counter is 32 bits wide and wraps. A write to a counter clears it,
+whatever the data. A core reset clears every counter except DISCARDED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Counts
+   * - 0x080 to 0x083
+     - ENQUEUED n
+     - events taken from the ingress buffer of link n
+   * - 0x084
+     - REFILLED
+     - events taken back from the spill
+   * - 0x085
+     - SPILLED
+     - events written to the spill
+   * - 0x086
+     - ECC_CORRECTED
+     - store reads with a corrected single-bit error
+   * - 0x087
+     - ECC_UNCORRECTABLE
+     - store reads with an uncorrectable error
+   * - 0x088
+     - QUEUE_MISMATCH
+     - events that name a queue other than their flow's
+   * - 0x089
+     - STALE_COMPLETIONS
+     - completions dropped as unknown or of an old epoch
+   * - 0x08A
+     - RETURNED
+     - returns made by the drop recovery, one for each pulse of the
+       in-flight lists
+   * - 0x08B
+     - DISCARDED
+     - events discarded by core resets
+
+DISCARDED is cleared by the core power-on reset only. In the first cycle of
+every core reset it adds the number of events then held on chip and in the
+spill (the held_events input).
+
+Simultaneous updates
+--------------------
+
+When a register write meets an update from the scheduler in the same cycle,
+the outcome is as follows.
+
+- A write that clears a counter leaves it at 1 if its event occurs in the
+  same cycle, so no event is lost.
+- A write of 1 to an INTERRUPT_STATUS bit leaves the bit set if its event
+  occurs in the same cycle.
+- A core reset cannot meet a register access, because no request is taken
+  during the reset.

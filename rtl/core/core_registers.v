@@ -1,0 +1,257 @@
+// Core configuration registers
+`default_nettype none
+
+module core_registers (
+    input  wire          clk,
+    input  wire          reset,
+    input  wire          power_on_reset,
+
+    input  wire          reg_valid,
+    output reg           reg_ready,
+    input  wire          reg_write,
+    input  wire [11:0]   reg_address,
+    input  wire [31:0]   reg_write_data,
+    output reg  [31:0]   reg_read_data,
+
+    output reg  [127:0]  queue_priority,
+    output reg  [1023:0] queue_mask,
+    output reg  [63:0]   inflight_limit,
+    output reg  [13:0]   spill_threshold,
+    output reg  [13:0]   refill_threshold,
+    output wire          interrupt_request,
+
+    input  wire [13:0]   free_slots,
+    input  wire [63:0]   orphan,
+    input  wire [3:0]    link_down,
+    input  wire [17:0]   held_events,
+
+    input  wire [3:0]    count_enqueued,
+    input  wire          count_refilled,
+    input  wire          count_spilled,
+    input  wire          count_corrected,
+    input  wire          count_uncorrectable,
+    input  wire          count_mismatch,
+    input  wire          count_stale,
+    input  wire          count_returned
+);
+
+    // Register addresses
+    localparam [11:0] SPILL_THRESHOLD  = 12'h040;
+    localparam [11:0] REFILL_THRESHOLD = 12'h041;
+    localparam [11:0] INTERRUPT_STATUS = 12'h050;
+    localparam [11:0] INTERRUPT_ENABLE = 12'h051;
+    localparam [11:0] FREE_SLOTS       = 12'h060;
+    localparam [11:0] ORPHAN_LOW       = 12'h061;
+    localparam [11:0] ORPHAN_HIGH      = 12'h062;
+    localparam [11:0] COUNTERS         = 12'h080;
+    localparam        COUNTER_COUNT    = 12;
+    localparam        DISCARDED        = 11;
+
+    // Accept a request, act on it in the next cycle and answer in the one after
+    reg        access;
+    reg        answer;
+    reg        access_write;
+    reg [11:0] access_address;
+    reg [31:0] access_data;
+
+    wire in_reset = reset || power_on_reset;
+
+    always @(posedge clk) begin
+        if (in_reset) begin
+            access    <= 1'b0;
+            answer    <= 1'b0;
+            reg_ready <= 1'b0;
+        end else begin
+            access    <= reg_valid && !access && !answer && !reg_ready;
+            answer    <= access;
+            reg_ready <= answer;
+        end
+        if (reg_valid && !access && !answer && !reg_ready) begin
+            access_write   <= reg_write;
+            access_address <= reg_address;
+            access_data    <= reg_write_data;
+        end
+    end
+
+    wire write_strobe = access && access_write;
+
+    // Decode the configuration words
+    wire [5:0] word          = access_address[5:0];
+    wire       priority_word = access_address[11:2] == 10'h000;
+    wire       mask_word     = access_address >= 12'h010 && access_address <= 12'h02F;
+    wire [4:0] mask_index    = word[4:0] - 5'h10;
+    wire       limit_word    = access_address[11:1] == 11'h018;
+    wire       config_word   = priority_word || mask_word || limit_word;
+
+    // Clamp an in-flight limit to 1 to 8
+    function [3:0] clamp_limit;
+        input [3:0] value;
+        begin
+            if (value == 4'd0)
+                clamp_limit = 4'd1;
+            else if (value > 4'd8)
+                clamp_limit = 4'd8;
+            else
+                clamp_limit = value;
+        end
+    endfunction
+
+    reg [31:0] clamped_limits;
+    integer n;
+
+    always @* begin
+        for (n = 0; n < 8; n = n + 1)
+            clamped_limits[4*n +: 4] = clamp_limit(access_data[4*n +: 4]);
+    end
+
+    // Configuration, cleared by power-on only
+    reg [31:0] interrupt_enable;
+    integer w;
+
+    always @(posedge clk) begin
+        if (power_on_reset) begin
+            queue_priority   <= 128'd0;
+            queue_mask       <= {1024{1'b1}};
+            inflight_limit   <= {16{4'd4}};
+            spill_threshold  <= 14'd256;
+            refill_threshold <= 14'd4096;
+            interrupt_enable <= 32'h0000_007F;
+        end else if (write_strobe) begin
+            for (w = 0; w < 4; w = w + 1)
+                if (priority_word && word[1:0] == w[1:0])
+                    queue_priority[32*w +: 32] <= access_data;
+            for (w = 0; w < 32; w = w + 1)
+                if (mask_word && mask_index == w[4:0])
+                    queue_mask[32*w +: 32] <= access_data;
+            for (w = 0; w < 2; w = w + 1)
+                if (limit_word && word[0] == w[0])
+                    inflight_limit[32*w +: 32] <= clamped_limits;
+            if (access_address == SPILL_THRESHOLD)
+                spill_threshold <= access_data[13:0];
+            if (access_address == REFILL_THRESHOLD)
+                refill_threshold <= access_data[13:0];
+            if (access_address == INTERRUPT_ENABLE)
+                interrupt_enable <= access_data & 32'h0000_007F;
+        end
+    end
+
+    // Keep a RAM copy of the wide configuration for reading back. A word reads its
+    // reset value until it is first written, so the copy needs no clearing.
+    reg [31:0] readback [0:63];
+    reg [63:0] written;
+
+    always @(posedge clk) begin
+        if (write_strobe && config_word)
+            readback[word] <= limit_word ? clamped_limits : access_data;
+        if (power_on_reset)
+            written <= 64'd0;
+        else if (write_strobe && config_word)
+            written[word] <= 1'b1;
+    end
+
+    // Collect interrupt events. Orphan and link-down inputs count when they rise, so a
+    // level input can be cleared while it stays high. A new event wins over a clear in
+    // the same cycle.
+    reg [63:0] orphan_seen;
+    reg [3:0]  link_down_seen;
+    reg [31:0] interrupt_status;
+
+    wire [31:0] interrupt_events = {25'd0, count_stale, count_uncorrectable, |(orphan & ~orphan_seen),
+                                    link_down & ~link_down_seen};
+
+    always @(posedge clk) begin
+        if (power_on_reset) begin
+            orphan_seen      <= 64'd0;
+            link_down_seen   <= 4'd0;
+            interrupt_status <= 32'd0;
+        end else begin
+            orphan_seen    <= orphan;
+            link_down_seen <= link_down;
+            if (write_strobe && access_address == INTERRUPT_STATUS)
+                interrupt_status <= (interrupt_status & ~access_data) | interrupt_events;
+            else
+                interrupt_status <= interrupt_status | interrupt_events;
+        end
+    end
+
+    assign interrupt_request = |(interrupt_status & interrupt_enable);
+
+    // Count events. A write clears a counter to the count of its own cycle, so no event
+    // is lost. The discarded count survives a core reset and adds the held events at its
+    // first cycle.
+    wire [COUNTER_COUNT-1:0] counter_events = {1'b0, count_returned, count_stale, count_mismatch,
+                                               count_uncorrectable, count_corrected, count_spilled,
+                                               count_refilled, count_enqueued};
+    reg  [31:0] counter [0:COUNTER_COUNT-1];
+    reg         reset_seen;
+    integer c;
+
+    always @(posedge clk) begin
+        for (c = 0; c < COUNTER_COUNT - 1; c = c + 1) begin
+            if (reset)
+                counter[c] <= 32'd0;
+            else if (write_strobe && access_address == COUNTERS + c[11:0])
+                counter[c] <= {31'd0, counter_events[c]};
+            else
+                counter[c] <= counter[c] + {31'd0, counter_events[c]};
+        end
+
+        if (power_on_reset) begin
+            counter[DISCARDED] <= 32'd0;
+            reset_seen         <= 1'b0;
+        end else begin
+            reset_seen <= reset;
+            if (reset && !reset_seen)
+                counter[DISCARDED] <= counter[DISCARDED] + {14'd0, held_events};
+            else if (write_strobe && access_address == COUNTERS + DISCARDED)
+                counter[DISCARDED] <= 32'd0;
+        end
+    end
+
+    // Give the reset value of a configuration word
+    function [31:0] default_word;
+        input [5:0] index;
+        begin
+            if (index[5:4] == 2'b01 || index[5:4] == 2'b10)
+                default_word = 32'hFFFF_FFFF;
+            else if (index == 6'h30 || index == 6'h31)
+                default_word = 32'h4444_4444;
+            else
+                default_word = 32'd0;
+        end
+    endfunction
+
+    // Read in two steps, the configuration copy and the other registers apart
+    reg [31:0] config_read;
+    reg [31:0] other_read;
+    reg [31:0] other_word;
+
+    always @* begin
+        other_word = 32'd0;
+        case (access_address)
+            SPILL_THRESHOLD:  other_word = {18'd0, spill_threshold};
+            REFILL_THRESHOLD: other_word = {18'd0, refill_threshold};
+            INTERRUPT_STATUS: other_word = interrupt_status;
+            INTERRUPT_ENABLE: other_word = interrupt_enable;
+            FREE_SLOTS:       other_word = {18'd0, free_slots};
+            ORPHAN_LOW:       other_word = orphan[31:0];
+            ORPHAN_HIGH:      other_word = orphan[63:32];
+            default: ;
+        endcase
+        for (c = 0; c < COUNTER_COUNT; c = c + 1)
+            if (access_address == COUNTERS + c[11:0])
+                other_word = counter[c];
+    end
+
+    always @(posedge clk) begin
+        if (access) begin
+            config_read <= !config_word ? 32'd0 : written[word] ? readback[word] : default_word(word);
+            other_read  <= other_word;
+        end
+        if (answer)
+            reg_read_data <= config_read | other_read;
+    end
+
+endmodule
+
+`default_nettype wire

@@ -343,7 +343,9 @@ so a bit error in a type field would misframe every later word. After any
 frame with a bad check code or type, a receiver therefore hunts for frame
 boundaries: it ignores every word, control frames included, until it has
 seen two successive idle words, and takes the word after them as the start
-of a frame. A sender puts at least four idle words in front of every
+of a frame. Every 128 words of hunting count as one bad frame toward the
+loss of alignment, so a receiver that has slipped a bit, and so never sees
+an idle word, realigns instead of hunting for ever. A sender puts at least four idle words in front of every
 go-back resend, and a receiver that discarded a frame sends a retry request,
 so a hunt always ends at the resend.
 

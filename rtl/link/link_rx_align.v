@@ -52,18 +52,22 @@ module link_rx_align (
         for (m = 0; m < 4; m = m + 1)
             lock_now[m] = idle_run[m][6];
 
-    always @(posedge clk)
-        for (n = 0; n < 4; n = n + 1)
-            if (reset || aligned || !idle_seen[n])
+    always @(posedge clk or posedge reset)
+        if (reset)
+            for (n = 0; n < 4; n = n + 1)
                 idle_run[n] <= 7'd0;
-            else if (!idle_run[n][6])
-                idle_run[n] <= idle_run[n] + 1'b1;
+        else
+            for (n = 0; n < 4; n = n + 1)
+                if (aligned || !idle_seen[n])
+                    idle_run[n] <= 7'd0;
+                else if (!idle_run[n][6])
+                    idle_run[n] <= idle_run[n] + 1'b1;
 
     // Lock on 64 idle words, unlock after 16 bad frames in a row
     reg [1:0] offset;
     reg [3:0] bad_run;
 
-    always @(posedge clk) begin
+    always @(posedge clk or posedge reset) begin
         if (reset) begin
             aligned <= 1'b0;
             offset  <= 2'd0;
@@ -84,10 +88,14 @@ module link_rx_align (
     end
 
     // Hand on the word at the chosen offset
-    always @(posedge clk) begin
-        word       <= window[offset];
-        word_valid <= aligned && !reset;
-    end
+    always @(posedge clk)
+        word <= window[offset];
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            word_valid <= 1'b0;
+        else
+            word_valid <= aligned;
 
 endmodule
 

@@ -49,13 +49,14 @@ module link_rx_flush (
     reg rx_request;
     reg acknowledge;
 
-    always @(posedge rx_clk) begin
+    always @(posedge rx_clk or posedge rx_reset)
         if (rx_reset)
             rx_request <= 1'b1;
         else if (flush_request_sync)
             rx_request <= 1'b0;
+
+    always @(posedge rx_clk)
         acknowledge <= flush_request_sync;
-    end
 
     assign rx_fifo_reset = flush_request_sync;
     assign rx_fifo_open  = !flush_request_sync && !rx_request;

@@ -19,11 +19,18 @@ module link_rx_frame (
     reg  [1:0]  frame_type;
     reg  [7:0]  crc;
     reg  [127:0] history;
+    reg         ended;
+    reg         hunting;
+    reg         idle_before;
 
+    // A word in the cycle that reports a bad check code already belongs to
+    // the hunt, so no frame can start on it
     wire [1:0]  word_type  = word[11:10];
-    wire        start      = word_valid && !in_frame;
+    wire        word_idle  = word == IDLE_WORD;
+    wire        hunt_word  = word_valid && (hunting || (ended && crc != 8'd0));
+    wire        start      = word_valid && !in_frame && !hunt_word;
     wire        last_word  = word_valid && in_frame && words_left == 4'd1;
-    wire        stray_word = start && word_type == 2'b11 && word != IDLE_WORD;
+    wire        stray_word = start && word_type == 2'b11 && !word_idle;
 
     // Run the check code over whole words, code byte included, so a good
     // frame leaves a zero remainder
@@ -35,17 +42,23 @@ module link_rx_frame (
     );
 
     // Delimit frames by type and length
-    always @(posedge clk) begin
-        if (reset || !word_valid) begin
+    always @(posedge clk or posedge reset) begin
+        if (reset)
             in_frame <= 1'b0;
-        end else if (start) begin
-            in_frame   <= word_type != 2'b11;
+        else if (!word_valid)
+            in_frame <= 1'b0;
+        else if (start)
+            in_frame <= word_type != 2'b11;
+        else if (last_word)
+            in_frame <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
             words_left <= word_type == 2'b01 ? 4'd11 : 4'd2;
             frame_type <= word_type;
-        end else begin
+        end else if (word_valid) begin
             words_left <= words_left - 1'b1;
-            if (words_left == 4'd1)
-                in_frame <= 1'b0;
         end
     end
 
@@ -56,30 +69,77 @@ module link_rx_frame (
             history <= {history[115:0], word};
     end
 
+    // Hunt after a bad frame until two successive idle words have passed
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            hunting     <= 1'b0;
+            idle_before <= 1'b0;
+        end else if (!word_valid) begin
+            hunting     <= 1'b0;
+        end else if (stray_word) begin
+            hunting     <= 1'b1;
+            idle_before <= 1'b0;
+        end else if (hunt_word) begin
+            hunting     <= !(hunting && idle_before && word_idle);
+            idle_before <= word_idle;
+        end
+    end
+
+    // Count every 128 hunted words as a bad frame. A receiver that has
+    // slipped a bit never sees an idle word, and would otherwise hunt for
+    // good without losing alignment.
+    reg [6:0] hunt_words;
+    reg       hunt_overrun;
+
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            hunt_words   <= 7'd0;
+            hunt_overrun <= 1'b0;
+        end else begin
+            hunt_words   <= hunt_word ? hunt_words + 1'b1 : 7'd0;
+            hunt_overrun <= hunt_word && hunt_words == 7'd127;
+        end
+    end
+
     // Report each frame a cycle after its last word, when the remainder is
     // in the register. A stray word goes on as a bad frame.
     wire [131:0] long_fields  = {history[127:0], word[11:8]};
     wire [25:0]  short_fields = {history[21:0], word[11:8]};
 
-    reg         ended;
     reg         stray;
     reg [133:0] fields;
 
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            ended <= 1'b0;
+            stray <= 1'b0;
+        end else begin
+            ended <= last_word;
+            stray <= stray_word;
+        end
+    end
+
     always @(posedge clk) begin
-        ended <= !reset && last_word;
-        stray <= !reset && stray_word;
         if (frame_type == 2'b01)
             fields <= {frame_type, long_fields};
         else
             fields <= {frame_type, 106'd0, short_fields};
     end
 
-    always @(posedge clk) begin
-        frame_good  <= !reset && ended && crc == 8'd0;
-        frame_bad   <= !reset && (stray || (ended && crc != 8'd0));
-        entry_valid <= !reset && (stray || ended);
-        entry_data  <= {ended && crc == 8'd0, fields};
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            frame_good  <= 1'b0;
+            frame_bad   <= 1'b0;
+            entry_valid <= 1'b0;
+        end else begin
+            frame_good  <= ended && crc == 8'd0;
+            frame_bad   <= stray || (ended && crc != 8'd0) || hunt_overrun;
+            entry_valid <= stray || ended;
+        end
     end
+
+    always @(posedge clk)
+        entry_data <= {ended && crc == 8'd0, fields};
 
 endmodule
 

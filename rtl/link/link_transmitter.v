@@ -116,6 +116,7 @@ module link_transmitter (
     reg        window_open;
     reg        replay_pending;
     reg        replay_event;
+    reg        gap_owed;
     reg        changed;
     reg        timeout;
     reg        apply_ack;
@@ -154,6 +155,7 @@ module link_transmitter (
     reg        load_link_init;
     reg        load_control;
     reg        load_replay;
+    reg        load_gap;
     reg        load_new;
     reg        load_event;
     reg  [3:0] load_number;
@@ -165,6 +167,7 @@ module link_transmitter (
         load_link_init <= choose_link_init;
         load_control   <= choose_control;
         load_replay    <= choose_replay;
+        load_gap       <= choose_replay && gap_owed;
         load_new       <= choose_new;
         load_event     <= choose_replay ? replay_event : pick_event;
         load_number    <= choose_replay ? send_position : sent_end;
@@ -177,6 +180,7 @@ module link_transmitter (
     reg  [143:0] staging_frame;
     reg  [3:0]   staging_last;
     reg          staging_replay;
+    reg          staging_gap;
     reg          staging_store;
     reg  [3:0]   staging_number;
 
@@ -199,6 +203,7 @@ module link_transmitter (
     always @(posedge clk)
         if (load_pending) begin
             staging_replay <= load_replay;
+            staging_gap    <= load_gap;
             staging_store  <= load_new;
             staging_number <= load_number;
             staging_last   <= load_link_init ? 4'd3 : (load_replay || load_new) && load_event ? 4'd8 : 4'd1;
@@ -308,6 +313,17 @@ module link_transmitter (
         changed <= apply_ack || timeout_now || choose_replay || choose_new;
     end
 
+    // Owe an idle gap in front of the first frame resent after a go-back,
+    // so the far receiver's hunt ends at that frame
+    always @(posedge clk) begin
+        if (reset || !in_session)
+            gap_owed <= 1'b0;
+        else if (apply_retry || timeout_now)
+            gap_owed <= 1'b1;
+        else if (choose_replay)
+            gap_owed <= 1'b0;
+    end
+
     always @(posedge clk) begin
         if (reset || !in_session || window_empty || timeout_now || (apply_ack && apply_progress)) begin
             ack_timer <= 10'd0;
@@ -334,8 +350,24 @@ module link_transmitter (
     wire [7:0]   crc_word;
     wire [7:0]   crc_final;
 
+    // Count idle words on the wire. A frame that owes the gap waits until
+    // four have passed. The wait is registered from next-cycle values, so
+    // the take stays one LUT deep.
+    reg  [1:0] quiet;
+    reg        gap_wait;
+    wire       staging_gap_next = load_pending ? load_gap : staging_gap;
+    wire       gap_met_next     = !s0_active && quiet[1] && !s0_take;
+
+    always @(posedge clk) begin
+        if (reset || s0_active)
+            quiet <= 2'd0;
+        else if (quiet != 2'd3)
+            quiet <= quiet + 1'b1;
+        gap_wait <= staging_gap_next && !gap_met_next;
+    end
+
     wire s0_end = !s0_active || s0_at_last;
-    assign s0_take = s0_end && staging_valid;
+    assign s0_take = s0_end && staging_valid && !gap_wait;
 
     crc8 #(.WIDTH(16)) word_crc (
         .crc (s0_crc),

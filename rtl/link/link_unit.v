@@ -42,6 +42,19 @@ module link_unit (
 
     wire link_restart = link_reset || link_power_on_reset;
 
+    // Assert the receive reset at once and release it on rx_clk. The
+    // receive clock can be absent, so the receive domain resets
+    // asynchronously.
+    reg [1:0] rx_reset_stages;
+
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset)
+            rx_reset_stages <= 2'b11;
+        else
+            rx_reset_stages <= {rx_reset_stages[0], 1'b0};
+
+    wire rx_domain_reset = rx_reset_stages[1];
+
     // Receive domain: align, delimit and check
     wire [11:0]  rx_word;
     wire         rx_word_valid;
@@ -53,7 +66,7 @@ module link_unit (
 
     link_rx_align align (
         .clk       (rx_clk),
-        .reset     (rx_reset),
+        .reset     (rx_domain_reset),
         .nibbles   (rx_nibbles),
         .frame_good(rx_frame_good),
         .frame_bad (rx_frame_bad),
@@ -64,7 +77,7 @@ module link_unit (
 
     link_rx_frame frame (
         .clk        (rx_clk),
-        .reset      (rx_reset),
+        .reset      (rx_domain_reset),
         .word       (rx_word),
         .word_valid (rx_word_valid),
         .frame_good (rx_frame_good),
@@ -75,8 +88,11 @@ module link_unit (
 
     // Toggle every four receive cycles to show the clock runs
     reg [2:0] rx_ticks;
-    always @(posedge rx_clk)
-        rx_ticks <= rx_reset ? 3'd0 : rx_ticks + 1'b1;
+    always @(posedge rx_clk or posedge rx_domain_reset)
+        if (rx_domain_reset)
+            rx_ticks <= 3'd0;
+        else
+            rx_ticks <= rx_ticks + 1'b1;
 
     // Leave the FIFO counts this unit has no use for
     /* verilator lint_off UNUSEDSIGNAL */
@@ -99,7 +115,7 @@ module link_unit (
 
     link_rx_flush rx_flush (
         .rx_clk       (rx_clk),
-        .rx_reset     (rx_reset),
+        .rx_reset     (rx_domain_reset),
         .rx_fifo_reset(rx_fifo_reset),
         .rx_fifo_open (rx_fifo_open),
         .clk          (clk_link),

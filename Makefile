@@ -23,8 +23,9 @@ ci:
 # lint the whole design
 lint:
 	@echo "lint: verilator on $(words $(RTL)) files"
-	verilator --lint-only -Wall -Wno-MULTITOP -Irtl/common --top-module mudgee_top \
-	    -DSYNTHESIS $(RTL) tb/primitives/ecp5_cells_lint.vh 2>&1 | tee $(BUILD)/lint.log; \
+	@mkdir -p $(BUILD)
+	verilator --lint-only -Wall --timescale 1ns/1ps -Irtl/common --top-module mudgee_top \
+	    flow/lint.vlt $(RTL) $(wildcard tb/primitives/*.v) 2>&1 | tee $(BUILD)/lint.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # committed pin table against the constraints

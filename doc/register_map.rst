@@ -84,7 +84,7 @@ Registers
    * - 0x030 to 0x031
      - INFLIGHT_LIMIT n
      - RW
-     - 0x44444444
+     - 0x88888888
      - In-flight records that core 8n+i may use, in bits [4i+3:4i]. A
        field written as 0 is stored as 1, and one written above 8 is stored
        as 8.
@@ -198,15 +198,15 @@ whatever the data. A core reset clears every counter except DISCARDED.
      - completions dropped as unknown or of an old epoch
    * - 0x08A
      - RETURNED
-     - returns made by the drop recovery, one for each pulse of the
-       in-flight lists
+     - events returned to the head of their flows by the drop recovery
    * - 0x08B
      - DISCARDED
      - events discarded by core resets
 
 DISCARDED is cleared by the core power-on reset only. In the first cycle of
-every core reset it adds the number of events then held on chip and in the
-spill (the held_events input).
+every core reset it adds the number of events then held in the store. Events
+in the spill are not counted yet, because the spill is not built into the
+design.
 
 Simultaneous updates
 --------------------

@@ -12,7 +12,7 @@ grep -A40 "Printing statistics" "$out/yosys.log" | tail -40 > "$out/utilization.
 
 # place and route without I/O buffers
 echo "ooc: placing and routing $top at $freq MHz, seed $seed"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
     --json "$out/$top.json" --freq "$freq" --seed "$seed" --timing-allow-fail \
     --report "$out/report.json" --log "$out/nextpnr.log" >/dev/null 2>&1
 

@@ -8,7 +8,7 @@ mkdir -p "$out"
 # place and route on the committed pins
 echo "pnr: seed $seed into $out"
 start=$(date +%s)
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/mudgee.lpf \
+timeout ${PNR_TIMEOUT:-7200} nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/mudgee.lpf \
     --json "$netlist" --placer static --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" --textcfg "$out/mudgee_top.config" \

@@ -6,6 +6,7 @@ set sources $::env(RTL)
 
 # read the design
 read_verilog -sv -DSYNTHESIS -I rtl/common {*}$sources
+read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 hierarchy -check -top mudgee_top
 
 # map to the device

@@ -32,7 +32,7 @@ module core_registers (
     input  wire          count_uncorrectable,
     input  wire          count_mismatch,
     input  wire          count_stale,
-    input  wire          count_returned
+    input  wire [3:0]    count_returned
 );
 
     // Register addresses
@@ -46,6 +46,7 @@ module core_registers (
     localparam [11:0] COUNTERS         = 12'h080;
     localparam        COUNTER_COUNT    = 12;
     localparam        DISCARDED        = 11;
+    localparam        RETURNED         = 10;
 
     // Accept a request, act on it in the next cycle and answer in the one after
     reg        access;
@@ -179,32 +180,40 @@ module core_registers (
     // Count events. A write clears a counter to the count of its own cycle, so no event
     // is lost. The discarded count survives a core reset and adds the held events at its
     // first cycle.
-    wire [COUNTER_COUNT-1:0] counter_events = {1'b0, count_returned, count_stale, count_mismatch,
+    wire [COUNTER_COUNT-2:0] counter_events = {1'b0, count_stale, count_mismatch,
                                                count_uncorrectable, count_corrected, count_spilled,
                                                count_refilled, count_enqueued};
-    reg  [31:0] counter [0:COUNTER_COUNT-1];
+    reg  [31:0] counter [0:COUNTER_COUNT-2];
+    reg  [31:0] discarded_count;
     reg         reset_seen;
     integer c;
+    integer k;
 
     always @(posedge clk) begin
-        for (c = 0; c < COUNTER_COUNT - 1; c = c + 1) begin
+        for (k = 0; k < COUNTER_COUNT - 1; k = k + 1) begin
             if (reset)
-                counter[c] <= 32'd0;
-            else if (write_strobe && access_address == COUNTERS + c[11:0])
-                counter[c] <= {31'd0, counter_events[c]};
+                counter[k] <= 32'd0;
+            else if (k == RETURNED && write_strobe && access_address == COUNTERS + k[11:0])
+                counter[k] <= {28'd0, count_returned};
+            else if (k == RETURNED)
+                counter[k] <= counter[k] + {28'd0, count_returned};
+            else if (write_strobe && access_address == COUNTERS + k[11:0])
+                counter[k] <= {31'd0, counter_events[k]};
             else
-                counter[c] <= counter[c] + {31'd0, counter_events[c]};
+                counter[k] <= counter[k] + {31'd0, counter_events[k]};
         end
+    end
 
+    always @(posedge clk) begin
         if (power_on_reset) begin
-            counter[DISCARDED] <= 32'd0;
-            reset_seen         <= 1'b0;
+            discarded_count <= 32'd0;
+            reset_seen      <= 1'b0;
         end else begin
             reset_seen <= reset;
             if (reset && !reset_seen)
-                counter[DISCARDED] <= counter[DISCARDED] + {14'd0, held_events};
+                discarded_count <= discarded_count + {14'd0, held_events};
             else if (write_strobe && access_address == COUNTERS + DISCARDED)
-                counter[DISCARDED] <= 32'd0;
+                discarded_count <= 32'd0;
         end
     end
 
@@ -215,7 +224,7 @@ module core_registers (
             if (index[5:4] == 2'b01 || index[5:4] == 2'b10)
                 default_word = 32'hFFFF_FFFF;
             else if (index == 6'h30 || index == 6'h31)
-                default_word = 32'h4444_4444;
+                default_word = 32'h8888_8888;
             else
                 default_word = 32'd0;
         end
@@ -238,9 +247,11 @@ module core_registers (
             ORPHAN_HIGH:      other_word = orphan[63:32];
             default: ;
         endcase
-        for (c = 0; c < COUNTER_COUNT; c = c + 1)
+        for (c = 0; c < COUNTER_COUNT - 1; c = c + 1)
             if (access_address == COUNTERS + c[11:0])
                 other_word = counter[c];
+        if (access_address == COUNTERS + DISCARDED)
+            other_word = discarded_count;
     end
 
     always @(posedge clk) begin

@@ -1,0 +1,467 @@
+// Scheduler core
+`default_nettype none
+
+module sched_core (
+    input  wire          clk,
+    input  wire          reset,
+    input  wire          power_on_reset,
+
+    input  wire [3:0]    ingress_valid,
+    input  wire [511:0]  ingress_data,
+    output wire [3:0]    ingress_pop,
+
+    input  wire [3:0]    completion_valid,
+    input  wire [7:0]    completion_core,
+    input  wire [51:0]   completion_tag,
+    output wire [3:0]    completion_pop,
+
+    output wire [3:0]    frame_valid,
+    input  wire [3:0]    frame_ready,
+    output wire [3:0]    frame_kind,
+    output wire [7:0]    frame_core,
+    output wire [511:0]  frame_payload,
+    input  wire [31:0]   frames_taken,
+    input  wire [3:0]    frame_fifo_empty,
+
+    input  wire [3:0]    session_up,
+    input  wire [3:0]    session_down,
+    output wire [3:0]    grant,
+    output wire [23:0]   epoch,
+    output wire [63:0]   orphan,
+
+    input  wire          bridge_request,
+    output wire          bridge_acknowledge,
+    input  wire          bridge_write,
+    input  wire [11:0]   bridge_address,
+    input  wire [31:0]   bridge_write_data,
+    output wire [31:0]   bridge_read_data,
+
+    output wire          interrupt
+);
+
+    // Configuration
+    wire         reg_valid;
+    wire         reg_ready;
+    wire         reg_write;
+    wire [11:0]  reg_address;
+    wire [31:0]  reg_write_data;
+    wire [31:0]  reg_read_data;
+    wire [127:0] queue_priority;
+    wire [1023:0] queue_mask;
+    wire [63:0]  inflight_limit;
+    wire [13:0]  spill_threshold;
+    wire [13:0]  refill_threshold;
+
+    register_bridge_core bridge (
+        .clk                (clk),
+        .reset              (reset),
+        .request            (bridge_request),
+        .acknowledge        (bridge_acknowledge),
+        .request_write      (bridge_write),
+        .request_address    (bridge_address),
+        .request_write_data (bridge_write_data),
+        .request_read_data  (bridge_read_data),
+        .reg_valid          (reg_valid),
+        .reg_ready          (reg_ready),
+        .reg_write          (reg_write),
+        .reg_address        (reg_address),
+        .reg_write_data     (reg_write_data),
+        .reg_read_data      (reg_read_data)
+    );
+
+    // Slots, store and next pointers
+    wire         alloc_valid;
+    wire [12:0]  alloc_slot;
+    wire         alloc_take;
+    wire         free_valid;
+    wire         free_ready;
+    wire [12:0]  free_first;
+    wire [12:0]  free_last;
+    wire [3:0]   free_count;
+    wire         link_write;
+    wire [12:0]  link_write_slot;
+    wire [12:0]  link_write_next;
+    wire         walk_read;
+    wire [12:0]  walk_slot;
+    wire [12:0]  walk_next;
+    wire [13:0]  free_slots;
+
+    link_memory links (
+        .clk             (clk),
+        .reset           (reset),
+        .alloc_valid     (alloc_valid),
+        .alloc_slot      (alloc_slot),
+        .alloc_take      (alloc_take),
+        .free_valid      (free_valid),
+        .free_ready      (free_ready),
+        .free_first      (free_first),
+        .free_last       (free_last),
+        .free_count      (free_count),
+        .link_write      (link_write),
+        .link_write_slot (link_write_slot),
+        .link_write_next (link_write_next),
+        .walk_read       (walk_read),
+        .walk_slot       (walk_slot),
+        .walk_next       (walk_next),
+        .free_slots      (free_slots)
+    );
+
+    wire         store_write;
+    wire [12:0]  store_write_slot;
+    wire [143:0] store_write_data;
+    wire         store_read;
+    wire [12:0]  store_read_slot;
+    wire         store_read_valid;
+    wire [152:0] store_read_word;
+
+    event_store store (
+        .clk              (clk),
+        .reset            (reset),
+        .store_write      (store_write),
+        .store_write_slot (store_write_slot),
+        .store_write_data (store_write_data),
+        .store_read       (store_read),
+        .store_read_slot  (store_read_slot),
+        .store_read_valid (store_read_valid),
+        .store_read_word  (store_read_word)
+    );
+
+    wire [3:0]   read_valid;
+    wire [3:0]   read_ready;
+    wire [51:0]  read_slot;
+    wire [23:0]  read_tag;
+    wire         data_valid;
+    wire [1:0]   data_port;
+    wire [5:0]   data_tag;
+    wire [143:0] data_event;
+    wire [12:0]  data_next;
+    wire         data_corrected;
+    wire         data_uncorrectable;
+
+    store_reader reader (
+        .clk                (clk),
+        .reset              (reset),
+        .read_valid         (read_valid),
+        .read_ready         (read_ready),
+        .read_slot          (read_slot),
+        .read_tag           (read_tag),
+        .data_valid         (data_valid),
+        .data_port          (data_port),
+        .data_tag           (data_tag),
+        .data_event         (data_event),
+        .data_next          (data_next),
+        .data_corrected     (data_corrected),
+        .data_uncorrectable (data_uncorrectable),
+        .store_read         (store_read),
+        .store_read_slot    (store_read_slot),
+        .store_read_valid   (store_read_valid),
+        .store_read_word    (store_read_word),
+        .walk_read          (walk_read),
+        .walk_slot          (walk_slot),
+        .walk_next          (walk_next)
+    );
+
+    // Enqueue
+    wire         enq_valid;
+    wire         enq_ready;
+    wire [12:0]  enq_flow;
+    wire [5:0]   enq_queue;
+    wire [12:0]  enq_slot;
+    wire [3:0]   count_enqueued;
+    wire         count_refilled;
+
+    enqueue_unit enqueue (
+        .clk              (clk),
+        .reset            (reset),
+        .ingress_valid    (ingress_valid),
+        .ingress_data     (ingress_data),
+        .ingress_pop      (ingress_pop),
+        .refill_valid     (1'b0),
+        .refill_data      (144'd0),
+        .refill_pop       (),
+        .alloc_valid      (alloc_valid),
+        .alloc_slot       (alloc_slot),
+        .alloc_take       (alloc_take),
+        .store_write      (store_write),
+        .store_write_slot (store_write_slot),
+        .store_write_data (store_write_data),
+        .enq_valid        (enq_valid),
+        .enq_ready        (enq_ready),
+        .enq_flow         (enq_flow),
+        .enq_queue        (enq_queue),
+        .enq_slot         (enq_slot),
+        .count_enqueued   (count_enqueued),
+        .count_refilled   (count_refilled)
+    );
+
+    // Ready lists
+    wire [1:0]   append_valid;
+    wire [25:0]  append_flow;
+    wire [11:0]  append_queue;
+    wire         append_space;
+    wire [3:0]   pop_valid;
+    wire [3:0]   pop_ready;
+    wire [23:0]  pop_queue;
+    wire [3:0]   pop_done;
+    wire [12:0]  pop_flow;
+    wire [3:0]   pop_empty;
+    wire [63:0]  queue_eligible;
+
+    queue_lists lists (
+        .clk            (clk),
+        .reset          (reset),
+        .append_valid   (append_valid),
+        .append_flow    (append_flow),
+        .append_queue   (append_queue),
+        .append_space   (append_space),
+        .pop_valid      (pop_valid),
+        .pop_ready      (pop_ready),
+        .pop_queue      (pop_queue),
+        .pop_done       (pop_done),
+        .pop_flow       (pop_flow),
+        .pop_empty      (pop_empty),
+        .shaper_allow   ({64{1'b1}}),
+        .queue_eligible (queue_eligible)
+    );
+
+    // Flow engine
+    wire [3:0]   asm_valid;
+    wire [3:0]   asm_ready;
+    wire [3:0]   asm_op;
+    wire [51:0]  asm_flow;
+    wire [15:0]  asm_core;
+    wire [51:0]  asm_head;
+    wire [3:0]   resp_valid;
+    wire [12:0]  resp_head;
+    wire [3:0]   resp_count;
+    wire         resp_more;
+    wire         cpl_valid;
+    wire         cpl_ready;
+    wire         cpl_op;
+    wire [12:0]  cpl_flow;
+    wire [12:0]  cpl_first;
+    wire [12:0]  cpl_last;
+    wire [3:0]   cpl_count;
+    wire         flow_busy;
+    wire         count_queue_mismatch;
+    wire         count_dispatch;
+    wire         count_complete;
+    wire         count_return;
+
+    flow_engine flows (
+        .clk                  (clk),
+        .reset                (reset),
+        .enq_valid            (enq_valid),
+        .enq_ready            (enq_ready),
+        .enq_flow             (enq_flow),
+        .enq_queue            (enq_queue),
+        .enq_slot             (enq_slot),
+        .asm_valid            (asm_valid),
+        .asm_ready            (asm_ready),
+        .asm_op               (asm_op),
+        .asm_flow             (asm_flow),
+        .asm_core             (asm_core),
+        .asm_head             (asm_head),
+        .resp_valid           (resp_valid),
+        .resp_head            (resp_head),
+        .resp_count           (resp_count),
+        .resp_more            (resp_more),
+        .cpl_valid            (cpl_valid),
+        .cpl_ready            (cpl_ready),
+        .cpl_op               (cpl_op),
+        .cpl_flow             (cpl_flow),
+        .cpl_first            (cpl_first),
+        .cpl_last             (cpl_last),
+        .cpl_count            (cpl_count),
+        .link_write           (link_write),
+        .link_write_slot      (link_write_slot),
+        .link_write_next      (link_write_next),
+        .append_valid         (append_valid),
+        .append_flow          (append_flow),
+        .append_queue         (append_queue),
+        .append_space         (append_space),
+        .busy                 (flow_busy),
+        .count_queue_mismatch (count_queue_mismatch),
+        .count_dispatch       (count_dispatch),
+        .count_complete       (count_complete),
+        .count_return         (count_return)
+    );
+
+    // Sessions and drop recovery
+    wire [15:0]  core_live;
+    wire [3:0]   session_grant;
+
+    // Grant no session while the flow table is still being cleared
+    assign grant = flow_busy ? 4'd0 : session_grant;
+
+    wire [3:0]   return_start;
+    wire [3:0]   return_done;
+    wire [3:0]   assembler_idle;
+
+    link_sessions sessions (
+        .clk              (clk),
+        .reset            (reset),
+        .power_on_reset   (power_on_reset),
+        .session_up       (session_up),
+        .session_down     (session_down),
+        .frame_fifo_empty (frame_fifo_empty),
+        .grant            (session_grant),
+        .epoch            (epoch),
+        .assembler_idle   (assembler_idle),
+        .core_live        (core_live),
+        .return_start     (return_start),
+        .return_done      (return_done),
+        .queue_mask       (queue_mask),
+        .orphan           (orphan)
+    );
+
+    // In-flight lists
+    wire [15:0]  core_room;
+    wire [207:0] next_tag;
+    wire [3:0]   bind_valid;
+    wire [7:0]   bind_core;
+    wire [51:0]  bind_flow;
+    wire [51:0]  bind_first;
+    wire [15:0]  bind_count;
+    wire [3:0]   walked_valid;
+    wire [7:0]   walked_core;
+    wire [51:0]  walked_last;
+    wire [3:0]   count_returned;
+    wire         count_stale;
+
+    inflight_lists inflight (
+        .clk              (clk),
+        .reset            (reset),
+        .inflight_limit   (inflight_limit),
+        .core_room        (core_room),
+        .next_tag         (next_tag),
+        .bind_valid       (bind_valid),
+        .bind_core        (bind_core),
+        .bind_flow        (bind_flow),
+        .bind_first       (bind_first),
+        .bind_count       (bind_count),
+        .walked_valid     (walked_valid),
+        .walked_core      (walked_core),
+        .walked_last      (walked_last),
+        .completion_valid (completion_valid),
+        .completion_core  (completion_core),
+        .completion_tag   (completion_tag),
+        .completion_pop   (completion_pop),
+        .free_valid       (free_valid),
+        .free_ready       (free_ready),
+        .free_first       (free_first),
+        .free_last        (free_last),
+        .free_count       (free_count),
+        .cpl_valid        (cpl_valid),
+        .cpl_ready        (cpl_ready),
+        .cpl_op           (cpl_op),
+        .cpl_flow         (cpl_flow),
+        .cpl_first        (cpl_first),
+        .cpl_last         (cpl_last),
+        .cpl_count        (cpl_count),
+        .epoch            (epoch),
+        .return_start     (return_start),
+        .return_done      (return_done),
+        .count_returned   (count_returned),
+        .count_stale      (count_stale)
+    );
+
+    // Burst assemblers, one per link
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : assembler
+            burst_assembler #(
+                .LINK (n)
+            ) unit (
+                .clk            (clk),
+                .reset          (reset),
+                .core_live      (core_live[4*n+3:4*n]),
+                .core_room      (core_room[4*n+3:4*n]),
+                .queue_mask     (queue_mask[256*n+255:256*n]),
+                .queue_priority (queue_priority),
+                .queue_eligible (queue_eligible),
+                .pop_valid      (pop_valid[n]),
+                .pop_ready      (pop_ready[n]),
+                .pop_queue      (pop_queue[6*n+5:6*n]),
+                .pop_done       (pop_done[n]),
+                .pop_flow       (pop_flow),
+                .pop_empty      (pop_empty[n]),
+                .asm_valid      (asm_valid[n]),
+                .asm_ready      (asm_ready[n]),
+                .asm_op         (asm_op[n]),
+                .asm_flow       (asm_flow[13*n+12:13*n]),
+                .asm_core       (asm_core[4*n+3:4*n]),
+                .asm_head       (asm_head[13*n+12:13*n]),
+                .resp_valid     (resp_valid[n]),
+                .resp_head      (resp_head),
+                .resp_count     (resp_count),
+                .resp_more      (resp_more),
+                .bind_valid     (bind_valid[n]),
+                .bind_core      (bind_core[2*n+1:2*n]),
+                .bind_flow      (bind_flow[13*n+12:13*n]),
+                .bind_first     (bind_first[13*n+12:13*n]),
+                .bind_count     (bind_count[4*n+3:4*n]),
+                .bind_tag       (next_tag[52*n+51:52*n]),
+                .walked_valid   (walked_valid[n]),
+                .walked_core    (walked_core[2*n+1:2*n]),
+                .walked_last    (walked_last[13*n+12:13*n]),
+                .read_valid     (read_valid[n]),
+                .read_ready     (read_ready[n]),
+                .read_slot      (read_slot[13*n+12:13*n]),
+                .read_tag       (read_tag[6*n+5:6*n]),
+                .data_valid     (data_valid),
+                .data_port      (data_port),
+                .data_tag       (data_tag),
+                .data_event     (data_event),
+                .data_next      (data_next),
+                .frame_valid    (frame_valid[n]),
+                .frame_ready    (frame_ready[n]),
+                .frame_kind     (frame_kind[n]),
+                .frame_core     (frame_core[2*n+1:2*n]),
+                .frame_payload  (frame_payload[128*n+127:128*n]),
+                .frames_taken   (frames_taken[8*n+7:8*n]),
+                .idle           (assembler_idle[n])
+            );
+        end
+    endgenerate
+
+    // Registers and counters
+    wire [3:0]  link_down;
+    wire [17:0] held_events;
+
+    assign link_down = {~|core_live[15:12], ~|core_live[11:8], ~|core_live[7:4], ~|core_live[3:0]};
+    assign held_events = 18'd8192 - {4'd0, free_slots};
+
+    core_registers registers (
+        .clk                  (clk),
+        .reset                (reset),
+        .power_on_reset       (power_on_reset),
+        .reg_valid            (reg_valid),
+        .reg_ready            (reg_ready),
+        .reg_write            (reg_write),
+        .reg_address          (reg_address),
+        .reg_write_data       (reg_write_data),
+        .reg_read_data        (reg_read_data),
+        .queue_priority       (queue_priority),
+        .queue_mask           (queue_mask),
+        .inflight_limit       (inflight_limit),
+        .spill_threshold      (spill_threshold),
+        .refill_threshold     (refill_threshold),
+        .interrupt_request    (interrupt),
+        .free_slots           (free_slots),
+        .orphan               (orphan),
+        .link_down            (link_down),
+        .held_events          (held_events),
+        .count_enqueued       (count_enqueued),
+        .count_refilled       (count_refilled),
+        .count_spilled        (1'b0),
+        .count_corrected      (data_valid && data_corrected),
+        .count_uncorrectable  (data_valid && data_uncorrectable),
+        .count_mismatch       (count_queue_mismatch),
+        .count_stale          (count_stale),
+        .count_returned       ((cpl_valid && cpl_ready && cpl_op) ? cpl_count : 4'd0)
+    );
+
+endmodule
+
+`default_nettype wire

@@ -124,9 +124,12 @@ Stored event
 A store slot holds 144 data bits and 9 check bits. The data bits are
 E[127:0] = D[127:0], E[129:128] = the number of the link that delivered the
 event, E[130] = set when the event came back from the spill, and
-E[143:131] = zero. The check bits are an extended Hamming code: bits 1 to 8
-of the syndrome locate a single-bit error in the 152-bit Hamming word, and an
-overall parity bit tells a single error from a double error. A single error
+E[143:131] = zero. The check bits are an extended Hamming code. The stored
+word W[152:0] holds E in W[143:0], the overall parity in W[144] and the
+Hamming check bits 1 to 8 in W[152:145]. Counting the Hamming word's
+positions 1 to 152, the check bits sit at the powers of two and data bit i
+at the (i+1)-th position that is not a power of two. A syndrome above 152
+with odd parity is uncorrectable. A single error
 is corrected on every read and counted. A double error is counted, raises the
 ECC interrupt, and the event is delivered as read.
 
@@ -1085,7 +1088,7 @@ Store reader
    * - data_valid, data_port, data_tag
      - out
      - 1, 2, 6
-     - response, a fixed number of cycles after the request
+     - response, eight cycles after the request is accepted
    * - data_event, data_next
      - out
      - 144, 13
@@ -1187,7 +1190,9 @@ Queue lists
    * - pop_done, pop_flow, pop_empty
      - out
      - 4, 13, 4
-     - result per port. pop_empty means the queue was empty
+     - result per port, three cycles after the request is accepted.
+       pop_empty means the queue was empty. Pops of one queue are at most
+       one in three cycles
    * - queue_eligible
      - out
      - 64
@@ -1294,6 +1299,14 @@ In-flight lists
      - out
      - pulses
      - counters
+
+Registers
+~~~~~~~~~
+
+The management bridge drives a register bus in clk_core (reg_valid,
+reg_ready, reg_write, reg_address of 12 bits, reg_write_data and
+reg_read_data of 32 bits). An access takes three cycles and reg_ready pulses
+once. The registers are listed in the register map.
 
 Link unit
 ~~~~~~~~~

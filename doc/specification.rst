@@ -689,10 +689,12 @@ order.
    discards every frame it holds or receives while the link is not in a
    session. The core domain waits until its side of the core-to-link FIFO
    is empty and every frame slot has been taken.
-3. Completions that reached the in-flight lists before this step are
-   processed as usual. Later ones are dropped as stale. For a completion
-   sent just before a drop, which of the two happens is free, and in the
-   second case its burst is returned and handed out again.
+3. The completions of the link that wait in its completion FIFO are
+   processed as usual, because the link accepted and acknowledged them and
+   the link unit writes every accepted completion before it signals the end
+   of the session. Completions that arrive later are dropped as stale. For a
+   completion sent just before a drop, which of the two happens is free,
+   and in the second case its burst is returned and handed out again.
 4. Each in-use record of the four cores is returned to the head of its flow
    by a return operation, and the returned events are counted. A flow has at
    most one burst in flight, so the order among records does not matter.
@@ -1123,7 +1125,8 @@ Flow engine
    * - asm_flow, asm_core, asm_head
      - in
      - 4 x 13, 4 x 4, 4 x 13
-     - flow, core for dispatch, new head for write-back
+     - flow (for both operations, since it picks the bank), core for
+       dispatch, new head for write-back
    * - resp_valid
      - out
      - 4
@@ -1231,7 +1234,10 @@ Burst assembler
    * - bind_tag
      - in
      - 4 x 13
-     - tag of the record each local core will use next
+     - tag of the record each local core will use next. A bind takes the
+       record named by the registered tag of its cycle, and walked goes to
+       the record last bound for that core, so a core is bound at most once
+       in two cycles
    * - walked_valid, walked_core, walked_last
      - out
      - 1, 2, 13
@@ -1252,6 +1258,46 @@ Burst assembler
      - out
      - 1
      - no burst in preparation and no frame owed
+
+Link sessions
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - session_up, session_down
+     - in
+     - 4, 4
+     - from the link units
+   * - frame_fifo_empty, assembler_idle
+     - in
+     - 4, 4
+     - the assembler's idle already includes that every frame sent has
+       been taken
+   * - return_start, return_done
+     - out, in
+     - 4, 4
+     - drop return of a link's records
+   * - queue_mask
+     - in
+     - 1,024
+     - configuration
+   * - grant, epoch
+     - out
+     - 4, 24
+     - the epoch changes three cycles before grant rises
+   * - core_live
+     - out
+     - 16
+     - a core goes live on its link's session_up
+   * - orphan
+     - out
+     - 64
+     - registered
 
 In-flight lists
 ~~~~~~~~~~~~~~~

@@ -14,6 +14,7 @@ RTL := $(RTL_COMMON) $(RTL_IO) $(RTL_LINK) $(RTL_CORE) $(RTL_MGMT) rtl/top/mudge
 LPF := constraints/mudgee.lpf
 
 .PHONY: ci lint pin-check refmodel-test tb-smoke synth pack faults model pnr pnr-seeds \
+        rtl-checks constraint-checks unit-tests \
         design-point refmodel-long results clean
 
 # CI: every check that runs on a landing
@@ -57,6 +58,16 @@ pack: $(BUILD)/synth/mudgee_top.json
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) \
 	    --json $< --pack-only --log $(BUILD)/synth/pack.log >/dev/null
 	@grep -E "Device utilisation" -A12 $(BUILD)/synth/pack.log | head -14
+
+# checks that a planted fault in the design must trip
+rtl-checks: lint unit-tests tb-smoke
+
+# checks that a planted fault in the constraints must trip
+constraint-checks: pin-check
+
+# unit testbenches of the core units
+unit-tests:
+	$(MAKE) -C tests/unit all BUILD=$(abspath $(BUILD))/unit
 
 # planted faults
 faults:

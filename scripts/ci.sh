@@ -2,7 +2,7 @@
 # Landing checks
 set -uo pipefail
 mkdir -p build
-stages=(lint pin-check refmodel-test tb-smoke synth pack faults)
+stages=(lint pin-check refmodel-test unit-tests tb-smoke synth pack faults)
 passed=0
 failed=0
 failures=()

@@ -30,8 +30,8 @@ CONSTRAINT_OPERATORS = [
     ("halve_frequency", r"FREQUENCY (PORT|NET) (\S+) ([\d.]+) MHZ", None),
 ]
 
-RTL_CHECK = "make lint tb-smoke"
-CONSTRAINT_CHECK = "make pin-check"
+RTL_CHECK = "make rtl-checks"
+CONSTRAINT_CHECK = "make constraint-checks"
 
 
 def read_table(path):

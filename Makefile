@@ -25,7 +25,7 @@ ci:
 lint:
 	@echo "lint: verilator on $(words $(RTL)) files"
 	@mkdir -p $(BUILD)
-	verilator --lint-only -Wall --timescale 1ns/1ps -Irtl/common --top-module mudgee_top \
+	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps -Irtl/common --top-module mudgee_top \
 	    flow/lint.vlt $(RTL) $(wildcard tb/primitives/*.v) 2>&1 | tee $(BUILD)/lint.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 

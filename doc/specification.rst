@@ -602,7 +602,10 @@ the link only after its write-back has been accepted, so no completion can
 reach the flow engine ahead of the write-back.
 
 Each core has up to two frames between the assembler and its link's
-serializer. The transmitter holds each core's frames in a slot of their own
+serializer. The assembler counts the frames that the frame FIFO took for each
+core and compares the count with the transmitter's frames-taken count. Both
+counts are cleared by power-on only, because after a core reset the link
+still takes or flushes the frames it holds. The transmitter holds each core's frames in a slot of their own
 and picks among cores round robin at frame boundaries, so a burst header
 waits for at most the frame in progress and one frame of each other core.
 Control frames go ahead of the next core's frame.

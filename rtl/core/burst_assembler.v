@@ -6,6 +6,7 @@ module burst_assembler #(
 ) (
     input  wire         clk,
     input  wire         reset,
+    input  wire         power_on_reset,
 
     // core state and configuration
     input  wire [3:0]   core_live,
@@ -135,6 +136,7 @@ module burst_assembler #(
     reg [1:0]  write_pointer  [0:3];
     reg [1:0]  read_pointer   [0:3];
     reg [1:0]  frames_sent    [0:3];
+    reg [1:0]  frames_handed  [0:3];
 
     // decode the Gray counts of frames taken
     reg [1:0] frames_owed [0:3];
@@ -600,8 +602,20 @@ module burst_assembler #(
             end
         end
 
-        // Load the transmitter's counts during reset, so no frame is owed
-        // when the core domain restarts while the link domain runs on.
+        // Count the frames the FIFO really took, across core resets. The
+        // link still takes or flushes the frames it holds after a core reset,
+        // while a frame in the select or output stage is dropped, so the
+        // count of frames sent falls back to this one.
+        for (c = 0; c < 4; c = c + 1)
+            if (frame_valid && frame_ready && !reset && frame_core == c[1:0])
+                frames_handed[c] <= frames_handed[c] + 2'd1;
+
+        if (power_on_reset)
+            for (c = 0; c < 4; c = c + 1) begin
+                frames_sent[c]   <= 2'd0;
+                frames_handed[c] <= 2'd0;
+            end
+
         if (reset) begin
             burst_active       <= 4'd0;
             header_pending     <= 4'd0;
@@ -615,8 +629,8 @@ module burst_assembler #(
                 space[c]         <= 3'd4;
                 write_pointer[c] <= 2'd0;
                 read_pointer[c]  <= 2'd0;
-                frames_sent[c]   <= taken_binary[c];
-                credit[c]        <= 1'b1;
+                frames_sent[c]   <= frames_handed[c];
+                credit[c]        <= frames_owed[c] < 2'd2;
             end
         end
     end

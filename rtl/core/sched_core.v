@@ -49,8 +49,11 @@ module sched_core (
     wire [127:0] queue_priority;
     wire [1023:0] queue_mask;
     wire [63:0]  inflight_limit;
+    // The thresholds go to the spill unit, which is not built in yet
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [13:0]  spill_threshold;
     wire [13:0]  refill_threshold;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     register_bridge_core bridge (
         .clk                (clk),
@@ -244,9 +247,6 @@ module sched_core (
     wire [3:0]   cpl_count;
     wire         flow_busy;
     wire         count_queue_mismatch;
-    wire         count_dispatch;
-    wire         count_complete;
-    wire         count_return;
 
     flow_engine flows (
         .clk                  (clk),
@@ -282,9 +282,9 @@ module sched_core (
         .append_space         (append_space),
         .busy                 (flow_busy),
         .count_queue_mismatch (count_queue_mismatch),
-        .count_dispatch       (count_dispatch),
-        .count_complete       (count_complete),
-        .count_return         (count_return)
+        .count_dispatch       (),
+        .count_complete       (),
+        .count_return         ()
     );
 
     // Sessions and drop recovery
@@ -316,6 +316,13 @@ module sched_core (
     );
 
     // In-flight lists
+    wire         inflight_cpl_valid;
+    wire         inflight_cpl_ready;
+    wire         inflight_cpl_op;
+    wire [12:0]  inflight_cpl_flow;
+    wire [12:0]  inflight_cpl_first;
+    wire [12:0]  inflight_cpl_last;
+    wire [3:0]   inflight_cpl_count;
     wire [15:0]  core_room;
     wire [207:0] next_tag;
     wire [3:0]   bind_valid;
@@ -326,7 +333,6 @@ module sched_core (
     wire [3:0]   walked_valid;
     wire [7:0]   walked_core;
     wire [51:0]  walked_last;
-    wire [3:0]   count_returned;
     wire         count_stale;
 
     inflight_lists inflight (
@@ -352,18 +358,33 @@ module sched_core (
         .free_first       (free_first),
         .free_last        (free_last),
         .free_count       (free_count),
-        .cpl_valid        (cpl_valid),
-        .cpl_ready        (cpl_ready),
-        .cpl_op           (cpl_op),
-        .cpl_flow         (cpl_flow),
-        .cpl_first        (cpl_first),
-        .cpl_last         (cpl_last),
-        .cpl_count        (cpl_count),
+        .cpl_valid        (inflight_cpl_valid),
+        .cpl_ready        (inflight_cpl_ready),
+        .cpl_op           (inflight_cpl_op),
+        .cpl_flow         (inflight_cpl_flow),
+        .cpl_first        (inflight_cpl_first),
+        .cpl_last         (inflight_cpl_last),
+        .cpl_count        (inflight_cpl_count),
         .epoch            (epoch),
         .return_start     (return_start),
         .return_done      (return_done),
-        .count_returned   (count_returned),
+        .count_returned   (),
         .count_stale      (count_stale)
+    );
+
+    // Register the completion port, whose valid reached the table address
+    // through the flow engine's arbitration in one cycle
+    register_slice #(
+        .WIDTH (44)
+    ) completion_slice (
+        .clk       (clk),
+        .reset     (reset),
+        .in_valid  (inflight_cpl_valid),
+        .in_ready  (inflight_cpl_ready),
+        .in_data   ({inflight_cpl_op, inflight_cpl_flow, inflight_cpl_first, inflight_cpl_last, inflight_cpl_count}),
+        .out_valid (cpl_valid),
+        .out_ready (cpl_ready),
+        .out_data  ({cpl_op, cpl_flow, cpl_first, cpl_last, cpl_count})
     );
 
     // Burst assemblers, one per link
@@ -375,6 +396,7 @@ module sched_core (
             ) unit (
                 .clk            (clk),
                 .reset          (reset),
+                .power_on_reset (power_on_reset),
                 .core_live      (core_live[4*n+3:4*n]),
                 .core_room      (core_room[4*n+3:4*n]),
                 .queue_mask     (queue_mask[256*n+255:256*n]),

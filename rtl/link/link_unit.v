@@ -40,7 +40,15 @@ module link_unit (
     input  wire [63:0]   orphan
 );
 
-    wire link_restart = link_reset || link_power_on_reset;
+    // Register the resets here. They come from one place for all the links
+    // of a side, and their fan-out across the die limited clk_link.
+    (* keep *) reg link_restart;
+    (* keep *) reg link_power_on;
+
+    always @(posedge clk_link) begin
+        link_restart  <= link_reset || link_power_on_reset;
+        link_power_on <= link_power_on_reset;
+    end
 
     // Assert the receive reset at once and release it on rx_clk. The
     // receive clock can be absent, so the receive domain resets
@@ -196,7 +204,7 @@ module link_unit (
 
     async_fifo #(.WIDTH(128), .DEPTH_LOG2(8)) ingress_buffer (
         .write_clk  (clk_link),
-        .write_reset(link_power_on_reset),
+        .write_reset(link_power_on),
         .write_valid(ingress_write),
         .write_data (ingress_write_data),
         .write_ready(ingress_ready),
@@ -213,7 +221,7 @@ module link_unit (
 
     async_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) completion_fifo (
         .write_clk  (clk_link),
-        .write_reset(link_power_on_reset),
+        .write_reset(link_power_on),
         .write_valid(completion_write),
         .write_data (completion_write_data),
         .write_ready(completion_ready),
@@ -243,7 +251,7 @@ module link_unit (
     wire       link_init_sent;
 
     always @(posedge clk_link) begin
-        if (link_power_on_reset)
+        if (link_power_on)
             ingress_written <= 9'd0;
         else if (ingress_write && ingress_ready)
             ingress_written <= ingress_written + 1'b1;
@@ -281,7 +289,7 @@ module link_unit (
     link_receiver receiver (
         .clk                   (clk_link),
         .reset                 (link_restart),
-        .power_on_reset        (link_power_on_reset),
+        .power_on_reset        (link_power_on),
         .entry_valid           (entry_valid),
         .entry_data            (entry_data),
         .entry_pop             (entry_pop),
@@ -313,7 +321,7 @@ module link_unit (
     link_session session (
         .clk                    (clk_link),
         .reset                  (link_restart),
-        .power_on_reset         (link_power_on_reset),
+        .power_on_reset         (link_power_on),
         .link_init_request      (link_init_request),
         .aligned                (aligned && clock_seen),
         .link_down              (link_down),
@@ -349,7 +357,7 @@ module link_unit (
         .write_ready(frame_write_ready),
         .write_count(frame_write_count),
         .read_clk   (clk_link),
-        .read_reset (link_power_on_reset),
+        .read_reset (link_power_on),
         .read_valid (frames_valid),
         .read_data  (frames_data),
         .read_pop   (frames_pop),
@@ -364,7 +372,7 @@ module link_unit (
     link_transmitter transmitter (
         .clk             (clk_link),
         .reset           (link_restart),
-        .power_on_reset  (link_power_on_reset),
+        .power_on_reset  (link_power_on),
         .fifo_valid      (frames_valid && !link_restart),
         .fifo_data       (frames_data),
         .fifo_pop        (frames_pop),

@@ -30,27 +30,19 @@ module mudgee_top (
 
     wire        clk_mgmt;
     wire        mgmt_reset;
-    wire        mgmt_power_on_reset;
     wire        clk_core;
     wire        core_reset;
     wire        core_power_on_reset;
-    wire        clk_sram;
-    wire        sram_reset;
-    wire        sram_power_on_reset;
     wire        clk_link_left;
     wire        link_left_reset;
     wire        link_left_power_on_reset;
     wire        clk_link_right;
     wire        link_right_reset;
     wire        link_right_power_on_reset;
-    wire [3:0]  pll_locked;
     wire [3:0]  clk_rx;
     wire [3:0]  rx_reset;
-    wire [3:0]  rx_power_on_reset;
     wire [47:0] rx_nibbles;
-    wire [3:0]  rx_clock_present;
     wire [63:0] tx_word;
-    wire [1:0]  tx_ready;
 
     wire        qspi_sck_in;
     wire        qspi_cs_n_in;
@@ -96,27 +88,27 @@ module mudgee_top (
         .soft_reset_rx             (soft_reset_rx),
         .clk_mgmt                  (clk_mgmt),
         .mgmt_reset                (mgmt_reset),
-        .mgmt_power_on_reset       (mgmt_power_on_reset),
+        .mgmt_power_on_reset       (),
         .clk_core                  (clk_core),
         .core_reset                (core_reset),
         .core_power_on_reset       (core_power_on_reset),
-        .clk_sram                  (clk_sram),
-        .sram_reset                (sram_reset),
-        .sram_power_on_reset       (sram_power_on_reset),
+        .clk_sram                  (),
+        .sram_reset                (),
+        .sram_power_on_reset       (),
         .clk_link_left             (clk_link_left),
         .link_left_reset           (link_left_reset),
         .link_left_power_on_reset  (link_left_power_on_reset),
         .clk_link_right            (clk_link_right),
         .link_right_reset          (link_right_reset),
         .link_right_power_on_reset (link_right_power_on_reset),
-        .pll_locked                (pll_locked),
+        .pll_locked                (),
         .clk_rx                    (clk_rx),
         .rx_reset                  (rx_reset),
-        .rx_power_on_reset         (rx_power_on_reset),
+        .rx_power_on_reset         (),
         .rx_nibbles                (rx_nibbles),
-        .rx_clock_present          (rx_clock_present),
+        .rx_clock_present          (),
         .tx_word                   (tx_word),
-        .tx_ready                  (tx_ready),
+        .tx_ready                  (),
         .ram_addr                  (19'd0),
         .ram_we_n                  (1'b1),
         .ram_adv_ld                (1'b0),

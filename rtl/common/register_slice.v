@@ -1,0 +1,53 @@
+// Register slice
+`default_nettype none
+
+module register_slice #(
+    parameter WIDTH = 8
+) (
+    input  wire             clk,
+    input  wire             reset,
+
+    input  wire             in_valid,
+    output wire             in_ready,
+    input  wire [WIDTH-1:0] in_data,
+
+    output wire             out_valid,
+    input  wire             out_ready,
+    output wire [WIDTH-1:0] out_data
+);
+
+    // Two entries, so both sides see only registers and no beat is lost
+    reg [WIDTH-1:0] main_data;
+    reg [WIDTH-1:0] spare_data;
+    reg             main_valid;
+    reg             spare_valid;
+
+    assign in_ready  = !spare_valid;
+    assign out_valid = main_valid;
+    assign out_data  = main_data;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            main_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (out_ready || !main_valid) begin
+                // refill the output, from the spare entry first
+                if (spare_valid) begin
+                    main_valid  <= 1'b1;
+                    main_data   <= spare_data;
+                    spare_valid <= 1'b0;
+                end else begin
+                    main_valid <= in_valid;
+                    main_data  <= in_data;
+                end
+            end else if (in_valid && !spare_valid) begin
+                spare_valid <= 1'b1;
+                spare_data  <= in_data;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

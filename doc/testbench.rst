@@ -4,21 +4,38 @@ Top-level testbench
 The top-level testbench runs the device under Verilator at its pins. The
 Verilog side holds mudgee_top, behavioural models of the ECP5 primitives that
 the I/O ring instantiates, a model of the SRAM and the 25 MHz oscillator. The
-C++ side holds four host models, sixteen core models and two scoreboards, and
-drives and samples the link pins directly at 1 ps resolution. Every event
-carries its own identity in the descriptor payload, so the scoreboards judge
-the device only by what crosses its pins.
+C++ side holds four host models, sixteen core models, a board controller on
+the QSPI port and two scoreboards, and drives and samples the pins directly
+at 1 ps resolution. Every event carries its own identity in the descriptor
+payload, so the scoreboards judge the device only by what crosses its pins.
+A few probes into the device time the domain resets and show what a domain
+is offered in the first cycle after its reset. They steer the stimulus and
+are reported, but no scoreboard decision rests on them.
 
 Simulation loop
 ---------------
 
-The main program (``tb/sim/main.cpp``) advances time to the earlier of the
-next Verilog time slot and the next pin change that a host schedules. At each
-step it applies the host pin changes, evaluates the model, and hands the
-outbound clocks and lanes to the hosts, which sample them. A run passes
-through four stages: board reset, link start-up (every host must complete
-link init), traffic for the case's run length, and drain, in which no new
-events are made and every event must be completed before the drain limit.
+The main program (``tb/sim/main.cpp``) advances time to the earliest of the
+next Verilog time slot, the next pin change that a host schedules and the
+next QSPI pin change of the board controller. At each step it applies the
+pin changes, evaluates the model, and hands the outbound clocks and lanes to
+the hosts and the QSPI and interrupt pins to the board controller, which
+sample them. A run passes through five stages.
+
+1. Board reset.
+2. Start-up. Every host must complete link init, and the board controller
+   runs the accesses that the case marks ``at startup``.
+3. Traffic for the case's run length, with the timed accesses of the board
+   controller.
+4. Drain, in which no new events are made and every event must be completed
+   before the drain limit.
+5. The board controller's accesses marked ``at end``, for counters that are
+   judged against the scoreboard.
+
+After a core reset the drain ends when nothing has been delivered for
+100 us and every event still open was sent before the reset, because the
+device discards the events it held and the testbench learns which ones only
+from what it never delivers.
 
 The program prints progress every 20 us of simulated time and ends with one
 PASS or FAIL line per check and a line ``N passed, N failed``. It exits
@@ -48,14 +65,49 @@ non-zero if any check fails.
    * - traffic delivered
      - fewer events than the case's minimum, and at least one, were completed
 
-A case can add the free-flow latency limit, the delivered rate, the number
-of rejects and the number of returned bursts.
+A case can add the checks below.
+
+.. list-table:: Checks a case can add
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Fails when
+   * - free-flow latency
+     - the maximum pin-to-pin latency of free-flow events, over the run or
+       on one host or core, exceeds the case's limit, or no free-flow event
+       was seen
+   * - delivered rate
+     - fewer events a second than the case's minimum were delivered in the
+       measurement window
+   * - rejects seen, bursts returned
+     - fewer rejects or returned bursts than the case's minimum were seen
+   * - register access
+     - a read differs from its expected value, a counter read falls outside
+       the range that the scoreboard allows, a QSPI timing or contention
+       check fails, a held access misses its time, an interrupt wait times
+       out, or an access was not made
+   * - ingress buffers full at a link reset
+     - no link fabric reset found every active host without credits and
+       with events waiting
+   * - first cycle after a reset
+     - no reset of the named domain ended with a transfer offered in the
+       first cycle, as defined under Probes
+   * - reject window
+     - fewer rejects than the case's minimum were followed, within 200 ns,
+       by an event of the same queue that the receiver checked after the
+       queue had stopped being orphaned
+   * - ingress held while the flow table clears
+     - added to every run with a core reset. A link's ingress buffer was
+       popped within 4,096 core cycles after the reset ended
 
 Running
 -------
 
 Run make in ``tb/``. Models are built in ``build/tb/`` with three compile
-jobs, and every case writes its full log to ``build/tb/<model>/logs/``.
+jobs, or in the folder that ``BUILD=`` names, and every case writes its full
+log to ``<build>/<model>/logs/``. The RTL model is built with the probes and
+offers the feature ``qspi`` to the cases' ``requires`` lines.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +133,12 @@ jobs, and every case writes its full log to ``build/tb/<model>/logs/``.
 The RTL sources are taken from ``rtl/files.f`` when it exists, otherwise from
 every Verilog file under ``rtl/`` except the clock and I/O skeleton. To run a
 single case, give its file to the model, for example
-``build/tb/rtl/Vtb_top tests/cases/link_drop.case``.
+``build/tb/rtl/Vtb_top tests/cases/link_drop.case``. The plusarg
+``+trace_events=FILE`` (or a ``plusarg`` line in the case) makes the RTL model
+write every event's way through the device to FILE: ingress buffer write,
+ingress pop, flow-engine enqueue, ready-list pop, burst header and event
+frame into the frame FIFO, and store read. With ``report slowest N`` the
+testbench then prints these times for the N slowest free-flow events.
 
 Host model
 ----------
@@ -102,7 +159,8 @@ sits in the middle of a bit. The clock period of host n at time t is
 with ppm, swing and period taken from the case, so each host drifts slowly
 and differently against the oscillator. A link drop holds the forwarded
 clock low and the lanes still for the given time. A stall sends idle words
-only, with every timer still running.
+only, with every timer still running. Drop and stall times count from the
+start of the traffic, like every other time in a case.
 
 Receive PHY
 ~~~~~~~~~~~
@@ -137,8 +195,9 @@ The host link layer follows the Link protocol section of the specification.
 * On a reject the host sets aside the rejected event with every later
   unaccepted event of its flow, including new ones, resends the rest from
   the rejected number, and puts the set-aside events back at the head of its
-  queue after 5 us, in order.
-* If no valid frame arrives for 20 us, the host requests link init again.
+  queue after the reject retry time (5 us), in order.
+* If no acknowledge, retry request or reject arrives for 10 us, the host
+  takes the session as ended and requests link init again.
 
 Cores and traffic
 ~~~~~~~~~~~~~~~~~
@@ -147,13 +206,134 @@ A core model takes a burst header and the events that name its core, holds
 the complete burst for a time drawn from the case's distribution, and then
 queues the completion with the burst's tag. A link init drops every burst of
 the old session, and completions already queued are sent anyway, so the
-device sees stale completions.
+device sees stale completions. With ``late_completions`` the cores instead
+finish the bursts they hold and complete them after link init, which sends
+the device completions with the tags of the old epoch while new bursts are
+handed out.
 
 Each host offers events at its rate, either as a Poisson stream, evenly
 spaced, or in groups of events of one flow sent back to back. The flows of
 host n are numbered from 2,048 n unless the case gives a base, chosen by a
 Zipf law over the hot flows and uniformly over the cold ones. Each flow has a
-fixed queue, a hash of its number over the case's queues.
+fixed queue, a hash of its number over the host's queue list for hot or cold
+flows, or over the case's queues when the host has none.
+
+Board controller
+----------------
+
+The board controller (``tb/sim/board.cpp``) drives ``qspi_sck``,
+``qspi_cs_n`` and ``qspi_io`` as the QSPI target section of the interface
+document specifies, and watches ``irq_n``. It runs the case's register
+accesses one at a time in file order, those marked ``at startup`` from 40 us
+after the board reset is released, the timed ones no earlier than their time
+counted from the start of the traffic, and those marked ``at end`` after the
+drain. The interface gives no time from the board reset to the first
+transfer, so the 40 us wait is an assumed figure that covers the PLL lock
+and the power-on order.
+
+.. list-table:: QSPI timing of the board controller
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - mode, clock
+     - SPI mode 0, ``qspi_sck`` low at rest, 5 MHz (``qspi_clock`` sets a
+       lower rate)
+   * - select
+     - ``qspi_cs_n`` falls half a clock before the first rising edge and
+       rises half a clock after the last falling edge, and stays high for a
+       whole clock between transfers
+   * - command
+     - 8 clocks on ``qspi_io[0]``, most significant bit first, the other
+       lines not driven
+   * - address, write data
+     - 4 and 8 clocks on ``qspi_io[3:0]``, most significant nibble first,
+       changed on falling edges
+   * - read
+     - the lines are released at the falling edge after the last address
+       clock, 8 turnaround clocks follow, and the data is sampled at the
+       rising edges of the next 8 clocks
+   * - read data setup
+     - at least 10 ns before each sampling edge (assumed figure); the least
+       setup seen is printed
+   * - contention
+     - the device must not drive ``qspi_io`` while the controller drives any
+       line
+   * - cut short
+     - ``cut`` raises ``qspi_cs_n`` in place of the last data clock of a
+       write
+
+A held access stops with ``qspi_sck`` low before its last address clock (a
+read) or its last data clock (a write), the clock at which the access takes
+effect, and goes on at a time taken from the device or a host.
+``on_release D offset T`` takes it from the end of the reset of domain D, as
+the probes see it, and for the management domain holds the falling edge of
+``qspi_cs_n`` instead. The reset must end after the previous access started,
+and an access that can no longer make its time is an error.
+``on_resend H offset T`` takes it from the time at which host H will put its
+set-aside events back in its queue, so a negative offset changes a mask just
+before the host resends.
+
+A write to the domain reset register tells the scoreboards what it means. At
+a link fabric or core reset every session ends, so 1 us after the write each
+host counts as disturbed and the shared scoreboard is told that its link is
+down, whatever the host has noticed yet. A core reset is also passed to the
+pin scoreboard at the moment the probe sees the core domain enter reset. The
+controller prints every host's credits and waiting events at each domain
+reset.
+
+Probes
+------
+
+The RTL model is built with ``TB_PROBES``, which connects the outputs below
+of ``tb/tb_top.sv`` to signals inside mudgee_top by hierarchical name. Other
+models tie them off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Probe
+     - Use
+   * - domain resets
+     - the resets of receive domains 0 to 3, the left and right link
+       fabric, the core, the SRAM and the management domain. They time held
+       accesses and the core reset, and the monitor prints the length and
+       end of every domain reset
+   * - first cycle
+     - per domain, set when a reset ended with a transfer offered to the
+       domain in its first cycle, as in the table below
+   * - ingress pops after a core reset
+     - pops of the ingress buffers within 4,096 core cycles after a core
+       reset ended, while the flow table is still being cleared. The
+       monitor also prints the cycle of the first register request and the
+       first pop after each core reset
+   * - reject window
+     - on every link, events checked by the receiver within 200 ns of a
+       reject of their queue after the queue stopped being orphaned; an
+       acceptance of such an event is printed as an ERROR
+   * - QSPI drive
+     - the device's output enable of ``qspi_io``, for the contention check
+
+.. list-table:: What counts as offered in the first cycle after a reset
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Domain
+     - Offered
+   * - receive n
+     - a word other than idle on the lanes of link n
+   * - link fabric
+     - a frame at the read side of a link's receive FIFO, or a word other
+       than idle arriving on one of the side's two links
+   * - core
+     - a register request at the bridge or the register bus, an event at an
+       ingress buffer or a completion at a completion FIFO
+   * - SRAM
+     - an SRAM command on the pins (``sram_ce1_n`` low)
+   * - management
+     - ``qspi_cs_n`` low
 
 Descriptor payload
 ~~~~~~~~~~~~~~~~~~
@@ -195,6 +375,36 @@ host's acceptance order, burst headers and event frames as they arrive,
 completions as they leave the host, link down when a host stops taking
 frames of its session, and link up at link init.
 
+Across a core reset
+~~~~~~~~~~~~~~~~~~~
+
+A core reset discards every event held on chip, whether waiting in the store
+or in a burst that a core holds, and keeps the events in the ingress
+buffers. The pin scoreboard learns which events were discarded from what the
+device delivers afterwards, and checks the result in four ways.
+
+* The first burst of a flow after the reset may start past the flow's first
+  uncompleted event. The events it passes over are counted as discarded, and
+  each of them must have been sent before the reset.
+* An event that is still open at the end counts as discarded if it was
+  accepted, sent before the last core reset and not delivered after it.
+  Any other open event is lost.
+* The ingress buffer of a link is a FIFO, so for every host the discarded
+  events must come before the kept ones in the host's acceptance order. An
+  event counts as kept when it is delivered more than 2 us after the reset,
+  the time that frames already in the transmit path take to leave.
+* A read of DISCARDED at the end must lie between the number of discarded
+  events and that number plus the events of bursts whose completion was sent
+  in the 2 us before the reset, since such a completion may have been taken
+  without its burst being freed. STALE_COMPLETIONS must lie between the
+  number of completions of ended sessions that were sent after the last core
+  reset and accepted, and that number plus the completions sent in the 2 us
+  before the reset.
+
+The shared scoreboard has no call for a discard. Its report of a loss is
+taken as explained when it names an event that the pin scoreboard counts as
+discarded, and every other report stays a violation.
+
 Measurements
 ~~~~~~~~~~~~
 
@@ -205,9 +415,11 @@ its flow had an accepted completion when its first bit was sent, and it was
 sent once only. Its pin-to-pin latency runs from the clock edge that samples
 the first bit of its event frame at the input pins to the clock edge that
 samples the first bit of its burst header at the output pins. The testbench
-prints the maximum, the mean and a histogram in 25 ns bins. Drops and
-resends lengthen the latency of some free-flow events, so only cases without
-them set a latency limit.
+prints the maximum, the mean and a histogram in 25 ns bins, the count and
+maximum for every host and core, and for every core the number of bursts,
+their average length and the share of bursts of eight. Drops and resends
+lengthen the latency of some free-flow events, so only cases without them
+set a latency limit.
 
 Primitive models
 ----------------
@@ -284,8 +496,9 @@ Case files
 
 A case is a text file in ``tests/cases``. Each line holds a keyword and its
 values, and ``#`` starts a comment. Times carry a unit (ps, ns, us, ms) and
-rates may carry k or M. A line the parser does not know stops the run with
-its file and line number.
+count from the start of the traffic, rates may carry k or M, and register
+addresses and values are numbers in C notation. A line the parser does not
+know stops the run with its file and line number.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +524,10 @@ its file and line number.
        cold flows taking SHARE of the events
    * - ``host H|all ppm P [SWING PERIOD]``
      - forwarded clock offset and its sine drift
+   * - ``host H|all queues LIST [cold LIST]``
+     - queues of the host's hot flows and of its cold flows
+   * - ``host H|all late_completions``
+     - cores complete the bursts of an ended session after link init
    * - ``queues LIST``
      - queues used, for example ``0-7 40``
    * - ``hold fixed T``, ``hold uniform LOW HIGH``, ``hold exp MEAN``, each
@@ -324,18 +541,45 @@ its file and line number.
      - host H sends idle words only
    * - ``drop H at T for D``
      - host H stops its forwarded clock and ignores the device
+   * - ``write ADDR DATA at WHEN [cut]``, ``read ADDR at WHEN [expect VALUE
+       [mask MASK]]``
+     - a register access by the board controller. WHEN is ``startup``,
+       ``end`` or a time. ``cut`` cuts the write short
+   * - ``read ADDR at WHEN expect discarded|stale``, ``read ADDR at WHEN min
+       VALUE``
+     - a counter read judged against the range that the scoreboard allows,
+       or against a least value
+   * - ``... on_release DOMAIN [offset T]``, ``... on_resend H [offset T]``
+     - hold the access until the end of a domain reset (rx0 to rx3, link or
+       link_left, link_right, core, sram, mgmt) or until host H resends
+       set-aside events, plus T
+   * - ``domain_reset DOMAIN... at WHEN``
+     - a write of the domain reset register, domains rx0 to rx3, link,
+       core, sram and mgmt
+   * - ``wait_irq at WHEN [within T]``
+     - wait for ``irq_n`` low, at most T (100 us)
+   * - ``qspi_clock F``, ``startup_wait T``
+     - QSPI clock (5 MHz, at most 5 MHz) and the wait before the first
+       transfer (40 us)
    * - ``expect delivered_min N``
      - completed events
-   * - ``expect latency_max T``, ``expect rate_min R``
-     - free-flow latency limit and delivered rate
+   * - ``expect latency_max T [host H [core C]]``, ``expect rate_min R``
+     - free-flow latency limit, over the run or on one host or core, and
+       delivered rate
    * - ``expect rejects_min N``, ``expect returned_min N``
      - rejects and returned bursts that must be seen
+   * - ``expect ingress_full``, ``expect reject_window_min N``,
+       ``expect first_cycle DOMAIN...``
+     - the checks of the same names above
    * - ``requires FEATURE``
      - the case fails at once if the build lacks the feature
    * - ``report dispatch_gap``
      - print when the next event of each burst's flow arrived
    * - ``report rate_timeline T``
      - print the delivered rate in windows of length T
+   * - ``report slowest N``
+     - print the N slowest free-flow events, with their way through the
+       device when an event trace is written
    * - ``plusarg NAME``
      - hand ``+NAME`` to the design
    * - ``stub_fault KIND at T``, ``stub_orphan Q at T for D``
@@ -346,12 +590,15 @@ its file and line number.
 Cases
 -----
 
+The cases below run on the RTL model. The ones that reset a domain or use the
+registers need the ``qspi`` feature.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 74
 
    * - Case
-     - Covers
+     - Checks
    * - smoke
      - start-up of four drifting links and about 20 us of light traffic with
        a few frame errors, for CI
@@ -365,22 +612,98 @@ Cases
        bursts and restart both links
    * - r3_enqueue_after_dispatch
      - design review fault R3, see below
-   * - reject_orphan
-     - reject for an orphaned queue with the mask changed between two
-       back-to-back events of one flow; needs register access
-   * - core_reset, link_reset
-     - design review faults R6 and R7; need register access
+   * - misframing
+     - bit errors in the bits that set the frame length, which misframe the
+       word stream
    * - spill_overload
      - design review fault R1: 12.5 M events/s a host for 1 ms with slow
        cores, so the store fills and events spill, then 10 M events/s with
        fast cores; the delivered rate is printed every 50 us to show that
-       the spill drains
-   * - misframing
-     - bit errors in the bits that set the frame length, which misframe the
-       word stream
+       the spill drains, and SPILLED must not be zero at the end
+   * - registers
+     - reset values, write and read-back of configuration registers, the
+       clamping of INFLIGHT_LIMIT, a write cut short, each bit of the
+       domain reset register alone with its read-back, the link-down
+       interrupt, an access refused during a core reset with the bridge
+       status set and cleared, and the configuration kept across core and
+       management resets
+   * - reject_orphan
+     - design review case S2, see below
+   * - core_reset
+     - design review fault R6: a core reset at 6 M events/s a host with
+       bursts held and late completions of the old epoch; no double
+       binding, the discard rules and counters above, the interrupt status,
+       and a register read held to the end of the reset
+   * - link_reset
+     - design review faults R7, S4 and S5: a link fabric reset while every
+       ingress buffer is full and the credits have run out, then a second
+       one while events are being accepted on every link; returned bursts
+       handed out again, nothing lost or duplicated, a frame arriving in the
+       first link fabric cycle after each reset
+   * - rx0_reset to rx3_reset
+     - receive domain n reset alone three times at 10 M events/s a host
+       (11 M on host n); link n realigns and recovers by go-back-N, the
+       other links run on, and a frame word arrives in the first receive
+       cycle after a reset
+   * - sram_reset
+     - the SRAM domain reset alone twice while the store is full and new
+       events go to the spill, then the spill drains; an SRAM command must
+       be under way in the first SRAM cycle after a reset
+   * - mgmt_reset
+     - the management domain reset alone twice in traffic; a read whose
+       ``qspi_cs_n`` falls in the first management cycle after the reset is
+       served, a write started inside the 4 us of the reset does nothing,
+       and configuration and counters keep their values
    * - design_point
-     - 1 ms at 10 M events/s a host with bursts averaging about four, the
-       delivered rate and the 1.5 us free-flow latency limit
+     - 1 ms at 40 M events/s with bursts of about four, see below: the
+       delivered rate (98 % of offered) and the 1.5 us free-flow latency
+       limit
+   * - busy_cores_latency
+     - design review faults R2 and S6, see below: the 1.5 us limit for
+       free-flow events of one core while the other three cores of its link
+       receive bursts of eight
+
+The design point offers 10 M events/s a host, 40 M in all, for 1 ms. A
+device that keeps the rules hands a flow one burst at a time, so a flow can
+take at most 8 events per round of hold, burst and completion, and the
+traffic must leave each flow room under that bound. Per host, 96 % of the
+events go to 8 hot flows of 1.2 M events/s each and 4 % to 400 cold flows of
+1 k events/s each. A core holds a burst for 1.5 to 2.5 us. A hot flow comes
+back for its next burst about 1.9 us after the hold ends (the burst on the
+wire, the completion and the next dispatch), so a round lasts about 3.9 us
+and takes 1.2 M/s x 3.9 us = 4.6 events. The most a hot flow can take, 8
+events every 4.7 us or 1.7 M events/s, leaves 30 % in hand. Cold events find
+their flow idle and leave in bursts of one. That gives 2.1 M hot and 0.4 M
+cold bursts a second per host, an average burst of 4.0, and about 10 of the
+host's 32 in-flight records in use. An earlier version of the case, with 16
+hot flows a host and an exponential hold of mean 10 us, could not be met by
+any device: with bursts capped at eight, one burst per flow at a time gives
+a hot flow at most E[min(8, lambda T)] / E[T] = 0.41 M events/s of the
+0.5625 M offered.
+
+The busy-cores case sets the queue masks at start-up so that cores 0 to 2 of
+host 0 serve queue 0 alone, core 3 serves queue 1 alone and each other host's
+cores serve a queue of their own. Hosts 1 to 3 send 5.85 M events/s each to
+four flows of queue 0, 17.6 M in all, a little more than link 0 can carry in
+bursts of eight (2.4 Gb/s / (32 + 8 x 144) bits x 8 = 16.2 M events/s), so
+those flows stay backlogged and every burst to cores 0 to 2 has eight
+events. Host 0 sends 0.5 M events/s, evenly spaced, to 200 flows of queue 1,
+each a free flow for the idle core 3, and the limit applies to those events.
+Hosts 1 to 3 also send 3.15 M events/s each to cold flows served by their own
+cores, which keeps the other assemblers reading the store. The backlog grows
+by about 2.4 M events/s, since link 0 also carries core 3's bursts and the
+acknowledges, some 2,400 events by the end of the run and well inside the
+store.
+
+The reject case serves queue 40 by core 0 of host 0 alone, and host 0 sends
+flow 7 of queue 40 in pairs of back-to-back events every 0.5 to 1.5 us. Each
+of 24 trials takes queue 40 out of core 0's mask, which orphans it, so the
+next pair is rejected and set aside for 5 us, and then puts the queue back
+with the write's last data clock held to 230 ns before host 0's resend, 10 ns
+later in each trial. In the trials that hit, the queue stops being orphaned
+between the first resent event, which is rejected again, and the next one,
+which the receiver must discard. The reject window check counts those
+trials, and the scoreboards check that the flow leaves in order.
 
 The R3 case aims at the hazard of an enqueue that lands right after a
 dispatch that took every pending event. Each host sends its one flow in

@@ -19,7 +19,7 @@ RTL_FILES := $(if $(wildcard $(ROOT)/rtl/files.f),\
 RTL_INCLUDES := $(addprefix -I,$(sort $(dir $(RTL_FILES))))
 
 # Features the RTL build offers to case files (requires lines)
-FEATURES ?=
+FEATURES ?= qspi
 
 # Precompiled headers are switched off because the console hook is force-included ahead of them
 VFLAGS := --cc --exe --build --timing -j $(JOBS) --build-jobs $(JOBS) \
@@ -66,7 +66,7 @@ $(RTL_MODEL): $(PRIMITIVES) $(BOARD) $(RTL_FILES) $(SIM_SOURCES) $(SIM_HEADERS)
 	mkdir -p $(BUILD)/rtl
 	@echo "building the RTL model from $(words $(RTL_FILES)) files"
 	@test -n "$(RTL_FILES)" || (echo "ERROR: no RTL sources under $(ROOT)/rtl"; exit 1)
-	$(VERILATOR) $(VFLAGS) -CFLAGS '-DTB_FEATURES="\"$(FEATURES)\""' --Mdir $(BUILD)/rtl -o Vtb_top \
+	$(VERILATOR) $(VFLAGS) +define+TB_PROBES -CFLAGS '-DTB_FEATURES="\"$(FEATURES)\""' --Mdir $(BUILD)/rtl -o Vtb_top \
 	    $(RTL_INCLUDES) $(PRIMITIVES) $(BOARD) $(RTL_FILES) $(SIM_SOURCES) > $(BUILD)/rtl/build.log 2>&1 \
 	    || (tail -30 $(BUILD)/rtl/build.log; exit 1)
 

@@ -24,7 +24,15 @@ module tb_top (
     output wire        sram_oe_n,
     output wire        sram_cen_n,
     output wire        sram_zz,
-    output wire        sram_data_edge
+    output wire        sram_data_edge,
+
+    // Probes into the device, tied off when the build has none
+    output wire [8:0]  probe_reset,
+    output wire        probe_qspi_drive,
+    output wire [63:0] probe_orphan,
+    output wire [8:0]  probe_first_cycle,
+    output wire [31:0] probe_reject_windows,
+    output wire [31:0] probe_early_pops
 );
     // Drive the 25 MHz board oscillator
     reg osc_25m = 1'b0;
@@ -79,4 +87,217 @@ module tb_top (
         .dq             (sram_dq),
         .data_edge_next (sram_data_edge)
     );
+
+`ifdef TB_PROBES
+    // Domain resets in probe order: rx 0 to 3, link left, link right, core, SRAM, management
+    wire [8:0] domain_clock = {dut.ring.clk_mgmt, dut.ring.clk_sram, dut.ring.clk_core, dut.ring.clk_link_right,
+                               dut.ring.clk_link_left, dut.ring.clk_rx};
+    assign probe_reset = {dut.ring.mgmt_reset, dut.ring.sram_reset, dut.ring.core_reset, dut.ring.link_right_reset,
+                          dut.ring.link_left_reset, dut.ring.rx_reset};
+    assign probe_qspi_drive = dut.qspi_io_oe;
+    assign probe_orphan = dut.link[0].unit.orphan_sync;
+
+    // Name what each domain is offered in a cycle
+    wire [8:0] offered;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : rx_offer
+            assign offered[i] = dut.ring.rx_nibbles[12*i +: 12] != 12'hCCC;
+        end
+    endgenerate
+    assign offered[4] = dut.link[0].unit.entry_valid || dut.link[1].unit.entry_valid || offered[0] || offered[1];
+    assign offered[5] = dut.link[2].unit.entry_valid || dut.link[3].unit.entry_valid || offered[2] || offered[3];
+    assign offered[6] = dut.core.reg_valid || dut.bridge_request || (|dut.ingress_valid) || (|dut.completion_valid);
+    assign offered[7] = !sram_ce1_n;
+    assign offered[8] = !qspi_cs_n;
+
+    domain_monitor #(.DOMAINS(9)) monitor (
+        .clock       (domain_clock),
+        .reset       (probe_reset),
+        .offered     (offered),
+        .core_clock  (dut.ring.clk_core),
+        .core_reset  (dut.ring.core_reset),
+        .register_request (dut.core.reg_valid),
+        .ingress_pop (|dut.ingress_pop),
+        .first_cycle (probe_first_cycle),
+        .early_pops  (probe_early_pops)
+    );
+
+    // Count rejects whose queue stopped being orphaned before the next event of it was checked
+    wire [31:0] windows [0:3];
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : reject_watch
+            reject_monitor #(.LINK(i)) watch (
+                .clock     (i < 2 ? dut.ring.clk_link_left : dut.ring.clk_link_right),
+                .decide    (dut.link[i].unit.receiver.decide_valid && dut.link[i].unit.receiver.is_event),
+                .queue     (dut.link[i].unit.receiver.descriptor[21:16]),
+                .orphaned  (dut.link[i].unit.receiver.orphaned),
+                .reject    (dut.link[i].unit.receiver.reject),
+                .accept    (dut.link[i].unit.receiver.accept),
+                .windows   (windows[i])
+            );
+        end
+    endgenerate
+    assign probe_reject_windows = windows[0] + windows[1] + windows[2] + windows[3];
+
+    // Write each event's way through the device to a file, when +trace_events=FILE is given
+    integer trace_file = 0;
+    string  trace_name;
+    initial if ($value$plusargs("trace_events=%s", trace_name)) trace_file = $fopen(trace_name, "w");
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : trace_link
+            always @(posedge (i < 2 ? dut.ring.clk_link_left : dut.ring.clk_link_right))
+                if (trace_file != 0 && dut.link[i].unit.ingress_write)
+                    $fwrite(trace_file, "ingress %0d %0d %0t\n", i, dut.link[i].unit.ingress_write_data[63:32], $time);
+        end
+    endgenerate
+
+    always @(posedge dut.ring.clk_core) begin
+        if (trace_file != 0) begin
+            for (int n = 0; n < 4; n++) begin
+                if (dut.ingress_pop[n])
+                    $fwrite(trace_file, "pop %0d %0d %0t\n", n, dut.ingress_data[128*n+32 +: 32], $time);
+                if (dut.core.pop_done[n] && !dut.core.pop_empty[n])
+                    $fwrite(trace_file, "ready_pop %0d %0d %0t\n", n, dut.core.pop_flow, $time);
+                if (dut.core.pop_empty[n])
+                    $fwrite(trace_file, "empty_pop %0d 0 %0t\n", n, $time);
+                if (dut.frame_valid[n] && dut.frame_ready[n])
+                    $fwrite(trace_file, "%0s %0d %0d %0d %0t\n", dut.frame_kind[n] ? "frame" : "header", n,
+                            dut.frame_core[2*n +: 2], dut.frame_kind[n] ? dut.frame_payload[128*n+32 +: 32]
+                            : {19'd0, dut.frame_payload[128*n +: 13]}, $time);
+            end
+            if (dut.core.enq_valid && dut.core.enq_ready)
+                $fwrite(trace_file, "enqueue %0d %0t\n", dut.core.enq_flow, $time);
+            if (dut.core.data_valid)
+                $fwrite(trace_file, "read %0d %0d %0t\n", dut.core.data_port, dut.core.data_event[63:32], $time);
+        end
+    end
+`else
+    assign probe_reject_windows = 32'd0;
+    assign probe_early_pops = 32'd0;
+    assign probe_reset = 9'd0;
+    assign probe_qspi_drive = 1'b0;
+    assign probe_orphan = 64'd0;
+    assign probe_first_cycle = 9'd0;
+`endif
 endmodule
+
+`ifdef TB_PROBES
+// Reset edge monitor
+module domain_monitor #(
+    parameter DOMAINS = 9
+) (
+    input  wire [DOMAINS-1:0] clock,
+    input  wire [DOMAINS-1:0] reset,
+    input  wire [DOMAINS-1:0] offered,
+    input  wire               core_clock,
+    input  wire               core_reset,
+    input  wire               register_request,
+    input  wire               ingress_pop,
+    output reg  [DOMAINS-1:0] first_cycle,
+    output reg  [31:0]        early_pops
+);
+    localparam integer FLOW_TABLE_CLEAR = 4096;
+
+    initial first_cycle = {DOMAINS{1'b0}};
+    initial early_pops = 32'd0;
+
+    // Note what each domain was offered in the first cycle after its reset
+    genvar d;
+    generate
+        for (d = 0; d < DOMAINS; d = d + 1) begin : domain
+            reg     in_reset = 1'b1;
+            reg     started = 1'b0;
+            time    asserted_at = 0;
+            integer releases = 0;
+
+            always @(posedge clock[d]) begin
+                if (reset[d] && !in_reset) asserted_at = $time;
+                if (in_reset && !reset[d]) begin
+                    releases = releases + 1;
+                    if (started) begin
+                        $display("monitor: domain %0d reset of %0.3f us ended at %0.3f us, first cycle %0s",
+                                 d, ($time - asserted_at) / 1.0e6, $time / 1.0e6,
+                                 offered[d] ? "offered a transfer" : "idle");
+                        if (offered[d]) first_cycle[d] <= 1'b1;
+                    end
+                    started = 1'b1;
+                end
+                in_reset = reset[d];
+            end
+        end
+    endgenerate
+
+    // Time the first register request and the first ingress pop after a core reset
+    integer cycles_since = -1;
+    reg     request_seen = 1'b0;
+    reg     pop_seen = 1'b0;
+    reg     core_in_reset = 1'b1;
+    integer core_releases = 0;
+    always @(posedge core_clock) begin
+        if (core_in_reset && !core_reset) begin
+            core_releases = core_releases + 1;
+            cycles_since = 0;
+            request_seen = 1'b0;
+            pop_seen = 1'b0;
+        end
+        core_in_reset = core_reset;
+        if (!core_reset && cycles_since >= 0) begin
+            cycles_since = cycles_since + 1;
+            if (register_request && !request_seen) begin
+                request_seen = 1'b1;
+                if (core_releases > 1)
+                    $display("monitor: core register request in cycle %0d after the core reset", cycles_since);
+            end
+            if (ingress_pop && cycles_since <= FLOW_TABLE_CLEAR) early_pops <= early_pops + 32'd1;
+            if (ingress_pop && !pop_seen) begin
+                pop_seen = 1'b1;
+                if (core_releases > 1)
+                    $display("monitor: first ingress pop in cycle %0d after the core reset", cycles_since);
+                if (cycles_since <= FLOW_TABLE_CLEAR)
+                    $display("monitor: ingress pop in cycle %0d after the core reset, before the flow table is cleared",
+                             cycles_since);
+            end
+        end
+    end
+endmodule
+
+// Reject window monitor
+module reject_monitor #(
+    parameter LINK = 0
+) (
+    input  wire        clock,
+    input  wire        decide,
+    input  wire [5:0]  queue,
+    input  wire        orphaned,
+    input  wire        reject,
+    input  wire        accept,
+    output reg  [31:0] windows
+);
+    // An event checked within 200 ns of a reject of its queue was sent back to back with the rejected one
+    localparam integer FOLLOWER_PS = 200000;
+
+    initial windows = 32'd0;
+    reg     pending = 1'b0;
+    reg [5:0] rejected_queue = 6'd0;
+    time    rejected_at = 0;
+
+    always @(posedge clock) begin
+        if (decide && pending && queue == rejected_queue && $time - rejected_at <= FOLLOWER_PS) begin
+            if (!orphaned) begin
+                windows <= windows + 32'd1;
+                $display("monitor: link %0d queue %0d stopped being orphaned between a rejected event and the next, %0d ns apart, next event %0s",
+                         LINK, queue, ($time - rejected_at) / 1000, accept ? "accepted" : reject ? "rejected" : "discarded");
+            end
+            if (accept)
+                $display("ERROR: link %0d accepted an event of queue %0d %0d ns after rejecting the one before it",
+                         LINK, queue, ($time - rejected_at) / 1000);
+        end
+        if (reject) begin
+            pending <= 1'b1;
+            rejected_queue <= queue;
+            rejected_at <= $time;
+        end
+    end
+endmodule
+`endif

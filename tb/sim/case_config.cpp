@@ -79,26 +79,106 @@ struct Line {
     }
 };
 
+// One list item, a number or a range such as 0-7
+std::vector<int> parse_items(Line& line, const std::string& text, int limit) {
+    std::vector<int> values;
+    size_t dash = text.find('-');
+    long first = 0, last = 0;
+    try {
+        if (dash == std::string::npos) {
+            first = last = std::stol(text);
+        } else {
+            first = std::stol(text.substr(0, dash));
+            last = std::stol(text.substr(dash + 1));
+        }
+    } catch (const std::logic_error&) {
+        line.fail("bad list item '" + text + "'");
+    }
+    if (first < 0 || last >= limit || first > last) line.fail("list item '" + text + "' out of range");
+    for (long value = first; value <= last; value++) values.push_back(int(value));
+    return values;
+}
+
 std::vector<int> parse_list(Line& line, int limit) {
     std::vector<int> values;
     while (line.more()) {
-        std::string text = line.word();
-        size_t dash = text.find('-');
-        long first = 0, last = 0;
-        try {
-            if (dash == std::string::npos) {
-                first = last = std::stol(text);
-            } else {
-                first = std::stol(text.substr(0, dash));
-                last = std::stol(text.substr(dash + 1));
-            }
-        } catch (const std::logic_error&) {
-            line.fail("bad list item '" + text + "'");
-        }
-        if (first < 0 || last >= limit || first > last) line.fail("list item '" + text + "' out of range");
-        for (long value = first; value <= last; value++) values.push_back(int(value));
+        std::vector<int> items = parse_items(line, line.word(), limit);
+        values.insert(values.end(), items.begin(), items.end());
     }
     return values;
+}
+
+// Register addresses and data are numbers in C notation
+uint32_t parse_value(Line& line, uint64_t limit, const char* what) {
+    std::string text = line.word();
+    try {
+        size_t used = 0;
+        unsigned long long value = std::stoull(text, &used, 0);
+        if (used != text.size() || value > limit) line.fail(std::string("bad ") + what + " '" + text + "'");
+        return uint32_t(value);
+    } catch (const std::logic_error&) {
+        line.fail(std::string("bad ") + what + " '" + text + "'");
+    }
+}
+
+// Reset register bits: rx0 to rx3, link, core, sram, mgmt
+int reset_bit(Line& line, const std::string& name) {
+    static const char* names[] = {"rx0", "rx1", "rx2", "rx3", "link", "core", "sram", "mgmt"};
+    for (int bit = 0; bit < 8; bit++)
+        if (name == names[bit]) return bit;
+    line.fail("unknown domain '" + name + "' (rx0 to rx3, link, core, sram, mgmt)");
+}
+
+int probe_domain(Line& line, const std::string& name) {
+    for (int domain = 0; domain < PROBE_DOMAINS; domain++)
+        if (name == probe_domain_name(domain)) return domain;
+    if (name == "link") return PROBE_LINK_LEFT;
+    line.fail("unknown domain '" + name + "'");
+}
+
+// Take the common tail of a register action: at WHEN, then options
+void parse_action_tail(Line& line, RegisterAction& action) {
+    if (!line.take("at")) line.fail("expected 'at'");
+    if (line.take("startup")) {
+        action.when = RegisterAction::STARTUP;
+    } else if (line.take("end")) {
+        action.when = RegisterAction::END;
+    } else {
+        action.at_ps = line.time();
+    }
+    while (line.more()) {
+        if (line.take("expect")) {
+            if (action.kind != RegisterAction::READ) line.fail("only a read can expect a value");
+            if (!line.more()) line.fail("missing value");
+            std::string text = line.words[line.next];
+            if (text == "discarded" || text == "stale") {
+                action.expect_named = line.word();
+            } else {
+                action.check = true;
+                action.expect = parse_value(line, 0xFFFFFFFFull, "value");
+            }
+        } else if (line.take("min")) {
+            if (action.kind != RegisterAction::READ) line.fail("only a read can expect a value");
+            action.check_least = true;
+            action.least = parse_value(line, 0xFFFFFFFFull, "value");
+        } else if (line.take("mask")) {
+            action.mask = parse_value(line, 0xFFFFFFFFull, "mask");
+        } else if (line.take("on_release")) {
+            action.release_domain = probe_domain(line, line.word());
+            if (line.take("offset")) action.release_offset_ps = line.time();
+        } else if (line.take("on_resend")) {
+            action.resend_host = int(line.integer());
+            if (action.resend_host < 0 || action.resend_host >= HOSTS) line.fail("host out of range");
+            if (line.take("offset")) action.release_offset_ps = line.time();
+        } else if (line.take("cut")) {
+            if (action.kind != RegisterAction::WRITE) line.fail("only a write can be cut short");
+            action.cut = true;
+        } else if (line.take("within")) {
+            action.within_ps = line.time();
+        } else {
+            line.fail("unexpected '" + line.words[line.next] + "'");
+        }
+    }
 }
 
 void parse_host(Config& config, Line& line) {
@@ -155,6 +235,21 @@ void parse_host(Config& config, Line& line) {
                     line.fail("expected skew, base or cold");
                 }
             }
+        } else if (key == "queues") {
+            host.queues.clear();
+            host.cold_queues.clear();
+            std::vector<int>* list = &host.queues;
+            while (line.more()) {
+                if (line.take("cold")) {
+                    list = &host.cold_queues;
+                    continue;
+                }
+                std::vector<int> items = parse_items(line, line.word(), 64);
+                list->insert(list->end(), items.begin(), items.end());
+            }
+            if (host.queues.empty()) line.fail("host queues needs at least one queue");
+        } else if (key == "late_completions") {
+            host.late_completions = true;
         } else if (key == "ppm") {
             host.ppm = line.real();
             if (line.more()) {
@@ -181,6 +276,12 @@ Window parse_window(Line& line, int limit, const char* what) {
 }
 
 }  // namespace
+
+const char* probe_domain_name(int domain) {
+    static const char* names[PROBE_DOMAINS] = {"rx0", "rx1", "rx2", "rx3", "link_left", "link_right",
+                                               "core", "sram", "mgmt"};
+    return domain >= 0 && domain < PROBE_DOMAINS ? names[domain] : "none";
+}
 
 Config load_case(const std::string& path) {
     std::ifstream input(path);
@@ -221,10 +322,7 @@ Config load_case(const std::string& path) {
             parse_host(config, line);
         } else if (key == "queues") {
             config.queues = parse_list(line, 64);
-            for (const HostSettings& host : config.hosts)
-        if (host.flows + host.cold_flows > 2048)
-            throw std::runtime_error(path + ": a host has more than 2048 flows");
-    if (config.queues.empty()) line.fail("queues needs at least one queue");
+            if (config.queues.empty()) line.fail("queues needs at least one queue");
         } else if (key == "hold") {
             Hold hold;
             hold.kind = line.word();
@@ -255,7 +353,23 @@ Config load_case(const std::string& path) {
         } else if (key == "expect") {
             std::string what = line.word();
             if (what == "delivered_min") config.expect.delivered_min = line.integer();
-            else if (what == "latency_max") config.expect.latency_max_ps = line.time();
+            else if (what == "latency_max") {
+                config.expect.latency_max_ps = line.time();
+                if (line.take("host")) {
+                    config.expect.latency_host = int(line.integer());
+                    if (config.expect.latency_host < 0 || config.expect.latency_host >= HOSTS) line.fail("host out of range");
+                    if (line.take("core")) {
+                        config.expect.latency_core = int(line.integer());
+                        if (config.expect.latency_core < 0 || config.expect.latency_core >= CORES_PER_HOST)
+                            line.fail("core out of range");
+                    }
+                }
+            }
+            else if (what == "ingress_full") config.expect.ingress_full = true;
+            else if (what == "reject_window_min") config.expect.reject_window_min = line.integer();
+            else if (what == "first_cycle") {
+                while (line.more()) config.expect.first_cycle.push_back(probe_domain(line, line.word()));
+            }
             else if (what == "rate_min") config.expect.rate_min = line.rate();
             else if (what == "rejects_min") config.expect.rejects_min = line.integer();
             else if (what == "returned_min") config.expect.returned_min = line.integer();
@@ -274,12 +388,40 @@ Config load_case(const std::string& path) {
         } else if (key == "stub_orphan") {
             config.stub_orphans.push_back(parse_window(line, 64, "queue"));
             continue;
+        } else if (key == "write" || key == "read") {
+            RegisterAction action;
+            action.kind = key == "write" ? RegisterAction::WRITE : RegisterAction::READ;
+            action.where = path + ":" + std::to_string(number);
+            action.address = int(parse_value(line, 0xFFFF, "address"));
+            if (action.kind == RegisterAction::WRITE) action.data = parse_value(line, 0xFFFFFFFFull, "data");
+            parse_action_tail(line, action);
+            config.actions.push_back(action);
+        } else if (key == "domain_reset") {
+            RegisterAction action;
+            action.where = path + ":" + std::to_string(number);
+            action.address = 0xFF0;
+            while (line.more() && line.words[line.next] != "at") action.data |= 1u << reset_bit(line, line.word());
+            if (action.data == 0) line.fail("reset needs at least one domain");
+            parse_action_tail(line, action);
+            config.actions.push_back(action);
+        } else if (key == "wait_irq") {
+            RegisterAction action;
+            action.kind = RegisterAction::WAIT_IRQ;
+            action.where = path + ":" + std::to_string(number);
+            parse_action_tail(line, action);
+            config.actions.push_back(action);
+        } else if (key == "qspi_clock") {
+            config.qspi_clock_hz = line.rate();
+            if (config.qspi_clock_hz <= 0 || config.qspi_clock_hz > 5e6) line.fail("qspi_clock must be above 0 and at most 5M");
+        } else if (key == "startup_wait") {
+            config.startup_wait_ps = line.time();
         } else if (key == "plusarg") {
             config.plusargs.push_back("+" + line.word());
         } else if (key == "report") {
             std::string what = line.word();
             if (what == "dispatch_gap") config.report_dispatch_gap = true;
             else if (what == "rate_timeline") config.rate_timeline_ps = line.time();
+            else if (what == "slowest") config.report_slowest = size_t(line.integer());
             else line.fail("unknown report '" + what + "'");
         } else if (key == "resend_idles") {
             config.resend_idles = int(line.integer());

@@ -25,6 +25,9 @@ struct HostSettings {
     double ppm = 0.0;              // forwarded clock offset
     double ppm_swing = 0.0;
     double swing_period_ps = 50e6;
+    std::vector<int> queues;       // queues of the hot flows, empty: the case's queues
+    std::vector<int> cold_queues;  // queues of the cold flows, empty: as the hot flows
+    bool late_completions = false; // cores finish bursts of an ended session and complete them
 };
 
 struct Window {
@@ -42,6 +45,11 @@ struct Hold {
 struct Expectations {
     long delivered_min = 1;
     double latency_max_ps = 0;     // zero: not checked
+    int latency_host = -1;         // -1: every host
+    int latency_core = -1;         // -1: every core of the host
+    bool ingress_full = false;     // every link fabric reset meets full ingress buffers
+    long reject_window_min = 0;    // rejects followed by an orphan change before the next event of the queue
+    std::vector<int> first_cycle;  // probe domains whose first cycle after a reset must be offered a transfer
     double rate_min = 0;           // delivered events per second, zero: not checked
     long rejects_min = 0;
     long returned_min = 0;         // bursts returned by the device after a session end
@@ -50,6 +58,32 @@ struct Expectations {
 struct StubFault {
     std::string kind;              // duplicate, lose, exclusive, reorder
     double at_ps = 0;
+};
+
+// Probe domains: receive 0 to 3, link fabric left and right, core, SRAM, management
+constexpr int PROBE_DOMAINS = 9;
+constexpr int PROBE_LINK_LEFT = 4, PROBE_LINK_RIGHT = 5, PROBE_CORE = 6, PROBE_SRAM = 7, PROBE_MGMT = 8;
+const char* probe_domain_name(int domain);
+
+// Board controller step, run in file order through the QSPI port
+struct RegisterAction {
+    enum Kind { WRITE, READ, WAIT_IRQ } kind = WRITE;
+    enum When { STARTUP, TRAFFIC, END } when = TRAFFIC;
+    double at_ps = 0;              // from the start of the traffic
+    int address = 0;
+    uint32_t data = 0;
+    bool check = false;
+    uint32_t expect = 0;
+    uint32_t mask = 0xFFFFFFFF;
+    bool check_least = false;      // the read must be at least this value
+    uint32_t least = 0;
+    std::string expect_named;      // discarded or stale, judged by the scoreboard
+    int release_domain = -1;       // hold the access clock until this probe domain leaves reset
+    int resend_host = -1;          // or until this host resends set-aside events
+    double release_offset_ps = 0;
+    bool cut = false;              // raise qspi_cs_n before the last data clock
+    double within_ps = 100e6;      // wait_irq limit
+    std::string where;             // file and line
 };
 
 struct Config {
@@ -80,7 +114,11 @@ struct Config {
     std::string description;
     bool report_dispatch_gap = false;
     double rate_timeline_ps = 0;    // print delivered rate in windows of this length
+    size_t report_slowest = 0;      // print this many of the slowest free-flow events
     std::vector<std::string> plusargs;  // handed to the simulated design
+    std::vector<RegisterAction> actions;
+    double qspi_clock_hz = 5e6;
+    double startup_wait_ps = 40e6;      // from board reset release to the first QSPI transfer
 };
 
 // Parse a case file, throws std::runtime_error with the file and line on any unparsed line

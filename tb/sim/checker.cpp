@@ -1,6 +1,7 @@
 // Pin-level scoreboard
 #include "checker.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdarg>
 #include <cstdio>
@@ -10,6 +11,9 @@ namespace tb {
 namespace {
 // A completion cannot act before its three words have crossed the pins
 constexpr double COMPLETION_FRAME_PS = 3 * 4 * 1e6 / 600.0;
+
+// Frames already in the transmit path still leave the pins this long after a core reset
+constexpr double RESET_SETTLE_PS = 2e6;
 }  // namespace
 
 Checker::Checker() {
@@ -33,6 +37,7 @@ bool Checker::shared_scoreboard() const {
 void Checker::event_accepted(uint32_t id, double time_ps) {
     if (accepted_[id]) return;
     accepted_[id] = true;
+    events_[id].order = accepted_count_[events_[id].host]++;
 #ifdef TB_HAS_SCOREBOARD
     const EventRecord& event = events_[id];
     shared_.accepted(uint64_t(time_ps), id, event.host, event.fields.flow, event.fields.queue);
@@ -70,9 +75,18 @@ void Checker::completion_leaves(int host, int core, int tag, double time_ps) {
 #endif
 }
 
+// Across a core reset, a loss report is explained when it names an event the device discarded
 long Checker::shared_violations(double time_ps) {
 #ifdef TB_HAS_SCOREBOARD
-    return long(shared_.finish(uint64_t(time_ps)));
+    long total = long(shared_.finish(uint64_t(time_ps)));
+    if (core_resets_.empty() || total == 0) return total;
+    const std::vector<sched::Report>& reports = shared_.reports();
+    long explained = 0;
+    for (const sched::Report& report : reports)
+        if (report.kind == SB_LOSS && report.id < events_.size() && discarded_event(uint32_t(report.id))) explained++;
+    printf("shared scoreboard: %ld of %ld reports are losses of events discarded by a core reset%s\n", explained, total,
+           long(reports.size()) < total ? ", but not every report was kept" : "");
+    return total - explained;
 #else
     (void)time_ps;
     return 0;
@@ -145,6 +159,9 @@ int Checker::burst_started(int host, int core, int tag, int count, double header
     open_bursts_[host].push_back(burst);
     bursts_delivered_++;
     burst_events_ += count;
+    core_bursts_[host * CORES_PER_HOST + core]++;
+    core_burst_events_[host * CORES_PER_HOST + core] += count;
+    if (count == 8) core_full_bursts_[host * CORES_PER_HOST + core]++;
 #ifdef TB_HAS_SCOREBOARD
     shared_.burst_header(uint64_t(header_ps), host * CORES_PER_HOST + core, unsigned(tag), count);
 #endif
@@ -157,6 +174,7 @@ void Checker::start_flow_burst(int burst, BurstRecord& record, const EventFields
     record.flow = fields.flow;
     record.first_index = fields.index;
     uint32_t start = fields.index;
+    if (skip_after_reset(burst, record, flow, start, time_ps)) return;
     if (flow.current >= 0 && flow.current != burst) {
         BurstRecord& previous = bursts_[flow.current];
         uint32_t previous_end = previous.first_index + uint32_t(previous.count);
@@ -215,6 +233,8 @@ void Checker::burst_event(int burst, const Descriptor& descriptor, double time_p
     if (record.received == record.count) record.state = HELD;
     delivered_++;
     event.deliveries++;
+    event.last_delivery_ps = time_ps;
+    last_delivery_ps_ = time_ps;
     if (event.deliveries == 1 && time_ps >= window_start_ && time_ps <= window_end_) delivered_in_window_++;
     if (event.deliveries == 1) first_deliveries_ps_.push_back(time_ps);
 
@@ -226,6 +246,16 @@ void Checker::burst_event(int burst, const Descriptor& descriptor, double time_p
         latency_count_++;
         latency_sum_ += latency;
         if (latency > latency_max_) latency_max_ = latency;
+        host_latency_count_[record.host]++;
+        host_latency_sum_[record.host] += latency;
+        if (latency > host_latency_max_[record.host]) host_latency_max_[record.host] = latency;
+        int core = record.host * CORES_PER_HOST + record.core;
+        core_latency_count_[core]++;
+        if (latency > core_latency_max_[core]) core_latency_max_[core] = latency;
+        slowest_.push_back({latency, fields.id, fields.flow, record.host, record.core, record.tag, event.first_bit_ps, record.header_ps});
+        std::sort(slowest_.begin(), slowest_.end(),
+                  [](const SlowEvent& a, const SlowEvent& b) { return a.latency_ps > b.latency_ps; });
+        if (slowest_.size() > 20) slowest_.pop_back();
     }
 }
 
@@ -238,22 +268,40 @@ void Checker::burst_abandoned(int burst, double) {
 
 void Checker::completion_sent(int burst, double time_ps) {
     BurstRecord& record = bursts_[burst];
+    if (record.completion_ps <= 0) record.completion_ps = time_ps;
     if (record.state != HELD) return;
     record.state = COMPLETION_SENT;
-    record.completion_ps = time_ps;
 }
 
 void Checker::commit(BurstRecord& record) {
     FlowRecord& flow = flows_[record.flow];
     uint32_t end = record.first_index + uint32_t(record.count);
     if (flow.current >= 0 && &bursts_[flow.current] == &record) flow.committed = end;
+    for (uint32_t index = record.first_index; index < end && index < flow.ids.size(); index++) {
+        EventRecord& event = events_[flow.ids[index]];
+        event.completed = true;
+        if (event.skipped) {
+            event.skipped = false;
+            discarded_--;
+        }
+    }
     completed_ += record.count;
 
+    // A completion sent just before a core reset may have been taken without its burst being freed
+    for (double reset : core_resets_) {
+        if (record.completion_ps <= reset && record.completion_ps > reset - 2e6) {
+            discard_margin_ += record.count;
+            stale_margin_++;
+        }
+    }
 }
 
 void Checker::completion_accepted(int burst, double time_ps) {
     BurstRecord& record = bursts_[burst];
-    if (record.state == RETURNED) return;
+    if (record.state == RETURNED) {
+        if (core_resets_.empty() || record.completion_ps > core_resets_.back()) stale_low_++;
+        return;
+    }
     if (record.state != COMPLETION_SENT) {
         error(time_ps, "host %d core %d: completion accepted in state %d", record.host, record.core, int(record.state));
         return;
@@ -285,16 +333,132 @@ void Checker::session_renewed(int host, double time_ps) {
     open_bursts_[host].swap(still_open);
 }
 
+// The first burst of a flow after a core reset may pass over events that were on chip at the reset
+bool Checker::skip_after_reset(int burst, BurstRecord& record, FlowRecord& flow, uint32_t start, double time_ps) {
+    if (core_resets_.empty() || flow.resets_seen == core_resets_.size()
+        || record.header_ps <= core_resets_.back() + RESET_SETTLE_PS)
+        return false;
+    flow.resets_seen = core_resets_.size();
+    double reset = core_resets_.back();
+    uint32_t base = flow.committed;
+    if (start < base) {
+        error(time_ps, "flow %d: burst to host %d core %d after the core reset starts at event %u, %u were completed",
+              record.flow, record.host, record.core, start, base);
+    }
+    for (uint32_t index = base; index < start && index < flow.ids.size(); index++) {
+        EventRecord& event = events_[flow.ids[index]];
+        if (event.sends == 0 || event.first_bit_ps >= reset) {
+            error(time_ps, "flow %d: event %u passed over after the core reset, but it was sent after the reset",
+                  record.flow, index);
+        }
+        if (!event.skipped && !event.completed) {
+            event.skipped = true;
+            discarded_++;
+        }
+    }
+    if (start > base) flow.committed = start;
+    flow.current = burst;
+    return true;
+}
+
+void Checker::core_reset(double time_ps) {
+    core_resets_.push_back(time_ps);
+    for (int host = 0; host < HOSTS; host++) disturbances_[host]++;
+}
+
+// Quiet after a core reset: nothing outstanding but events sent before the last reset, nothing delivered lately
+bool Checker::settled(double time_ps) const {
+    if (core_resets_.empty()) return drained();
+    if (time_ps - last_delivery_ps_ < 100e6 || time_ps - core_resets_.back() < 100e6) return false;
+    for (size_t id = 1; id < events_.size(); id++) {
+        const EventRecord& event = events_[id];
+        if (event.completed || event.skipped) continue;
+        if (event.sends == 0 || event.first_bit_ps >= core_resets_.back()
+            || event.last_delivery_ps >= core_resets_.back() + RESET_SETTLE_PS)
+            return false;
+    }
+    return true;
+}
+
+bool Checker::discarded_event(uint32_t id) const {
+    const EventRecord& event = events_[id];
+    return !event.completed && (event.skipped || (discards_classified_ && event.order >= 0 && event.sends > 0
+        && !core_resets_.empty() && event.first_bit_ps < core_resets_.back()
+        && event.last_delivery_ps < core_resets_.back()));
+}
+
+// Sort the events left over after core resets into discards, and check that each host lost a prefix
+void Checker::classify_discards(double time_ps) {
+    if (core_resets_.empty() || discards_classified_) return;
+    discards_classified_ = true;
+    for (size_t id = 1; id < events_.size(); id++) {
+        const EventRecord& event = events_[id];
+        if (event.completed || event.skipped) continue;
+        if (discarded_event(uint32_t(id))) discarded_++;
+    }
+    for (double reset : core_resets_) {
+        for (int host = 0; host < HOSTS; host++) {
+            long kept_low = -1, lost_high = -1;
+            size_t kept_id = 0, lost_id = 0;
+            for (size_t id = 1; id < events_.size(); id++) {
+                const EventRecord& event = events_[id];
+                if (event.host != host || event.order < 0 || event.sends == 0 || event.first_bit_ps >= reset) continue;
+                if (event.last_delivery_ps > reset + RESET_SETTLE_PS) {
+                    if (kept_low < 0 || event.order < kept_low) {
+                        kept_low = event.order;
+                        kept_id = id;
+                    }
+                } else if (!event.completed && event.order > lost_high) {
+                    lost_high = event.order;
+                    lost_id = id;
+                }
+            }
+            if (kept_low >= 0 && lost_high > kept_low) {
+                const EventRecord& kept = events_[kept_id];
+                const EventRecord& lost = events_[lost_id];
+                error(time_ps, "host %d: core reset at %.3f us discarded the host's accepted event %ld (flow %d index %u, "
+                      "sent %.3f us, last delivered %.3f us) but kept its earlier event %ld (flow %d index %u, sent %.3f us, "
+                      "delivered again %.3f us)", host, reset * 1e-6, lost_high, lost.fields.flow, lost.fields.index,
+                      lost.first_bit_ps * 1e-6, lost.last_delivery_ps * 1e-6, kept_low, kept.fields.flow, kept.fields.index,
+                      kept.first_bit_ps * 1e-6, kept.last_delivery_ps * 1e-6);
+            }
+        }
+    }
+    printf("core resets %zu: %ld events discarded, up to %ld more may have been counted with their completion\n",
+           core_resets_.size(), discarded_, discard_margin_);
+}
+
+// Expected counter ranges for register reads at the end of the run
+bool Checker::expected_range(const std::string& name, uint32_t* low, uint32_t* high) const {
+    if (name == "discarded") {
+        *low = uint32_t(discarded_);
+        *high = uint32_t(discarded_ + discard_margin_);
+        return true;
+    }
+    if (name == "stale") {
+        *low = uint32_t(stale_low_);
+        *high = uint32_t(stale_low_ + stale_margin_);
+        return true;
+    }
+    return false;
+}
+
 double Checker::window_rate() const {
     double length = window_end_ - window_start_;
     return length > 0 ? delivered_in_window_ / (length * 1e-12) : 0;
 }
 
 void Checker::final_check(double time_ps) {
+    if (final_checked_) return;
+    final_checked_ = true;
+    classify_discards(time_ps);
     long missing = 0;
     for (const auto& entry : flows_) {
         const FlowRecord& flow = entry.second;
-        if (flow.committed != flow.ids.size()) {
+        bool complete = true;
+        for (uint32_t index = flow.committed; index < flow.ids.size(); index++)
+            complete = complete && (events_[flow.ids[index]].completed || discarded_event(flow.ids[index]));
+        if (!complete) {
             if (missing < 5)
                 error(time_ps, "flow %d (host %d): %zu events generated, %u completed", entry.first, flow.host,
                       flow.ids.size(), flow.committed);
@@ -309,6 +473,13 @@ void Checker::report(FILE* out, const Config& config) const {
             generated_, delivered_, completed_, rejects_, returned_bursts_);
     fprintf(out, "bursts %ld, average burst %.2f events\n", bursts_delivered_,
             bursts_delivered_ ? double(burst_events_) / bursts_delivered_ : 0.0);
+    for (int host = 0; host < HOSTS; host++) {
+        fprintf(out, "  host %d bursts by core (count, average, share of eight):", host);
+        for (int c = host * CORES_PER_HOST; c < (host + 1) * CORES_PER_HOST; c++)
+            fprintf(out, " %ld %.2f %.0f%%", core_bursts_[c], core_bursts_[c] ? double(core_burst_events_[c]) / core_bursts_[c] : 0.0,
+                    core_bursts_[c] ? 100.0 * core_full_bursts_[c] / core_bursts_[c] : 0.0);
+        fprintf(out, "\n");
+    }
     fprintf(out, "delivered in the measurement window (%.1f to %.1f us): %.2f M events/s\n", window_start_ * 1e-6,
             window_end_ * 1e-6, window_rate() * 1e-6);
     if (latency_count_ == 0) {
@@ -317,6 +488,14 @@ void Checker::report(FILE* out, const Config& config) const {
     }
     fprintf(out, "free-flow latency, pin to pin: %ld events, mean %.1f ns, max %.1f ns\n", latency_count_,
             latency_sum_ / latency_count_ * 1e-3, latency_max_ * 1e-3);
+    for (int host = 0; host < HOSTS; host++)
+        if (host_latency_count_[host] > 0)
+            fprintf(out, "  host %d: %ld events, mean %.1f ns, max %.1f ns; by core %ld/%.0f %ld/%.0f %ld/%.0f %ld/%.0f ns\n",
+                    host, host_latency_count_[host], host_latency_sum_[host] / host_latency_count_[host] * 1e-3,
+                    host_latency_max_[host] * 1e-3, core_latency_count_[4 * host], core_latency_max_[4 * host] * 1e-3,
+                    core_latency_count_[4 * host + 1], core_latency_max_[4 * host + 1] * 1e-3,
+                    core_latency_count_[4 * host + 2], core_latency_max_[4 * host + 2] * 1e-3,
+                    core_latency_count_[4 * host + 3], core_latency_max_[4 * host + 3] * 1e-3);
     long peak = 1;
     for (int i = 0; i <= BINS; i++) peak = latency_bins_[i] > peak ? latency_bins_[i] : peak;
     for (int i = 0; i <= BINS; i++) {

@@ -42,6 +42,13 @@ public:
     void host_disturbed(int host) { disturbances_[host]++; }
     void session_renewed(int host, double time_ps);
 
+    // Core resets issued by the board controller; the store's events are discarded
+    void core_reset(double time_ps);
+    size_t core_resets() const { return core_resets_.size(); }
+    bool settled(double time_ps) const;
+    bool expected_range(const std::string& name, uint32_t* low, uint32_t* high) const;
+    long discarded() const { return discarded_; }
+
     // Shared scoreboard of the reference model, fed alongside this one
     void event_accepted(uint32_t id, double time_ps);
     void set_accept_through(std::function<void(int host, uint32_t id, double time_ps)> accept_through) {
@@ -56,16 +63,32 @@ public:
 
     // Measurement window and final checks
     void set_window(double start_ps, double end_ps) { window_start_ = start_ps; window_end_ = end_ps; }
-    long outstanding() const { return generated_ - completed_; }
+    long outstanding() const { return generated_ - completed_ - discarded_; }
     bool drained() const { return outstanding() == 0; }
     void final_check(double time_ps);
+    bool final_checked() const { return final_checked_; }
     void report(FILE* out, const Config& config) const;
-    double latency_max_ps() const { return latency_max_; }
+    double latency_max_ps(int host = -1, int core = -1) const {
+        return host < 0 ? latency_max_ : core < 0 ? host_latency_max_[host] : core_latency_max_[host * CORES_PER_HOST + core];
+    }
     long delivered() const { return delivered_; }
     long completed() const { return completed_; }
     long rejects() const { return rejects_; }
     long returned_bursts() const { return returned_bursts_; }
     double window_rate() const;
+
+    // Slowest free-flow events, for a stage breakdown from the device trace
+    struct SlowEvent {
+        double latency_ps;
+        uint32_t id;
+        int flow;
+        int host;
+        int core;
+        int tag;
+        double first_bit_ps;
+        double header_ps;
+    };
+    const std::vector<SlowEvent>& slowest() const { return slowest_; }
 
 private:
     enum BurstState { RECEIVING, HELD, COMPLETION_SENT, ACCEPTED, RETURNED };
@@ -77,6 +100,10 @@ private:
         int sends = 0;
         bool free_flow = false;
         int deliveries = 0;
+        double last_delivery_ps = -1;
+        long order = -1;             // position in the host's acceptance order
+        bool completed = false;
+        bool skipped = false;        // passed over by the first burst of its flow after a core reset
     };
 
     struct FlowRecord {
@@ -85,6 +112,7 @@ private:
         uint32_t committed = 0;
         uint32_t first_sent = 0;
         int current = -1;
+        size_t resets_seen = 0;
     };
 
     struct BurstRecord {
@@ -109,6 +137,9 @@ private:
     };
 
     void dispatch_gap_report(FILE* out) const;
+    bool skip_after_reset(int burst, BurstRecord& record, FlowRecord& flow, uint32_t start, double time_ps);
+    void classify_discards(double time_ps);
+    bool discarded_event(uint32_t id) const;
     void start_flow_burst(int burst, BurstRecord& record, const EventFields& fields, double time_ps);
     void commit(BurstRecord& record);
 
@@ -133,6 +164,15 @@ private:
     long burst_events_ = 0;
     long rejects_ = 0;
     long returned_bursts_ = 0;
+    long accepted_count_[HOSTS] = {0, 0, 0, 0};
+    std::vector<double> core_resets_;
+    long discarded_ = 0;
+    long discard_margin_ = 0;        // events whose completion may have been taken just before a core reset
+    long stale_low_ = 0;             // completions of ended sessions accepted after the last core reset
+    long stale_margin_ = 0;
+    double last_delivery_ps_ = 0;
+    bool discards_classified_ = false;
+    bool final_checked_ = false;
     double window_start_ = 0;
     double window_end_ = 0;
 
@@ -143,6 +183,15 @@ private:
     long latency_count_ = 0;
     double latency_sum_ = 0;
     double latency_max_ = 0;
+    std::vector<SlowEvent> slowest_;
+    long core_bursts_[HOSTS * CORES_PER_HOST] = {};
+    long core_burst_events_[HOSTS * CORES_PER_HOST] = {};
+    long core_full_bursts_[HOSTS * CORES_PER_HOST] = {};
+    long host_latency_count_[HOSTS] = {0, 0, 0, 0};
+    double host_latency_sum_[HOSTS] = {0, 0, 0, 0};
+    double host_latency_max_[HOSTS] = {0, 0, 0, 0};
+    double core_latency_max_[HOSTS * CORES_PER_HOST] = {};
+    long core_latency_count_[HOSTS * CORES_PER_HOST] = {};
 };
 
 }  // namespace tb

@@ -12,7 +12,7 @@ constexpr double RETRY_TIMEOUT_PS = 4e6;
 constexpr double ACK_DELAY_PS = 0.25e6;
 constexpr double ACK_INTERVAL_PS = 1.5e6;
 constexpr double INIT_INTERVAL_PS = 2e6;
-constexpr double SESSION_LOSS_PS = 20e6;
+constexpr double SESSION_LOSS_PS = 10e6;
 constexpr size_t WINDOW = 15;
 constexpr int ALIGN_IDLES = 64;
 constexpr int LOSS_FRAMES = 16;
@@ -35,10 +35,13 @@ double Host::period_ps(double now) const {
     return NOMINAL_PERIOD_PS / (1 + ppm * 1e-6);
 }
 
+// Stall and drop windows count from the start of the traffic
 bool Host::in_window(const std::vector<Window>& windows, double now, double* end) const {
+    if (traffic_start_ps_ <= 0) return false;
     for (const Window& window : windows) {
-        if (window.host == index_ && now >= window.at_ps && now < window.at_ps + window.length_ps) {
-            if (end) *end = window.at_ps + window.length_ps;
+        double start = traffic_start_ps_ + window.at_ps;
+        if (window.host == index_ && now >= start && now < start + window.length_ps) {
+            if (end) *end = start + window.length_ps;
             return true;
         }
     }
@@ -137,7 +140,9 @@ void Host::generate(double now) {
         if (settings_.cold_flows > 0 && unit(random_) < settings_.cold_share)
             offset = settings_.flows + std::uniform_int_distribution<int>(0, settings_.cold_flows - 1)(random_);
         int flow = (base + offset) & 0x1FFF;
-        int queue = config_.queues[(unsigned(flow) * 2654435761u >> 7) % config_.queues.size()];
+        const std::vector<int>* queues = settings_.queues.empty() ? &config_.queues : &settings_.queues;
+        if (offset >= settings_.flows && !settings_.cold_queues.empty()) queues = &settings_.cold_queues;
+        int queue = (*queues)[(unsigned(flow) * 2654435761u >> 7) % queues->size()];
         for (int i = 0; i < count; i++) {
             pending_events_.push_back(checker_.new_event(index_, flow, queue, next_arrival_ps_));
             generated_++;
@@ -206,10 +211,10 @@ bool Host::choose_frame(double now) {
     }
     if (phase_ != UP) return false;
 
-    // Lose the session when the device has sent nothing valid for a long time
+    // Take the session as ended when no acknowledge has come for 10 us
     if (now - last_rx_valid_ps_ > SESSION_LOSS_PS) {
         counters_.session_losses++;
-        printf("host %d: no valid frame from the device for %.1f us, requesting link init\n", index_,
+        printf("host %d: no acknowledge from the device for %.1f us, requesting link init\n", index_,
                (now - last_rx_valid_ps_) * 1e-6);
         restart(now);
         return false;
@@ -357,6 +362,14 @@ void Host::reject(int sequence, double now) {
     }
     pending_events_.swap(others);
     set_aside_until_[flow] = now + config_.reject_retry_ps;
+}
+
+// Time at which the next set-aside events go back into the queue, or -1
+double Host::next_resend_ps() const {
+    double next = -1;
+    for (const auto& entry : set_aside_until_)
+        if (next < 0 || entry.second < next) next = entry.second;
+    return next;
 }
 
 // Put set-aside events back at the head of the queue when their time has come
@@ -516,7 +529,7 @@ void Host::rx_frame(double now, const std::vector<uint16_t>& words, double first
             return;
         }
         if (phase_ != UP) return;
-        last_rx_valid_ps_ = now;
+        if (kind == OUT_ACK || kind == OUT_RETRY || kind == OUT_REJECT) last_rx_valid_ps_ = now;
         int value = int(frame.get(26, 23));
         if (kind == OUT_ACK) {
             advance_to(value, now);
@@ -545,7 +558,6 @@ void Host::rx_frame(double now, const std::vector<uint16_t>& words, double first
     }
     expected_outbound_ = (expected_outbound_ + 1) & 15;
     retry_blocked_ = false;
-    last_rx_valid_ps_ = now;
     if (!ack_due_) {
         ack_due_ = true;
         ack_due_ps_ = now + ACK_DELAY_PS;
@@ -570,10 +582,10 @@ void Host::link_init(double now, const Bits& frame) {
     checker_.session_renewed(index_, now);
     checker_.link_up(index_, now);
 
-    // Cores drop every burst of the old session
+    // Cores drop every burst of the old session, or finish and complete the held ones if asked
     for (Core& core : cores_) {
         core.receiving = false;
-        core.held.clear();
+        if (!settings_.late_completions) core.held.clear();
     }
     next_index_ = 0;
     sent_high_ = 0;

@@ -55,6 +55,9 @@ public:
     std::string state() const;
     const HostCounters& counters() const { return counters_; }
     long generated() const { return generated_; }
+    int credits() const { return credits_; }
+    size_t waiting_events() const { return pending_events_.size(); }
+    double next_resend_ps() const;
     void accept_through(uint32_t id, double now);
 
 private:

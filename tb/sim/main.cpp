@@ -1,8 +1,10 @@
 // Top-level testbench main
+#include <algorithm>
 #include <chrono>
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
+#include <map>
 #include <memory>
 #include <stdexcept>
 #include <string>
@@ -11,6 +13,7 @@
 #include "Vtb_top.h"
 #include "verilated.h"
 
+#include "board.h"
 #include "case_config.h"
 #include "checker.h"
 #include "device_stub.h"
@@ -59,6 +62,57 @@ struct Check {
     bool passed;
     std::string detail;
 };
+
+// Print the slowest free-flow events, with their way through the device when a trace was written
+void report_slowest(const tb::Checker& checker, const tb::Config& config, VerilatedContext* context) {
+    const char* match = context->commandArgsPlusMatch("trace_events=");
+    std::string trace_name = match && *match ? std::string(match).substr(strlen("+trace_events=")) : "";
+    std::map<uint32_t, std::vector<std::string>> stages;
+    size_t shown = std::min(config.report_slowest, checker.slowest().size());
+    if (!trace_name.empty()) {
+        FILE* trace = fopen(trace_name.c_str(), "r");
+        if (!trace) printf("ERROR: cannot read the event trace %s\n", trace_name.c_str());
+        char line[256];
+        while (trace && fgets(line, sizeof line, trace)) {
+            char kind[16];
+            long first = 0, second = 0, third = 0;
+            double time = 0;
+            int fields = sscanf(line, "%15s %ld %ld %lf %lf", kind, &first, &second, &time, &time);
+            std::string name = kind;
+            uint32_t id = 0;
+            if ((name == "ingress" || name == "pop" || name == "read") && fields >= 4) id = uint32_t(second);
+            else if ((name == "frame" || name == "header")
+                     && sscanf(line, "%15s %ld %ld %ld %lf", kind, &first, &second, &third, &time) == 5)
+                id = uint32_t(third);
+            else if (name == "enqueue" && sscanf(line, "%15s %ld %lf", kind, &first, &time) == 3)
+                id = 0;
+            else if (name == "ready_pop")
+                first = second;
+            char text[96];
+            snprintf(text, sizeof text, "%s %.3f", kind, time * 1e-6);
+
+            // Match flow and header lines by their fields and time, event lines by id
+            for (size_t i = 0; i < shown; i++) {
+                const tb::Checker::SlowEvent& event = checker.slowest()[i];
+                bool inside = time >= event.first_bit_ps && time <= event.header_ps;
+                bool match = false;
+                if (name == "enqueue" || name == "ready_pop") match = inside && first == event.flow;
+                else if (name == "header") match = inside && first == event.host && second == event.core && long(id) == event.tag;
+                else match = id == event.id;
+                if (match) stages[event.id].push_back(text);
+            }
+        }
+        if (trace) fclose(trace);
+    }
+    printf("slowest free-flow events:\n");
+    for (size_t i = 0; i < shown; i++) {
+        const tb::Checker::SlowEvent& event = checker.slowest()[i];
+        printf("  event %u host %d core %d tag %d: %.1f ns, in %.3f us, header out %.3f us", event.id, event.host,
+               event.core, event.tag, event.latency_ps * 1e-3, event.first_bit_ps * 1e-6, event.header_ps * 1e-6);
+        for (const std::string& stage : stages[event.id]) printf(", %s", stage.c_str());
+        printf("\n");
+    }
+}
 
 }  // namespace
 
@@ -123,6 +177,34 @@ int main(int argc, char** argv) {
     checker.set_accept_through([&hosts](int host, uint32_t id, double time_ps) { hosts[host]->accept_through(id, time_ps); });
     tb::DeviceStub::instance().configure(config, now_ps);
 
+    // Board controller, and what a domain reset means to the scoreboards
+    tb::Board board(config);
+    std::vector<double> sessions_end_at;
+    bool ingress_full_seen = false;
+    bool core_reset_written = false;
+    bool core_in_reset = false;
+    long link_resets = 0;
+    board.on_domain_reset = [&](uint32_t domains, double now) {
+        printf("board: domain reset 0x%02X, host credits", domains);
+        for (auto& host : hosts) printf(" %d", host->credits());
+        printf(", events waiting");
+        for (auto& host : hosts) printf(" %zu", host->waiting_events());
+        printf("\n");
+        if (domains & 0x10) {
+            link_resets++;
+            bool full = true;
+            for (int h = 0; h < tb::HOSTS; h++)
+                if (config.hosts[h].active && (hosts[h]->credits() > 0 || hosts[h]->waiting_events() == 0)) full = false;
+            ingress_full_seen = ingress_full_seen || full;
+        }
+        if (domains & 0x20) core_reset_written = true;
+        if (domains & 0x30) sessions_end_at.push_back(now + 1e6);
+    };
+    board.resend_time = [&](int host) { return hosts[host]->next_resend_ps(); };
+    board.expected_range = [&](const std::string& name, uint32_t* low, uint32_t* high) {
+        return checker.expected_range(name, low, high);
+    };
+
     top->board_reset_n = 0;
     top->link_rx_clk = 0;
     top->link_rx_data = 0;
@@ -140,7 +222,7 @@ int main(int argc, char** argv) {
     unsigned last_status = 0;
     bool last_irq = true;
 
-    enum Stage { RESET, STARTUP, TRAFFIC, DRAIN, DONE } stage = RESET;
+    enum Stage { RESET, STARTUP, TRAFFIC, DRAIN, END, DONE } stage = RESET;
     std::vector<Check> checks;
     bool links_came_up = false;
     bool drained = false;
@@ -153,6 +235,7 @@ int main(int argc, char** argv) {
     while (stage != DONE && !context->gotFinish()) {
         uint64_t next = top->eventsPending() ? top->nextTimeSlot() : NEVER;
         for (auto& host : hosts) next = std::min(next, host->next_pin_time());
+        next = std::min(next, board.next_pin_time());
         next = std::min(next, stage_time);
         context->time(next);
         double now = double(next);
@@ -173,7 +256,32 @@ int main(int argc, char** argv) {
             top->link_rx_clk = clocks;
             top->link_rx_data = data;
         }
+        if (board.next_pin_time() == next) {
+            board.fire(next);
+            top->qspi_sck = board.sck();
+            top->qspi_cs_n = board.cs_n();
+            top->qspi_out = board.out();
+            top->qspi_drive = board.drive();
+        }
         top->eval();
+        board.observe(now, top->qspi_in, top->irq_n, top->probe_qspi_drive, top->probe_reset);
+
+        // Time a core reset from its assertion inside the device
+        bool core_reset_now = (top->probe_reset >> tb::PROBE_CORE) & 1;
+        if (core_reset_now && !core_in_reset && core_reset_written) {
+            checker.core_reset(now);
+            core_reset_written = false;
+        }
+        core_in_reset = core_reset_now;
+
+        // Sessions end at a link fabric or core reset, whatever the hosts have noticed yet
+        if (!sessions_end_at.empty() && now >= sessions_end_at.front()) {
+            sessions_end_at.erase(sessions_end_at.begin());
+            for (int h = 0; h < tb::HOSTS; h++) {
+                checker.host_disturbed(h);
+                checker.link_down(h, now);
+            }
+        }
 
         for (int h = 0; h < tb::HOSTS; h++)
             hosts[h]->observe(next, (top->link_tx_clk >> h) & 1, (top->link_tx_data >> (4 * h)) & 0xF);
@@ -209,10 +317,11 @@ int main(int argc, char** argv) {
         }
 
         // Step through reset, link start-up, traffic and drain
-        if (next < stage_time && stage != STARTUP && stage != DRAIN) continue;
+        if (next < stage_time && stage != STARTUP && stage != DRAIN && stage != END) continue;
         switch (stage) {
             case RESET:
                 top->board_reset_n = 1;
+                board.begin_startup(now);
                 printf("board reset released at %.3f us\n", now * 1e-6);
                 stage = STARTUP;
                 stage_time = uint64_t(now + config.start_limit_ps);
@@ -220,13 +329,14 @@ int main(int argc, char** argv) {
             case STARTUP: {
                 bool all_up = true;
                 for (auto& host : hosts) all_up = all_up && host->up();
-                if (all_up) {
+                if (all_up && board.startup_done()) {
                     links_came_up = true;
                     traffic_start = now + 1e6;
                     traffic_end = traffic_start + config.run_ps;
                     double warmup = std::min(10e6, config.run_ps / 5);
                     checker.set_window(traffic_start + warmup, traffic_end);
                     for (auto& host : hosts) host->start_traffic(traffic_start, traffic_end);
+                    board.begin_traffic(traffic_start);
                     printf("all links up at %.3f us, traffic from %.3f to %.3f us\n", now * 1e-6,
                            traffic_start * 1e-6, traffic_end * 1e-6);
                     stage = TRAFFIC;
@@ -234,6 +344,7 @@ int main(int argc, char** argv) {
                 } else if (next >= stage_time) {
                     for (int h = 0; h < tb::HOSTS; h++)
                         printf("host %d: %s\n", h, hosts[h]->state().c_str());
+                    if (!board.startup_done()) printf("ERROR: the board controller's start-up accesses did not finish\n");
                     stage = DONE;
                 }
                 break;
@@ -244,12 +355,19 @@ int main(int argc, char** argv) {
                 stage_time = uint64_t(now + config.drain_ps);
                 break;
             case DRAIN: {
-                bool idle = checker.drained();
+                bool idle = checker.settled(now) && board.startup_done() && sessions_end_at.empty();
                 for (auto& host : hosts) idle = idle && host->idle();
-                if (idle) {
+                if (idle && board.end_done()) {
                     drained = true;
                     printf("drained at %.3f us\n", now * 1e-6);
+                    checker.final_check(now);
                     stage = DONE;
+                } else if (idle && board.pending_before_end() == 0) {
+                    drained = true;
+                    printf("drained at %.3f us, board controller's last accesses follow\n", now * 1e-6);
+                    checker.final_check(now);
+                    board.begin_end(now);
+                    stage = END;
                 } else if (next >= stage_time) {
                     printf("ERROR: time-out after %.0f us of drain, %ld events outstanding\n", config.drain_ps * 1e-6,
                            checker.outstanding());
@@ -259,19 +377,27 @@ int main(int argc, char** argv) {
                 }
                 break;
             }
+            case END:
+                if (board.end_done()) {
+                    stage = DONE;
+                } else if (next >= stage_time) {
+                    printf("ERROR: the board controller's last accesses did not finish\n");
+                    stage = DONE;
+                }
+                break;
             case DONE:
                 break;
         }
     }
     double end_ps = now_ps();
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    unsigned top_first_cycle = top->probe_first_cycle;
+    long reject_windows = long(top->probe_reject_windows);
+    long early_pops = long(top->probe_early_pops);
     top->final();
 
     long shared_violations = -1;
-    if (links_came_up) {
-        if (drained) checker.final_check(end_ps);
-        shared_violations = checker.shared_violations(end_ps);
-    }
+    if (links_came_up) shared_violations = checker.shared_violations(end_ps);
 
     // Report
     printf("\nresults for case %s at %.3f us\n", config.name.c_str(), end_ps * 1e-6);
@@ -284,6 +410,7 @@ int main(int argc, char** argv) {
                c.discarded, c.bad_frames);
     }
     checker.report(stdout, config);
+    if (config.report_slowest > 0) report_slowest(checker, config, context);
     if (checker.shared_scoreboard()) checker.shared_summary(stdout);
     printf("simulated %.1f us in %.1f s wall, %.2f us/s\n", end_ps * 1e-6, wall, wall > 0 ? end_ps * 1e-6 / wall : 0.0);
 
@@ -311,9 +438,41 @@ int main(int argc, char** argv) {
     snprintf(text, sizeof text, "%ld completed, at least %ld expected", checker.completed(), minimum);
     add("traffic delivered", checker.completed() >= minimum, text);
     if (config.expect.latency_max_ps > 0) {
-        snprintf(text, sizeof text, "max %.1f ns, limit %.1f ns", checker.latency_max_ps() * 1e-3,
+        int host = config.expect.latency_host;
+        int core = config.expect.latency_core;
+        double latency = checker.latency_max_ps(host, core);
+        std::string where = host < 0 ? "" : " on host " + std::to_string(host);
+        if (host >= 0 && core >= 0) where += " core " + std::to_string(core);
+        snprintf(text, sizeof text, "max %.1f ns%s, limit %.1f ns", latency * 1e-3, where.c_str(),
                  config.expect.latency_max_ps * 1e-3);
-        add("free-flow latency", checker.latency_max_ps() > 0 && checker.latency_max_ps() <= config.expect.latency_max_ps, text);
+        add("free-flow latency", latency > 0 && latency <= config.expect.latency_max_ps, text);
+    }
+    if (!config.actions.empty()) {
+        char setup[64] = "no reads";
+        if (board.least_read_setup_ps() < 1e15) snprintf(setup, sizeof setup, "least read data setup %.1f ns",
+                                                         board.least_read_setup_ps() * 1e-3);
+        snprintf(text, sizeof text, "%ld transfers, %ld reads checked, %ld errors, %s", board.transfers(),
+                 board.reads_checked(), board.errors(), setup);
+        add("register access", board.errors() == 0 && board.end_done(), text);
+    }
+    if (config.expect.ingress_full) {
+        snprintf(text, sizeof text, "%ld link fabric resets", link_resets);
+        add("ingress buffers full at a link reset", ingress_full_seen, text);
+    }
+    if (checker.core_resets() > 0) {
+        snprintf(text, sizeof text, "%ld ingress pops within 4,096 cycles of a core reset", early_pops);
+        add("ingress held while the flow table clears", early_pops == 0, text);
+    }
+    if (config.expect.reject_window_min > 0) {
+        snprintf(text, sizeof text, "%ld events checked after their queue stopped being orphaned, at least %ld expected",
+                 reject_windows, config.expect.reject_window_min);
+        add("reject window", reject_windows >= config.expect.reject_window_min, text);
+    }
+    for (int domain : config.expect.first_cycle) {
+        bool offered = (top_first_cycle >> domain) & 1;
+        snprintf(text, sizeof text, "%s", offered ? "a transfer was offered in the first cycle after a reset"
+                                                  : "no reset ended with a transfer offered");
+        add(std::string("first cycle after ") + tb::probe_domain_name(domain) + " reset", offered, text);
     }
     if (config.expect.rate_min > 0) {
         snprintf(text, sizeof text, "%.2f M events/s, at least %.2f expected", checker.window_rate() * 1e-6,

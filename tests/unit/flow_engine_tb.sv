@@ -629,7 +629,7 @@ module flow_engine_tb;
     reset_last = reset;
   end
 
-  // Request helpers, driven at the falling edge
+  // Request tasks, driven at the falling edge
   task automatic present_enqueue(input int flow, input int queue);
       int index = rnd(free_slots.size());
     enq_flow = flow[12:0];

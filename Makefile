@@ -5,12 +5,7 @@ BUILD ?= build
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
-RTL_IO := $(sort $(wildcard rtl/io/*.v))
-RTL_LINK := $(sort $(wildcard rtl/link/*.v))
-RTL_CORE := $(sort $(wildcard rtl/core/*.v))
-RTL_MGMT := $(sort $(wildcard rtl/mgmt/*.v))
-RTL := $(RTL_COMMON) $(RTL_IO) $(RTL_LINK) $(RTL_CORE) $(RTL_MGMT) rtl/top/mudgee_top.v
+RTL := $(shell grep -v '^\s*\#' rtl/files.f)
 LPF := constraints/mudgee.lpf
 
 .PHONY: ci lint pin-check refmodel-test tb-smoke synth pack faults model pnr pnr-seeds \

@@ -9,7 +9,7 @@ mkdir -p "$out"
 echo "pnr: seed $seed into $out"
 start=$(date +%s)
 timeout ${PNR_TIMEOUT:-7200} nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/mudgee.lpf \
-    --json "$netlist" --placer static --seed "$seed" \
+    --json "$netlist" --placer heap --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" --textcfg "$out/mudgee_top.config" \
     --log "$out/nextpnr.log" >/dev/null 2>&1 && status=0 || status=$?

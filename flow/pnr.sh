@@ -5,22 +5,29 @@ set -euo pipefail
 netlist=$1; out=$2; seed=$3
 mkdir -p "$out"
 
-# place and route on the committed pins
+# place and route on the committed pins; ALLOW_FAIL=1 keeps the outputs of
+# a run that misses a clock, for diagnosis only, and is never a sign-off run
 echo "pnr: seed $seed into $out"
 start=$(date +%s)
 timeout ${PNR_TIMEOUT:-7200} nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/mudgee.lpf \
-    --json "$netlist" --placer heap --seed "$seed" \
+    --json "$netlist" --placer heap --seed "$seed" ${ALLOW_FAIL:+--timing-allow-fail} \
     --report "$out/report.json" --detailed-timing-report \
-    --placed-svg "$out/placed.svg" --textcfg "$out/mudgee_top.config" \
+    --write "$out/routed.json" --textcfg "$out/mudgee_top.config" \
     --log "$out/nextpnr.log" >/dev/null 2>&1 && status=0 || status=$?
 echo "pnr: seed $seed finished with status $status after $(( $(date +%s) - start )) s"
 
-# summarize clocks and utilization
-python3 scripts/pnr_summary.py "$out" | tee "$out/summary.txt"
+# summarize clocks and utilization, and draw the placement
+summary=0
+python3 scripts/pnr_summary.py "$out" > "$out/summary.txt" || summary=$?
+cat "$out/summary.txt"
+if [ -f "$out/routed.json" ]; then
+    python3 scripts/placement_png.py "$out/routed.json" constraints/pin_table.csv "$out/placement.png"
+fi
 
 # pack the bitstream when routing met every clock
 if [ "$status" -eq 0 ]; then
     ecppack --compress "$out/mudgee_top.config" "$out/mudgee_top.bit"
     echo "pnr: bitstream packed"
 fi
+[ "$status" -eq 0 ] && exit "$summary"
 exit "$status"

@@ -60,7 +60,8 @@ def main():
         print("utilization: no report.json (routing did not finish)")
 
     if not worst:
-        print("pnr_summary: at least one clock misses its target")
+        print("pnr_summary: FAIL: at least one clock misses its target")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -2,10 +2,19 @@
 # Landing checks
 set -uo pipefail
 mkdir -p build
-stages=(lint pin-check refmodel-test unit-tests tb-smoke synth pack faults)
+export CCACHE_DIR=${CCACHE_DIR:-$PWD/build/ccache}
+command -v ccache >/dev/null && export OBJCACHE=ccache
+
+stages=(lint pin-check refmodel-test unit-tests tb-smoke faults)
 passed=0
 failed=0
 failures=()
+
+# synthesis and packing take longest and run beside the other stages
+echo "ci: === synth and pack, in the background ==="
+synth_start=$(date +%s)
+( make --no-print-directory synth pack > build/ci_synth.log 2>&1; echo $? > build/ci_synth.status ) &
+synth_job=$!
 
 # run every stage, even after a failure, so the report is complete
 for stage in "${stages[@]}"; do
@@ -20,6 +29,19 @@ for stage in "${stages[@]}"; do
         echo "ci: $stage FAILED after $(( $(date +%s) - start )) s"
     fi
 done
+
+# collect the background stage
+echo "ci: === synth and pack ==="
+wait "$synth_job"
+cat build/ci_synth.log
+if [ "$(cat build/ci_synth.status 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "ci: synth and pack passed in $(( $(date +%s) - synth_start )) s"
+else
+    failed=$((failed + 1))
+    failures+=("synth-pack")
+    echo "ci: synth and pack FAILED"
+fi
 
 [ "$failed" -eq 0 ] || echo "ci: failed stages: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

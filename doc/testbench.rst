@@ -8,9 +8,10 @@ C++ side holds four host models, sixteen core models, a board controller on
 the QSPI port and two scoreboards, and drives and samples the pins directly
 at 1 ps resolution. Every event carries its own identity in the descriptor
 payload, so the scoreboards judge the device only by what crosses its pins.
-A few probes into the device time the domain resets and show what a domain
-is offered in the first cycle after its reset. They steer the stimulus and
-are reported, but no scoreboard decision rests on them.
+A few probes into the device time the domain resets, show what a domain is
+offered in the first cycle after its reset, and feed the checks named after
+them below. Apart from the moment of a core reset, the scoreboards take
+nothing from them.
 
 Simulation loop
 ---------------
@@ -218,6 +219,25 @@ Zipf law over the hot flows and uniformly over the cold ones. Each flow has a
 fixed queue, a hash of its number over the host's queue list for hot or cold
 flows, or over the case's queues when the host has none.
 
+Descriptor payload
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - D[12:0], D[21:16]
+     - flow and queue
+   * - D[15:13], D[31:22]
+     - zero
+   * - D[63:32]
+     - event id, unique in the run
+   * - D[95:64]
+     - index of the event in its flow
+   * - D[127:96]
+     - check word over id, index, flow and queue
+
 Board controller
 ----------------
 
@@ -334,25 +354,6 @@ models tie them off.
      - an SRAM command on the pins (``sram_ce1_n`` low)
    * - management
      - ``qspi_cs_n`` low
-
-Descriptor payload
-~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Content
-   * - D[12:0], D[21:16]
-     - flow and queue
-   * - D[15:13], D[31:22]
-     - zero
-   * - D[63:32]
-     - event id, unique in the run
-   * - D[95:64]
-     - index of the event in its flow
-   * - D[127:96]
-     - check word over id, index, flow and queue
 
 Scoreboards
 -----------
@@ -766,10 +767,105 @@ only if the named check fails them.
 Results
 -------
 
-The runs below used the stand-in device (``make selftest``, ``make
-ringtest``, and the stand-in model run on the files in ``tests/cases``). They
-check the testbench, its models and the I/O ring. They say nothing about the
-rate or latency of the scheduler, which was not in the tree.
+Runs on the device
+~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make cases BUILD=build/tb2``, run with this
+testbench on the design of commit 30ee778 and the file list in rtl/files.f,
+which leaves out the spill unit and the SRAM controller. The run took
+2 min 29 s of wall time on one core.
+Latency figures are pin to pin for free-flow events.
+
+.. list-table:: make cases on the RTL
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Case
+     - Result
+     - Figures
+   * - smoke
+     - passed
+     - 16.6 M events/s, 196 free-flow events, latency mean 793 ns, max
+       1,757 ns (no limit set), 65 us/s
+   * - random_traffic
+     - passed
+     - 31.4 M events/s, bursts of 1.96, latency mean 3.5 us, max 15.5 us
+   * - link_drop
+     - passed
+     - 27.7 M events/s, 21 bursts returned
+   * - r3_enqueue_after_dispatch
+     - passed
+     - 424 bursts of 7.87 events on average
+   * - misframing
+     - passed
+     - 24.1 M events/s
+   * - spill_overload
+     - failed
+     - SPILLED reads 0, because the spill is not in the design. 33.6 M
+       events/s over the run, all events delivered in order
+   * - registers
+     - failed
+     - 47 transfers, 29 reads checked, all right. Least read data setup
+       43 ns at 5 MHz. 1 ingress pop within 4,096 cycles of the core reset
+   * - reject_orphan
+     - passed
+     - 29 rejects, 3 trials with the queue served again between the
+       rejected event and the next (the next one discarded every time),
+       flow order kept
+   * - core_reset
+     - failed
+     - no double binding, 109 events discarded (DISCARDED reads 109,
+       allowed 105 to 112), STALE_COMPLETIONS 31 (allowed 27 to 33), the
+       read held to the end of the reset served, its request on the
+       register bus in core cycle 10. 1 ingress pop within 4,096 cycles of
+       the reset
+   * - link_reset
+     - passed
+     - first reset with every host at 0 credits and 232 to 263 events
+       waiting, second with 250 to 252 credits, 86 bursts returned, nothing lost,
+       a frame arriving in the first link fabric cycle after both resets
+   * - rx0_reset to rx3_reset
+     - passed
+     - 38.9 to 39.9 M events/s through three resets each, a frame word in
+       the first receive cycle after a reset
+   * - sram_reset
+     - failed
+     - no SRAM command in the first SRAM cycle after either reset, because
+       the spill is not in the design. Nothing lost
+   * - mgmt_reset
+     - failed
+     - the read released in the first management cycle after the reset was
+       served, but a write started 0.4 us after the second reset was
+       written took effect. The monitor shows a management reset of 80 ns, not 4 us
+   * - design_point
+     - failed
+     - 40.07 M events/s delivered (limit 39.2), bursts of 3.82 events
+       (6 to 9 % of eight). 1,683 free-flow events, latency mean 804 ns,
+       median under 775 ns, 99 % under 1,525 ns, 17 over 1.5 us, max
+       2,162 ns
+   * - busy_cores_latency
+     - passed
+     - cores 0 to 2 of host 0 received 2,243 bursts, 96 to 97 % of them of
+       eight. Core 3's 500 free-flow events reached their header within
+       930 ns at most
+
+The event trace of design_point (the same run with ``report slowest 6`` and
+an event trace) shows where the slow free-flow events wait. In each of the
+six slowest, the flow-engine enqueue came 60 to 90 ns after the ingress
+write, and then 1.18 to 1.47 us passed before an assembler popped the flow
+from its ready list. From the pop to the first bit of the header took 250 to
+570 ns. Over the run the four assemblers made 26,220 pops, 15,732 of which
+found their queue empty, and each busy assembler tried a pop every 122 ns.
+The assemblers apparently step through the eligible queues together, so
+most pops lose the race for the same queue and a newly ready queue waits its
+turn at the pace of one assembler.
+
+Runs on the stand-in device
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs check the testbench, its models and the I/O ring, and say nothing
+about the scheduler. The stand-in has no QSPI port, so the cases that need
+it stop at their ``requires`` line.
 
 .. list-table:: Runs on the stand-in device
    :header-rows: 1
@@ -784,39 +880,53 @@ rate or latency of the scheduler, which was not in the tree.
        ALIGNWD, DELAYG, ODDRX1F, ECLKSYNCB STOP
    * - make selftest, good cases
      - 5 passed
-     - 107 to 141 us of simulated time per wall second
+     - with drop and stall times counted from the start of the traffic
    * - make selftest, bad-device cases
      - 6 caught
      - each by the check named in the table above
    * - make ringtest
      - 5 passed
-     - 64 to 86 us/s; SRAM read data returns 4 clk_sram cycles after the
+     - 99 to 146 us/s; SRAM read data returns 4 clk_sram cycles after the
        read command leaves the fabric
-   * - smoke, random_traffic, link_drop
+   * - smoke, random_traffic, link_drop, misframing
      - passed
-     - 122, 86 and 98 us/s; link_drop returned bursts on both links
+     - 120, 110, 83 and 110 us/s
    * - r3_enqueue_after_dispatch
      - passed
      - 941 bursts, 3.56 events on average
-   * - misframing
-     - passed
-     - the 8-bit check caught every misframed word in this seed
    * - design_point
      - passed
-     - 39.42 M events/s delivered, bursts of 3.99 events on average, 61 us/s
-   * - spill_overload
-     - passed
-     - 79 us/s; the stand-in has no spill, so this run checks only the case
-
-The device itself has not been run yet, because the scheduler core
-(sched_core) is not in the tree, so ``make smoke`` stops at the build.
+     - 40.19 M events/s, bursts of 2.72 events, free-flow latency max
+       304 ns; the stand-in dispatches at once, so its bursts are shorter
 
 Limitations
 -----------
 
-* Register access through the QSPI port is not built, because the register
-  protocol is not specified yet. The reject, core reset and link reset cases
-  fail for that reason, and per-domain resets are not driven.
+* The interface gives no time from the board reset to the first QSPI
+  transfer, and no setup time for read data at the board controller. The
+  40 us wait and the 10 ns setup are assumed figures.
+* The probes name signals inside mudgee_top. A renamed signal stops the RTL
+  build. The first-cycle, ingress-held and reject-window checks watch
+  internal ports, so they say what those ports saw and not what the pins
+  show.
+* A register request cannot reach the core in the first cycle after a core
+  reset, because the bridge synchronizes the reset and the request. A read
+  released at the pins as the reset ends reaches the register bus in core
+  cycle 10, and the core's first-cycle check counts the events waiting at
+  the ingress buffers instead.
+* The SRAM first-cycle check and the SPILLED check of spill_overload cannot
+  pass until the spill drives the SRAM.
+* Bit 1 of the bridge status (an access abandoned) is not covered. The only
+  source of a core reset is a QSPI write, which cannot overlap another
+  access, and the core answers well within 5 us.
+* The reference model's scoreboard has no call for a discarded event. Across
+  a core reset its loss reports are matched against the pin scoreboard's
+  discards, and only the first 1,000 reports are kept for that.
+* The DISCARDED and STALE_COMPLETIONS ranges allow for completions sent in
+  the 2 us before a core reset, whose fate the pins cannot show.
+* The reject window depends on the host's resend reaching the receiver about
+  150 ns after it is scheduled. The case steps the offset over 240 ns to
+  cover the uncertainty, and the count shows how many trials hit.
 * The primitive models have no clock insertion delay and no jitter, and the
   host receivers check a fixed window rather than a data-sheet figure.
 * The latency measurement cannot tell whether the target core had a free

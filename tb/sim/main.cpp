@@ -6,6 +6,7 @@
 #include <cstring>
 #include <map>
 #include <memory>
+#include <sstream>
 #include <stdexcept>
 #include <string>
 #include <vector>
@@ -74,31 +75,33 @@ void report_slowest(const tb::Checker& checker, const tb::Config& config, Verila
         if (!trace) printf("ERROR: cannot read the event trace %s\n", trace_name.c_str());
         char line[256];
         while (trace && fgets(line, sizeof line, trace)) {
-            char kind[16];
-            long first = 0, second = 0, third = 0;
-            double time = 0;
-            int fields = sscanf(line, "%15s %ld %ld %lf %lf", kind, &first, &second, &time, &time);
-            std::string name = kind;
-            uint32_t id = 0;
-            if ((name == "ingress" || name == "pop" || name == "read") && fields >= 4) id = uint32_t(second);
-            else if ((name == "frame" || name == "header")
-                     && sscanf(line, "%15s %ld %ld %ld %lf", kind, &first, &second, &third, &time) == 5)
-                id = uint32_t(third);
-            else if (name == "enqueue" && sscanf(line, "%15s %ld %lf", kind, &first, &time) == 3)
-                id = 0;
-            else if (name == "ready_pop")
-                first = second;
+            // Split a line into its kind, its numbers and the time at the end
+            std::istringstream stream(line);
+            std::string kind;
+            stream >> kind;
+            std::vector<long> values;
+            for (long value; stream >> value;) values.push_back(value);
+            if (values.empty()) continue;
+            double time = double(values.back());
+            values.pop_back();
             char text[96];
-            snprintf(text, sizeof text, "%s %.3f", kind, time * 1e-6);
+            snprintf(text, sizeof text, "%s %.3f", kind.c_str(), time * 1e-6);
 
-            // Match flow and header lines by their fields and time, event lines by id
+            // Match event lines by id, flow lines by flow and header lines by link, core and tag, inside the event's wait
             for (size_t i = 0; i < shown; i++) {
                 const tb::Checker::SlowEvent& event = checker.slowest()[i];
                 bool inside = time >= event.first_bit_ps && time <= event.header_ps;
                 bool match = false;
-                if (name == "enqueue" || name == "ready_pop") match = inside && first == event.flow;
-                else if (name == "header") match = inside && first == event.host && second == event.core && long(id) == event.tag;
-                else match = id == event.id;
+                if ((kind == "ingress" || kind == "pop" || kind == "read") && values.size() == 2)
+                    match = values[1] == long(event.id);
+                else if (kind == "frame" && values.size() == 3)
+                    match = values[2] == long(event.id);
+                else if (kind == "header" && values.size() == 3)
+                    match = inside && values[0] == event.host && values[1] == event.core && values[2] == event.tag;
+                else if (kind == "enqueue" && values.size() == 1)
+                    match = inside && values[0] == event.flow;
+                else if (kind == "ready_pop" && values.size() == 2)
+                    match = inside && values[1] == event.flow;
                 if (match) stages[event.id].push_back(text);
             }
         }

@@ -164,7 +164,8 @@ module sched_core (
         .walk_next          (walk_next)
     );
 
-    // Enqueue
+    // Enqueue, held off while the flow table is being cleared
+    wire         flow_busy;
     wire         enq_valid;
     wire         enq_ready;
     wire [12:0]  enq_flow;
@@ -176,7 +177,7 @@ module sched_core (
     enqueue_unit enqueue (
         .clk              (clk),
         .reset            (reset),
-        .ingress_valid    (ingress_valid),
+        .ingress_valid    (ingress_valid & {4{!flow_busy}}),
         .ingress_data     (ingress_data),
         .ingress_pop      (ingress_pop),
         .refill_valid     (1'b0),
@@ -245,7 +246,6 @@ module sched_core (
     wire [12:0]  cpl_first;
     wire [12:0]  cpl_last;
     wire [3:0]   cpl_count;
-    wire         flow_busy;
     wire         count_queue_mismatch;
 
     flow_engine flows (

@@ -4,6 +4,7 @@
 module mgmt_unit (
     input  wire        clk,
     input  wire        reset,
+    input  wire        power_on_reset,
 
     input  wire        qspi_sck,
     input  wire        qspi_cs_n,
@@ -70,6 +71,29 @@ module mgmt_unit (
         irq_n <= !interrupt_seen;
     end
 
+    // Time the domain reset pulses on the power-on reset alone, because a
+    // management reset must not cut its own pulse short.
+    reg reset_start;
+
+    always @(posedge clk) begin
+        if (power_on_reset) begin
+            reset_timer <= 8'd0;
+            reset_select <= 8'd0;
+            {soft_reset_mgmt, soft_reset_sram, soft_reset_core, soft_reset_link, soft_reset_rx} <= 8'd0;
+        end else begin
+            if (reset_start) begin
+                reset_select <= access_write_data[7:0];
+                reset_timer <= RESET_CYCLES;
+            end else if (reset_timer != 8'd0) begin
+                reset_timer <= reset_timer - 8'd1;
+            end
+            if (reset_timer != 8'd0)
+                {soft_reset_mgmt, soft_reset_sram, soft_reset_core, soft_reset_link, soft_reset_rx} <= reset_select;
+            else
+                {soft_reset_mgmt, soft_reset_sram, soft_reset_core, soft_reset_link, soft_reset_rx} <= 8'd0;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             bridge_request <= 1'b0;
@@ -77,19 +101,11 @@ module mgmt_unit (
             access_done <= 1'b0;
             refused <= 1'b0;
             timed_out <= 1'b0;
-            reset_timer <= 8'd0;
-            reset_select <= 8'd0;
-            {soft_reset_mgmt, soft_reset_sram, soft_reset_core, soft_reset_link, soft_reset_rx} <= 8'd0;
+            reset_start <= 1'b0;
         end else begin
             access_done <= 1'b0;
+            reset_start <= 1'b0;
 
-            // domain reset pulses
-            if (reset_timer != 8'd0) begin
-                reset_timer <= reset_timer - 8'd1;
-                {soft_reset_mgmt, soft_reset_sram, soft_reset_core, soft_reset_link, soft_reset_rx} <= reset_select;
-            end else begin
-                {soft_reset_mgmt, soft_reset_sram, soft_reset_core, soft_reset_link, soft_reset_rx} <= 8'd0;
-            end
 
             if (busy) begin
                 // wait for the core, or give up when its domain goes into reset
@@ -112,10 +128,8 @@ module mgmt_unit (
             end else if (access_valid && !access_done) begin
                 if (access_address == ADDRESS_DOMAIN_RESET) begin
                     // local registers answer at once
-                    if (access_write) begin
-                        reset_select <= access_write_data[7:0];
-                        reset_timer <= RESET_CYCLES;
-                    end
+                    if (access_write)
+                        reset_start <= 1'b1;
                     access_read_data <= {24'd0, reset_select};
                     access_done <= 1'b1;
                 end else if (access_address == ADDRESS_BRIDGE_STATUS) begin

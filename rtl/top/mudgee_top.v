@@ -30,6 +30,7 @@ module mudgee_top (
 
     wire        clk_mgmt;
     wire        mgmt_reset;
+    wire        mgmt_power_on_reset;
     wire        clk_core;
     wire        core_reset;
     wire        core_power_on_reset;
@@ -88,7 +89,7 @@ module mudgee_top (
         .soft_reset_rx             (soft_reset_rx),
         .clk_mgmt                  (clk_mgmt),
         .mgmt_reset                (mgmt_reset),
-        .mgmt_power_on_reset       (),
+        .mgmt_power_on_reset       (mgmt_power_on_reset),
         .clk_core                  (clk_core),
         .core_reset                (core_reset),
         .core_power_on_reset       (core_power_on_reset),
@@ -239,6 +240,7 @@ module mudgee_top (
     mgmt_unit mgmt (
         .clk               (clk_mgmt),
         .reset             (mgmt_reset),
+        .power_on_reset    (mgmt_power_on_reset),
         .qspi_sck          (qspi_sck_in),
         .qspi_cs_n         (qspi_cs_n_in),
         .qspi_io_in        (qspi_io_in),

@@ -126,9 +126,11 @@ def run(args):
         sys.exit(1)
     build = Path(args.build).resolve()
     missed = []
+    ran = 0
     for row in rows:
         if args.only and row["id"] not in args.only.split(","):
             continue
+        ran += 1
         copy = build / f"fault{row['id']}"
         copy_tree(copy)
         path = copy / row["file"]
@@ -152,7 +154,7 @@ def run(args):
             missed.append(row["id"])
         else:
             print(f"faults: fault {row['id']} caught (exit {result.returncode})")
-    caught = len(rows) - len(missed)
+    caught = ran - len(missed)
     print(f"faults: {caught} caught, {len(missed)} missed")
     sys.exit(1 if missed else 0)
 

@@ -581,10 +581,15 @@ Each of the 64 queues has a 2-bit priority (3 highest). Each core has a
 a core that is not live, has no in-flight record free within its limit, or
 already has a burst in preparation. For the chosen core it takes the highest
 priority level that has an eligible queue in the core's mask, and within the
-level the next eligible queue after the last one it served at that level. It
-pops the flow at the head of that queue's ready list. A pop can find the
-queue empty, because another assembler emptied it first, and the assembler
-then chooses again.
+level the next eligible queue after the last one it served at that level, in
+a fixed order of the 64 queues that differs between the four assemblers
+(natural, bit-reversed, halves swapped and descending for links 0 to 3), so
+that they do not walk the queues in step. It pops the flow at the head of
+that queue's ready list. A pop can find the queue empty, because another
+assembler emptied it first. The assembler then pops its next choice at once
+without moving its round-robin position, and does not pop that queue again
+for five cycles, which covers the oldest choice that could still have seen
+it eligible.
 
 Bursts and reads
 ~~~~~~~~~~~~~~~~

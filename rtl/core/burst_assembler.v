@@ -108,6 +108,33 @@ module burst_assembler #(
         end
     endfunction
 
+    // Queue order of this assembler's round robin. Each link walks the queues
+    // in its own order, so the four assemblers do not lock onto the same
+    // queue and race for its flows.
+    function [5:0] queue_at;
+        input [5:0] position;
+        begin
+            case (LINK_NUMBER)
+                2'd0: queue_at = position;
+                2'd1: queue_at = {position[0], position[1], position[2], position[3], position[4], position[5]};
+                2'd2: queue_at = {position[2:0], position[5:3]};
+                default: queue_at = ~position;
+            endcase
+        end
+    endfunction
+
+    function [5:0] position_of;
+        input [5:0] queue;
+        begin
+            case (LINK_NUMBER)
+                2'd0: position_of = queue;
+                2'd1: position_of = {queue[0], queue[1], queue[2], queue[3], queue[4], queue[5]};
+                2'd2: position_of = {queue[2:0], queue[5:3]};
+                default: position_of = ~queue;
+            endcase
+        end
+    endfunction
+
     // register configuration
     reg [255:0] mask_r;
     reg [127:0] priority_r;
@@ -153,9 +180,10 @@ module burst_assembler #(
 
     // Choice lane. It runs round robin over the cores that could take a
     // burst and leaves one queue choice per core in the result registers.
-    // A result is dropped when its queue stops being eligible. Any pop
-    // result flushes the lane, because a choice made before it may use the
-    // old round-robin position.
+    // A result is dropped when its queue stops being eligible. A served pop
+    // flushes the lane, because a choice made before it may use the old
+    // round-robin position. An empty pop moves no position and flushes
+    // nothing.
     wire [3:0] lane_request = core_live & core_room & ~burst_active;
     reg  [1:0] lane_pointer;
     wire [2:0] lane_pick = round_robin(lane_request, lane_pointer);
@@ -191,15 +219,21 @@ module burst_assembler #(
     reg [5:0]  result_queue [0:3];
     reg [1:0]  result_level [0:3];
 
-    // split the queues of each priority level
+    // split the queues of each priority level, in round-robin order
     reg [63:0] level_bits [0:3];
+    reg [63:0] ordered_eligible;
+    reg [63:0] ordered_mask;
 
     always @* begin : levels
-        integer q, l;
+        integer p, l;
 
         for (l = 0; l < 4; l = l + 1)
-            for (q = 0; q < 64; q = q + 1)
-                level_bits[l][q] = priority_r[2*q +: 2] == l[1:0];
+            for (p = 0; p < 64; p = p + 1)
+                level_bits[l][p] = priority_r[2*queue_at(p[5:0]) +: 2] == l[1:0];
+        for (p = 0; p < 64; p = p + 1) begin
+            ordered_eligible[p] = queue_eligible[queue_at(p[5:0])];
+            ordered_mask[p]     = mask_r[64*lane_pick[1:0] + {26'd0, queue_at(p[5:0])}];
+        end
     end
 
     // select the best level in S3
@@ -235,7 +269,7 @@ module burst_assembler #(
         integer c, q, l, g;
 
         s1_core  <= lane_pick[1:0];
-        s1_match <= queue_eligible & mask_r[64*lane_pick[1:0] +: 64];
+        s1_match <= ordered_eligible & ordered_mask;
 
         s2_core  <= s1_core;
         s2_match <= s1_match;
@@ -249,8 +283,9 @@ module burst_assembler #(
         s3_core  <= s2_core;
         s3_found <= |level_any;
         s3_level <= best_level;
+        // drop queues emptied since S1
         for (q = 0; q < 64; q = q + 1)
-            s3_vector[q] <= s2_match[q] && priority_r[2*q +: 2] == best_level &&
+            s3_vector[q] <= s2_match[q] && ordered_eligible[q] && level_bits[best_level][q] &&
                             (!use_after || after_bits[q]);
 
         s4_core  <= s3_core;
@@ -262,12 +297,12 @@ module burst_assembler #(
         end
 
         if (s4_valid) begin
-            result_queue[s4_core] <= {group_pick[2:0], s4_group_index[3*group_pick[2:0] +: 3]};
+            result_queue[s4_core] <= queue_at({group_pick[2:0], s4_group_index[3*group_pick[2:0] +: 3]});
             result_level[s4_core] <= s4_level;
         end
 
         for (q = 0; q < 64; q = q + 1)
-            after_bits[q] <= after_level[64*priority_r[2*q +: 2] + q];
+            after_bits[q] <= after_level[64*priority_r[2*queue_at(q[5:0]) +: 2] + q];
 
         if (reset || lane_flush) begin
             s1_valid     <= 1'b0;
@@ -301,17 +336,42 @@ module burst_assembler #(
     reg [12:0] chain_flow;
     reg [1:0]  core_pointer;
 
-    wire [3:0] pick_request = core_live & core_room & ~burst_active & result_valid;
+    reg  [3:0] result_held;
+    wire [3:0] pick_request = core_live & core_room & ~burst_active & result_valid & ~result_held;
     wire [2:0] core_pick    = round_robin(pick_request, core_pointer);
     wire       pop_result   = chain_state == CHAIN_POP_WAIT && (pop_done || pop_empty);
     wire       serve        = pop_result && !pop_empty;
+
+    // Hide a queue found empty from the picks for five cycles, the age of
+    // the oldest lane result that can still have seen it eligible, so that
+    // such a result does not pop it again.
+    reg [5:0] empty_queue;
+    reg [2:0] empty_hold;
+
+    always @* begin : held
+        integer c;
+
+        for (c = 0; c < 4; c = c + 1)
+            result_held[c] = empty_hold != 3'd0 && result_queue[c] == empty_queue;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            empty_hold <= 3'd0;
+        else if (pop_result && pop_empty)
+            empty_hold <= 3'd5;
+        else if (empty_hold != 3'd0)
+            empty_hold <= empty_hold - 3'd1;
+        if (pop_result && pop_empty)
+            empty_queue <= pop_queue;
+    end
 
     wire       asm_free     = !asm_valid || asm_ready;
     wire [2:0] write_back_pick = round_robin(write_back_pending, 2'd0);
     wire       dispatch_load = asm_free && !write_back_pick[2] && chain_state == CHAIN_DISPATCH;
     wire       response      = chain_state == CHAIN_RESPONSE && resp_valid;
 
-    assign lane_flush = pop_result;
+    assign lane_flush = serve;
 
     assign bind_valid = response;
     assign bind_core  = chain_core;
@@ -358,7 +418,7 @@ module burst_assembler #(
         // move the level's round-robin position past the served queue
         if (serve)
             for (q = 0; q < 64; q = q + 1)
-                after_level[64*chain_level + q] <= q > pop_queue;
+                after_level[64*chain_level + q] <= q > position_of(pop_queue);
 
         if (reset) begin
             chain_state  <= CHAIN_IDLE;

@@ -164,8 +164,37 @@ module sched_core (
         .walk_next          (walk_next)
     );
 
-    // Enqueue, held off while the flow table is being cleared
+    // Ingress register slices. They cut the path from the ingress buffers'
+    // block RAM through the enqueue choice back to the buffers' read
+    // address, and keep their events across a core reset like the buffers
+    // themselves. No event is taken while the flow table is being cleared.
     wire         flow_busy;
+    wire [3:0]   slice_valid;
+    wire [511:0] slice_data;
+    wire [3:0]   slice_pop;
+    wire [3:0]   slice_ready;
+
+    genvar link;
+    generate
+        for (link = 0; link < 4; link = link + 1) begin : ingress
+            register_slice #(
+                .WIDTH (128)
+            ) slice (
+                .clk       (clk),
+                .reset     (power_on_reset),
+                .in_valid  (ingress_valid[link] && !flow_busy),
+                .in_ready  (slice_ready[link]),
+                .in_data   (ingress_data[128*link+127:128*link]),
+                .out_valid (slice_valid[link]),
+                .out_ready (slice_pop[link]),
+                .out_data  (slice_data[128*link+127:128*link])
+            );
+
+            assign ingress_pop[link] = ingress_valid[link] && !flow_busy && slice_ready[link];
+        end
+    endgenerate
+
+    // Enqueue
     wire         enq_valid;
     wire         enq_ready;
     wire [12:0]  enq_flow;
@@ -177,9 +206,9 @@ module sched_core (
     enqueue_unit enqueue (
         .clk              (clk),
         .reset            (reset),
-        .ingress_valid    (ingress_valid & {4{!flow_busy}}),
-        .ingress_data     (ingress_data),
-        .ingress_pop      (ingress_pop),
+        .ingress_valid    (slice_valid),
+        .ingress_data     (slice_data),
+        .ingress_pop      (slice_pop),
         .refill_valid     (1'b0),
         .refill_data      (144'd0),
         .refill_pop       (),

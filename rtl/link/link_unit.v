@@ -213,11 +213,13 @@ module link_unit (
         .read_reset (core_power_on_reset),
         .read_valid (ingress_read_valid),
         .read_data  (ingress_data),
-        .read_pop   (ingress_pop && !core_reset),
+        .read_pop   (ingress_pop),
         .read_count (ingress_read_count)
     );
 
-    assign ingress_valid = ingress_read_valid && !core_reset;
+    // The ingress buffer and completion FIFO are read through logic that
+    // keeps their entries across a core reset, so they are not gated here.
+    assign ingress_valid = ingress_read_valid;
 
     async_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) completion_fifo (
         .write_clk  (clk_link),
@@ -230,11 +232,11 @@ module link_unit (
         .read_reset (core_power_on_reset),
         .read_valid (completion_read_valid),
         .read_data  (completion_read_data),
-        .read_pop   (completion_pop && !core_reset),
+        .read_pop   (completion_pop),
         .read_count (completion_read_count)
     );
 
-    assign completion_valid = completion_read_valid && !core_reset;
+    assign completion_valid = completion_read_valid;
     assign completion_core  = completion_read_data[14:13];
     assign completion_tag   = completion_read_data[12:0];
 

@@ -1435,7 +1435,11 @@ crossings listed above, so its ports are in three clocks.
 
 The ingress buffer keeps its events across a core reset. They belong to
 the link domain's retained state, and the enqueue unit takes them once the
-core is out of reset.
+core is out of reset and the flow table has been cleared. In the core, a
+two-entry register slice per link sits between the buffer and the enqueue
+unit. It is cleared by power-on only, so an event it took in the first cycle
+of a core reset stays in it, and it takes nothing while the flow table is
+being cleared.
 
 Top level
 ~~~~~~~~~

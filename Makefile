@@ -32,9 +32,9 @@ pin-check:
 refmodel-test:
 	$(MAKE) -C refmodel test BUILD=$(abspath $(BUILD))/refmodel
 
-# short top-level testbench
+# short top-level testbench cases
 tb-smoke:
-	$(MAKE) -C tb smoke BUILD=$(abspath $(BUILD))/tb
+	$(MAKE) -C tb ci-cases BUILD=$(abspath $(BUILD))/tb
 
 # synthesis of the whole design, redone when the content of its inputs changes
 $(BUILD)/synth/inputs.stamp: FORCE

@@ -34,7 +34,7 @@ RING_FILES := $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/io/*.v)
 RTL_MODEL  := $(BUILD)/rtl/Vtb_top
 PRIM_MODEL := $(BUILD)/primitives/primitives_test
 
-.PHONY: all primitives selftest ringtest smoke cases design-point clean
+.PHONY: all primitives selftest ringtest smoke ci-cases cases design-point clean
 
 all: primitives selftest
 
@@ -79,6 +79,12 @@ ringtest: $(RING_MODEL)
 
 smoke: $(RTL_MODEL)
 	$(TB)/run_cases.sh $(RTL_MODEL) $(BUILD)/rtl/logs $(CASES)/smoke.case
+
+# short cases that every landing runs, a few seconds each once built
+CI_CASES := smoke registers core_reset link_reset link_drop reject_orphan r3_enqueue_after_dispatch misframing
+
+ci-cases: $(RTL_MODEL)
+	$(TB)/run_cases.sh $(RTL_MODEL) $(BUILD)/rtl/logs $(addprefix $(CASES)/,$(addsuffix .case,$(CI_CASES)))
 
 cases: $(RTL_MODEL)
 	$(TB)/run_cases.sh $(RTL_MODEL) $(BUILD)/rtl/logs $(wildcard $(CASES)/*.case)

@@ -30,6 +30,7 @@ tests=(
     "burst_assembler_reset|burst_assembler_tb|burst_assembler_tb.sv|rtl/core/burst_assembler.v|+case=reset"
     "enqueue_unit|enqueue_unit_tb|enqueue_unit_tb.sv|rtl/core/enqueue_unit.v"
     "inflight_lists|inflight_lists_tb|inflight_lists_tb.sv|rtl/core/inflight_lists.v"
+    "register_bridge|register_bridge_tb|register_bridge_tb.sv|rtl/mgmt/register_bridge_core.v rtl/common/sync_bits.v"
 )
 
 # checks shown failing once on a deliberately wrong expectation
@@ -43,6 +44,7 @@ declare -A broken=(
     [inflight_lists]="tag cpl room stale"
     [enqueue_unit]="fair data queue count"
     [burst_assembler]="pop prepare writeback alternate walked header count last outstanding"
+    [register_bridge]="reset data once"
 )
 
 # Build one testbench, return non-zero when it does not build

@@ -41,8 +41,8 @@ Faults in the plan
        per core in the transmitter. Enqueue and assemblers go ahead of
        completions in the flow engine, and the store reader is shared per
        read. The budget is redone with the worst wait at every stage.
-     - Open. Full-length Verilator run with every other core of the link
-       busy, reporting the maximum pin-to-pin latency.
+     - Top-level cases design_point (maximum 1,186 ns) and
+       busy_cores_latency (maximum 930 ns for the free core), both passing.
    * - R3
      - A flow with three events is dispatched with k = 3, and an enqueue of
        a fourth arrives before the head write-back. The write-back then
@@ -50,8 +50,9 @@ Faults in the plan
      - high
      - When k equals pending the dispatch empties the list and no
        write-back is issued.
-     - Murphi pipeline model and its broken variant. Directed top-level
-       case (open until it runs on the integrated design).
+     - Flow-engine unit test (enqueue one to six cycles after dispatches
+       of 3, 8 and 11 events) and top-level case r3_enqueue_after_dispatch,
+       both passing. The Murphi pipeline model is listed in the README.
    * - R4
      - A link drop with a burst waiting in the transmitter either sends a
        burst that was already returned, so two cores hold the flow, or
@@ -60,8 +61,9 @@ Faults in the plan
      - The record is written with the bind. On a drop the assembler stops,
        finishes its walks and discards its frames, the frame FIFO and slots
        are flushed, and only then are the records returned.
-     - Open. Top-level case dropping the link with bursts in every stage of
-       the outbound path.
+     - Top-level case link_drop, passing with bursts returned and no
+       scoreboard violation. It drops the link in traffic, not at chosen
+       stages of the outbound path.
    * - R5
      - Link init did not carry the outbound sequence number, so after a
        drop the device went on at 130 while the host expected 120 and the
@@ -69,8 +71,8 @@ Faults in the plan
      - high
      - Link init carries the expected inbound number, the next outbound
        number, the free credits and the epoch.
-     - Murphi message model. Top-level drop case with frames lost in both
-       directions (open).
+     - Top-level cases link_drop and misframing, passing. The Murphi
+       message model is listed in the README.
    * - R6
      - A core reset cleared the epochs, so a completion sent before the
        reset matched a new burst with the same tag and released a flow still
@@ -78,8 +80,7 @@ Faults in the plan
      - high
      - Epochs are cleared by power-on only and increment at every link
        init, forced ones included. Tags also carry a record generation.
-     - Open. Top-level case with a core reset in mid-traffic and
-       completions outstanding.
+     - Top-level case core_reset, passing, with no double binding.
    * - R7
      - A link fabric reset cleared the ingress buffers and the expected
        inbound sequence numbers, losing up to 1,024 acknowledged events.
@@ -87,8 +88,7 @@ Faults in the plan
      - Ingress buffers, sequence numbers and freed-slot counts are cleared
        by power-on only. The ingress buffer is the crossing into the core,
        so no second FIFO holds accepted events.
-     - Open. Top-level case with a link fabric reset while the ingress
-       buffers are full.
+     - Top-level case link_reset, passing with the ingress buffers full.
    * - R8
      - A host that stays down stops the others. Events for queues that only
        its cores serve fill the store in 0.8 ms, then the spill, and every
@@ -97,7 +97,8 @@ Faults in the plan
      - A queue with no live core is orphaned. Its new events are rejected,
        and the board controller is interrupted to reassign it. Events of it
        already on chip keep their slots, which is a listed limitation.
-     - Open. Top-level case with one link down for 20 ms.
+     - Open. The 20 ms drop case is not written yet. Rejects are covered by
+       reject_orphan.
    * - R9
      - Bank 4 has 24 user pins, and the SRAM clock, address and control
        need 29 to 30.
@@ -148,8 +149,8 @@ Cases from the second review
        discards every later frame until the host resends from the rejected
        number, so A1 cannot enter before the host knows of the reject, and
        the host holds back the later events of the flow.
-     - Murphi message model. Top-level case with the mask changed between
-       A0 and A1 (open until the register port is built).
+     - Top-level case reject_orphan, passing, with the mask changed between
+       the rejected event and the next in three trials.
    * - S3
      - Data and forwarded clock ODDRX2F cells share one 300 MHz edge clock,
        so the outbound clock switches with the data instead of 833 ps
@@ -157,8 +158,8 @@ Cases from the second review
      - high
      - The transmit clock is shifted against the data, as the pin plan
        states with its tolerance budget.
-     - Routed clock and I/O skeleton, and the primitive models of the
-       testbench.
+     - Routed clock and I/O skeleton, and the hosts' setup and hold check
+       in the testbench, which fails on an edge-aligned clock.
    * - S4
      - A link fabric reset asserted asynchronously just before a clock edge
        reaches the expected sequence number and the ingress write pointer on
@@ -168,7 +169,7 @@ Cases from the second review
      - Domain-only resets of the link fabric, core and SRAM domains are
        synchronous in assertion and release. Power-on and receive domains
        assert asynchronously.
-     - Open. Top-level case with a link fabric reset in mid-traffic.
+     - Top-level case link_reset, passing.
    * - S5
      - A link fabric reset clears the write pointer of the link-to-core FIFO
        after its events were acknowledged and their credits returned, so the
@@ -176,7 +177,7 @@ Cases from the second review
      - high
      - There is no separate link-to-core FIFO: the ingress buffer is the
        crossing, and both its pointers are cleared by power-on only.
-     - Open. Same case as R7.
+     - Top-level case link_reset, passing.
    * - S6
      - Cores 0 to 2 of a link have just been given bursts of eight when an
        event for idle core 3 arrives. The assembler may finish the 24 reads
@@ -185,7 +186,7 @@ Cases from the second review
      - Each assembler alternates its store reads among its bursts one event
        at a time, so at most three of its own reads and one of each other
        assembler go first.
-     - Open. Full-length latency run with every other core busy.
+     - Top-level case busy_cores_latency, passing.
 
 Faults found while writing the specification
 --------------------------------------------
@@ -206,14 +207,16 @@ Faults found while writing the specification
      - high
      - Acknowledges carry the count of slots freed since link init, modulo
        512.
-     - Testbench frame errors on outbound control frames (open).
+     - Smoke and misframing cases inject errors in both directions and
+       pass. No case targets control frames alone.
    * - D2
      - A reject frame that fails its check leaves the host believing the
        event was accepted, once a later acknowledge passes it.
      - high
      - A rejected frame is never acknowledged (see S2), so a lost reject
        is recovered by the retransmission timer like a lost retry request.
-     - Murphi message model.
+     - Top-level case reject_orphan. The Murphi message model is listed in
+       the README.
    * - D3
      - A session that starts and ends within a few core cycles is missed by
        a level synchronizer, so the core never recovers the link or keeps
@@ -221,14 +224,14 @@ Faults found while writing the specification
      - medium
      - Sessions are signalled by toggles, which cannot be missed, and the
        link uses each grant once.
-     - Open. Testbench drop case.
+     - Top-level case link_drop, passing.
    * - D4
      - The free list's tail slot has no valid next pointer until the next
        splice, so a pop of the last free slot reads garbage.
      - medium
      - The free list never reads the next pointer of its tail and tracks an
        empty list.
-     - Open. Long top-level run with the store full.
+     - Link-memory unit test, with 5,554 pops of the last free slot.
    * - D5
      - A drop return needs the last slot of each burst, which is known only
        after the walk, and a completion could arrive before the write-back
@@ -236,11 +239,53 @@ Faults found while writing the specification
      - high
      - The walks of bursts in preparation finish before the return, and the
        last frame of a burst waits for its write-back to be accepted.
-     - Murphi pipeline model. Simulation assertion in the flow engine.
+     - Simulation assertions in the flow engine and the assembler, and the
+       assembler unit test (walked before the last frame).
    * - D6
      - A core reset clears the read pointer of the ingress buffer while the
        link domain keeps the write pointer.
      - high
      - The ingress buffer keeps its events across a core reset and both its
        pointers are cleared by power-on only.
-     - Open. Top-level core reset case.
+     - Top-level case core_reset, passing.
+   * - D7
+     - After a core reset the assembler restarted its count of frames
+       sent while the transmitter kept its frames-taken count, so the drop
+       recovery waited for ever or an assertion fired.
+     - high
+     - The assembler counts the frames the FIFO took and keeps the count
+       across core resets.
+     - Assembler unit test burst_assembler_reset, which found it.
+   * - D8
+     - A management reset cleared the timer of its own reset pulse, so the
+       reset lasted 80 ns instead of 4 us.
+     - low
+     - The pulse timer runs on the power-on reset.
+     - Top-level case mgmt_reset, which found it.
+   * - D9
+     - Events were taken from the ingress buffers two cycles after a core
+       reset, before the flow table was cleared.
+     - low
+     - Nothing is taken while the table is cleared.
+     - Top-level cases core_reset and registers, which found it.
+   * - D10
+     - A bit error in a frame's type field misframed every later word, and a
+       misframed control frame could pass the check code and be acted on.
+     - high
+     - After a bad frame the receiver hunts for two idle words, and a
+       resend follows four idle words.
+     - Top-level case misframing and the link unit's own testbench.
+   * - D11
+     - An event entering the store directly could overtake parked events of
+       its flow, because only the spill head checked the parked bit.
+     - high
+     - Every later event of a parked flow is parked too.
+     - Reference model long run with the rule, 0 violations; 648 order
+       violations without it on seed 2.
+   * - D12
+     - With all four assemblers walking the queues in step, most pops came
+       back empty and each cost a full choice, so free-flow events waited
+       up to 2.2 us at the design point.
+     - high
+     - Empty pops are cheap and each assembler has its own queue order.
+     - Top-level case design_point, 1,186 ns maximum.

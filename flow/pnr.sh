@@ -11,6 +11,7 @@ echo "pnr: seed $seed into $out"
 start=$(date +%s)
 timeout ${PNR_TIMEOUT:-7200} nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/mudgee.lpf \
     --json "$netlist" --placer heap --seed "$seed" ${ALLOW_FAIL:+--timing-allow-fail} \
+    --pre-place flow/floorplan.py \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/mudgee_top.config" \
     --log "$out/nextpnr.log" >/dev/null 2>&1 && status=0 || status=$?

@@ -1,7 +1,9 @@
 // Link unit
 `default_nettype none
 
-module link_unit (
+module link_unit #(
+    parameter LINK = 0
+) (
     // Receive PHY
     input  wire          rx_clk,
     input  wire          rx_reset,
@@ -41,9 +43,17 @@ module link_unit (
 );
 
     // Register the resets here. They come from one place for all the links
-    // of a side, and their fan-out across the die limited clk_link.
-    (* keep *) reg link_restart;
-    (* keep *) reg link_power_on;
+    // of a side, and their fan-out across the die limited clk_link. Each
+    // link's copies start from their own value, only so that synthesis does
+    // not merge the copies of two links into one register; the power-on
+    // reset holds them asserted long before it matters.
+    reg link_restart;
+    reg link_power_on;
+
+    initial begin
+        link_restart  = LINK[0];
+        link_power_on = LINK[0];
+    end
 
     always @(posedge clk_link) begin
         link_restart  <= link_reset || link_power_on_reset;

@@ -158,7 +158,9 @@ module mudgee_top (
             wire reset_link = (n < 2) ? link_left_reset : link_right_reset;
             wire power_on_reset_link = (n < 2) ? link_left_power_on_reset : link_right_power_on_reset;
 
-            link_unit unit (
+            link_unit #(
+                .LINK (n)
+            ) unit (
                 .rx_clk              (clk_rx[n]),
                 .rx_reset            (rx_reset[n]),
                 .rx_nibbles          (rx_nibbles[12*n+11:12*n]),

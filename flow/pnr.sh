@@ -22,7 +22,8 @@ summary=0
 python3 scripts/pnr_summary.py "$out" > "$out/summary.txt" || summary=$?
 cat "$out/summary.txt"
 if [ -f "$out/routed.json" ]; then
-    python3 scripts/placement_png.py "$out/routed.json" constraints/pin_table.csv "$out/placement.png"
+    python3 scripts/placement_png.py "$out/routed.json" constraints/pin_table.csv "$out/placement.png" \
+        --title "mudgee placement, seed $seed"
 fi
 
 # pack the bitstream when routing met every clock

@@ -111,6 +111,7 @@ def main():
     parser.add_argument("pin_table", type=Path)
     parser.add_argument("png", type=Path)
     parser.add_argument("--iodb", type=Path, default=os.environ.get("TRELLIS_IODB", DEFAULT_IODB))
+    parser.add_argument("--title", default="mudgee skeleton placement")
     args = parser.parse_args()
 
     print(f"placement_png: reading {args.routed}")
@@ -150,7 +151,7 @@ def main():
     canvas = Canvas(width, height, BACKGROUND)
     top = 30
     canvas.box(0, top, COLUMNS * SCALE, ROWS * SCALE, DIE)
-    canvas.text(4, 8, "mudgee skeleton placement, LFE5U-85F CABGA756", TEXT)
+    canvas.text(4, 8, f"{args.title}, LFE5U-85F CABGA756", TEXT)
 
     placed = {"logic": 0, "ff": 0, "io": 0, "clock": 0}
     unplaced = 0

@@ -1,6 +1,7 @@
 # Floorplan of the whole design, run by nextpnr before placement
-# Each link unit sits on the edge of its banks, the transmit banks above the
-# receive banks, and the scheduler core stays free in the middle.
+# The registers of each link unit that run on a link clock sit on the edge of
+# its banks. The unit's registers on clk_core stay free, because they work
+# with the scheduler core in the middle of the die.
 
 # regions in tile columns and rows, left and right of the die
 regions = {
@@ -10,15 +11,24 @@ regions = {
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# constrain the cells of each link unit
-link_region = {"link[0]": "links_left", "link[1]": "links_left",
-               "link[2]": "links_right", "link[3]": "links_right"}
+# link clocks of each side
+side_clocks = {
+    "links_left": ("clk_link_left", "clk_rx[0]", "clk_rx[1]"),
+    "links_right": ("clk_link_right", "clk_rx[2]", "clk_rx[3]"),
+}
+
+# constrain the link-clock registers of the link units
 counts = {name: 0 for name in regions}
 for cell_name, cell in ctx.cells:
-    region = link_region.get(cell_name.split(".")[0])
-    if region is not None:
-        ctx.constrainCellToRegion(cell_name, region)
-        counts[region] += 1
+    if not cell_name.startswith("link[") or cell.type != "TRELLIS_FF" or "CLK" not in cell.ports:
+        continue
+    net = cell.ports["CLK"].net
+    if net is None:
+        continue
+    for region, clocks in side_clocks.items():
+        if any(net.name.endswith(clock) for clock in clocks):
+            ctx.constrainCellToRegion(cell_name, region)
+            counts[region] += 1
 
 for name, count in counts.items():
-    print(f"floorplan: {count} cells constrained to {name}")
+    print(f"floorplan: {count} registers constrained to {name}")

@@ -883,6 +883,60 @@ Port rates in clk_core
      - 90 M/s each
      - 22 %, 11 %
 
+Device resources
+~~~~~~~~~~~~~~~~
+
+The figures are those of the routed design of run 2026-12-20-full-floorplan
+(commit 80d6467), which does not hold the spill yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - Device
+     - Note
+   * - logic cells (LUT4 and carry halves)
+     - 31,550
+     - 83,640
+     - the requirements estimate 54,900 LUTs for the whole design
+   * - flip-flops
+     - 23,863
+     - 83,640
+     -
+   * - distributed RAM cells
+     - 738
+     - 10,455
+     -
+   * - block RAMs
+     - 134
+     - 208
+     - store 68, flow table 24, link memory 14, ready lists 7, ingress
+       buffers 16, retry buffers 4, register copy 1; the spill adds a few
+   * - PLLs
+     - 4
+     - 4
+     - one link PLL per side, core, SRAM
+   * - CLKDIVF
+     - 4
+     - 4
+     - the four receive domains; clk_link comes from the link PLLs
+   * - edge clock synchronizers
+     - 8
+     - 10
+     - two per side bank, see the pin plan
+   * - user I/O
+     - 115
+     - 365
+     - bank 4 holds 24 of the SRAM's 66 pins and bank 3 the other 42
+
+Three figures of the requirements cannot all hold as written, and the
+external ones are kept. The bottom bank has 24 user pins and the SRAM needs
+66, so the SRAM takes bank 4 and bank 3. The device has four CLKDIVF cells
+and there are four receive domains and the link fabric, so the link fabric
+clocks come from the link PLLs. A 32-bit completion does not fill a whole
+number of 12-bit words, so it travels in a 36-bit slot.
+
 Latency budget
 ~~~~~~~~~~~~~~
 

@@ -97,8 +97,8 @@ Faults in the plan
      - A queue with no live core is orphaned. Its new events are rejected,
        and the board controller is interrupted to reassign it. Events of it
        already on chip keep their slots, which is a listed limitation.
-     - Open. The 20 ms drop case is not written yet. Rejects are covered by
-       reject_orphan.
+     - Open. Case orphan_20ms is in the test plan of the testbench
+       document. Rejects are covered by reject_orphan.
    * - R9
      - Bank 4 has 24 user pins, and the SRAM clock, address and control
        need 29 to 30.
@@ -138,7 +138,8 @@ Cases from the second review
        does not count toward the spill being empty. On reassignment the
        parking FIFO is passed through once, with the masks frozen and new
        events held, before anything newer enters the store.
-     - Open. The spill is not built. Case in the test plan.
+     - Open. The spill is not built. Case spill_orphan is in the test plan
+       of the testbench document.
    * - S2
      - Flow F is idle and its queue orphaned. The host sends A0 and A1 back
        to back. A0 is rejected, the mask changes before A1 is checked, A1

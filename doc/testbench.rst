@@ -723,6 +723,30 @@ Murphi counterexamples are to be added as cases named after their files
 ``tests/cases/murphi_*.txt``, each one that applies at the pins. None of
 these files exists yet.
 
+Planned cases
+-------------
+
+These cases belong to parts that are not built into the design yet. They are
+written down here so that they are run as soon as the parts are in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it must show
+   * - spill_orphan
+     - Host 0 drops while the spill holds F1 then F2 of a flow F whose queue
+       only host 0's cores serve. The spill must return to direct mode while
+       F1 and F2 sit in the parking FIFO, hosts 1 to 3 must keep their rate,
+       and when the board controller reassigns the queue just after F1 has
+       reached the head, F must leave as F1, F2 (design review S1).
+   * - orphan_20ms
+     - One link down for 20 ms with its cores the only servers of some
+       queues. The other hosts keep their rate, the queues are rejected and
+       the orphan interrupt is raised (design review R8).
+
+
 Self-tests
 ----------
 

@@ -70,6 +70,7 @@ faults:
 
 # Murphi models, outside CI
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model all BUILD=$(abspath $(BUILD))/model
 
 # full place and route on one seed

@@ -1,0 +1,8 @@
+# Murphi models
+
+BUILD ?= $(abspath ../build/model)
+
+.PHONY: all pipeline link extended
+
+all pipeline link extended:
+	BUILD=$(BUILD) ./run_models.sh $@

@@ -128,7 +128,7 @@ var
   dispatched : array [flow_t] of event_t;
   consumed : array [flow_t] of event_t;
 
--- Helpers
+-- Shared functions
 
 procedure clear_stage(var s : stage_t);
 begin

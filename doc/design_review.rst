@@ -50,9 +50,10 @@ Faults in the plan
      - high
      - When k equals pending the dispatch empties the list and no
        write-back is issued.
-     - Flow-engine unit test (enqueue one to six cycles after dispatches
-       of 3, 8 and 11 events) and top-level case r3_enqueue_after_dispatch,
-       both passing. The Murphi pipeline model is listed in the README.
+     - Murphi pipeline model, which passes and catches the broken variant;
+       flow-engine unit test (enqueue one to six cycles after dispatches of
+       3, 8 and 11 events); top-level case r3_enqueue_after_dispatch. All
+       pass.
    * - R4
      - A link drop with a burst waiting in the transmitter either sends a
        burst that was already returned, so two cores hold the flow, or
@@ -71,8 +72,8 @@ Faults in the plan
      - high
      - Link init carries the expected inbound number, the next outbound
        number, the free credits and the epoch.
-     - Top-level cases link_drop and misframing, passing. The Murphi
-       message model is listed in the README.
+     - Murphi link model, which passes and catches a host that ignores the
+       outbound number; top-level cases link_drop and misframing, passing.
    * - R6
      - A core reset cleared the epochs, so a completion sent before the
        reset matched a new burst with the same tag and released a flow still
@@ -216,8 +217,8 @@ Faults found while writing the specification
      - high
      - A rejected frame is never acknowledged (see S2), so a lost reject
        is recovered by the retransmission timer like a lost retry request.
-     - Top-level case reject_orphan. The Murphi message model is listed in
-       the README.
+     - Top-level case reject_orphan, passing. The Murphi link model found
+       the related fault D13.
    * - D3
      - A session that starts and ends within a few core cycles is missed by
        a level synchronizer, so the core never recovers the link or keeps
@@ -290,3 +291,22 @@ Faults found while writing the specification
      - high
      - Empty pops are cheap and each assembler has its own queue order.
      - Top-level case design_point, 1,186 ns maximum.
+   * - D13
+     - A retry request crossing a rejected event on the wire makes the host
+       send the event twice. The device rejects the second copy after the
+       host has given its number to the next frame, so the reject names a
+       frame the host no longer holds, and an event can be lost or accepted
+       twice.
+     - high
+     - Proposed: a reject toggle in every sequenced inbound frame, flipped
+       by the host on each reject it takes and by the receiver when it
+       rejects, cleared at link init. Checked in the Murphi link model, not
+       yet in the specification or the design.
+     - Open. Murphi link model, case murphi_link_reject.
+   * - D14
+     - A second link init request that arrives after the 2 us window ends
+       the session just started.
+     - medium
+     - Proposed: state the round-trip bound the timers assume, or let the
+       request name the epoch of the host's last link init.
+     - Open. Murphi link model, case murphi_link_drop_early_timers.

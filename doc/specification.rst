@@ -426,8 +426,9 @@ Link init carries the next inbound sequence number, the next outbound
 sequence number, the free credit count and the new epoch. The host resends
 from that inbound number every frame not yet accepted, adopts the outbound
 numbering, and sets its credits to the free count. The expected inbound
-sequence number, the ingress buffer and the count of freed slots survive the
-end of a session and a link fabric reset. So do the session toggles, the
+sequence number and the ingress buffer survive the end of a session and a
+link fabric reset. The freed count that acknowledges carry restarts at every
+link init; it is taken from the ingress buffer's pointers, which survive. So do the session toggles, the
 record of whether grant has been seen low, the per-core frame slots and
 their frames-taken counts, because the core domain keeps counts against
 them. The slots are flushed after the reset, since no session is up. A core
@@ -623,6 +624,31 @@ the record it names is not in use, if the epoch is not the link's current
 epoch, or if the generation differs. Otherwise the chain is spliced onto the
 free list, a complete operation goes to the flow engine, and the record is
 freed.
+
+Decisions taken in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing the Murphi models needed these rules, which the design follows.
+
+* One ahead and two ahead in the flow-engine bypass are pipeline positions,
+  so an empty stage counts as an operation.
+* A dispatch that takes every pending event leaves head and tail as they
+  were. The free list keeps a count, and a splice onto an empty list sets
+  its head.
+* A flow that an assembler has popped when its link goes down is still
+  dispatched and then returned with the link's other records.
+* An acknowledge or retry request that names a frame never sent is a
+  protocol error. A reject takes the place of the retry request for its
+  discard.
+* The host takes a credit when an event enters its window and keeps it
+  across resends. A set-aside event gives its credit back. At link init the
+  host's credits are the free count less its unaccepted events.
+* Outbound numbering continues across sessions, and at link init the host
+  abandons every burst it has not completed.
+* Outside a session the device answers only link init requests, and a host
+  waiting for link init discards every frame but link init.
+* The core acts on a session's down toggle only after its up toggle, and
+  the link sees grant low before it rises again.
 
 Spill
 -----

@@ -51,23 +51,8 @@ stage fourstate make --no-print-directory fourstate BUILD="$build" &
 stage gate-smoke make --no-print-directory gate-smoke BUILD="$build" &
 wait
 
-# summary of every stage, a missing status counting as a failure
-echo "release: summary"
-failed=0
-for name in synth pnr flash cases coverage fourstate gate-smoke; do
-    if [ -f "$out/$name.status" ]; then
-        read -r status seconds < "$out/$name.status"
-    else
-        status=missing; seconds=0
-    fi
-    [ "$status" = 0 ] || failed=$((failed + 1))
-    printf 'release: %-10s %-8s %6s s\n' "$name" "$([ "$status" = 0 ] && echo passed || echo "FAILED")" "$seconds"
-done
-for seed in 1 2 3 4; do
-    grep -h -E "^(clk|Max frequency|crossing)" "$build/pnr/seed$seed/summary.txt" 2>/dev/null | sed "s/^/release: seed $seed: /"
-done
-grep -h -E "passed, [0-9]+ failed" "$out/cases.log" | tail -1 | sed 's/^/release: cases: /'
-grep -h -E "^coverage: .*%" "$out/coverage.log" | tail -1 | sed 's/^/release: /'
-[ -f "$build/flash/sha256.txt" ] && sed 's/^/release: sha256 /' "$build/flash/sha256.txt"
-echo "release: $version at $commit took $(( $(date +%s) - start )) s, $failed stages failed"
-[ "$failed" -eq 0 ]
+# summary of every stage and of the cases' and trace check's counts
+flow/release_summary.sh "$out" "$build"
+status=$?
+echo "release: $version at $commit took $(( $(date +%s) - start )) s"
+exit "$status"

@@ -98,7 +98,7 @@ def main():
         cases = read_case_results(args.cases) if args.cases else None
     except (CheckError, OSError) as error:
         print(f"ERROR: {error}")
-        print("0 passed, 1 failed")
+        print("traces: 0 passed, 1 failed")
         return 1
 
     failures = []
@@ -148,7 +148,7 @@ def main():
 
     for failure in failures:
         print(f"ERROR: traces: {failure}")
-    print(f"{passed} passed, {len(failures)} failed")
+    print(f"traces: {passed} passed, {len(failures)} failed")
     return 1 if failures else 0
 
 

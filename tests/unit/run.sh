@@ -37,6 +37,8 @@ tests=(
     "sram_controller_flight|sram_controller_tb|sram_controller_tb.sv|rtl/sram/sram_controller.v rtl/io/sram_phy.v tb/board/zbt_sram.v tb/primitives/io.v tb/primitives/gearing.v|+board=flight +flight_ps=1000"
     "sram_controller_flight_500|sram_controller_tb|sram_controller_tb.sv|rtl/sram/sram_controller.v rtl/io/sram_phy.v tb/board/zbt_sram.v tb/primitives/io.v tb/primitives/gearing.v|+board=flight_500 +flight_ps=500"
     "sram_controller_flight_1500|sram_controller_tb|sram_controller_tb.sv|rtl/sram/sram_controller.v rtl/io/sram_phy.v tb/board/zbt_sram.v tb/primitives/io.v tb/primitives/gearing.v|+board=flight_1500 +flight_ps=1500"
+    "sram_controller_skew_500|sram_controller_tb|sram_controller_tb.sv|rtl/sram/sram_controller.v rtl/io/sram_phy.v tb/board/zbt_sram.v tb/primitives/io.v tb/primitives/gearing.v|+board=skew_500 +flight_ps=500 +skew_ps=-100"
+    "sram_controller_skew_1500|sram_controller_tb|sram_controller_tb.sv|rtl/sram/sram_controller.v rtl/io/sram_phy.v tb/board/zbt_sram.v tb/primitives/io.v tb/primitives/gearing.v|+board=skew_1500 +flight_ps=1500 +skew_ps=100"
 
     # Murphi pipeline traces, replayed on the flow engine (tests/cases/murphi_traces.csv)
     "replay_pipeline_no_two_ahead_bypass|flow_engine_tb|flow_engine_tb.sv|rtl/core/flow_engine.v rtl/core/flow_bank.v|+replay=tests/cases/murphi_pipeline_no_two_ahead_bypass.txt +replay_skips=0"

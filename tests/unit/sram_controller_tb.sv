@@ -102,10 +102,15 @@ module sram_controller_tb;
   );
 
   // Board: device clock to ball, flight each way, ball to capture register; the data bus split by direction
+  // The SRAM clock line can be longer or shorter than every other line by
+  // the board skew, which moves the SRAM's edges against the commands and
+  // write data and its read data against the capture clock.
   longint clock_to_ball = 3750;
   longint flight = 500;
+  longint board_skew = 0;
   longint ball_to_register = 1000;
   longint out_delay = 4250;
+  longint clock_delay = 4250;
   longint in_delay = 1500;
 
   wire        ball_clk;
@@ -120,7 +125,7 @@ module sram_controller_tb;
   wire        device_drive = ~phy.dq_pad_off[0];
   wire        ram_drive;
 
-  sram_controller_tb_delay #(.WIDTH(1)) clock_line (.a(pad_clk), .delay(out_delay), .z(ball_clk));
+  sram_controller_tb_delay #(.WIDTH(1)) clock_line (.a(pad_clk), .delay(clock_delay), .z(ball_clk));
   sram_controller_tb_delay #(.WIDTH(29)) command_lines (
     .a({pad_addr, pad_we_n, pad_adv_ld, pad_ce1_n, pad_bw_n, pad_oe_n, pad_cen_n, pad_zz}),
     .delay(out_delay), .z(ball_command));
@@ -514,14 +519,24 @@ module sram_controller_tb;
   always @(negedge ball_clk)
     data_edge_soon = data_edge_next;
 
+  // Keep the smallest slack of each check
+  longint command_setup_slack = 64'd1 << 40;
+  longint command_hold_slack = 64'd1 << 40;
+  longint data_setup_slack = 64'd1 << 40;
+  longint data_hold_slack = 64'd1 << 40;
+
   always @(ball_command) begin
     if ($time - ball_edge_at < HOLD_PS && $time > 0)
       timing_error("command hold");
+    if ($time > 0 && ball_edge_at > 0)
+      command_hold_slack = min_slack(command_hold_slack, $time - ball_edge_at - HOLD_PS);
     command_changed_at = $time;
   end
   always @(device_value_at_ram or device_drive_at_ram) begin
     if (data_edge_last && $time - ball_edge_at < HOLD_PS)
       timing_error("write data hold");
+    if (data_edge_last)
+      data_hold_slack = min_slack(data_hold_slack, $time - ball_edge_at - HOLD_PS);
     data_changed_at = $time;
   end
   always @(posedge ball_clk) begin
@@ -529,9 +544,17 @@ module sram_controller_tb;
       timing_error("command setup");
     if (data_edge_soon && $time - data_changed_at < SETUP_PS)
       timing_error("write data setup");
+    if ($time > SETUP_PS)
+      command_setup_slack = min_slack(command_setup_slack, $time - command_changed_at - SETUP_PS);
+    if (data_edge_soon)
+      data_setup_slack = min_slack(data_setup_slack, $time - data_changed_at - SETUP_PS);
     data_edge_last = data_edge_soon;
     ball_edge_at = $time;
   end
+
+  function automatic longint min_slack(input longint held, input longint seen);
+    return seen < held ? seen : held;
+  endfunction
 
   task automatic timing_error(input string what);
     timing_violations++;
@@ -802,6 +825,8 @@ module sram_controller_tb;
              name, calibration_accesses, command_accesses, first_cycle_accesses);
     $display("sram_controller: %s: read data reaches ram_rd_data %0d clk_sram cycles after its command over %0d reads, the controller uses %0d",
              name, latency, latency_reads, latency_seen);
+    $display("sram_controller: %s: smallest slack at the SRAM balls: command setup %0d ps, hold %0d ps, write data setup %0d ps, hold %0d ps",
+             name, command_setup_slack, command_hold_slack, data_setup_slack, data_hold_slack);
     if (latency < 0 || latency_reads < 100)
       fail($sformatf("no single read latency fits the %0d reads seen", latency_reads));
     else if (latency != int'(latency_seen) || calibration_failed || break_now("latency"))
@@ -841,10 +866,12 @@ module sram_controller_tb;
       ball_to_register = 0;
     end
     void'($value$plusargs("flight_ps=%d", flight));
+    void'($value$plusargs("skew_ps=%d", board_skew));
     out_delay = clock_to_ball + flight;
+    clock_delay = out_delay + board_skew;
     in_delay = board == "open" ? 1000000000 : flight + ball_to_register;
-    $display("sram_controller: seed %0d, board %s: %0d ps clock to ball, %0d ps flight, %0d ps ball to register%s",
-             seed, board, clock_to_ball, flight, ball_to_register,
+    $display("sram_controller: seed %0d, board %s: %0d ps clock to ball, %0d ps flight, %0d ps clock line skew, %0d ps ball to register%s",
+             seed, board, clock_to_ball, flight, board_skew, ball_to_register,
              break_check != "" ? {", deliberately broken check ", break_check} : "");
 
     pool_base.push_back(0);

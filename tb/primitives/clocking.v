@@ -145,6 +145,12 @@ module EHXPLLL #(
             $display("ERROR: %m: output divider muxes other than DIVx are not modelled");
         if (DPHASE_SOURCE == "ENABLED")
             $display("WARNING: %m: dynamic phase shift is not modelled, static phases used");
+        // Refuse phases that the bitstream cannot hold
+        // nextpnr writes only the low 3 bits of FPHASE and 7 bits of CPHASE
+        // and gives no warning, so the hardware would run another phase.
+        if (CLKOP_FPHASE > 7 || CLKOS_FPHASE > 7 || CLKOS2_FPHASE > 7 || CLKOS3_FPHASE > 7
+            || CLKOP_CPHASE > 127 || CLKOS_CPHASE > 127 || CLKOS2_CPHASE > 127 || CLKOS3_CPHASE > 127)
+            $display("ERROR: %m: a CPHASE above 127 or an FPHASE above 7 does not fit the PLL's configuration");
     end
 
     wire held = RST | (STDBY_ENABLE == "ENABLED" && STDBY);

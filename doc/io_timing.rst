@@ -203,7 +203,8 @@ figures enter every SRAM budget, in ns.
        registers, and duty cycle of clk_sram
      - +/- 0.25
      - assumed
-   * - board skew, SRAM clock against each signal
+   * - board skew between lines, the SRAM clock net against any other SRAM
+       net, each way
      - +/- 0.1
      - assumed
    * - board flight f, each way, every signal
@@ -220,11 +221,14 @@ figures enter every SRAM budget, in ns.
      - pin plan
 
 The clock insertion delays of clk_sram and clk_sram_capture cancel, because
-every SRAM I/O register takes one of the two from the same PLL. The budgets
-subtract the two skew terms, 0.35 ns together, from every margin. Flight
-time adds to a read twice, once for the clock and once for the data, so the
-read margins are given for any flight f. The same flight on every line
-leaves the address, control and write data budgets independent of it.
+every SRAM I/O register takes one of the two from the same PLL. Every margin
+loses the clock skew (0.25 ns) and the board skew between lines (0.1 ns).
+The board skew enters each row once, because each row times one net against
+the SRAM clock net, and in a read the clock's flight and the data's flight
+together differ from twice the flight f by no more than the skew. Flight
+time adds to a read twice, so the read margins are given for any flight f.
+The address, control and write data budgets depend on the skew between the
+lines but not on the flight itself.
 
 .. list-table::
    :header-rows: 1
@@ -234,22 +238,22 @@ leaves the address, control and write data budgets independent of it.
      - Derivation, ns
      - Margin, ns
    * - address and control setup at the SRAM
-     - T/2 + 2.56 (clock out) - 3.21 (command out) - 0.35 - 1.5
+     - T/2 + 2.56 (clock out) - 3.21 (command out) - 0.25 - 0.1 - 1.5
      - 1.25
    * - address and control hold at the SRAM
-     - T + 2.84 - (T/2 + 2.94) - 0.35 - 0.5
+     - T + 2.84 - (T/2 + 2.94) - 0.25 - 0.1 - 0.5
      - 2.80
    * - write data setup at the SRAM
-     - T/2 + 2.56 - (0.94 + 3.21) - 0.35 - 1.5
+     - T/2 + 2.56 - (0.94 + 3.21) - 0.25 - 0.1 - 1.5
      - 0.31
    * - write data hold at the SRAM
-     - T + 0.94 + 2.84 - (T/2 + 2.94) - 0.35 - 0.5
+     - T + 0.94 + 2.84 - (T/2 + 2.94) - 0.25 - 0.1 - 0.5
      - 3.74
    * - read capture setup
-     - 2T + 0.94 - (T/2 + 2.94 + f + 4.2 + f + 0.97) - 0.32 - 0.35
+     - 2T + 0.94 - (T/2 + 2.94 + f + 4.2 + f + 0.97) - 0.32 - 0.25 - 0.1
      - 3.41 - 2f
    * - read capture hold
-     - 1.5T + 2.56 + f + 1.5 + f + 0.92 - (2T + 0.94) - 0.26 - 0.35
+     - 1.5T + 2.56 + f + 1.5 + f + 0.92 - (2T + 0.94) - 0.26 - 0.25 - 0.1
      - 2f - 0.32
 
 At the assumed 1 ns of flight the read capture has 1.41 ns of setup and
@@ -275,7 +279,8 @@ its drivers off 0.94 ns plus the output enable delay after the rising edge
 that follows the last write word's SRAM edge. With the deselect cycle the
 SRAM takes the read at that same edge and turns its outputs on one edge
 later, no earlier than its low impedance time. The device's release and the
-SRAM clock each take one flight to the SRAM balls, so the flight cancels.
+SRAM clock each take one flight to the SRAM balls, so the flight cancels
+and only the skew between the two lines remains.
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +290,10 @@ SRAM clock each take one flight to the SRAM balls, so the flight cancels.
      - Derivation, ns
      - Margin, ns
    * - read to write, one deselect cycle, at the device balls
-     - 0.94 + 2.88 - (T/2 - 2T + 2.94 + 3.5 + 2f) - 0.35
+     - 0.94 + 2.88 - (T/2 - 2T + 2.94 + 3.5 + 2f) - 0.25 - 0.1
      - 8.28 - 2f
    * - write to read, one deselect cycle, at the SRAM balls
-     - T/2 + 2.56 + f + T + 1.5 - (T + 0.94 + 3.31 + f) - 0.35
+     - T/2 + 2.56 + f + T + 1.5 - (T + 0.94 + 3.31 + f) - 0.25 - 0.1
      - 3.21
 
 Without the deselect cycle after a read the first margin would be one cycle
@@ -299,10 +304,11 @@ Flight range
 ~~~~~~~~~~~~
 
 The read capture hold sets the shortest flight and the read capture setup
-the longest. Every SRAM budget keeps at least 0.3 ns for flights from
-0.31 to 1.55 ns each way, which covers the pin plan's range of 0.5 to
-1.5 ns with 0.41 ns or more. The write data setup, 0.31 ns at every flight,
-is the smallest margin that the flight does not move.
+the longest. Every SRAM budget keeps at least 0.3 ns, with the board skew
+between lines, for flights from 0.31 to 1.55 ns each way, which covers the
+pin plan's range of 0.5 to 1.5 ns with 0.31 ns or more. The write data
+setup, 0.31 ns at every flight, is the smallest margin that the flight does
+not move.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +338,83 @@ is the smallest margin that the flight does not move.
 The capture phase of 0.47 ns used before run 2026-12-21-sram-capture left
 the same budget 0.94 ns of read setup and 2.15 ns of hold at 1 ns of
 flight, 0.61 ns early of the centre, and -0.06 ns of setup at 1.5 ns.
+
+Smallest margin
+~~~~~~~~~~~~~~~
+
+The smallest SRAM margin is 0.30 ns with the board skew between lines. The
+read capture hold reaches it at 0.31 ns of flight, the read capture setup
+at 1.55 ns, and the write data setup has 0.31 ns at every flight. No
+setting of the capture clock or of the forwarded SRAM clock raises these
+rows to 0.5 ns over the flight range, for two reasons.
+
+* The read window at the capture registers is 3.09 ns wide at one flight:
+  the SRAM's 4.8 ns of valid data less the spread of the clock output
+  (0.38 ns) and of the input buffer (0.05 ns), the register's setup and
+  hold (0.58 ns) and both skews on each side (0.7 ns). Flights from 0.31 to
+  1.55 ns each way move the window by 2.48 ns, which leaves 0.61 ns for the
+  setup at the longest flight and the hold at the shortest together.
+* The write data leaves on the capture clock's rising edge and the read
+  data is taken on it. Moving either clock moves the write data setup and
+  the read capture setup by the same amount in opposite directions, and
+  their sum is 3.72 ns less twice the flight whatever the phases, 0.62 ns
+  at 1.55 ns. The forwarded clock's phase moves the address and control
+  rows apart from the others, and those keep 1.25 ns or more.
+
+The table gives the three rows at each capture lag, in fine steps of
+234 ps, with the forwarded clock where it is. Moving the forwarded clock n
+steps later gives the rows of a capture lag n steps shorter, apart from
+address and control. The figures come from ``margins.py`` of run
+2026-12-21-sram-skew, which evaluates the derivations above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 15 15 13 20
+
+   * - Capture lag
+     - Write data setup
+     - Read setup at 1.55 ns
+     - Read hold at 0.31 ns
+     - Smallest
+     - Flights with 0.5 ns on every row
+   * - 2 steps, 0.47 ns
+     - 0.78
+     - -0.16
+     - 0.77
+     - -0.16
+     - 0.17 to 1.22 ns
+   * - 3 steps, 0.70 ns
+     - 0.55
+     - 0.07
+     - 0.54
+     - 0.07
+     - 0.29 to 1.34 ns
+   * - 4 steps, 0.94 ns (in use)
+     - 0.31
+     - 0.31
+     - 0.30
+     - 0.30
+     - none
+   * - 5 steps, 1.17 ns
+     - 0.08
+     - 0.54
+     - 0.07
+     - 0.07
+     - none
+
+Four steps is the best fixed setting for the flight range, within 3 ps of
+the unquantized optimum of 0.935 ns, so a finer phase step would gain
+nothing. To reach 0.5 ns on every row, one of these is needed.
+
+* A board whose flights each way lie within a range 1.05 ns wide, for
+  example 0.29 to 1.34 ns with a lag of three steps.
+* A read capture placed on each board by a calibration that finds the
+  edges of the read window, on a clock edge or through an input delay that
+  the write data does not share. A single phase set on each board for both
+  keeps 0.5 ns on every row only up to 1.36 ns of flight, because of the
+  sum above.
+
+Neither is done, and the item is listed below.
 
 QSPI
 ----
@@ -525,6 +608,11 @@ Failing and open items
    * - BANK.LVDSO in banks 3 and 6, no VCCIO in bank 6
      - not confirmed
      - compare with the vendor tool's bitstream before hardware
+   * - SRAM read capture and write data setup with 0.1 ns of board skew
+     - 0.30 ns
+     - no phase setting reaches 0.5 ns over flights of 0.31 to 1.55 ns (SRAM,
+       Smallest margin). Needs a narrower flight range from the board, or a
+       read capture calibrated on each board apart from the write data
    * - every assumed figure of this document
      - as stated
      - replace from the family data sheet, the SRAM part's data sheet, the

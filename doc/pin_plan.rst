@@ -768,10 +768,22 @@ times that they allow.
    * - board flight, each way, every SRAM net
      - 1.0, range 0.5 to 1.5
      - assumed
+   * - board skew between lines, the SRAM clock net against any other SRAM
+       net
+     - 0.1
+     - at most, assumed
 
 These figures must be replaced by the chosen part's data sheet and the
 board's flight times, and the CLKOS phase set from them. The phase moves in
-steps of 234 ps (one eighth of the 1.875 ns VCO cycle, 11.25 degrees).
+fine steps of 234 ps (FPHASE, one eighth of the 1.875 ns VCO cycle, 11.25
+degrees) and coarse steps of one VCO cycle (CPHASE). The configuration holds
+FPHASE 0 to 7 and CPHASE 0 to 127, and nextpnr writes a larger value
+without a warning after dropping its upper bits (FPHASE 8 becomes 0), so a
+lag beyond seven fine steps must be written as CPHASE plus FPHASE. The
+testbench's PLL model reports a value out of range as an error (run
+2026-12-21-sram-skew). With these figures the smallest margin of the
+interface is 0.30 ns, and no phase raises it, as the I/O timing document
+derives in section SRAM, Smallest margin.
 
 Read latency calibration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -824,6 +836,8 @@ Known issues
 * The SRAM capture phase and both transmit and SRAM budgets use assumed
   figures. The capture phase suits a limited range of board flight times
   (I/O timing, section SRAM), and a board outside it needs a new phase.
+  The smallest SRAM margin, 0.30 ns with 0.1 ns of board skew between
+  lines, cannot be raised by a phase setting over that range.
 * The read latency calibration finds the cycle of the read data but not
   its margin. A capture edge close to the end of the data window passes the
   calibration and can still fail later.

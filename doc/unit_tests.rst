@@ -109,6 +109,10 @@ Tests
        sram_controller_flight_1500
      - sram_controller, sram_phy
      - the same with 1, 0.5 and 1.5 ns of flight each way
+   * - sram_controller_skew_500, sram_controller_skew_1500
+     - sram_controller, sram_phy
+     - the same at 0.5 ns of flight with the SRAM clock line 100 ps short,
+       and at 1.5 ns with it 100 ps long
    * - replay_pipeline_<run>, nine tests
      - flow_engine, flow_bank
      - the counterexample ``tests/cases/murphi_pipeline_<run>.txt`` of the
@@ -409,7 +413,13 @@ undriven, which must fail. Any other name only labels the run.
 ``+flight_ps=N`` sets the flight time, and sram_controller_flight_500,
 sram_controller_flight and sram_controller_flight_1500 run at 0.5, 1 and
 1.5 ns, the flight range of the Pin, clock and reset plan, section Timing of
-the SRAM interface.
+the SRAM interface. ``+skew_ps=N`` makes the SRAM clock line N ps longer
+than every other line, or shorter when N is negative, which is the board
+skew between lines. sram_controller_skew_500 runs 0.5 ns with -100 ps, the
+corner of the read hold and the SRAM's setup, and sram_controller_skew_1500
+runs 1.5 ns with 100 ps, the corner of the read setup and the SRAM's hold.
+The summary prints the smallest setup and hold slack of the commands and
+the write data at the SRAM balls.
 
 The testbench's clock to ball and ball to register are its own round
 numbers and not the I/O timing budget's. They put the read window about
@@ -420,7 +430,17 @@ and opens at 5.2 ns plus twice the flight after a clk_sram edge, so the
 capture edge 8.44 ns after that edge has 0.24 ns of setup at 1.5 ns of
 flight and misses the window from about 1.62 ns. With the earlier capture
 lag of 469 ps, sram_controller_flight_1500 failed its read latency
-calibration (run 2026-12-21-sram-capture).
+calibration (run 2026-12-21-sram-capture). With the clock line 100 ps long
+the testbench passes at 1.55 ns and fails its calibration at 1.575 ns, the
+same round trip as without skew (run 2026-12-21-sram-skew).
+
+The same round numbers leave the SRAM's inputs more slack than the budget.
+Every output takes 3.75 ns to its ball, so two of the budget's terms are
+not modelled: the SRAM clock reaching its ball up to 0.65 ns sooner than
+the slowest command or data output, and the clock skew of 0.25 ns. The write data setup slack at the SRAM is
+1.31 ns in the testbench and 1.21 ns with the clock line 100 ps short,
+where the budget has 0.31 ns. The testbench shows that the skew leaves
+the calibration and the read data correct, not the budget's margins.
 
 The deselect cycle between a read and a following write leaves 7.99 ns
 less twice the flight between the SRAM model's outputs turning off and the
@@ -743,8 +763,9 @@ The link sessions unit and the core registers have no unit test. The burst
 assembler is tested as link 0 only, and the store reader with a model of the
 link memory's walk port. The spill unit test uses a model of the SRAM path
 and not the controller, and runs the FIFOs at reduced sizes only. The
-controller test times the board with fixed delays and no skew between lines,
-and does not check the capture margin. The trace replays drive the flow
+controller test times the board with fixed delays, one skew between the
+clock line and the others and the same delay for every device output, and
+does not check the capture margin or the budget's write data setup. The trace replays drive the flow
 engine alone, so the walks, pops and slot allocation of a trace are played
 by the testbench and not by the link memory, the queue lists and the
 assemblers.

@@ -194,10 +194,13 @@ that the budgets are worked again.
 The board enters the same budgets through its flight times. The I/O timing
 document, section SRAM, derives every margin of the interface and the range
 of flight times, each way, over which all of them hold. Keep the SRAM
-clock, address and data nets short and matched, and give the FPGA team the
+clock, address and data nets short, match every SRAM net to the SRAM clock
+net within 0.1 ns, which the budgets assume, and give the FPGA team the
 routed flight times. The capture phase is a PLL setting, so a new image can
 move it without moving a pin, but a later phase takes the same time from the
-write data setup at the SRAM.
+write data setup at the SRAM. Over the whole flight range the smallest
+margin is 0.30 ns. If every flight each way lies between 0.29 and 1.34 ns,
+a capture lag one step shorter keeps 0.5 ns on every row.
 
 Configuration flash and mode pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1417,9 +1417,13 @@ of trace link_drop_return_to_tail.
 ``scripts/check_traces.py`` reads the list and the result list of a run and
 fails on a trace file without an entry, an entry whose run is missing or
 failed, a run whose log lacks one of the entry's lines, and any line of the
-list or of a result list that it cannot parse. ``make trace-check`` runs it
-in CI over the unit tests and the CI cases, and ``make cases`` runs it over
-every case after the cases. Every link trace replays in a CI case, so the
+list or of a result list that it cannot parse. It ends with a line
+``traces: N passed, N failed``, named so that it cannot be taken for the
+cases' own count. ``make trace-check`` runs it in CI over the unit tests and
+the CI cases, and ``make cases`` runs it over every case after the cases.
+The release run's summary prints the cases' count and the trace check's
+count from the log of ``make cases``, and fails when either is missing,
+repeated or shows a failure. Every link trace replays in a CI case, so the
 check over ``make cases`` judges the same entries on that run's logs.
 
 Self-tests

@@ -16,13 +16,20 @@ module link_rx_frame (
 
     // A hunt ends after twelve idle words in a row. Inside a frame at most
     // eleven words can look idle, because the first word of every frame has
-    // a type other than 11, so the hunt can never lock inside a frame.
+    // a type other than the idle word's 110, so the hunt can never lock
+    // inside a frame.
     localparam [3:0] HUNT_IDLES = 4'd12;
+
+    // Type codes have even weight, so a single bit error always gives a
+    // code that neither a frame nor the idle word has
+    localparam [2:0] TYPE_EVENT      = 3'b011;
+    localparam [2:0] TYPE_COMPLETION = 3'b101;
+    localparam [2:0] TYPE_CONTROL    = 3'b000;
 
     reg         in_frame;
     reg  [3:0]  words_left;
     reg  [1:0]  frame_type;
-    reg  [1:0]  head_flags;
+    reg         head_toggle;
     reg  [7:0]  crc;
     reg         crc_bad;
     reg  [127:0] history;
@@ -31,15 +38,21 @@ module link_rx_frame (
     reg         hunting;
     reg  [3:0]  idle_run;
 
+    // Decode the type into the receiver's classes: 01 event, 10 completion,
+    // 00 control, and 11 for a word that starts no frame
+    wire        word_event      = word[11:9] == TYPE_EVENT;
+    wire        word_completion = word[11:9] == TYPE_COMPLETION;
+    wire        word_frame      = word_event || word_completion || word[11:9] == TYPE_CONTROL;
+    wire [1:0]  word_type       = word_frame ? {word_completion, word_event} : 2'b11;
+
     // A word in the cycle that reports a bad check code already belongs to
     // the hunt, so no frame can start on it
-    wire [1:0]  word_type  = word[11:10];
     wire        word_idle  = word == IDLE_WORD;
     wire        ended_bad  = ended && (crc_bad || malformed);
     wire        hunt_word  = word_valid && (hunting || ended_bad);
     wire        start      = word_valid && !in_frame && !hunt_word;
     wire        last_word  = word_valid && in_frame && words_left == 4'd1;
-    wire        stray_word = start && word_type == 2'b11 && !word_idle;
+    wire        stray_word = start && !word_frame && !word_idle;
 
     // Run the check code over whole words, code byte included, so a good
     // frame leaves a zero remainder
@@ -57,16 +70,16 @@ module link_rx_frame (
         else if (!word_valid)
             in_frame <= 1'b0;
         else if (start)
-            in_frame <= word_type != 2'b11;
+            in_frame <= word_frame;
         else if (last_word)
             in_frame <= 1'b0;
     end
 
     always @(posedge clk) begin
         if (start) begin
-            words_left <= word_type == 2'b01 ? 4'd11 : 4'd2;
+            words_left <= word_event ? 4'd11 : 4'd2;
             frame_type <= word_type;
-            head_flags <= word[9:8];
+            head_toggle <= word[8];
         end else if (word_valid) begin
             words_left <= words_left - 1'b1;
         end
@@ -119,9 +132,11 @@ module link_rx_frame (
     end
 
     // Report each frame a cycle after its last word, when the remainder is
-    // in the register. A stray word goes on as a bad frame.
+    // in the register. A stray word goes on as a bad frame. The fields of a
+    // 36-bit frame below its type are moved up one place, so the receiver
+    // finds them where a two-bit type would leave them.
     wire [131:0] long_fields  = {history[127:0], word[11:8]};
-    wire [25:0]  short_fields = {history[21:0], word[11:8]};
+    wire [25:0]  short_fields = {history[20:0], word[11:8], 1'b0};
 
     reg         stray;
     reg         reject_toggle;
@@ -130,9 +145,9 @@ module link_rx_frame (
     // Fail a frame with a reserved bit set or an unknown control kind like
     // one with a bad check code. A misframed control frame passes the check
     // code one time in 256, and would otherwise be acted on.
-    wire event_reserved      = head_flags[1];
-    wire completion_reserved = short_fields[5:0] != 6'd0;
-    wire control_reserved    = short_fields[18:0] != 19'd0 || short_fields[25:23] > 3'b010;
+    wire event_reserved      = long_fields[15:14] != 2'd0;
+    wire completion_reserved = short_fields[5:1] != 5'd0;
+    wire control_reserved    = short_fields[18:1] != 18'd0 || short_fields[25:23] > 3'b010;
 
     always @(posedge clk)
         case (frame_type)
@@ -141,9 +156,9 @@ module link_rx_frame (
             default: malformed <= control_reserved;
         endcase
 
-    // Pass on the reject toggle, bit 140 of an event and 14 of a completion
+    // Pass on the reject toggle, bit 140 of an event and 13 of a completion
     always @(posedge clk)
-        reject_toggle <= frame_type == 2'b01 ? head_flags[0] : short_fields[6];
+        reject_toggle <= frame_type == 2'b01 ? head_toggle : short_fields[6];
 
     always @(posedge clk or posedge reset) begin
         if (reset) begin

@@ -233,15 +233,18 @@ module link_transmitter (
             staging_store  <= load_new;
             staging_number <= load_number;
             staging_last   <= load_link_init ? 4'd3 : (load_replay || load_new) && load_event ? 4'd8 : 4'd1;
+            // Begin each frame with a code two bit errors away from the codes
+            // of the other lengths and from the idle word. An event frame
+            // leaves out descriptor bits 15 and 14 to make room for its code.
             if (load_link_init)
-                staging_frame <= {2'b00, 3'b100, expected, load_number, free_slots, epoch, 28'd0, 88'd0};
+                staging_frame <= {7'b1100011, expected, load_number, free_slots, epoch, 26'd0, 88'd0};
             else if (load_control)
-                staging_frame <= {2'b00, nak_owed ? (nak_reject ? 3'b011 : 3'b001) : 3'b000, expected,
-                                  nak_owed ? 9'd0 : freed, nak_owed && nak_reject && nak_toggle, 5'd0, 120'd0};
+                staging_frame <= {7'b1100000, nak_owed ? {nak_reject, 1'b1} : 2'b00, expected,
+                                  nak_owed ? 9'd0 : freed, nak_owed && nak_reject && nak_toggle, 1'b0, 120'd0};
             else if (load_event)
-                staging_frame <= {2'b10, load_core, load_number, slot_frame, 8'd0};
+                staging_frame <= {4'b1111, load_core, load_number, slot_frame[127:16], slot_frame[13:0], 8'd0};
             else
-                staging_frame <= {2'b01, load_core, load_number, slot_frame[15:0], 120'd0};
+                staging_frame <= {2'b00, load_core, load_number, slot_frame[15:0], 120'd0};
         end
 
     // Take frames from the slots, counting flushed ones as taken

@@ -278,6 +278,23 @@ void parse_host(Config& config, Line& line) {
             if (!line.take("at")) line.fail("expected 'at'");
             bad.at_ps = line.time();
             host.bad_frames.push_back(bad);
+        } else if (key == "flip") {
+            TypeFlip flip;
+            if (line.take("out")) flip.outbound = true;
+            else if (!line.take("in")) line.fail("expected 'in' or 'out'");
+            flip.frame = line.word();
+            static const struct { const char* name; int in_bits; int out_bits; } frames[] = {
+                {"idle", 12, 16}, {"event", 144, 144}, {"completion", 36, 0}, {"control", 36, 32},
+                {"header", 0, 32}, {"link_init", 0, 64}};
+            int width = 0;
+            for (const auto& frame : frames)
+                if (flip.frame == frame.name) width = flip.outbound ? frame.out_bits : frame.in_bits;
+            if (width == 0) line.fail("no " + flip.frame + (flip.outbound ? " outbound" : " inbound"));
+            flip.bit = int(line.integer());
+            if (flip.bit < 0 || flip.bit >= width) line.fail("bit out of range");
+            if (!line.take("at")) line.fail("expected 'at'");
+            flip.at_ps = line.take("startup") ? -1 : line.time();
+            host.type_flips.push_back(flip);
         } else if (key == "ppm") {
             host.ppm = line.real();
             if (line.more()) {

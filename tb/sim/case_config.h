@@ -17,6 +17,14 @@ struct BadFrames {
     bool type = false;             // a word of type 11 other than idle, else an acknowledge with a bad check code
 };
 
+// One bit of the next frame of a type, or of the next idle word, flipped on the wire
+struct TypeFlip {
+    double at_ps = 0;              // from the start of the traffic, -1: from power-on
+    bool outbound = false;
+    std::string frame;             // idle, event, completion, control, header or link_init
+    int bit = 0;                   // frame bit F[bit], or bit of the idle word
+};
+
 struct HostSettings {
     bool active = true;
     double rate = 1e6;             // events per second
@@ -38,6 +46,7 @@ struct HostSettings {
     int lose_rejects = 0;          // the first rejects that arrive are lost, as if corrupted on the wire
     double init_pair_ps = 0;       // a second link init request this long after each one, zero: none
     std::vector<BadFrames> bad_frames;
+    std::vector<TypeFlip> type_flips;
 };
 
 struct Window {

@@ -78,7 +78,7 @@ void DeviceStub::rx_nibbles(int link, unsigned nibbles) {
 void DeviceStub::rx_frame(int link, const std::vector<uint16_t>& words, double now) {
     Link& state = links_[link];
     Bits frame = from_words(words, 12);
-    int type = int(frame.get(frame.width - 1, frame.width - 2));
+    FrameType type = inbound_type(words[0]);
     if (!check_code_good(frame)) {
         if (++state.bad_run >= 16) {
             state.offset = -1;
@@ -94,8 +94,8 @@ void DeviceStub::rx_frame(int link, const std::vector<uint16_t>& words, double n
     }
     state.bad_run = 0;
     if (type == CONTROL) {
-        int kind = int(frame.get(33, 31));
-        int value = int(frame.get(30, 27));
+        int kind = int(frame.get(32, 30));
+        int value = int(frame.get(29, 26));
         if (kind == IN_INIT_REQUEST) {
             if (state.in_session) end_session(link, now);
             state.init_due = true;
@@ -109,8 +109,8 @@ void DeviceStub::rx_frame(int link, const std::vector<uint16_t>& words, double n
         return;
     }
     if (!state.in_session) return;
-    int sequence = int(frame.get(frame.width - 5, frame.width - 8));
-    bool toggle = type == TYPE_01 ? frame.get(140, 140) != 0 : frame.get(14, 14) != 0;
+    int sequence = int(type == EVENT ? frame.get(139, 136) : frame.get(30, 27));
+    bool toggle = type == EVENT ? frame.get(140, 140) != 0 : frame.get(13, 13) != 0;
 
     // answer the rejected frame sent again with the old toggle by the same reject
     if (sequence == state.expected_in && toggle != state.toggle) {
@@ -128,7 +128,7 @@ void DeviceStub::rx_frame(int link, const std::vector<uint16_t>& words, double n
         return;
     }
     state.rejecting = false;
-    if (type == TYPE_01) accept_event(link, frame, now);
+    if (type == EVENT) accept_event(link, frame, now);
     else accept_completion(link, frame, now);
 }
 
@@ -169,8 +169,8 @@ void DeviceStub::accept_completion(int link, const Bits& frame, double now) {
         state.ack_due = true;
         state.ack_due_ps = now + 0.3e6;
     }
-    int core_index = link * CORES_PER_HOST + int(frame.get(33, 32));
-    int tag = int(frame.get(27, 15));
+    int core_index = link * CORES_PER_HOST + int(frame.get(32, 31));
+    int tag = int(frame.get(26, 14));
     Record& record = cores_[core_index].records[(tag >> 4) & 7];
     if ((tag >> 7) != state.epoch || !record.used || record.generation != (tag & 15)) {
         stale_++;

@@ -63,9 +63,17 @@ Descriptor descriptor_of(const Bits& frame) {
     return descriptor;
 }
 
+// An outbound event frame leaves out D[15:14], which must be zero, and carries D[127:16] and D[13:0]
+Descriptor outbound_descriptor_of(const Bits& frame) {
+    Descriptor descriptor;
+    descriptor.low = frame.get(21, 8) | frame.get(69, 22) << 16;
+    descriptor.high = frame.get(133, 70);
+    return descriptor;
+}
+
 Bits inbound_event(int sequence, const Descriptor& descriptor, bool toggle) {
     Bits frame(144);
-    frame.set(143, 142, 1);
+    frame.set(143, 141, INBOUND_EVENT_CODE);
     frame.set(140, 140, toggle);
     frame.set(139, 136, sequence & 15);
     set_descriptor(frame, descriptor);
@@ -75,27 +83,27 @@ Bits inbound_event(int sequence, const Descriptor& descriptor, bool toggle) {
 
 Bits inbound_completion(int core, int sequence, int tag, bool toggle) {
     Bits frame(36);
-    frame.set(35, 34, 2);
-    frame.set(33, 32, core & 3);
-    frame.set(31, 28, sequence & 15);
-    frame.set(27, 15, tag & 0x1FFF);
-    frame.set(14, 14, toggle);
+    frame.set(35, 33, INBOUND_COMPLETION_CODE);
+    frame.set(32, 31, core & 3);
+    frame.set(30, 27, sequence & 15);
+    frame.set(26, 14, tag & 0x1FFF);
+    frame.set(13, 13, toggle);
     seal(frame);
     return frame;
 }
 
 Bits inbound_control(int kind, int value) {
     Bits frame(36);
-    frame.set(35, 34, 0);
-    frame.set(33, 31, kind & 7);
-    frame.set(30, 27, value & 15);
+    frame.set(35, 33, INBOUND_CONTROL_CODE);
+    frame.set(32, 30, kind & 7);
+    frame.set(29, 26, value & 15);
     seal(frame);
     return frame;
 }
 
 Bits outbound_header(int core, int sequence, int count, int tag) {
     Bits frame(32);
-    frame.set(31, 30, 1);
+    frame.set(31, 30, OUTBOUND_HEADER_CODE);
     frame.set(29, 28, core & 3);
     frame.set(27, 24, sequence & 15);
     frame.set(23, 21, (count - 1) & 7);
@@ -106,51 +114,87 @@ Bits outbound_header(int core, int sequence, int count, int tag) {
 
 Bits outbound_event(int core, int sequence, const Descriptor& descriptor) {
     Bits frame(144);
-    frame.set(143, 142, 2);
-    frame.set(141, 140, core & 3);
-    frame.set(139, 136, sequence & 15);
-    set_descriptor(frame, descriptor);
+    frame.set(143, 140, OUTBOUND_EVENT_CODE);
+    frame.set(139, 138, core & 3);
+    frame.set(137, 134, sequence & 15);
+    frame.set(133, 70, descriptor.high);
+    frame.set(69, 22, descriptor.low >> 16);
+    frame.set(21, 8, descriptor.low & 0x3FFF);
     seal(frame);
     return frame;
 }
 
 Bits outbound_control(int kind, int value, int freed, bool toggle) {
     Bits frame(32);
-    frame.set(31, 30, 0);
-    frame.set(29, 27, kind & 7);
-    frame.set(26, 23, value & 15);
-    frame.set(22, 14, kind == OUT_ACK ? (freed & 511) : 0);
-    frame.set(13, 13, kind == OUT_REJECT && toggle);
+    frame.set(31, 25, OUTBOUND_CONTROL_CODE);
+    frame.set(24, 23, kind & 3);
+    frame.set(22, 19, value & 15);
+    frame.set(18, 10, kind == OUT_ACK ? (freed & 511) : 0);
+    frame.set(9, 9, kind == OUT_REJECT && toggle);
     seal(frame);
     return frame;
 }
 
 Bits outbound_link_init(int next_inbound, int next_outbound, int free_slots, int epoch) {
     Bits frame(64);
-    frame.set(63, 62, 0);
-    frame.set(61, 59, OUT_INIT);
-    frame.set(58, 55, next_inbound & 15);
-    frame.set(54, 51, next_outbound & 15);
-    frame.set(50, 42, free_slots & 511);
-    frame.set(41, 36, epoch & 63);
+    frame.set(63, 57, OUTBOUND_LINK_INIT_CODE);
+    frame.set(56, 53, next_inbound & 15);
+    frame.set(52, 49, next_outbound & 15);
+    frame.set(48, 40, free_slots & 511);
+    frame.set(39, 34, epoch & 63);
     seal(frame);
     return frame;
 }
 
+const char* type_name(FrameType type) {
+    static const char* names[] = {"stray word", "idle word", "event", "completion", "control", "burst header",
+                                  "link init"};
+    return names[type];
+}
+
+FrameType inbound_type(uint16_t first_word) {
+    if (first_word == INBOUND_IDLE) return IDLE;
+    switch (first_word >> 9) {
+        case INBOUND_EVENT_CODE: return EVENT;
+        case INBOUND_COMPLETION_CODE: return COMPLETION;
+        case INBOUND_CONTROL_CODE: return CONTROL;
+        default: return STRAY;
+    }
+}
+
+FrameType outbound_type(uint16_t first_word) {
+    if (first_word == OUTBOUND_IDLE) return IDLE;
+    if (first_word >> 14 == OUTBOUND_HEADER_CODE) return HEADER;
+    if (first_word >> 12 == OUTBOUND_EVENT_CODE) return EVENT;
+    if (first_word >> 9 == OUTBOUND_CONTROL_CODE) return CONTROL;
+    if (first_word >> 9 == OUTBOUND_LINK_INIT_CODE) return LINK_INIT;
+    return STRAY;
+}
+
 int inbound_length(uint16_t first_word) {
-    switch ((first_word >> 10) & 3) {
-        case TYPE_01: return 12;
-        case TYPE_10: return 3;
-        case CONTROL: return 3;
+    switch (inbound_type(first_word)) {
+        case EVENT: return 12;
+        case COMPLETION: case CONTROL: return 3;
         default: return 0;
     }
 }
 
 int outbound_length(uint16_t first_word) {
-    switch ((first_word >> 14) & 3) {
-        case TYPE_01: return 2;
-        case TYPE_10: return 9;
-        case CONTROL: return ((first_word >> 11) & 7) == OUT_INIT ? 4 : 2;
+    switch (outbound_type(first_word)) {
+        case HEADER: case CONTROL: return 2;
+        case EVENT: return 9;
+        case LINK_INIT: return 4;
+        default: return 0;
+    }
+}
+
+int inbound_type_bits(FrameType type) { return type == STRAY ? 0 : 3; }
+
+int outbound_type_bits(FrameType type) {
+    switch (type) {
+        case HEADER: return 2;
+        case EVENT: return 4;
+        case CONTROL: case LINK_INIT: case IDLE: return 7;
         default: return 0;
     }
 }

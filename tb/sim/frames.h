@@ -32,16 +32,23 @@ bool check_code_good(const Bits& frame);
 std::vector<uint16_t> to_words(const Bits& frame, int word_bits);
 Bits from_words(const std::vector<uint16_t>& words, int word_bits);
 
-// Frame types
-enum FrameType { CONTROL = 0, TYPE_01 = 1, TYPE_10 = 2, IDLE = 3 };
+// Frame types as the first word gives them. A stray word is a first word that is neither a frame's nor the idle
+// word.
+enum FrameType { STRAY, IDLE, EVENT, COMPLETION, CONTROL, HEADER, LINK_INIT };
+const char* type_name(FrameType type);
 
 constexpr uint16_t INBOUND_IDLE = 0xCCC;
 constexpr uint16_t OUTBOUND_IDLE = 0xCCCC;
 
+// Type codes at the top of the first word: inbound three bits, outbound a prefix of its own length per type
+constexpr int INBOUND_EVENT_CODE = 3, INBOUND_COMPLETION_CODE = 5, INBOUND_CONTROL_CODE = 0;
+constexpr int OUTBOUND_HEADER_CODE = 0, OUTBOUND_EVENT_CODE = 15, OUTBOUND_CONTROL_CODE = 0x60,
+              OUTBOUND_LINK_INIT_CODE = 0x63;
+
 // Inbound control kinds
 constexpr int IN_ACK = 0, IN_RETRY = 1, IN_INIT_REQUEST = 2;
 // Outbound control kinds
-constexpr int OUT_ACK = 0, OUT_RETRY = 1, OUT_REJECT = 3, OUT_INIT = 4;
+constexpr int OUT_ACK = 0, OUT_RETRY = 1, OUT_REJECT = 3;
 
 Bits inbound_event(int sequence, const Descriptor& descriptor, bool toggle = false);
 Bits inbound_completion(int core, int sequence, int tag, bool toggle = false);
@@ -51,12 +58,17 @@ Bits outbound_event(int core, int sequence, const Descriptor& descriptor);
 Bits outbound_control(int kind, int value, int freed, bool toggle = false);
 Bits outbound_link_init(int next_inbound, int next_outbound, int free_slots, int epoch);
 
-// Inbound lengths in 12-bit words from the first word, zero for an idle word
+FrameType inbound_type(uint16_t first_word);
+FrameType outbound_type(uint16_t first_word);
+// Lengths in words from the first word, zero for an idle or stray word
 int inbound_length(uint16_t first_word);
-// Outbound lengths in 16-bit words from the first word, zero for an idle word
 int outbound_length(uint16_t first_word);
+// Bits of the type code of a frame, or of the idle word's that the type codes are compared with
+int inbound_type_bits(FrameType type);
+int outbound_type_bits(FrameType type);
 
-Descriptor descriptor_of(const Bits& frame);
+Descriptor descriptor_of(const Bits& inbound_event);
+Descriptor outbound_descriptor_of(const Bits& outbound_event);
 
 // Test descriptor: flow, queue, unique id, index in the flow, check word
 struct EventFields {

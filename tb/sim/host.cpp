@@ -69,6 +69,16 @@ Host::Host(int index, const Config& config, Checker& checker, uint64_t seed)
         trial.probe = probe;
         trials_.push_back(trial);
     }
+
+    for (const TypeFlip& flip : settings_.type_flips) {
+        FlipTrial trial;
+        trial.flip = flip;
+        static const std::map<std::string, FrameType> types = {
+            {"idle", IDLE}, {"event", EVENT}, {"completion", COMPLETION}, {"control", CONTROL}, {"header", HEADER},
+            {"link_init", LINK_INIT}};
+        trial.type = types.at(flip.frame);
+        flips_.push_back(trial);
+    }
 }
 
 double Host::period_ps(double now) const {
@@ -107,6 +117,7 @@ void Host::fire(uint64_t now_ps) {
                 bit_in_word_ = 0;
                 word_phase_ = -1;
                 for (int& run : idle_run_) run = 0;
+                rx_hunting_ = false;
                 rx_words_.clear();
                 restart(now);
             }
@@ -239,12 +250,24 @@ std::string Host::state() const {
     return text;
 }
 
-// Load a frame into the word stream, flipping one bit at the configured rate
+// Load a frame into the word stream, flipping one bit when the case asks or at the configured rate
 void Host::start_frame(const Bits& frame) {
     Bits sent = frame;
-    if (config_.frame_error_in > 0 && std::uniform_real_distribution<double>(0, 1)(random_) < config_.frame_error_in) {
+    FrameType type = inbound_type(uint16_t(frame.get(frame.width - 1, frame.width - 12)));
+    frame_flip_ = flip_due(now_ps_, type, false);
+    if (frame_flip_ >= 0) {
+        flip_sent_ = frame_flip_;
+        FlipTrial& trial = flips_[frame_flip_];
+        sent.flip(trial.flip.bit);
+        trial.seen = inbound_type(uint16_t(sent.get(sent.width - 1, sent.width - 12)));
+        if (type == EVENT) trial.sequence = int(frame.get(139, 136));
+        if (type == COMPLETION) trial.sequence = int(frame.get(30, 27));
+        printf("host %d: flip of inbound %s bit %d at %.3f us, first word %03x sent as %03x, a %s\n", index_,
+               type_name(type), trial.flip.bit, now_ps_ * 1e-6, unsigned(frame.get(frame.width - 1, frame.width - 12)),
+               unsigned(sent.get(sent.width - 1, sent.width - 12)), type_name(trial.seen));
+    } else if (config_.frame_error_in > 0 && std::uniform_real_distribution<double>(0, 1)(random_) < config_.frame_error_in) {
         // Keep the type field so that the frame length stays right, unless asked
-        int top = config_.frame_error_type ? sent.width - 1 : sent.width - 3;
+        int top = config_.frame_error_type ? sent.width - 1 : sent.width - 1 - inbound_type_bits(EVENT);
         sent.flip(std::uniform_int_distribution<int>(0, top)(random_));
         counters_.errors_injected_in++;
     }
@@ -254,13 +277,48 @@ void Host::start_frame(const Bits& frame) {
 }
 
 uint16_t Host::next_word(double now) {
+    now_ps_ = now;
     if (tx_position_ < tx_words_.size()) return tx_words_[tx_position_++];
     generate(now);
     run_cores(now);
     release_set_aside(now);
-    if (in_window(config_.stalls, now)) return INBOUND_IDLE;
+    if (in_window(config_.stalls, now)) return idle_word(now);
     if (choose_frame(now)) return tx_words_[tx_position_++];
-    return INBOUND_IDLE;
+    return idle_word(now);
+}
+
+// An idle word between frames, with one bit flipped when the case asks
+uint16_t Host::idle_word(double now) {
+    int index = flip_due(now, IDLE, false);
+    if (index < 0) return INBOUND_IDLE;
+    FlipTrial& trial = flips_[index];
+    flip_sent_ = index;
+    uint16_t word = uint16_t(INBOUND_IDLE ^ (1u << trial.flip.bit));
+    trial.seen = inbound_type(word);
+    printf("host %d: flip of an inbound idle word bit %d at %.3f us, sent as %03x, a %s\n", index_, trial.flip.bit,
+           now * 1e-6, word, type_name(trial.seen));
+    return word;
+}
+
+// The case's next flip in one direction, taken when it is due and this frame or idle word has its type
+int Host::flip_due(double now, FrameType type, bool outbound) {
+    for (size_t i = 0; i < flips_.size(); i++) {
+        FlipTrial& trial = flips_[i];
+        if (trial.made_ps >= 0 || trial.flip.outbound != outbound) continue;
+        if (trial.flip.at_ps >= 0 && (traffic_start_ps_ <= 0 || now < traffic_start_ps_ + trial.flip.at_ps)) return -1;
+        if (trial.type != type) return -1;
+        trial.made_ps = now;
+        return int(i);
+    }
+    return -1;
+}
+
+// Note what the host's receiver took a flipped outbound first word for
+void Host::flip_received(double now, FrameType sent, FrameType seen) {
+    FlipTrial& trial = flips_[flip_];
+    trial.seen = seen;
+    printf("host %d: flip of outbound %s bit %d at %.3f us, received as a %s\n", index_, type_name(sent),
+           trial.flip.bit, now * 1e-6, type_name(seen));
 }
 
 // Pick the next frame: control first, then the sequenced window, then new frames
@@ -382,11 +440,13 @@ bool Host::choose_frame(double now) {
             }
             Descriptor descriptor = make_descriptor(checker_.fields(frame.id));
             start_frame(inbound_event(sequence, descriptor, reject_toggle_));
+            if (frame_flip_ >= 0) flips_[frame_flip_].id = frame.id;
             // The first bit is sampled a quarter period after it is driven
             checker_.event_sent(frame.id, now + period_ps(now) / 4);
         } else {
             if (frame.sent_once) counters_.resent_frames++;
             start_frame(inbound_completion(frame.core, sequence, frame.tag, reject_toggle_));
+            if (frame_flip_ >= 0) flips_[frame_flip_].burst = frame.burst;
             checker_.completion_sent(frame.burst, now);
             if (!frame.sent_once) checker_.completion_leaves(index_, frame.core, frame.tag, now);
         }
@@ -666,6 +726,7 @@ void Host::rx_bit(double now, unsigned bits) {
         if (idle_run_[phase] >= ALIGN_IDLES) {
             word_phase_ = phase;
             bad_run_ = 0;
+            rx_hunting_ = false;
             rx_words_.clear();
             reset_outbound_watch();
             counters_.alignments++;
@@ -681,30 +742,46 @@ void Host::rx_bit(double now, unsigned bits) {
 void Host::rx_word(double now, uint16_t word, double first_bit_ps) {
     watch_outbound(now, word);
     if (phase_ == DOWN) return;
+
+    // Hunt after a bad frame until twelve successive idle words have passed, as the device does, and count every
+    // 128 hunted words as a bad frame
+    if (rx_hunting_) {
+        rx_idle_run_ = word == OUTBOUND_IDLE ? rx_idle_run_ + 1 : 0;
+        if (rx_idle_run_ >= HUNT_IDLES) {
+            rx_hunting_ = false;
+            if (flip_ >= 0 && flips_[flip_].hunt_end_ps < 0) flips_[flip_].hunt_end_ps = now;
+        } else if (++rx_hunt_words_ % HUNT_COUNT_WORDS == 0) rx_bad(now);
+        return;
+    }
     if (rx_words_.empty()) {
+        FrameType type = outbound_type(word);
         rx_length_ = outbound_length(word);
+        rx_first_bit_ps_ = first_bit_ps;
+        rx_flip_bit_ = -1;
+        int index = flip_due(now, type, true);
+        if (index >= 0) {
+            flip_ = index;
+            rx_flip_bit_ = type == IDLE ? 15 - flips_[index].flip.bit : rx_length_ * 16 - 1 - flips_[index].flip.bit;
+            if (type == HEADER) flips_[index].sequence = (word >> 8) & 15;
+            if (type == EVENT) flips_[index].sequence = (word >> 6) & 15;
+        } else if (rx_length_ > 0 && config_.frame_error_out > 0
+                   && std::uniform_real_distribution<double>(0, 1)(random_) < config_.frame_error_out) {
+            // The type code sets an outbound frame's length, so keep it unless asked
+            int first = config_.frame_error_type ? 0 : outbound_type_bits(type);
+            rx_flip_bit_ = std::uniform_int_distribution<int>(first, rx_length_ * 16 - 1)(random_);
+            counters_.errors_injected_out++;
+        }
+        if (rx_flip_bit_ >= 0 && rx_flip_bit_ < 16) {
+            word ^= uint16_t(0x8000 >> rx_flip_bit_);
+            rx_length_ = outbound_length(word);
+        }
+        if (index >= 0) flip_received(now, type, outbound_type(word));
         if (rx_length_ == 0) {
             if (word != OUTBOUND_IDLE) {
                 counters_.bad_frames++;
-                if (++bad_run_ >= LOSS_FRAMES) {
-                    word_phase_ = -1;
-                    for (int& run : idle_run_) run = 0;
-                }
+                rx_bad(now);
             }
             return;
-        }
-        rx_first_bit_ps_ = first_bit_ps;
-        rx_flip_bit_ = -1;
-        if (config_.frame_error_out > 0 && std::uniform_real_distribution<double>(0, 1)(random_) < config_.frame_error_out) {
-            // The type and kind bits set an outbound frame's length, so keep them unless asked
-            int first = config_.frame_error_type ? 0 : 5;
-            rx_flip_bit_ = std::uniform_int_distribution<int>(first, rx_length_ * 16 - 1)(random_);
-            counters_.errors_injected_out++;
-            if (rx_flip_bit_ < 16) {
-                word ^= uint16_t(0x8000 >> rx_flip_bit_);
-                rx_length_ = outbound_length(word);
-                if (rx_length_ == 0) rx_length_ = 1;
-            }
         }
     } else if (rx_flip_bit_ >= 0 && rx_flip_bit_ / 16 == int(rx_words_.size())) {
         word ^= uint16_t(0x8000 >> (rx_flip_bit_ % 16));
@@ -714,6 +791,23 @@ void Host::rx_word(double now, uint16_t word, double first_bit_ps) {
     std::vector<uint16_t> words;
     words.swap(rx_words_);
     rx_frame(now, words, rx_first_bit_ps_);
+}
+
+// Count a bad frame, lose alignment after 16 in a row, else hunt and ask for a resend
+void Host::rx_bad(double now) {
+    rx_words_.clear();
+    if (++bad_run_ >= LOSS_FRAMES) {
+        word_phase_ = -1;
+        for (int& run : idle_run_) run = 0;
+        rx_hunting_ = false;
+        return;
+    }
+    if (!rx_hunting_) {
+        rx_hunting_ = true;
+        rx_idle_run_ = 0;
+        rx_hunt_words_ = 0;
+    }
+    rx_discard(now);
 }
 
 void Host::rx_discard(double now) {
@@ -727,34 +821,30 @@ void Host::rx_discard(double now) {
 
 void Host::rx_frame(double now, const std::vector<uint16_t>& words, double first_bit_ps) {
     Bits frame = from_words(words, 16);
-    int type = int(frame.get(frame.width - 1, frame.width - 2));
-    bool good = frame.width >= 32 && check_code_good(frame);
+    FrameType type = outbound_type(words[0]);
+    bool good = check_code_good(frame);
 
     // Lose the first rejects when the case asks, as a bit error on the wire would
-    if (good && type == CONTROL && frame.width == 32 && phase_ == UP && int(frame.get(29, 27)) == OUT_REJECT
+    if (good && type == CONTROL && phase_ == UP && int(frame.get(24, 23)) == OUT_REJECT
         && counters_.rejects_lost < settings_.lose_rejects) {
-        lose_reject(int(frame.get(26, 23)), frame.bit(13), now);
+        lose_reject(int(frame.get(22, 19)), frame.bit(9), now);
         good = false;
     }
     if (!good) {
         counters_.bad_frames++;
-        if (++bad_run_ >= LOSS_FRAMES) {
-            word_phase_ = -1;
-            for (int& run : idle_run_) run = 0;
-        }
-        if (type != CONTROL) rx_discard(now);
+        rx_bad(now);
         return;
     }
     bad_run_ = 0;
+    if (type == LINK_INIT) {
+        link_init(now, frame);
+        return;
+    }
     if (type == CONTROL) {
-        int kind = int(frame.get(frame.width - 3, frame.width - 5));
-        if (kind == OUT_INIT && frame.width == 64) {
-            link_init(now, frame);
-            return;
-        }
+        int kind = int(frame.get(24, 23));
         if (phase_ != UP) return;
         if (kind == OUT_ACK || kind == OUT_RETRY || kind == OUT_REJECT) last_rx_valid_ps_ = now;
-        int value = int(frame.get(26, 23));
+        int value = int(frame.get(22, 19));
 
         // Note what the device says about a probe's sequence number while the probe runs
         if (probe_stage_ == PROBE_GAP || probe_stage_ == PROBE_QUIET) {
@@ -770,12 +860,16 @@ void Host::rx_frame(double now, const std::vector<uint16_t>& words, double first
         }
         if (kind == OUT_ACK) {
             advance_to(value, now, "acknowledge");
-            int freed = int(frame.get(22, 14));
+            int freed = int(frame.get(18, 10));
             credits_ += (freed - last_freed_) & 511;
             if (freed != last_freed_) last_change_ps_ = now;
             last_freed_ = freed;
         } else if (kind == OUT_RETRY) {
             counters_.retries_received++;
+            if (flip_sent_ >= 0 && flips_[flip_sent_].retry_ps < 0) {
+                flips_[flip_sent_].retry_ps = now;
+                flips_[flip_sent_].retry_number = value;
+            }
             advance_to(value, now, "retry request");
             cross_hold_until_ps_ = -1;
             if (bad_frame_end_ps_ >= 0) {
@@ -789,7 +883,7 @@ void Host::rx_frame(double now, const std::vector<uint16_t>& words, double first
             if (!window_.empty() && !probe_holds) go_back(0, now);
         } else if (kind == OUT_REJECT) {
             counters_.rejects_received++;
-            reject(value, frame.bit(13), now);
+            reject(value, frame.bit(9), now);
         } else {
             checker_.error(now, "host %d: unknown outbound control kind %d", index_, kind);
         }
@@ -798,28 +892,29 @@ void Host::rx_frame(double now, const std::vector<uint16_t>& words, double first
 
     // Accept sequenced frames in order only
     if (phase_ != UP) return;
-    int sequence = int(frame.get(frame.width - 5, frame.width - 8));
+    int sequence = int(type == HEADER ? frame.get(27, 24) : frame.get(137, 134));
     if (sequence != expected_outbound_) {
         rx_discard(now);
         return;
     }
     expected_outbound_ = (expected_outbound_ + 1) & 15;
     retry_blocked_ = false;
+    if (flip_ >= 0 && flips_[flip_].sequence == sequence && flips_[flip_].accepted_ps < 0) flips_[flip_].accepted_ps = now;
     if (!ack_due_) {
         ack_due_ = true;
         ack_due_ps_ = now + ACK_DELAY_PS;
     }
-    if (type == TYPE_01) deliver_header(now, frame, first_bit_ps);
+    if (type == HEADER) deliver_header(now, frame, first_bit_ps);
     else deliver_event(now, frame);
 }
 
 // Adopt the device's numbering and credits, resend every frame it did not accept
 void Host::link_init(double now, const Bits& frame) {
     if (phase_ != INITIALIZING && phase_ != UP) return;
-    int next_inbound = int(frame.get(58, 55));
-    int next_outbound = int(frame.get(54, 51));
-    int free_slots = int(frame.get(50, 42));
-    int epoch = int(frame.get(41, 36));
+    int next_inbound = int(frame.get(56, 53));
+    int next_outbound = int(frame.get(52, 49));
+    int free_slots = int(frame.get(48, 40));
+    int epoch = int(frame.get(39, 34));
 
     // The device answered a request, so it decides the frames it receives. It decided that request at least.
     if (!mirror_certain_) {
@@ -893,17 +988,17 @@ void Host::deliver_header(double now, const Bits& frame, double first_bit_ps) {
 }
 
 void Host::deliver_event(double now, const Bits& frame) {
-    int core_index = int(frame.get(141, 140));
+    int core_index = int(frame.get(139, 138));
     Core& core = cores_[core_index];
     if (!core.receiving) {
         checker_.error(now, "host %d core %d: event frame without a burst header", index_, core_index);
         return;
     }
-    checker_.burst_event(core.burst, descriptor_of(frame), now);
+    checker_.burst_event(core.burst, outbound_descriptor_of(frame), now);
     if (++core.received < core.count) return;
     core.receiving = false;
     EventFields fields;
-    bool known = parse_descriptor(descriptor_of(frame), fields);
+    bool known = parse_descriptor(outbound_descriptor_of(frame), fields);
     core.held.push_back({core.burst, core.tag, now + hold_time(now), known ? fields.flow : -1, known ? fields.queue : 0});
 }
 
@@ -999,7 +1094,7 @@ void Host::probe_event(double now) {
     if (trial.probe.embedded) {
         Bits completion = inbound_completion(trial.core, trial.sequence, trial.tag, reject_toggle_);
         Bits carrier(144);
-        carrier.set(143, 142, 1);
+        carrier.set(143, 141, INBOUND_EVENT_CODE);
         carrier.set(140, 140, reject_toggle_);
         carrier.set(139, 136, trial.sequence);
         carrier.set(131, 108, 0xCCCCCC);
@@ -1121,6 +1216,40 @@ void Host::finish_probes(double) {
     }
 }
 
+// Judge each bit flip: the receiver took the flipped first word for no frame, hunted, and the frame went through
+// once after a resend
+void Host::finish_flips() {
+    constexpr double RETRY_WITHIN_PS = 3e6;
+    for (FlipTrial& trial : flips_) {
+        bool sequenced = trial.type == EVENT || trial.type == COMPLETION || trial.type == HEADER;
+        if (trial.made_ps < 0) {
+            trial.verdict = "never made";
+        } else if (trial.seen != STRAY) {
+            trial.verdict = std::string("the flipped word reads as a ") + type_name(trial.seen);
+        } else if (!trial.flip.outbound) {
+            bool retried = trial.retry_ps >= 0 && trial.retry_ps - trial.made_ps < RETRY_WITHIN_PS;
+            if (!retried) trial.verdict = "no retry request from the device within 3 us";
+            else if (sequenced && trial.retry_number != trial.sequence) trial.verdict = "the retry request named another frame";
+            else if (trial.type == EVENT && checker_.deliveries(trial.id) != 1) trial.verdict = "not delivered exactly once";
+            else if (trial.type == COMPLETION && !checker_.burst_accepted(trial.burst)) trial.verdict = "never accepted";
+            else trial.passed = true;
+        } else {
+            if (trial.hunt_end_ps < 0) trial.verdict = "the host's hunt never ended";
+            else if (sequenced && trial.accepted_ps < 0) trial.verdict = "the frame was not accepted after a resend";
+            else trial.passed = true;
+        }
+        if (!trial.passed) continue;
+        char text[160];
+        if (trial.flip.outbound)
+            snprintf(text, sizeof text, "stray word, hunt ended after %.0f ns%s", (trial.hunt_end_ps - trial.made_ps) * 1e-3,
+                     sequenced ? ", accepted after the resend" : "");
+        else
+            snprintf(text, sizeof text, "stray word, retry request naming %d after %.0f ns%s", trial.retry_number,
+                     (trial.retry_ps - trial.made_ps) * 1e-3, sequenced ? ", accepted once after the resend" : "");
+        trial.verdict = text;
+    }
+}
+
 // Find outbound go-backs in the words the device sent and count the idle words in front of each
 void Host::watch_outbound(double now, uint16_t word) {
     if (raw_words_.empty()) {
@@ -1138,31 +1267,32 @@ void Host::watch_outbound(double now, uint16_t word) {
     }
     raw_words_.push_back(word);
     if (int(raw_words_.size()) < raw_length_) return;
+    FrameType type = outbound_type(raw_words_[0]);
     Bits frame = from_words(raw_words_, 16);
     raw_words_.clear();
-    int type = int(frame.get(frame.width - 1, frame.width - 2));
     if (!check_code_good(frame)) return;
     if (type == CONTROL) {
-        int kind = int(frame.get(frame.width - 3, frame.width - 5));
-        if (frame.width == 32 && kind == OUT_RETRY) tally(RETRIES_SENT, now, true);
-        if (frame.width == 32 && kind == OUT_REJECT) tally(REJECTS_SENT, now, true);
-        if (frame.width == 64 && kind == OUT_INIT) {
-            tally(LINK_INITS, now, true);
-
-            // A link init that the host did not take was followed by its next request, which ended that session
-            if (raw_init_untaken_) tally(SESSION_ENDS, now, true);
-            raw_init_untaken_ = true;
-
-            // Number the frames of the new session from the outbound number it names, taken or not
-            int next_outbound = int(frame.get(54, 51));
-            raw_high_number_ = (raw_high_number_ & ~15L) + 16 + next_outbound - 1;
-            raw_last_number_ = raw_high_number_;
-            raw_acknowledged_ = raw_high_number_ + 1;
-        }
+        int kind = int(frame.get(24, 23));
+        if (kind == OUT_RETRY) tally(RETRIES_SENT, now, true);
+        if (kind == OUT_REJECT) tally(REJECTS_SENT, now, true);
         return;
     }
-    if (type != TYPE_01 && type != TYPE_10) return;
-    int sequence = int(frame.get(frame.width - 5, frame.width - 8));
+    if (type == LINK_INIT) {
+        tally(LINK_INITS, now, true);
+
+        // A link init that the host did not take was followed by its next request, which ended that session
+        if (raw_init_untaken_) tally(SESSION_ENDS, now, true);
+        raw_init_untaken_ = true;
+
+        // Number the frames of the new session from the outbound number it names, taken or not
+        int next_outbound = int(frame.get(52, 49));
+        raw_high_number_ = (raw_high_number_ & ~15L) + 16 + next_outbound - 1;
+        raw_last_number_ = raw_high_number_;
+        raw_acknowledged_ = raw_high_number_ + 1;
+        return;
+    }
+    if (type != HEADER && type != EVENT) return;
+    int sequence = int(type == HEADER ? frame.get(27, 24) : frame.get(137, 134));
 
     // Number the frames on from the highest sent, which the window of 15 allows
     long previous = raw_last_number_;
@@ -1288,7 +1418,7 @@ void Host::mirror_word(double now, uint16_t word) {
     }
     if (mirror_words_.empty()) {
         if (word == INBOUND_IDLE) return;
-        if ((word >> 10) == IDLE) {
+        if (inbound_type(word) == STRAY) {
             tally(TYPE_ERRORS, now, mirror_certain_ && now > mirror_unsure_until_ps_);
             mirror_bad(now);
             return;
@@ -1301,18 +1431,18 @@ void Host::mirror_word(double now, uint16_t word) {
 
 // Decide a whole frame as the receiver does: check code, reserved bits and control kind
 void Host::mirror_frame(double now) {
+    FrameType type = inbound_type(mirror_words_[0]);
     Bits frame = from_words(mirror_words_, 12);
     mirror_words_.clear();
-    int type = int(frame.get(frame.width - 1, frame.width - 2));
     bool good = check_code_good(frame);
     int kind = -1;
-    if (type == TYPE_01) {
-        good = good && !frame.bit(141);
-    } else if (type == TYPE_10) {
-        good = good && frame.get(13, 8) == 0;
+    if (type == EVENT) {
+        good = good && frame.get(23, 22) == 0;
+    } else if (type == COMPLETION) {
+        good = good && frame.get(12, 8) == 0;
     } else {
-        kind = int(frame.get(33, 31));
-        good = good && frame.get(26, 8) == 0 && kind <= IN_INIT_REQUEST;
+        kind = int(frame.get(32, 30));
+        good = good && frame.get(25, 8) == 0 && kind <= IN_INIT_REQUEST;
     }
     bool sure = mirror_certain_ && now > mirror_unsure_until_ps_;
     if (!good) {

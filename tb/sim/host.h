@@ -95,6 +95,23 @@ struct HuntTrial {
     bool bound_at_release = false;
 };
 
+// One bit flip of the case and what the receiver made of it
+struct FlipTrial {
+    TypeFlip flip;
+    FrameType type = IDLE;
+    double made_ps = -1;
+    FrameType seen = IDLE;          // type the receiver takes the flipped first word for
+    int sequence = -1;              // sequenced frame: its number
+    uint32_t id = 0;                // inbound event
+    int burst = -1;                 // inbound completion
+    double retry_ps = -1;           // inbound: the device's first retry request after the flip
+    int retry_number = -1;
+    double hunt_end_ps = -1;        // outbound: the host's hunt ended
+    double accepted_ps = -1;        // outbound sequenced frame: accepted after the flip
+    bool passed = false;
+    std::string verdict;
+};
+
 class Host {
 public:
     Host(int index, const Config& config, Checker& checker, uint64_t seed);
@@ -123,6 +140,8 @@ public:
     void accept_through(uint32_t id, double now);
     const std::vector<HuntTrial>& hunt_trials() const { return trials_; }
     void finish_probes(double now);
+    const std::vector<FlipTrial>& flip_trials() const { return flips_; }
+    void finish_flips();
 
     // Link counters and status as the pins show them
     void domain_reset(uint32_t domains, double now);
@@ -176,9 +195,13 @@ private:
     bool in_window(const std::vector<Window>& windows, double now, double* end = nullptr) const;
     void rx_bit(double now, unsigned bits);
     void rx_word(double now, uint16_t word, double first_bit_ps);
+    void rx_bad(double now);
 
     // Link layer, transmit side
     uint16_t next_word(double now);
+    uint16_t idle_word(double now);
+    int flip_due(double now, FrameType type, bool outbound);
+    void flip_received(double now, FrameType sent, FrameType seen);
     void start_frame(const Bits& frame);
     bool choose_frame(double now);
     void generate(double now);
@@ -247,6 +270,9 @@ private:
     double rx_first_bit_ps_ = 0;
     int rx_length_ = 0;
     int rx_flip_bit_ = -1;
+    bool rx_hunting_ = false;
+    int rx_idle_run_ = 0;
+    int rx_hunt_words_ = 0;
 
     // Link state
     Phase phase_ = ALIGNING;
@@ -293,6 +319,13 @@ private:
     ProbeStage probe_stage_ = PROBE_WAIT;
     int probe_idles_left_ = 0;
     double probe_quiet_until_ps_ = -1;
+
+    // Bit flips of the case in order, the last inbound one made and the outbound one being received
+    std::vector<FlipTrial> flips_;
+    int flip_sent_ = -1;
+    int frame_flip_ = -1;
+    int flip_ = -1;
+    double now_ps_ = 0;
 
     // Outbound word stream as the device sent it, before any bit error the host injects
     std::vector<uint16_t> raw_words_;

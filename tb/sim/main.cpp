@@ -549,6 +549,17 @@ int main(int argc, char** argv) {
             if (trial.passed) (trial.probe.embedded ? embedded_passed : hunt_passed)++;
         }
     }
+    // Bit flips, one line each
+    long flip_trials = 0, flip_passed = 0;
+    for (int h = 0; h < tb::HOSTS; h++) {
+        hosts[h]->finish_flips();
+        for (const tb::FlipTrial& trial : hosts[h]->flip_trials()) {
+            printf("flip host %d %s %s bit %d: %s, %s\n", h, trial.flip.outbound ? "outbound" : "inbound",
+                   tb::type_name(trial.type), trial.flip.bit, trial.passed ? "caught" : "FAILED", trial.verdict.c_str());
+            flip_trials++;
+            if (trial.passed) flip_passed++;
+        }
+    }
     long go_backs_retry = 0, go_backs_timeout = 0, short_gaps = 0, stale = 0;
     int least_gap = -1;
     for (auto& host : hosts) {
@@ -741,6 +752,10 @@ int main(int argc, char** argv) {
         snprintf(text, sizeof text, "%ld of %ld trials kept the burst bound until its genuine completion", embedded_passed,
                  embedded_trials);
         add("completion inside a hunt", embedded_passed == embedded_trials, text);
+    }
+    if (flip_trials > 0) {
+        snprintf(text, sizeof text, "%ld of %ld flipped type bits caught", flip_passed, flip_trials);
+        add("type bit errors", flip_passed == flip_trials, text);
     }
     if (config.expect.resend_gaps) {
         snprintf(text, sizeof text, "%ld go-backs after retry requests and %ld after timeouts, at least %ld and %ld "

@@ -90,6 +90,16 @@ these rules, in addition to the formats.
 
    * - Rule
      - Requirement on the host
+   * - framing
+     - Start every frame with its type code, inbound three bits of even
+       weight (event 011, completion 101, control 000) and outbound
+       prefixes of their own length (burst header 00, event 1111, control
+       1100000, link init 1100011). Send descriptor bits 15 and 14 as
+       zero, because the device discards an event frame with either set
+       and delivers both as zero. Take an outbound first word that starts
+       with none of the codes and is not the idle word as a bad frame, and
+       after every bad frame ignore the words until twelve successive idle
+       words have passed.
    * - alignment
      - Send idle words whenever no frame is ready, and at least 64 before
        the first link init request after its clock starts.
@@ -122,6 +132,11 @@ these rules, in addition to the formats.
    * - bursts
      - Take each event frame to the core it names. A burst header precedes
        the events of its burst, and frames of different cores interleave.
+
+The type codes, the field positions and the rule for descriptor bits 15
+and 14 changed after release 1.0, which gave every frame a two-bit type
+(see the specification, Changes from release 1.0). A host built for release 1.0 must change its framing in both
+directions to work with this design. Nothing else in these rules changed.
 
 The device acknowledges within 0.5 us, retries after 4 us without progress,
 and declares the link down after 100 us without a clock or alignment. After

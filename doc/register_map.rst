@@ -343,8 +343,9 @@ every counter of the link reads its final value.
        control kind other than 000, 001 and 010
    * - 0x02
      - TYPE_ERRORS
-     - inbound words of type 11, other than the idle word, where a frame
-       was due to start
+     - stray inbound words where a frame was due to start: a type code
+       that no frame has, or the idle word's code in a word other than
+       the idle word
    * - 0x03
      - SEQUENCE_DISCARDS
      - event and completion frames with a good check code that were

@@ -103,7 +103,8 @@ Descriptor
 ~~~~~~~~~~
 
 The descriptor D[127:0] is the host's 16-byte event. The device reads two
-fields and carries the rest unchanged.
+fields, requires two reserved bits to be zero, and carries the rest
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +115,14 @@ fields and carries the rest unchanged.
    * - D[12:0]
      - flow
      - atomic flow number, 0 to 8,191
-   * - D[15:13]
+   * - D[13]
      - reserved
      - carried unchanged
+   * - D[15:14]
+     - reserved, zero
+     - not carried: an inbound event frame with either bit set is
+       discarded like one with a bad check code, and the outbound event
+       frame leaves both out, so they are delivered as zero
    * - D[21:16]
      - queue
      - queue number, 0 to 63
@@ -143,25 +149,30 @@ Inbound frames
 ~~~~~~~~~~~~~~
 
 Inbound frames run from host to device and are whole 12-bit words. The first
-two bits of every frame give its type. The host sends idle words
-(12'hCCC, each lane sending 1100) whenever it has no frame to send.
+three bits of every frame give its type. The host sends idle words
+(12'hCCC, each lane sending 1100) whenever it has no frame to send, and the
+idle word's first three bits, 110, stand beside the frame types as a fourth
+code. The four codes have even weight, so any two differ in two bits, and a
+single bit error turns a code into one of odd weight that neither a frame
+nor the idle word has. A first word with such a code, or with 110 but other
+than the idle word, is a stray word (see Alignment).
 
 .. list-table:: Inbound frame types
    :header-rows: 1
 
-   * - F[N-1:N-2]
+   * - F[N-1:N-3]
      - Frame
      - Length
-   * - 01
+   * - 011
      - event
      - 144 bits, 12 words
-   * - 10
+   * - 101
      - completion
      - 36 bits, 3 words
-   * - 00
+   * - 000
      - control
      - 36 bits, 3 words
-   * - 11
+   * - 110
      - idle word
      - 12 bits, exactly 12'hCCC
 
@@ -170,39 +181,37 @@ two bits of every frame give its type. The host sends idle words
 
    * - Bits
      - Field
-   * - [143:142]
-     - type, 01
-   * - [141]
-     - reserved, zero
+   * - [143:141]
+     - type, 011
    * - [140]
      - reject toggle
    * - [139:136]
      - sequence number
    * - [135:8]
-     - descriptor D[127:0]
+     - descriptor D[127:0], with D[15:14] zero
    * - [7:0]
      - check code
 
 The requirements give a 32-bit completion. Inbound words are 12 bits, so a
-completion occupies a slot of three words (36 bits). The 32 bits below the
-type and core fields are the completion proper.
+completion occupies a slot of three words (36 bits), and its fields sit
+below the type code.
 
 .. list-table:: Inbound completion frame
    :header-rows: 1
 
    * - Bits
      - Field
-   * - [35:34]
-     - type, 10
-   * - [33:32]
+   * - [35:33]
+     - type, 101
+   * - [32:31]
      - core, 0 to 3 on this link
-   * - [31:28]
+   * - [30:27]
      - sequence number
-   * - [27:15]
+   * - [26:14]
      - burst tag, copied from the burst header
-   * - [14]
+   * - [13]
      - reject toggle
-   * - [13:8]
+   * - [12:8]
      - reserved, zero
    * - [7:0]
      - check code
@@ -212,15 +221,15 @@ type and core fields are the completion proper.
 
    * - Bits
      - Field
-   * - [35:34]
-     - type, 00
-   * - [33:31]
+   * - [35:33]
+     - type, 000
+   * - [32:30]
      - kind: 000 acknowledge, 001 retry request, 010 link init request
-   * - [30:27]
+   * - [29:26]
      - acknowledge: the next outbound sequence number the host expects.
        Retry request: the outbound sequence number to resend from.
        Link init request: zero
-   * - [26:8]
+   * - [25:8]
      - reserved, zero
    * - [7:0]
      - check code
@@ -229,24 +238,35 @@ Outbound frames
 ~~~~~~~~~~~~~~~
 
 Outbound frames run from device to host and are whole 16-bit words. The idle
-word is 16'hCCCC.
+word is 16'hCCCC. Every frame starts with a type code, whose length differs
+between frames because the burst header and the event frame have no spare
+bits: the header's code is two bits long, and the event frame's four bits,
+for which it leaves out descriptor bits 15 and 14. Each code differs in at
+least two bits from the first bits of every frame of another length and of
+the idle word, so a single bit error never turns one length into another.
+A first word that starts with none of the codes and is not the idle word is
+a stray word. The burst header and the control frame have the same length
+and are told apart by their codes, which the check code covers.
 
 .. list-table:: Outbound frame types
    :header-rows: 1
 
-   * - F[N-1:N-2]
+   * - First bits
      - Frame
      - Length
-   * - 01
+   * - 00
      - burst header
      - 32 bits, 2 words
-   * - 10
+   * - 1111
      - event
      - 144 bits, 9 words
-   * - 00
+   * - 1100000
      - control
-     - 32 bits, 2 words, or 64 bits, 4 words, for link init
-   * - 11
+     - 32 bits, 2 words
+   * - 1100011
+     - link init
+     - 64 bits, 4 words
+   * - 1100110 (16'hCCCC)
      - idle word
      - 16 bits, exactly 16'hCCCC
 
@@ -256,7 +276,7 @@ word is 16'hCCCC.
    * - Bits
      - Field
    * - [31:30]
-     - type, 01
+     - type, 00
    * - [29:28]
      - core, 0 to 3 on this link
    * - [27:24]
@@ -285,14 +305,16 @@ word is 16'hCCCC.
 
    * - Bits
      - Field
-   * - [143:142]
-     - type, 10
-   * - [141:140]
+   * - [143:140]
+     - type, 1111
+   * - [139:138]
      - core, 0 to 3 on this link
-   * - [139:136]
+   * - [137:134]
      - sequence number
-   * - [135:8]
-     - descriptor D[127:0]
+   * - [133:22]
+     - descriptor D[127:16]
+   * - [21:8]
+     - descriptor D[13:0]
    * - [7:0]
      - check code
 
@@ -301,21 +323,21 @@ word is 16'hCCCC.
 
    * - Bits
      - Field
-   * - [31:30]
-     - type, 00
-   * - [29:27]
-     - kind: 000 acknowledge, 001 retry request, 011 reject
-   * - [26:23]
+   * - [31:25]
+     - type, 1100000
+   * - [24:23]
+     - kind: 00 acknowledge, 01 retry request, 11 reject
+   * - [22:19]
      - acknowledge: the next inbound sequence number the device expects.
        Retry request: the inbound sequence number to resend from.
        Reject: the sequence number of the rejected event frame
-   * - [22:14]
+   * - [18:10]
      - acknowledge: ingress slots freed since link init, modulo 512.
        Otherwise zero
-   * - [13]
+   * - [9]
      - reject: the reject toggle that the rejected frame carried.
        Otherwise zero
-   * - [12:8]
+   * - [8]
      - reserved, zero
    * - [7:0]
      - check code
@@ -325,22 +347,36 @@ word is 16'hCCCC.
 
    * - Bits
      - Field
-   * - [63:62]
-     - type, 00
-   * - [61:59]
-     - kind, 100
-   * - [58:55]
+   * - [63:57]
+     - type, 1100011
+   * - [56:53]
      - next inbound sequence number the device expects
-   * - [54:51]
+   * - [52:49]
      - next outbound sequence number the device will send
-   * - [50:42]
+   * - [48:40]
      - free ingress slots, 0 to 256
-   * - [41:36]
+   * - [39:34]
      - link epoch of the new session
-   * - [35:8]
+   * - [33:8]
      - reserved, zero
    * - [7:0]
      - check code
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 gave every frame a two-bit type in F[N-1:N-2]: inbound event
+01, completion 10 and control 00, outbound burst header 01, event 10 and
+control 00, with link init as control kind 100, and 11 for the idle word in
+both directions. One bit error in such a type, or in the kind of an
+outbound control frame, could change a frame's length and misframe the
+receiver (see Misframed frames). A host built for release 1.0 does not
+work with this design and must change its framing in both directions: the
+type codes above, the field positions of the inbound completion and
+control frames and of the outbound event, control and link init frames,
+and descriptor bits 15 and 14, which must now be zero and come back as
+zero. Frame sizes, the idle words, the check code
+and the protocol are as in release 1.0.
 
 Link protocol
 -------------
@@ -354,16 +390,19 @@ word. It is aligned after 64 successive idle words at one offset. It loses
 alignment after 16 successive frames with a bad type or check code, and then
 hunts again. Each side sends idle words whenever it has no frame to send.
 
-A receiver finds the next frame from the type and length of the one before,
-so a bit error in a type field would misframe every later word. After any
-frame with a bad check code or type, a receiver therefore hunts for frame
-boundaries: it ignores every word, control frames included, until it has
-seen twelve successive idle words, and takes the word after them as the
-start of a frame. The first word of every frame has a type other than 11,
-so at most eleven successive words inside a frame can equal the idle word
-(words 1 to 11 of an inbound event frame), and a hunt never ends inside a
-frame, whatever the descriptors hold. An inbound frame with a reserved bit
-set, or a control frame of a kind other than 000, 001 and 010, counts as a
+A receiver finds the next frame from the type and length of the one before.
+A single bit error cannot change a length, because of the type codes, but
+a receiver that has lost the frame boundaries would misframe every later
+word. A stray word counts as a frame with a bad type. After any frame with
+a bad check code or type, a receiver therefore hunts for frame boundaries:
+it ignores every word, control frames included, until it has seen twelve
+successive idle words, and takes the word after them as the start of a
+frame. The first word of every frame has a type code other than the idle
+word's, so at most eleven successive words inside a frame can equal the
+idle word (words 1 to 11 of an inbound event frame), and a hunt never ends
+inside a frame, whatever the descriptors hold. An inbound frame with a
+reserved bit set (descriptor bits 15 and 14 of an event frame included),
+or a control frame of a kind other than 000, 001 and 010, counts as a
 frame with a bad check code. Every 128 words of hunting count as one bad
 frame toward the loss of alignment, so a receiver that has slipped a bit,
 and so never sees an idle word, realigns instead of hunting for ever. A
@@ -376,27 +415,37 @@ Misframed frames
 
 A misframed frame is one that a receiver delimits at the wrong word. Its
 bits are then as good as random, and it is acted on only if it passes every
-check of the type it appears to have. For an inbound frame the chances are
-these, counting the record that a completion names as in use and walked,
-which is the worst case.
+check of the type it appears to have. The chances are these, counting the
+record that a completion names as in use and walked, which is the worst
+case, and for outbound frames a host that checks what the formats define.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 24
+   :widths: 20 56 24
 
    * - Appears as
      - Checks
      - Chance of passing
-   * - event
-     - check code, reserved bit, reject toggle, sequence number (14 bits)
-     - 2^-14 = 6.1e-5
-   * - completion
-     - check code, six reserved bits, reject toggle, sequence number,
-       epoch, record generation (29 bits), record in use and walked
-     - 2^-29 = 1.9e-9
-   * - control
-     - check code, 19 reserved bits, kind 000 to 010
-     - 3/8 x 2^-27 = 2.8e-9
+   * - inbound event
+     - check code, descriptor bits 15 and 14, reject toggle, sequence
+       number (15 bits)
+     - 2^-15 = 3.1e-5
+   * - inbound completion
+     - check code, five reserved bits, reject toggle, sequence number,
+       epoch, record generation (28 bits), record in use and walked
+     - 2^-28 = 3.7e-9
+   * - inbound control
+     - check code, 18 reserved bits, kind 000 to 010
+     - 3/8 x 2^-26 = 5.6e-9
+   * - burst header or outbound event
+     - check code, sequence number (12 bits)
+     - 2^-12 = 2.4e-4
+   * - outbound control
+     - check code, reserved bit, kind 00, 01 or 11
+     - 3/4 x 2^-9 = 1.5e-3
+   * - link init
+     - check code, 26 reserved bits
+     - 2^-34 = 5.8e-11
 
 A frame that passes does the following at worst.
 
@@ -405,73 +454,92 @@ A frame that passes does the following at worst.
   still holds the burst. The flow can then be dispatched to a second core,
   which breaks exclusivity and can break order. The genuine completion is
   later dropped as stale.
-* An event is enqueued with a random flow, queue and descriptor.
-* An acknowledge can retire outbound frames that the host has not received,
-  and their bursts then stay bound until the session ends. A retry request
-  only causes a resend, and a link init request ends the session, after
-  which the drop recovery returns the link's bursts.
-* A sequenced frame also takes the sequence number of the host's genuine
-  frame, which the host then counts as accepted. A genuine event is then
-  lost, and a genuine completion is lost with the effect that its flow
-  stays bound until the session ends.
+* An event is enqueued with a random flow, queue and descriptor, or handed
+  to a host's core.
+* An acknowledge can retire frames that the other side has not received.
+  Inbound, their bursts then stay bound until the session ends. A retry
+  request only causes a resend, and a link init request ends the session,
+  after which the drop recovery returns the link's bursts.
+* A sequenced frame also takes the sequence number of the genuine frame,
+  which the receiver then counts as accepted. A genuine event is then lost,
+  and a genuine completion or burst header is lost with the effect that its
+  flow stays bound until the session ends.
 
 The expected interval between such frames follows from the bit error rate.
-Take 1e-12 on every pair, independent errors, and ten years of continuous
-use on four links. A device then receives 4 x 3 x 600 Mb/s x 1e-12 x
-3.16e8 s = 2.3e6 inbound bit errors in its life. Two errors in one frame
-have a chance of about 1e-20 a frame, and the check code still catches them
-255 times in 256, so they are left out. A single error that leaves the
-frame boundaries in place is always caught by the check code, or makes a
-stray word of an idle word. Only an error that changes a frame's length
-misframes: a type bit of an idle word, which then
-reads as an event or a completion, bit 142 of an event, which then reads as
-a control frame, and bit 34 of a control frame, which then reads as an
-event. These are at most 2 bits in 12 of the line, so at most one error in
-six misframes. At the design point, where about 15 % of the inbound bits
-are idle words, it is one in 31. Realignment never misframes, because it
-waits for 64 idle words. After a misframed frame fails its check the hunt
-ends at a true boundary, so each such error gives 1 + 1/256 misframed
-frames on average, at most 3.8e5 in a device's life and 7.3e4 at the
-design point.
+Take 1e-12 on every pair, independent errors, and ten years (3.16e8 s) of
+continuous use on four links. A receiver that starts a frame at a true
+boundary misframes only if the first word of the frame, or an idle word,
+reads as the start of a frame of another length. Every type code differs
+from those of the other lengths and from the idle word in at least two bits,
+so a single error either leaves the length as it was, and the check code
+catches it, or gives a stray word, after which the receiver hunts.
+Misframing needs two errors in one word, in a pair of bits that turns one
+code into another. Inbound these are the three pairs of bits of the type
+code. Outbound a word has at most four such pairs: bits 15 and 14 of the
+idle word make a burst header, 13 and 12 an event frame, 11 and 10 a control
+frame and 11 and 9 a link init frame, and the first word of a frame has no
+more such pairs than that. Realignment never misframes, because it waits for
+64 idle words, and after a misframed frame fails its check the hunt ends at
+a true boundary.
 
-A hunt that ended after two idle words, as in the design before the
-twelve-word hunt, could end inside an event frame whose descriptor held two
-words equal to the idle word (a descriptor filled with the byte 0xCC, for
-example). Every bad frame could then misframe again, up to the 16 that lose
-alignment, so 16 x 2.3e6 = 3.6e7 misframed frames in a device's life.
+Each direction of a link carries 150 M words/s, so a device carries
+4 x 150e6 x 3.16e8 = 1.9e17 words each way in its life. Two errors in a
+given pair of bits of a word have a chance of (1e-12)^2 = 1e-24, so a
+device sees at most 1.9e17 x 3 x 1e-24 = 5.7e-7 misframed inbound frames
+and 1.9e17 x 4 x 1e-24 = 7.6e-7 misframed outbound frames in its life, one
+in about 1.3e7 device-years.
+
+Release 1.0 misframed on a single error. Inbound, a type bit of an idle
+word read as an event or a completion, bit 142 of an event as a control
+frame and bit 34 of a control frame as an event, at most one error in six
+of the 2.3e6 inbound errors of a device's life (4 x 3 x 600 Mb/s x 1e-12 x
+3.16e8 s). Outbound, bits 15 and 14 of an idle word read as a burst header
+or an event, and the type and kind bits of the frames likewise, about one
+error in eight of the 3.0e6 outbound errors (4 x 4 x 600 Mb/s). The table
+compares the two at the bound, where every word that carries a code is an
+idle word.
 
 .. list-table:: Frames acted on in a device's life of ten years, and the
                 mean interval per device
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 30 35 35
 
    * - Appears as
-     - two-word hunt, descriptors holding idle words
-     - twelve-word hunt, bound
-     - twelve-word hunt, design point
-   * - completion
-     - 0.068, 150 years
+     - release 1.0, two-bit types
+     - type codes two bits apart
+   * - inbound completion
      - 7.1e-4, 14,000 years
-     - 1.4e-4, 74,000 years
-   * - event
-     - 2,200, 1.7 days
+     - 2.1e-15, 4.7e15 years
+   * - inbound event
      - 23, 5 months
-     - 4.4, 2.3 years
-   * - control
-     - 0.10, 100 years
+     - 1.7e-11, 5.8e11 years
+   * - inbound control
      - 1.1e-3, 9,400 years
-     - 2.0e-4, 49,000 years
+     - 3.2e-15, 3.1e15 years
+   * - burst header
+     - 93, 40 days
+     - 1.9e-10, 5.4e10 years
+   * - outbound event
+     - 93, 40 days
+     - 1.9e-10, 5.4e10 years
+   * - outbound control
+     - 17, 7 months
+     - 1.1e-9, 9.0e9 years
+   * - link init
+     - 5.5e-6, 1.8e6 years
+     - 4.4e-17, 2.3e17 years
 
-The figures scale with the bit error rate. With the twelve-word hunt a
-broken exclusivity is not expected in any device's life, whatever the hosts
-send, and across 1,000 devices it is expected about once in 14 years at
-most. A bogus event, together with the loss of the genuine event whose
-sequence number it takes, is expected a few times in a device's life at
-this bit error rate. The event frame has one reserved bit, so within the
-committed frame sizes no check in the frame can make that rarer. The
-device puts twelve idle words in front of its own go-back resends, so a
-host receiver can hunt the same way, because an outbound frame holds at
-most eight words that equal the outbound idle word.
+The release 1.0 figures for outbound frames were not given with that release
+and are worked out here the same way, with a misframed burst header or event
+frame passing one time in 2^12, a control frame 3/8 x 2^-13 and a link init
+frame 2^-36. The intervals now scale with the square of the bit error rate,
+and every one is beyond 10,000 device-years: a bogus event, which takes the
+place of a genuine one, is expected once in 5.4e10 years per device, and a
+broken exclusivity once in 4.7e15. The device puts twelve idle words in
+front of its own go-back resends, so a host receiver can hunt the same way,
+because an outbound frame holds at most eight words that equal the outbound
+idle word. A host that takes the word after a stray word as the start of a
+frame, rather than hunting, misframes on a single error again.
 
 Sequence numbers and retry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -243,6 +243,10 @@ lane change must lie at least the setup time (300 ps) before and the hold
 time (300 ps) after a clock edge, which checks that the device centres its
 clock on the data. The receiver aligns after 64 successive idle words at one
 of the four bit offsets and hunts again after 16 successive bad frames.
+It delimits frames by their type codes, and after a bad frame or a stray
+word it ignores every word until twelve successive idle words have passed,
+counting every 128 words of that hunt as a bad frame, and sends a retry
+request, as the device does.
 
 Link layer
 ~~~~~~~~~~
@@ -270,7 +274,7 @@ The host link layer follows the Link protocol section of the specification.
 * Every event and completion frame carries the host's reject toggle. A
   resend carries the toggle of the moment it is sent, with its check code
   computed again.
-* The host takes a reject only when its bit 13 equals the host's present
+* The host takes a reject only when its bit 9 equals the host's present
   toggle and it names an event frame that the host has sent with that
   toggle and that the device has not accepted. It then sets aside the
   rejected event with every later unaccepted event of its flow, including
@@ -680,8 +684,7 @@ count has a possible event for every reset and long drop.
        time the host learns it
    * - CHECK_ERRORS, TYPE_ERRORS
      - frames with a bad check code, reserved bit or control kind, and
-       single words of type 11 other than idle, that the receiver copy
-       decides at a frame start
+       stray words, that the receiver copy decides at a frame start
    * - SEQUENCE_DISCARDS
      - good event and completion frames that the receiver copy decides,
        less FRAMES_ACCEPTED and REJECTS_SENT, because each such frame is
@@ -920,8 +923,7 @@ know stops the run with its file and line number.
      - time a core holds a burst (exponential, 500 ns)
    * - ``frame_error in P out P [type]``
      - chance that a frame gets one flipped bit, inbound and outbound. The
-       flip spares the bits that set the frame length (the type, and the
-       kind of an outbound control frame) unless ``type`` is given
+       flip spares the frame's type code unless ``type`` is given
    * - ``stall H at T for D``
      - host H sends idle words only
    * - ``drop H at T for D``
@@ -1022,8 +1024,18 @@ know stops the run with its file and line number.
    * - ``host H|all bad_frames N [type] at T``
      - from T, host H sends N bad frames back to back, each behind twelve
        idle words so that the receiver decides every one: acknowledges
-       with a spoilt check code, or with ``type`` single words 12'hFFF of
-       type 11
+       with a spoilt check code, or with ``type`` stray words 12'hFFF
+   * - ``host H|all flip in|out FRAME BIT at T|startup``
+     - host H flips bit F[BIT] of the next frame of type FRAME (idle,
+       event, completion, control, header or link_init; for idle the bit
+       of the idle word) that it sends or receives from T on, or from
+       power-on. Flips of one host and direction are made in file order.
+       Each flip is judged caught when the flipped word reads as a stray
+       word and, inbound, the device sends a retry request within 3 us
+       naming the frame (any retry request for an idle word or control
+       frame), and the event is delivered once or the completion accepted,
+       or, outbound, the host's hunt ends and the frame is accepted after
+       the resend
 
 Cases
 -----
@@ -1055,8 +1067,11 @@ registers need the ``qspi`` feature.
        its clock for 120 us with bursts in flight, frame errors both ways;
        the shared scoreboard checks order over all hosts in each flow
    * - misframing
-     - bit errors in the bits that set the frame length, which misframe the
-       word stream
+     - random bit errors in any bit, the type codes included, one frame in
+       fifty each way
+   * - type_bit_errors
+     - every bit of the type code of every frame type and of the idle word
+       flipped once, both ways, see below
    * - spill_overload
      - design review fault R1: 12.5 M events/s a host for 1 ms with slow
        cores, so the store fills and events spill, then 10 M events/s with
@@ -1400,6 +1415,23 @@ times for 6 us while bursts are on the wire, so the device goes back after
 has a sender put at least twelve idle words in front of every go-back
 resend. The case checks every outbound go-back at the pins and needs at
 least 40 after retry requests and 8 after timeouts.
+
+The type-bit case flips one bit at a time, 6 us apart on each host and
+direction, at 2 M events/s a host. Inbound, host 0 flips each of the three
+top bits of an idle word and of an event frame, and host 1 those of a
+completion and of a control frame. Outbound, host 0 flips the two bits of
+the burst header's code, host 1 the four of the event frame's, host 3 the
+seven of the control frame's, and host 2 the seven top bits of the idle
+word and, at start-up, of seven link init frames in turn, so its link comes
+up only at the eighth. Among them are the six positions whose single error
+changed a frame's length with the two-bit types of release 1.0 (bits 11
+and 10 of the idle word, 143 and 142 of an event frame, 34 of a completion
+and of a control frame), and the outbound type and kind bits that did the
+same. Each flipped word must read as a stray word. After the drain the
+case reads CHECK_ERRORS and TYPE_ERRORS of every link, which must be
+exactly 0 and 6, 0 and 6, 0 and 0, 0 and 0, and judges eight more counters
+of every link against the pins, so a receiver that misframed on a flip
+and decided other frames than the host's copy would be caught.
 
 The counterexamples of both Murphi models are kept in
 ``tests/cases/murphi_*.txt``, and ``tests/cases/murphi_traces.csv`` lists
@@ -2188,6 +2220,57 @@ and image registers. No copy was kept.
      - 50 reads outside, each count holding only what followed the core
        reset, for example FRAMES_SENT of link 0 reading 4 at 125 us against
        720 to 722
+
+Type bit errors
+~~~~~~~~~~~~~~~
+
+Case type_bit_errors, run alone on commit 9896143, the design with the type
+codes two bits apart, caught 39 of 39 flips: every flipped word read as a
+stray word, each inbound flip drew a retry request from the device 176 to
+190 ns later naming the flipped frame, and each outbound flip ended the
+host's hunt 80 to 240 ns later, the sequenced frames accepted after the
+resend. CHECK_ERRORS read 0 on every link and TYPE_ERRORS 6, 6, 0 and 0,
+all 40 counter reads lay inside the range the pins allow, and the
+scoreboards found nothing; 457 us simulated in 11.0 s.
+
+The case was seen to fail on two copies of the sources of 9896143, one
+with a change in the design and one in the testbench. The copies were not
+kept.
+
+.. list-table:: Copies and how type_bit_errors failed them
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Result
+   * - the receiver delimits frames by the top two bits, as release 1.0
+       did, with the new codes
+     - 4 of 40 counter reads outside: CHECK_ERRORS 4 and 5 against 0 on
+       links 0 and 1, TYPE_ERRORS 2 and 1 against 6. The flips of idle
+       bits 11 and 10, event bit 142 and control bit 34 misframed the
+       receiver. Each misframed frame failed its check code, as 255 in 256
+       do, so the device still asked for the resend and the per-flip
+       verdicts and the scoreboards passed
+   * - the host decodes control and link init frames from their first
+       four bits and bit 9
+     - 30 of 39 flips caught: three link init, three idle word and three
+       control frame flips read as a control or link init frame
+
+To repeat the first, copy the sources as for the hunt copies above and
+change the type decode of ``rtl/link/link_rx_frame.v``::
+
+   mkdir -p build/bad/src && cp -r rtl tb refmodel build/bad/src/
+   sed -i -e "s/word\[11:9\] == TYPE_EVENT;/word[11:10] == 2'b01;/" \
+       -e "s/word\[11:9\] == TYPE_COMPLETION;/word[11:10] == 2'b10;/" \
+       -e "s/word_event || word_completion || word\[11:9\] == TYPE_CONTROL;/word[11:10] != 2'b11;/" \
+       build/bad/src/rtl/link/link_rx_frame.v
+   make -C build/bad/src/tb $PWD/build/bad/tb/rtl/Vtb_top BUILD=$PWD/build/bad/tb
+   build/bad/tb/rtl/Vtb_top tests/cases/type_bit_errors.case
+
+The second replaces the two lines of ``outbound_type`` in
+``tb/sim/frames.cpp`` that compare the top seven bits with one that
+returns a link init when the top four bits are 1100 and bit 9 is set and
+a control frame otherwise.
 
 Release run
 ~~~~~~~~~~~

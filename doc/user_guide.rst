@@ -285,12 +285,17 @@ the list below to check your host's link layer against them.
      - Specification, Bit numbering. Pin, clock and reset plan,
        Centre-aligned transmit clock
    * - framing
-     - Send whole frames of the inbound formats, each with its check code
-       and its reserved bits at zero, and idle words whenever no frame is
-       ready. Delimit the outbound frames by their type and length, and
-       after a bad frame hunt for the next boundary the way the device
-       does.
-     - Specification, Inbound frames, Outbound frames and Alignment
+     - Send whole frames of the inbound formats, each starting with its
+       three-bit type code, with its check code and its reserved bits at
+       zero, descriptor bits 15 and 14 included, and idle words whenever
+       no frame is ready. Delimit the outbound frames by their type codes,
+       whose lengths differ, and take a first word that starts with none
+       of them as a bad frame. After every bad frame hunt for the next
+       boundary the way the device does, so that one bit error never
+       misframes your receiver. A host built for release 1.0, which used
+       two-bit types, must change its framing in both directions.
+     - Specification, Inbound frames, Outbound frames, Changes from
+       release 1.0 and Alignment
    * - alignment
      - Send idle words from the moment your clock starts, and the number
        that the rules require before the first link init request.
@@ -659,5 +664,9 @@ ones that bear on a board or a host.
   been run on hardware, and the mode pin setting is not confirmed.
 - A parking pass holds every host, and events of an orphaned queue keep
   their store slots until the queue is served again.
-- A lost reject is recovered only at the host's next go-back, and a rare
-  misframed event frame that passes its checks is acted on.
+- A lost reject is recovered only at the host's next go-back.
+- A misframed frame that passes its checks is acted on. It needs two bit
+  errors in one type code, so at a bit error rate of 1e-12 on every pair a
+  bogus event is expected once in about 5e10 years per device
+  (Specification, Misframed frames), provided the host hunts after a bad
+  frame as the checklist requires.

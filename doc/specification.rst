@@ -541,6 +541,13 @@ because an outbound frame holds at most eight words that equal the outbound
 idle word. A host that takes the word after a stray word as the start of a
 frame, rather than hunting, misframes on a single error again.
 
+The figures assume independent errors. The bits of every pair that turns
+one code into another lie in successive or nearly successive bit times of
+one lane (inbound bits 11 to 9 on lane 2, outbound bits 15 to 12 on lane 3
+and 11 to 9 on lane 2). On a link whose errors come in bursts of two or
+three bit times on one lane, a burst in a type code can change a frame's
+length, as a single error could in release 1.0.
+
 Sequence numbers and retry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -2231,7 +2231,9 @@ stray word, each inbound flip drew a retry request from the device 176 to
 host's hunt 80 to 240 ns later, the sequenced frames accepted after the
 resend. CHECK_ERRORS read 0 on every link and TYPE_ERRORS 6, 6, 0 and 0,
 all 40 counter reads lay inside the range the pins allow, and the
-scoreboards found nothing; 457 us simulated in 11.0 s.
+scoreboards found nothing; 457 us simulated in 11.0 s. ``make ci`` on
+commit 741cbdf passed all 20 CI cases with it, in 174 s
+(runs/2026-12-21-type-codes).
 
 The case was seen to fail on two copies of the sources of 9896143, one
 with a change in the design and one in the testbench. The copies were not

@@ -143,3 +143,9 @@ the release run were not run on this change. The Murphi link model was not
 run again, because its rules did not change. The outbound figures assume a
 host that hunts after a bad frame, which the host checklist requires and
 the testbench host does, but no host of a customer has been seen.
+
+The code bits that a pair of errors must hit lie in successive bit times
+of one lane, so the intervals above hold for independent errors only. A
+burst of two or three bit times on one lane in a type code still changes a
+frame's length (Specification, Misframed frames). Spreading each code over
+the lanes would avoid that, but was not done.

@@ -326,11 +326,17 @@ The trace shows neither a core's in-flight records nor the queue of an
 empty pop, so the Idle core condition was judged only from the choices, the
 previous burst and the frames of the core. Of the 4,000 events in the two
 sets of 500, 290 showed none of these, and four of them waited 411 to
-477 ns from the append to the pop, beyond the 400 ns of the rows. The worst
-(release 1.0, seed 83, event 50398, 972.5 ns in all) had five empty pops of
-its assembler in a row and no other choice. Whether a full in-flight limit
-put it outside the conditions or the rows leave out repeated empty pops was
-not traced.
+477 ns from the append to the pop, beyond the 400 ns of the rows. A copy of
+the testbench that also writes the queue of every pop (not committed) ran
+seed 83 of release 1.0 again with the same traffic. Its event 50398
+(972.5 ns in all, 477 ns from the append to the pop) waited while its
+assembler popped queues 53, 16, 48, 58 and 3 and found each empty, 55 to
+89 ns apart, before it popped the event's queue 19. Event 48188 (411 ns)
+waited behind four such empty pops. The Choice rules allow these pops,
+because another assembler can empty a queue that this assembler still sees
+as eligible, but the budget rows from the append to the pop count the
+other pop ports and a pop of the same queue, and no empty pop. How many empty pops can come in a row,
+and so how much they add to the bound, was not derived.
 
 No RTL changed, so lint, the unit testbenches, ``make tb-smoke``,
 latency_worst and busy_cores_latency were not rerun. The runs are of the

@@ -72,13 +72,22 @@ def event_rows(log, trace, count):
 
 def print_events(log, trace, count):
     print("budget rows, busy link: " + ", ".join(f"{name} {value}" for name, value in BUDGET))
+    failed = 0
     for row in event_rows(log, trace, count):
         event = row["event"]
+
+        # Stop on a wait long enough for the testbench to match a later header of the core
+        if min(row["times"]) < 0:
+            print(f"ERROR: event {event['id']}: stages out of order, the trace matched another burst")
+            failed += 1
+            continue
         print(f"event {event['id']} host {event['host']} core {event['core']}: {event['latency']:.1f} ns, stages "
               + " ".join(f"{t:.1f}" for t in row["times"])
               + f"; choices ahead {row['ahead']}, previous burst in preparation {row['preparation']:.0f} ns"
               f" after the append, frames owed at the pop {row['owed']}, taken before the header: own"
               f" {row['own']}, other cores {row['others']}")
+    if failed:
+        sys.exit(f"ERROR: {failed} events not split")
 
 
 def print_flows(trace, start, wanted):

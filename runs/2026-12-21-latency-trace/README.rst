@@ -335,8 +335,14 @@ assembler popped queues 53, 16, 48, 58 and 3 and found each empty, 55 to
 waited behind four such empty pops. The Choice rules allow these pops,
 because another assembler can empty a queue that this assembler still sees
 as eligible, but the budget rows from the append to the pop count the
-other pop ports and a pop of the same queue, and no empty pop. How many empty pops can come in a row,
-and so how much they add to the bound, was not derived.
+other pop ports and a pop of the same queue, and no empty pop. They are
+common at the design point. In the probe run 55,495 of 87,970 pops
+(63.1 %) found their queue empty, up to 21 in a row before a served pop.
+Over the 2,000 slowest events of release 1.0, the mean wait from the append
+to the pop grew from 214 ns with no empty pop of the event's assembler in
+it to 268, 313, 361, 383 and 417 ns with one to five. How many empty pops
+can come in a row while an event's queue is eligible, and so how much they
+add to the bound, was not derived.
 
 No RTL changed, so lint, the unit testbenches, ``make tb-smoke``,
 latency_worst and busy_cores_latency were not rerun. The runs are of the

@@ -123,6 +123,14 @@ these rules, in addition to the formats.
      - Take each event frame to the core it names. A burst header precedes
        the events of its burst, and frames of different cores interleave.
 
+The rate shaper holds a shaped queue when the events held by shaped queues
+exceed the slot limit and the queue has no token, and the link rejects its
+new events as it does for an orphaned queue, under the same rule. Each
+resend of a held queue's event costs the link up to 800 ns of inbound time
+(specification, section Rate shaper), so a host that waits 10 us or more
+before resending a rejected event keeps its link's other queues at their
+rate.
+
 The device acknowledges within 0.5 us, retries after 4 us without progress,
 and declares the link down after 100 us without a clock or alignment. After
 a drop every unfinished burst of the link's cores goes back to the head of
@@ -212,6 +220,35 @@ Where requests meet
      - Pops are served one per cycle in round robin. An assembler that
        finds the queue already emptied chooses again. Which assembler gets
        a given flow is free.
+   * - assemblers popping one shaped queue
+     - Each pop is judged on the shaper's state at the start of the cycle
+       after its grant, and pops of one queue are at least three cycles
+       apart. The first pop judged with a positive count and no pending
+       debit is served, and every later pop is refused until its debit has
+       landed, whatever the count. With one token and four assemblers, one
+       burst is served.
+   * - a pop and a debit of one shaped queue
+     - A debit applied at the end of the cycle in which a pop is judged, or
+       later, does not count for that pop. A pending debit refuses the pop;
+       the debit applied before the pop's judgement leaves the count that
+       decides it.
+   * - a debit and the sweep on one queue
+     - They take alternate cycles, and each reads and writes the queue's
+       state in one cycle, so each sees the other's result in whichever
+       order they come. No update is lost.
+   * - a shaper register write and the sweep
+     - A queue's visit uses its profile index as written three cycles before
+       and its profile as written two cycles before. A later write takes
+       effect at the next visit, one round later. See the register map.
+   * - the slot limit crossed while a reject is in flight
+     - A link judges each event frame on its own copy of the orphan vector
+       with the held bits, which follows the shaper after the crossing. An
+       event accepted before the copy shows its queue held is enqueued and
+       counted. A reject already sent stands, and the host resends the
+       event later under the reject rules, so it is accepted if its queue is
+       no longer held or no longer orphaned by then, and rejected again
+       otherwise. Nothing is lost and the order within each flow holds in
+       every case, because the reject rules do not change.
    * - a register write against a counter update in the same cycle
      - See the register map.
    * - a queue-mask write during a parking pass

@@ -56,6 +56,8 @@ present the next request, in the cycle after reg_ready. While the core
 reset or the core power-on reset is asserted, no request is taken and
 reg_ready stays low.
 
+After the core power-on reset the block takes no request for eight more
+cycles, in which it clears the rate shaper's copies of the shaper registers.
 Reads of an address that is not listed below return zero, and writes to it
 are ignored. The image registers hold no state of their own: they read a
 block RAM whose contents the flash flow writes into each image, so their
@@ -79,6 +81,12 @@ Registers
      - 0x00000000
      - Priority of queues 16n to 16n+15. Queue 16n+i is in bits
        [2i+1:2i], and 3 is the highest priority.
+   * - 0x004 to 0x007, 0x00C to 0x00F
+     - QUEUE_PROFILE n, n at 0x004 + n for n up to 3 and 0x008 + n from 4
+     - RW
+     - 0x00000000
+     - Shaping profile indices of queues 8n to 8n+7. Queue 8n+i is in bits
+       [4i+2:4i], and 0 leaves it unshaped. Bits 4i+3 are not used.
    * - 0x008
      - IMAGE_ID
      - RO
@@ -115,6 +123,19 @@ Registers
      - In-flight records that core 8n+i may use, in bits [4i+3:4i]. A
        field written as 0 is stored as 1, and one written above 8 is stored
        as 8.
+   * - 0x032
+     - SLOT_LIMIT
+     - RW
+     - 4,096
+     - Bits [13:0]. Shaped queues without a token are held while HELD is
+       above this count.
+   * - 0x039 to 0x03F
+     - SHAPER_PROFILE p at 0x038 + p, p from 1 to 7
+     - RW
+     - 0x00000000
+     - Shaping profile p: the fraction of the rate F_p in bits [15:0], its
+       integer part I_p in [19:16], both in events per round of 128 core
+       cycles, and the depth D_p in events in [28:24].
    * - 0x040
      - SPILL_THRESHOLD
      - RW
@@ -166,6 +187,12 @@ Registers
      - 0
      - Bits [17:0], events that the spill has taken in and not yet given to
        the store, in the SRAM or on their way to or from it.
+   * - 0x065
+     - SHAPER_STATUS
+     - RO
+     - 0x00000000
+     - Bits [13:0] HELD, the events held by shaped queues, and bit 16 set
+       while HELD is above SLOT_LIMIT.
    * - 0x080 to 0x08E
      - counters
      - RO, write clears
@@ -183,6 +210,15 @@ queue_mask[1023:0] holds core c in [64c+63:64c], and inflight_limit[63:0]
 holds core c in [4c+3:4c]. QUEUE_PRIORITY n drives queue_priority
 [32n+31:32n], the mask word at 0x010 + w drives queue_mask [32w+31:32w],
 and INFLIGHT_LIMIT n drives inflight_limit [32n+31:32n].
+
+The bits of the shaper registers that are not used read back as they were
+written. A write to SHAPER_PROFILE p or QUEUE_PROFILE n also writes the rate
+shaper's own copy, in the cycle in which the write takes effect, and the
+shaper applies it at the visits and advances that follow, as the
+specification describes in section Rate shaper. You choose a profile's rate
+field from a rate of r events/s as round(r x 0.0932068), that is r x 128 x
+65,536 / 90 MHz, with I_p in the upper four bits. Set SLOT_LIMIT below 8,192
+less SPILL_THRESHOLD by the backlog that the unshaped queues may build.
 
 The scheduler takes the queue masks only while no parking pass runs
 (SPILL_STATUS bit 2), because a pass needs the orphaned queues to stay as
@@ -480,6 +516,14 @@ the outcome is as follows.
   occurs in the same cycle.
 - A core reset cannot meet a register access, because no request is taken
   during the reset.
+- The visit of a queue in cycle V uses its QUEUE_PROFILE field as written up
+  to the end of cycle V - 3, and SHAPER_PROFILE as written up to the end of
+  cycle V - 2. A write that takes effect later is used from the queue's next
+  visit, one round later. The advance of profile p uses F_p as written up to
+  the end of the cycle before it.
+- The above-limit bit of a cycle compares HELD and SLOT_LIMIT as they were at
+  the end of the cycle before. SHAPER_STATUS shows HELD and that bit as they
+  are in the cycle after the request is taken.
 - A write that clears a link counter sets the core's copy to zero in the
   cycle in which reg_ready is high. Increments are not added while an
   access is on the bus, so an increment that meets the clear is added after

@@ -44,7 +44,8 @@ Units
    * - Queue lists
      - 1
      - clk_core
-     - 64 ready lists, append buffer, pop arbitration, eligibility vector
+     - 64 ready lists, append buffer, pop arbitration, eligibility vector,
+       rate shaper
    * - Event store and link memory
      - 1
      - clk_core
@@ -720,7 +721,9 @@ on the valid inputs in the same cycle, so a source raises valid without
 waiting for ready. After reset the tables are cleared for 4,097 cycles with
 every ready low. Each table word holds the 52-bit entry and a 53rd bit that
 is set while pending is not zero, which takes the zero test of pending off
-the critical path at no cost in block RAM.
+the critical path at no cost in block RAM. A 54th bit, the last that the
+table's block RAMs hold, is the counted mark of the rate shaper's slot
+limit.
 Enqueue and return operations write the link memory, and at most one of them
 enters the pipelines in a cycle, so the flow engine issues at most one
 link-memory write per cycle. That write has priority over every other writer
@@ -744,7 +747,8 @@ a fixed order of the 64 queues that differs between the four assemblers
 (natural, bit-reversed, halves swapped and descending for links 0 to 3), so
 that they do not walk the queues in step. It pops the flow at the head of
 that queue's ready list. A pop can find the queue empty, because another
-assembler emptied it first. The assembler then pops its next choice at once
+assembler emptied it first, or be refused by the rate shaper. The assembler
+then pops its next choice at once
 without moving its round-robin position, and does not pop that queue again
 for five cycles, which covers the oldest choice that could still have seen
 it eligible.
@@ -933,6 +937,378 @@ between only for events of orphaned queues, so turns are rare. A stream of
 events one way runs at 33.2 M events/s, and random traffic with half reads
 and half writes at full rate lost 5 % to the turns (run
 2026-12-21-sram-turnaround).
+
+Rate shaper
+-----------
+
+The rate shaper limits how fast the assemblers take events from a queue. It
+sits in the queue lists and acts on pops only: events of a shaped queue are
+accepted, stored and linked into their flows as before, and a flow of the
+queue is popped only while the queue's bucket holds a token. Holding events
+back at the links instead would stall every other queue of the link,
+because one ingress buffer serves them all. The backlog of shaped queues is
+bounded by a slot limit, which turns such a queue away at the links through
+the reject path of orphaned queues.
+
+Profiles and buckets
+~~~~~~~~~~~~~~~~~~~~
+
+Every queue has a 3-bit profile index. Index 0 leaves the queue unshaped,
+and indices 1 to 7 name one of seven shaping profiles. A profile holds a
+rate and a depth, and every queue has a bucket of its own, a count of whole
+events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Item
+     - Bits
+     - Meaning
+   * - rate R_p
+     - 4 + 16
+     - events per round in fixed point, R_p = I_p + F_p / 65,536, with the
+       integer part I_p from 0 to 15 and the fraction F_p from 0 to 65,535
+   * - depth D_p
+     - 5
+     - events, 0 to 31
+   * - profile index x
+     - 3
+     - per queue, as written in QUEUE_PROFILE
+   * - applied index a
+     - 3
+     - per queue, the index that the shaper took over at its last visit
+   * - count
+     - 6
+     - per queue, signed, -8 to 31
+   * - accumulator A_p
+     - 16
+     - per profile, the fraction of the rate carried from round to round
+
+Profile 0 reads as a rate and a depth of zero. The profile registers and
+the queue indices are in the register map.
+
+Rounds and yields
+~~~~~~~~~~~~~~~~~
+
+The shaper works in rounds of 128 clk_core cycles, 1,422.2 ns at 90 MHz. A
+round counter R runs from 0 to 127 and is 0 in the first cycle after a core
+reset. In a cycle with R even the shaper visits queue R/2, so the sweep
+passes every queue once a round, in queue order. Cycles with R odd are
+debit cycles.
+
+Profile p's accumulator advances once a round, in the cycle with R = p:
+A_p takes (A_p + F_p) mod 65,536, and the carry c_p, 1 when the sum reached
+65,536, belongs to the next round. The yield of profile p in round n is
+
+    Y_p(n) = I_p + c_p(n)
+
+whole events. The carries of m successive advances number exactly the
+multiples of 65,536 that the running sum of m fractions passes, so the
+yields of any m successive rounds sum to m x I_p plus between
+floor(m x F_p / 65,536) and ceiling(m x F_p / 65,536). The mean over many
+rounds is R_p events per round, with no error beyond the fixed point of
+the rate field. The accumulators are not cleared by any reset, because their
+value only sets the round in which a profile's fraction carries. They hold
+zero after the FPGA is configured.
+
+Visits
+~~~~~~
+
+The visit of queue q in round n reads its profile index x and its state,
+and writes the state back in the same cycle:
+
+1. If x differs from the applied index a, the queue changes profile: a
+   takes x and the count is loaded with D_x, which is 0 when x is 0.
+2. Otherwise the count gains the yield of its profile and is clamped to the
+   cap: count takes min(count + Y_x(n), C_x(n)), with
+
+       C_x(n) = max(D_x, Y_x(n) + 1).
+
+The cap is never below one round's yield plus one, so a bucket shallower
+than a round's refill loses no rate, and a depth of 0 still lets a queue
+run at its rate with bursts up to Y + 1 events. For an unshaped queue the
+profile reads zero, so the count goes to min(count, 1), which has no effect
+because the count is loaded again when the queue joins a profile. A count
+above the cap, left by a lower depth, falls to the cap at the visit.
+
+The visit in cycle V takes x as written up to the end of cycle V - 3, and
+the profile registers and the carry as they were at the end of cycle V - 2,
+because both are read ahead in the two cycles before the visit.
+
+Pops
+~~~~
+
+The shaper allows a pop of queue q when its applied index is 0, or when its
+count is positive and no debit of q is pending. The queue lists serve a pop
+only if the queue is not empty, judged as in release 1.0, and the shaper
+allows it. The shaper judges on its state at the start of the cycle after
+the pop was granted (the cycle in which the queue lists read the queue's
+flags), so a visit or debit that lands at the end of that cycle or later
+does not count for that pop. A refused pop returns pop_empty, like a pop of an empty queue, and
+changes nothing. The assembler then chooses again and leaves the queue
+alone for five cycles (see Choice).
+
+A served pop of a queue whose applied index was not 0 when the pop was
+judged makes a debit of that queue pending. Pops of one queue are at least
+three cycles apart, so the next pop of the queue is judged after the
+pending mark is in place. A pop served with an applied index of 0 is never
+debited, even if the queue joins a profile before its dispatch response.
+
+Debits
+~~~~~~
+
+The dispatch response of a pending pop carries k = min(pending, 8), the
+events that the flow engine took. In the cycle of the response the debit
+(queue, k) enters the debit FIFO of four entries. In every debit cycle the
+oldest entry present at the start of the cycle is applied: the count takes
+count - k and the debit stops being pending at the end of that cycle. A
+pop needs a count of at least 1 and no pending debit, and k is at most 8, so
+the count never falls below -7. A queue that changes profile between a pop
+and its debit is loaded with D_x at the visit and then debited, so its
+count can reach -8 once.
+
+At most one dispatch response leaves the flow engine per cycle, and an
+assembler has at most one response in ten cycles (pick, pop, three cycles
+to the pop result, dispatch, acceptance and three cycles to the response).
+Suppose four debits were waiting at the start of some cycle, and let the
+W cycles before it run from the last cycle that started with the FIFO
+empty. Every debit cycle among them applied one entry, so the arrivals
+exceed floor(W / 2) by four. They are at most W, which needs W of at least
+7, and at most 4 x (floor((W - 1) / 10) + 1), which is 4 up to W = 10, 8 up
+to W = 20 and below W / 2 + 4 beyond. No W meets both, so at most three
+debits wait, the FIFO of four entries never fills, and a debit is applied
+in the third debit cycle after its response at the latest, six cycles
+later.
+
+Each visit and each debit reads the queue's state and writes it back in one
+cycle, and visits and debits take alternate cycles. A debit and a visit of
+one queue in neighbouring cycles therefore each see the other's result and
+no update is lost, in whichever order they meet.
+
+Eligibility
+~~~~~~~~~~~
+
+The queue lists keep one registered eligibility bit a queue, the
+queue_eligible vector that the assemblers choose from. In every cycle it is
+loaded with the queue's non-empty flag for the next cycle, as release 1.0
+computed it, ANDed with the shaper's mark M_q. M_q is 1 when the applied
+index is 0 or the count is positive. Every visit and debit of q computes M_q
+from its result, and M_q takes that value at the end of the following
+cycle, so queue_eligible[q] shows a visit or debit in cycle t from cycle
+t + 3. The assemblers' choice path sees a register, as before, and gains no
+logic level.
+
+M_q does not fall while a debit of q is pending, so the queue stays
+eligible from a served pop until its debit lands, and a pop of it in that
+time is refused by the pop rule. This departs from the plan, in which the
+served pop also cleared the eligibility bit until the debit. Clearing it
+needs a second writer of a per-queue bit, the pop beside the visit and the
+debit, which costs about one LUT4 a queue, 64 LUT4 or two fifths of what
+the shaper may add to the unit. A refused pop
+costs its assembler five cycles and cannot move the count, so the count
+floor and the conformance bound below do not depend on the bit. An
+assembler that is refused leaves the queue alone for five cycles and may
+then try it again.
+
+For an unshaped queue M_q stays 1, so queue_eligible equals the vector of
+release 1.0 in every cycle. With every profile index at 0 the device
+schedules exactly as release 1.0: no pop is refused or debited, no flow is
+counted and no queue is held.
+
+Conformance bound
+~~~~~~~~~~~~~~~~~
+
+Take a queue whose profile index and profile registers have not changed
+since at least one visit before an interval began, and count the events of
+every pop of it that is judged and served in the interval, k for each. Over any such interval of T seconds that contains m
+visits of the queue (m is at most floor(T / 1,422.2 ns) + 1),
+
+    events <= C_max + 7 + m x I_p + ceiling(m x F_p / 65,536)
+
+with C_max = max(D_p, I_p + 2) when F_p is not 0 and max(D_p, I_p + 1)
+when it is. In the rate and time of the plan this is
+
+    events < C_max + 8 + R_p x T / 1,422.2 ns + R_p
+
+that is the cap, the rate over the interval, one burst of 8 and one round's
+refill.
+
+The derivation follows the count. Let s be the last served pop of the
+interval and k_s its events. A pop is served only with no pending debit, so
+every pop of the interval before s has been debited by the time s is
+judged, and the count at that time is at least 1. Between the start of the
+interval and s the count started at most at C_max (a visit never leaves it
+above the cap and a debit only lowers it), gained the yields of at most m
+visits, lost the debits of the earlier pops of the interval and possibly
+one debit of a pop before the interval, and lost whatever clamping removed.
+So 1 <= C_max + (m x I_p + ceiling(m x F_p / 65,536)) - (events - k_s),
+and k_s is at most 8. The bound holds whatever the accumulator's phase.
+
+Slot limit
+~~~~~~~~~~
+
+One counter, HELD, counts the events held by shaped queues, and one
+register, SLOT_LIMIT, bounds it. The flow table marks a flow as counted when
+an enqueue makes it non-idle while the queue it takes has an applied index
+other than 0, judged in the cycle in which the flow engine accepts that
+enqueue. The mark stays until the flow is idle again. While a flow is
+marked:
+
+* every event enqueued into it adds one to HELD when the flow engine
+  accepts the enqueue, the first event included;
+* the completion of a burst of it subtracts the burst's k when the flow
+  engine accepts the complete operation;
+* a drop return changes nothing, so the returned events stay counted until
+  their second dispatch completes.
+
+A flow belongs to the queue of the event that made it non-idle (see
+Scheduling), so an event is counted against its flow's queue, whichever
+queue it names, and the count falls only when its burst completes. A profile
+change of the queue does not touch events already counted, and their flow
+keeps its mark until it is idle. Events in the spill are counted when they
+are enqueued from the spill, because the flow's queue is known only in the
+flow engine. This departs from the plan, which counted events in the spill
+as well. Set SLOT_LIMIT below the spill threshold's distance from a full
+store (8,192 less SPILL_THRESHOLD) by the backlog that unshaped queues may
+build, so that shaped queues are held before their backlog can spill.
+
+The shaper compares HELD with SLOT_LIMIT every cycle and registers the
+result: the count is above the limit in cycle t when HELD exceeded
+SLOT_LIMIT at the end of cycle t - 1. Every visit and debit of q computes
+the held bit
+
+    H_q = above the limit and a not 0 and count <= 0
+
+from its result, and H_q takes it at the end of the following cycle. A
+queue leaves the held set only at a later visit or debit, so it stays held
+for at most one round after the count falls back to the limit. The vector
+that the link receivers check is the orphan vector ORed with H. The spill
+unit, the ORPHAN registers and the orphan interrupt see the orphan vector
+alone, so a held queue never parks events or starts a parking pass.
+
+A link rejects every new event of a held queue, as for an orphaned queue
+(see Reject), and the host keeps it, so nothing is lost and order within
+each flow holds. Events that the link accepted before its copy of the vector
+changed are enqueued and counted. HELD can therefore exceed SLOT_LIMIT by
+the events of held queues that were in the ingress buffers, the register
+slices and the enqueue unit when the queues were held, plus those that
+arrive in the round and the crossing before the link sees the change. At
+the design point the ingress buffers are close to empty, and a link
+delivers at most 10 M events/s, 15 events a link in 1.5 us.
+
+Cost of a held queue on its link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rejected event costs its link one reject frame outbound and, inbound,
+the rejected frame and every frame that the host sent behind it before it
+took the reject, all of which are discarded and sent again. That is at most
+the frames of one inbound round trip, 756 ns (see Retry window and credit
+loop), 10 event frames or 800 ns of the inbound link. The host sets the
+event aside with the later events of its flow and resends the other
+frames, so the other flows and queues of the link lose only that time. The
+set-aside events are rejected again on every resend while the queue is
+held. If the host resends a held queue's set-aside event every t, the queue
+costs its link at most 800 ns / t of inbound time. The link carries 1.62 of
+1.8 Gb/s at the design point, so a resend interval of 10 us or more (8 % of
+the link at most) leaves the other queues their rate. A host that resends
+sooner cuts its own link's rate, and no other link's.
+
+Changes and register writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Enabling and disabling: a queue joins a profile at its first visit after
+  its index is written, and its count is loaded with the profile's depth
+  then. A queue whose index is 0 is neither refilled nor debited, except
+  for the debits of pops served while it was shaped, which still land.
+* Rate: the integer part takes effect at the next visit of each queue of
+  the profile, and the fraction at the profile's next advance. A rate of 0
+  pauses the profile: its queues keep their counts, and pop until the count
+  is spent, and stop until the rate is raised. The slot limit makes a paused
+  queue safe for the others.
+* Depth: takes effect at each queue's next visit, which clamps a count
+  above the new cap.
+* Profile index: takes effect at the queue's next visit, as described
+  above. Moving a queue between two shaping profiles loads the count with
+  the new depth.
+* Slot limit: takes effect in the second cycle after the write takes
+  effect, and the held bits follow at each queue's next visit or debit.
+
+Resets of the shaper
+~~~~~~~~~~~~~~~~~~~~
+
+The profile registers, the queue indices and SLOT_LIMIT are configuration,
+cleared by the core power-on reset only, like the rest of the core
+registers. A core reset clears the shaper's state: the round counter, the
+debit FIFO, the pending marks, HELD and the held bits. The first round after
+a core reset is a clearing round, in which every visit writes a count of 0
+and an applied index of 0 and sets M_q to 1 and H_q to 0 instead of the
+rules above. Shaped queues join their profiles at their visits in the
+second round, and the flow table is cleared for 4,097 cycles after the
+reset, so no pop is judged before every queue has been visited twice. A
+management reset leaves the shaper alone. After the core power-on reset the
+register file writes zeros into the shaper's copies of the profile
+registers and queue indices, one word a cycle for eight cycles, and takes no
+register request before it has done so.
+
+Returned events
+~~~~~~~~~~~~~~~
+
+Events that a drop recovery returns to their flows are not refunded: the
+debit of their first dispatch stands, and their second dispatch is popped,
+judged and debited again like any other.
+
+Sizes of the shaper
+~~~~~~~~~~~~~~~~~~~
+
+The round of 128 cycles comes from one visit every second cycle, so the
+debits take the other half of the cycles. One unit of F is 90 MHz / (128 x
+65,536) = 10.729 events/s, and I_p = 1 is 703,125 events/s. The rate field
+reaches 11.25 M events/s, above the 10 M events/s a queue at the top of the
+range. You set a rate of r events/s as round(r x 0.0932068) in the 20-bit
+field [I_p, F_p], and the setting is off by at most half a unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate asked, events/s
+     - Field
+     - Rate set, events/s
+     - Error
+   * - 1,000
+     - 93
+     - 997.78
+     - -0.22 %
+   * - 10,000
+     - 932
+     - 9,999.28
+     - -0.007 %
+   * - 1 M
+     - 93,207
+     - 1,000,004.9
+     - +0.0005 %
+   * - 10 M
+     - 932,068
+     - 10,000,004.7
+     - +0.00005 %
+
+The worst case in the range is at 1,000 events/s, half a unit of 10.729,
+0.54 %. The mean over many rounds is exact, and the yields of m rounds stay
+within one event of m x R_p, so a window of W seconds measures the set rate
+to within (C_max + 9) / (rate x W), the conformance bound's constant over
+the events of the window, once the queue is backlogged. At 1,000 events/s
+with C_max of 2 that needs W of at least 1.1 s for 1 %, and at 10 M events/s
+with C_max of 16, 2.5 ms.
+
+The count needs -8 to 31: D_p is at most 31 and the cap is at most
+max(31, 15 + 2) = 31. The shortest time between two served pops of one
+shaped queue is nine cycles, from the first pop's judgement through its
+dispatch response, the debit cycle and the next pop's judgement, and ten
+when the debit waits for a debit cycle. With bursts of one event a shaped
+queue therefore delivers at most 10 M events/s, and about 9 M events/s
+when the debits fall evenly. The top of the range, 10 M events/s within
+1 %, needs a mean burst of at least two events, and bursts of one are
+limited to 9 M events/s, 10 % short of it.
 
 Drop recovery
 -------------
@@ -1267,6 +1643,15 @@ arrives.
   record free within its limit, no burst in preparation and no frame of its
   own waiting in its link's transmitter, and its assembler chooses no other
   flow before this one.
+* Shaped queue: if the event's queue has a profile index other than 0, its
+  count stays positive and no debit of it is pending from the arrival until
+  the flow is chosen. A token present at arrival can be spent by other
+  assemblers first, so a positive count at arrival is not enough. No pop of
+  the idle core's assembler is refused by the shaper in that time.
+
+The shaper adds no cycle to this path. An unshaped queue's eligibility bit
+is the release 1.0 vector, and a shaped queue that meets the condition
+above is eligible and allowed at the same cycles.
 
 Other links may run at any rate. The last column also lets the other three
 cores of the idle core's link receive bursts of up to eight events that
@@ -1394,6 +1779,10 @@ Outside the conditions the bound grows as follows.
   frames, up to 930 ns, and one that starts on the 4 us time-out adds the
   4 us. An event frame that the receiver discards is resent by the host on
   the retry request or on its own time-out.
+* A pop that the shaper refuses holds the assembler for five cycles, 56 ns,
+  before it chooses again. An event of a shaped queue whose count is not
+  positive waits for the queue's next visit, up to one round of 1,422 ns,
+  and for its turn in the queue's rate after that.
 * With parked events, each ingress head is looked up before it is offered,
   one event in five cycles a link, which adds 56 ns for each earlier event
   of the link.
@@ -1870,10 +2259,11 @@ Flow engine
      - Dir
      - Width
      - Meaning
-   * - enq_valid, enq_ready, enq_flow, enq_queue, enq_slot
-     - in, out, in, in, in
-     - 1, 1, 13, 6, 13
-     - enqueue
+   * - enq_valid, enq_ready, enq_flow, enq_queue, enq_slot, enq_shaped
+     - in, out, in, in, in, in
+     - 1, 1, 13, 6, 13, 1
+     - enqueue, with whether the queue is shaped. The flow takes the
+       counted mark from enq_shaped when the enqueue makes it non-idle
    * - asm_valid, asm_ready
      - in, out
      - 4, 4
@@ -1891,10 +2281,10 @@ Flow engine
      - out
      - 4
      - dispatch response, three cycles after acceptance
-   * - resp_head, resp_count, resp_more
+   * - resp_head, resp_count, resp_more, resp_queue
      - out
-     - 13, 4, 1
-     - first slot, k from 1 to 8, k less than pending
+     - 13, 4, 1, 6
+     - first slot, k from 1 to 8, k less than pending, the flow's queue
    * - cpl_valid, cpl_ready
      - in, out
      - 1, 1
@@ -1923,6 +2313,11 @@ Flow engine
      - out
      - 1
      - the table is being cleared after reset
+   * - held_add, held_sub
+     - out
+     - 1, 4
+     - registered with the S3 results: an enqueue into a counted flow, and
+       the k of a complete operation on a counted flow
 
 Queue lists
 ~~~~~~~~~~~
@@ -1954,12 +2349,53 @@ Queue lists
      - out
      - 4, 13, 4
      - result per port, three cycles after the request is accepted.
-       pop_empty means the queue was empty. Pops of one queue are at most
-       one in three cycles
+       pop_empty means the queue was empty or the shaper refused the pop.
+       Pops of one queue are at most one in three cycles
    * - queue_eligible
      - out
      - 64
-     - non-empty queues, gated by the rate shaper when it is built
+     - registered, non-empty and the shaper's mark (see Eligibility)
+   * - resp_valid, resp_count, resp_queue
+     - in
+     - 4, 4, 6
+     - dispatch responses of the flow engine, for the debits
+   * - profile_write, profile_number, profile_data
+     - in
+     - 1, 3, 25
+     - write of shaping profile 1 to 7 at the end of the cycle: depth in
+       [24:20], I_p in [19:16], F_p in [15:0]
+   * - queue_profile_write, queue_profile_word, queue_profile_data
+     - in
+     - 1, 3, 24
+     - write of the profile indices of queues 8w to 8w + 7 at the end of
+       the cycle, queue 8w + i in [3i+2:3i]
+   * - slot_limit
+     - in
+     - 14
+     - SLOT_LIMIT
+   * - held_add, held_sub
+     - in
+     - 1, 4
+     - from the flow engine: an event enqueued into a counted flow, and the
+       k of a completed burst of a counted flow
+   * - enq_queue, enq_shaped
+     - in, out
+     - 6, 1
+     - the applied index of enq_queue is not 0, combinational
+   * - orphan, link_orphan
+     - in, out
+     - 64, 64
+     - the orphan vector, and the same ORed with the held bits, for the
+       link receivers
+   * - held_events, above_limit
+     - out
+     - 14, 1
+     - HELD, and HELD above SLOT_LIMIT, registered
+
+The shaper is the queue_shaper block inside the queue lists. Its state
+memory, state_memory in that block, holds one word a queue with the count
+in bits [5:0] (signed) and the applied index in bits [8:6]. A testbench
+reads it there, as of the start of a cycle, and nothing else does.
 
 Burst assembler
 ~~~~~~~~~~~~~~~

@@ -34,6 +34,7 @@ rtl/core/link_counter_registers.v
 rtl/core/link_memory.v
 rtl/core/link_sessions.v
 rtl/core/queue_lists.v
+rtl/core/queue_shaper.v
 rtl/core/sched_core.v
 rtl/core/secded_decode.v
 rtl/core/secded_encode.v

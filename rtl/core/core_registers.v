@@ -18,7 +18,17 @@ module core_registers (
     output reg  [63:0]   inflight_limit,
     output reg  [13:0]   spill_threshold,
     output reg  [13:0]   refill_threshold,
+    output wire          profile_write,
+    output wire [2:0]    profile_number,
+    output wire [24:0]   profile_data,
+    output wire          queue_profile_write,
+    output wire [2:0]    queue_profile_word,
+    output reg  [23:0]   queue_profile_data,
+    output reg  [13:0]   slot_limit,
     output reg           interrupt_request,
+
+    input  wire [13:0]   shaped_events,
+    input  wire          above_limit,
 
     input  wire [13:0]   free_slots,
     input  wire [63:0]   orphan,
@@ -56,11 +66,13 @@ module core_registers (
     localparam [11:0] ORPHAN_HIGH      = 12'h062;
     localparam [11:0] SPILL_STATUS     = 12'h063;
     localparam [11:0] SPILL_EVENTS     = 12'h064;
+    localparam [11:0] SHAPER_STATUS    = 12'h065;
+    localparam [11:0] SLOT_LIMIT       = 12'h032;
     localparam [11:0] COUNTERS         = 12'h080;
     localparam        COUNTER_COUNT    = 15;
     localparam        DISCARDED        = 11;
     localparam        RETURNED         = 10;
-    localparam        OTHER_COUNT      = 9 + COUNTER_COUNT;
+    localparam        OTHER_COUNT      = 10 + COUNTER_COUNT;
 
     // Select one of the other registers, status words first and then counters
     function [OTHER_COUNT-1:0] other_select;
@@ -77,8 +89,9 @@ module core_registers (
             other_select[6] = address == ORPHAN_HIGH;
             other_select[7] = address == SPILL_STATUS;
             other_select[8] = address == SPILL_EVENTS;
+            other_select[9] = address == SHAPER_STATUS;
             for (i = 0; i < COUNTER_COUNT; i = i + 1)
-                other_select[9 + i] = address == COUNTERS + i[11:0];
+                other_select[10 + i] = address == COUNTERS + i[11:0];
         end
     endfunction
 
@@ -92,9 +105,23 @@ module core_registers (
     reg        access_mask;
     reg        access_limit;
     reg        access_image;
+    reg        access_shaper_queue;
+    reg        access_shaper_profile;
+    reg        access_slot_limit;
     reg [OTHER_COUNT-1:0] access_other;
 
-    wire in_reset = reset || power_on_reset;
+    // Clear the shaper's copies of its registers after power-on, one word a
+    // cycle, and take no request until that is done
+    reg [3:0] shaper_clear;
+
+    always @(posedge clk)
+        if (power_on_reset)
+            shaper_clear <= 4'd8;
+        else if (shaper_clear != 4'd0)
+            shaper_clear <= shaper_clear - 4'd1;
+
+    wire clearing = shaper_clear != 4'd0;
+    wire in_reset = reset || power_on_reset || clearing;
 
     always @(posedge clk) begin
         if (in_reset) begin
@@ -114,8 +141,13 @@ module core_registers (
             access_mask     <= reg_address >= 12'h010 && reg_address <= 12'h02F;
             access_limit    <= reg_address[11:1] == 11'h018;
             access_image    <= reg_address[11:2] == 10'h002;
+            access_shaper_queue   <= reg_address[11:4] == 8'h00 && reg_address[2];
+            access_shaper_profile <= reg_address[11:3] == 9'h007 && reg_address[2:0] != 3'd0;
+            access_slot_limit     <= reg_address == SLOT_LIMIT;
             access_other    <= other_select(reg_address);
         end
+        if (power_on_reset)
+            access_data <= 32'd0;
     end
 
     wire write_strobe = access && access_write;
@@ -128,7 +160,22 @@ module core_registers (
     wire       mask_word     = access_mask;
     wire [4:0] mask_index    = word[4:0] - 5'h10;
     wire       limit_word    = access_limit;
-    wire       config_word   = priority_word || mask_word || limit_word;
+    wire       config_word   = priority_word || mask_word || limit_word || access_shaper_queue ||
+                               access_shaper_profile || access_slot_limit;
+
+    // Pass shaper writes to the shaper's own copies
+    integer f;
+
+    assign profile_write       = (write_strobe && access_shaper_profile) || clearing;
+    assign profile_number      = clearing ? shaper_clear[2:0] : access_address[2:0];
+    assign profile_data        = {access_data[28:24], access_data[19:0]};
+    assign queue_profile_write = (write_strobe && access_shaper_queue) || clearing;
+    assign queue_profile_word  = clearing ? shaper_clear[2:0] : {access_address[3], access_address[1:0]};
+
+    always @* begin
+        for (f = 0; f < 8; f = f + 1)
+            queue_profile_data[3 * f +: 3] = access_data[4 * f +: 3];
+    end
 
     // Clamp an in-flight limit to 1 to 8
     function [3:0] clamp_limit;
@@ -163,6 +210,7 @@ module core_registers (
             inflight_limit   <= {16{4'd4}};
             spill_threshold  <= 14'd256;
             refill_threshold <= 14'd4096;
+            slot_limit       <= 14'd4096;
             interrupt_enable <= 32'h0000_007F;
         end else if (write_strobe) begin
             for (w = 0; w < 4; w = w + 1)
@@ -178,6 +226,8 @@ module core_registers (
                 spill_threshold <= access_data[13:0];
             if (access_address == REFILL_THRESHOLD)
                 refill_threshold <= access_data[13:0];
+            if (access_slot_limit)
+                slot_limit <= access_data[13:0];
             if (access_address == INTERRUPT_ENABLE)
                 interrupt_enable <= access_data & 32'h0000_007F;
         end
@@ -288,6 +338,8 @@ module core_registers (
                 default_word = 32'hFFFF_FFFF;
             else if (index == 6'h30 || index == 6'h31)
                 default_word = 32'h4444_4444;
+            else if (index == 6'h32)
+                default_word = 32'd4096;
             else
                 default_word = 32'd0;
         end
@@ -327,10 +379,11 @@ module core_registers (
                           2'd0, sram_calibration_failed, sram_calibrated,
                           1'b0, mask_write_hold, spill_mode};
         other_value[8] = {14'd0, spill_events};
+        other_value[9] = {15'd0, above_limit, 2'd0, shaped_events};
         for (c = 0; c < COUNTER_COUNT; c = c + 1)
             if (c != DISCARDED)
-                other_value[9 + c] = counter[c];
-        other_value[9 + DISCARDED] = discarded_count;
+                other_value[10 + c] = counter[c];
+        other_value[10 + DISCARDED] = discarded_count;
 
         other_word = 32'd0;
         for (c = 0; c < OTHER_COUNT; c = c + 1)

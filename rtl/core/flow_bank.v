@@ -19,6 +19,7 @@ module flow_bank #(
     input  wire [12:0] op_slot,
     input  wire [12:0] op_last,
     input  wire [5:0]  op_small,
+    input  wire        op_counted,
 
     // S2 results, registered by the caller as S3
     output wire        result_dispatch,
@@ -35,7 +36,9 @@ module flow_bank #(
     output wire [5:0]  result_queue,
     output wire        result_mismatch,
     output wire        result_complete,
-    output wire        result_return
+    output wire        result_return,
+    output wire        result_held_add,
+    output wire [3:0]  result_held_sub
 );
 
     localparam ENQUEUE    = 0;
@@ -48,27 +51,27 @@ module flow_bank #(
     localparam [1:0] READY = 2'b01;
     localparam [1:0] BOUND = 2'b10;
 
-    // Flow table. Each word holds the 52-bit entry and, in bit 52, a listed
-    // flag (pending not zero) kept beside it so that no zero test of the
-    // pending count follows the table read.
+    // Flow table. Each word holds the 52-bit entry, in bit 52 a listed flag
+    // (pending not zero) kept beside it so that no zero test of the pending
+    // count follows the table read, and in bit 53 the shaper's counted mark.
     wire        table_write;
     wire [11:0] table_write_address;
-    wire [52:0] table_write_data;
-    wire [52:0] table_read_data;
+    wire [53:0] table_write_data;
+    wire [53:0] table_read_data;
 
     // Split the table into two halves of 2,048 words and store the upper
     // half with its bits rotated by four. Otherwise each block RAM of one half
     // shares every net with its twin in the other, and the static placer
     // stacks the twins and never legalises them.
     (* no_rw_check *)
-    reg  [52:0] lower_memory [0:2047];
+    reg  [53:0] lower_memory [0:2047];
     (* no_rw_check *)
-    reg  [52:0] upper_memory [0:2047];
-    reg  [52:0] lower_read;
-    reg  [52:0] upper_read;
+    reg  [53:0] upper_memory [0:2047];
+    reg  [53:0] lower_read;
+    reg  [53:0] upper_read;
     reg         upper_selected;
 
-    wire [52:0] upper_write = {table_write_data[48:0], table_write_data[52:49]};
+    wire [53:0] upper_write = {table_write_data[49:0], table_write_data[53:50]};
 
     // A read that meets a write on one address is always replaced by the
     // two-ahead bypass, so the collision result is never used.
@@ -85,7 +88,7 @@ module flow_bank #(
         upper_selected <= op_address[11];
     end
 
-    assign table_read_data = upper_selected ? {upper_read[3:0], upper_read[52:4]} : lower_read;
+    assign table_read_data = upper_selected ? {upper_read[3:0], upper_read[53:4]} : lower_read;
 
     // S1 registers
     reg        s1_valid;
@@ -95,12 +98,14 @@ module flow_bank #(
     reg [12:0] s1_slot;
     reg [12:0] s1_last;
     reg [5:0]  s1_small;
+    reg        s1_counted;
 
     always @(posedge clk) begin
         if (reset)
             s1_valid <= 1'b0;
         else
             s1_valid <= op_valid;
+        s1_counted <= op_counted;
         s1_kind    <= op_kind;
         s1_address <= op_address;
         s1_port    <= op_port;
@@ -118,15 +123,16 @@ module flow_bank #(
     reg [12:0] s2_slot;
     reg [12:0] s2_last;
     reg [5:0]  s2_small;
+    reg        s2_counted;
     reg [13:0] s2_addend;
     reg        s2_forward;
-    reg [51:0] s2_table;
+    reg [52:0] s2_table;
     reg        s2_table_empty;
 
     // S3 bypass registers
     reg        s3_valid;
     reg [11:0] s3_address;
-    reg [51:0] s3_entry;
+    reg [52:0] s3_entry;
     reg        s3_empty;
 
     wire two_ahead = s3_valid && s1_address == s3_address;
@@ -146,18 +152,19 @@ module flow_bank #(
         s2_slot    <= s1_slot;
         s2_last    <= s1_last;
         s2_small   <= s1_small;
+        s2_counted <= s1_counted;
 
         // Clear the operation and entry while sweeping, so S2 writes zero.
         if (sweep) begin
             s2_kind        <= 5'd0;
             s2_forward     <= 1'b0;
-            s2_table       <= 52'd0;
+            s2_table       <= 53'd0;
             s2_table_empty <= 1'b1;
             s2_addend      <= 14'd0;
         end else begin
             s2_kind        <= s1_kind;
             s2_forward     <= s2_valid && s1_address == s2_address;
-            s2_table       <= two_ahead ? s3_entry : table_read_data[51:0];
+            s2_table       <= two_ahead ? s3_entry : {table_read_data[53], table_read_data[51:0]};
             s2_table_empty <= two_ahead ? s3_empty : !table_read_data[52];
             case (1'b1)
                 s1_kind[ENQUEUE]:  s2_addend <= 14'd1;
@@ -169,7 +176,8 @@ module flow_bank #(
     end
 
     // select current entry
-    wire [51:0] entry   = s2_forward ? s3_entry : s2_table;
+    wire [52:0] entry   = s2_forward ? s3_entry : s2_table;
+    wire        counted = entry[52];
     wire [1:0]  state   = entry[51:50];
     wire [3:0]  owner   = entry[49:46];
     wire [5:0]  queue   = entry[45:40];
@@ -212,7 +220,8 @@ module flow_bank #(
     wire [12:0] next_tail  = enqueue ? s2_slot :
                              (return_op && pending_zero) ? s2_last : tail;
 
-    wire [51:0] next_entry = {next_state, next_owner, next_queue, next_head, next_tail, next_pending};
+    wire        next_counted = (enqueue && idle) ? s2_counted : counted;
+    wire [52:0] next_entry   = {next_counted, next_state, next_owner, next_queue, next_head, next_tail, next_pending};
 
     // track an empty list
     wire next_empty = dispatch ? !pending_over : (!enqueue && !return_op && pending_zero);
@@ -220,7 +229,7 @@ module flow_bank #(
     // write table
     assign table_write         = s2_write;
     assign table_write_address = s2_address;
-    assign table_write_data    = {!next_empty, next_entry};
+    assign table_write_data    = {next_entry[52], !next_empty, next_entry[51:0]};
 
     always @(posedge clk) begin
         if (reset)
@@ -248,6 +257,8 @@ module flow_bank #(
     assign result_mismatch   = s2_valid && enqueue && !idle && queue != s2_small;
     assign result_complete   = s2_valid && complete;
     assign result_return     = s2_valid && return_op;
+    assign result_held_add   = s2_valid && enqueue && next_counted;
+    assign result_held_sub   = (s2_valid && complete && counted) ? s2_small[3:0] : 4'd0;
 
 `ifndef SYNTHESIS
     // check callers

@@ -11,6 +11,7 @@ module flow_engine (
     input  wire [12:0] enq_flow,
     input  wire [5:0]  enq_queue,
     input  wire [12:0] enq_slot,
+    input  wire        enq_shaped,
 
     // assembler ports
     input  wire [3:0]  asm_valid,
@@ -23,6 +24,7 @@ module flow_engine (
     output reg  [12:0] resp_head,
     output reg  [3:0]  resp_count,
     output reg         resp_more,
+    output reg  [5:0]  resp_queue,
 
     // completion port
     input  wire        cpl_valid,
@@ -45,6 +47,10 @@ module flow_engine (
     input  wire        append_space,
 
     output reg         busy,
+
+    // events of counted flows
+    output reg         held_add,
+    output reg  [3:0]  held_sub,
 
     // counter pulses
     output reg         count_queue_mismatch,
@@ -187,6 +193,8 @@ module flow_engine (
     wire        result_mismatch   [0:1];
     wire        result_complete   [0:1];
     wire        result_return     [0:1];
+    wire        result_held_add   [0:1];
+    wire [3:0]  result_held_sub   [0:1];
 
     generate
         for (b = 0; b < 2; b = b + 1) begin : bank
@@ -195,6 +203,7 @@ module flow_engine (
             reg [1:0]  op_port;
             reg [12:0] op_slot;
             reg [5:0]  op_small;
+            reg        op_counted;
             integer k;
 
             // select operation fields
@@ -204,6 +213,7 @@ module flow_engine (
                 op_port    = {grant[b][3] || grant[b][4], grant[b][2] || grant[b][4]};
                 op_slot    = 13'd0;
                 op_small   = 6'd0;
+                op_counted = grant[b][0] && enq_shaped;
 
                 if (grant[b][0]) begin
                     op_kind[ENQUEUE] = 1'b1;
@@ -245,6 +255,7 @@ module flow_engine (
                 .op_slot           (op_slot),
                 .op_last           (cpl_last),
                 .op_small          (op_small),
+                .op_counted        (op_counted),
                 .result_dispatch   (result_dispatch[b]),
                 .result_link_op    (result_link_op[b]),
                 .result_flow       (result_flow[b]),
@@ -259,7 +270,9 @@ module flow_engine (
                 .result_queue      (result_queue[b]),
                 .result_mismatch   (result_mismatch[b]),
                 .result_complete   (result_complete[b]),
-                .result_return     (result_return[b])
+                .result_return     (result_return[b]),
+                .result_held_add   (result_held_add[b]),
+                .result_held_sub   (result_held_sub[b])
             );
         end
     endgenerate
@@ -277,6 +290,8 @@ module flow_engine (
             count_dispatch       <= 1'b0;
             count_complete       <= 1'b0;
             count_return         <= 1'b0;
+            held_add             <= 1'b0;
+            held_sub             <= 4'd0;
         end else begin
             resp_valid           <= {4{result_dispatch[0] || result_dispatch[1]}} &
                                     (4'd1 << result_port[response_bank]);
@@ -286,11 +301,14 @@ module flow_engine (
             count_dispatch       <= result_dispatch[0] || result_dispatch[1];
             count_complete       <= result_complete[0] || result_complete[1];
             count_return         <= result_return[0] || result_return[1];
+            held_add             <= result_held_add[0] || result_held_add[1];
+            held_sub             <= result_held_sub[0] | result_held_sub[1];
         end
 
         resp_head       <= result_head[response_bank];
         resp_count      <= result_count[response_bank];
         resp_more       <= result_more[response_bank];
+        resp_queue      <= result_queue[response_bank];
         link_write_slot <= result_link_slot[link_bank];
         link_write_next <= result_link_next[link_bank];
         append_flow     <= {result_flow[1], result_flow[0]};

@@ -17,8 +17,26 @@ module queue_lists (
     output reg  [12:0]  pop_flow,
     output reg  [3:0]   pop_empty,
 
-    input  wire [63:0]  shaper_allow,
-    output wire [63:0]  queue_eligible
+    output reg  [63:0]  queue_eligible,
+
+    input  wire [3:0]   resp_valid,
+    input  wire [3:0]   resp_count,
+    input  wire [5:0]   resp_queue,
+    input  wire         profile_write,
+    input  wire [2:0]   profile_number,
+    input  wire [24:0]  profile_data,
+    input  wire         queue_profile_write,
+    input  wire [2:0]   queue_profile_word,
+    input  wire [23:0]  queue_profile_data,
+    input  wire [13:0]  slot_limit,
+    input  wire         held_add,
+    input  wire [3:0]   held_sub,
+    input  wire [5:0]   enq_queue,
+    output wire         enq_shaped,
+    input  wire [63:0]  orphan,
+    output wire [63:0]  link_orphan,
+    output wire [13:0]  held_events,
+    output wire         above_limit
 );
 
     // Append buffer of 16 entries in two halves, so that two appends can be written in a cycle
@@ -120,6 +138,7 @@ module queue_lists (
     reg       found;
     integer   last;
     integer   offset;
+    integer   n;
 
     always @* begin
         choice = 4'd0;
@@ -183,7 +202,8 @@ module queue_lists (
 
     // Decide the operations. When an append meets a pop on a queue of one entry, the
     // appended flow becomes the whole list and no pointer is written or read.
-    wire pop_taken   = pop_active && pop_nonempty;
+    wire pop_allowed;
+    wire pop_taken   = pop_active && pop_nonempty && pop_allowed;
     wire pop_empties = pop_taken && pop_single;
     wire collision   = same_queue && pop_empties;
     wire write_head  = append_active && (!append_nonempty || collision);
@@ -215,7 +235,7 @@ module queue_lists (
             pop_empty <= 4'd0;
         end else begin
             pop_done  <= {3'd0, pop_active} << pop_stage_port;
-            pop_empty <= {3'd0, pop_active && !pop_nonempty} << pop_stage_port;
+            pop_empty <= {3'd0, pop_active && !pop_taken} << pop_stage_port;
         end
         pop_flow      <= pop_head;
         load_select   <= load_head ? pop_select : 64'd0;
@@ -295,7 +315,52 @@ module queue_lists (
             appended_head[append_stage_queue] <= append_stage_flow;
     end
 
-    // Update the flags of each queue
+    // Rate shaper
+    wire [63:0] shaper_mark;
+
+    queue_shaper shaper (
+        .clk                 (clk),
+        .reset               (reset),
+        .judge_queue         (granted_queue),
+        .judged_allow        (pop_allowed),
+        .served              (pop_taken),
+        .served_port         (pop_stage_port),
+        .served_queue        (pop_stage_queue),
+        .resp_valid          (resp_valid),
+        .resp_count          (resp_count),
+        .resp_queue          (resp_queue),
+        .profile_write       (profile_write),
+        .profile_number      (profile_number),
+        .profile_data        (profile_data),
+        .queue_profile_write (queue_profile_write),
+        .queue_profile_word  (queue_profile_word),
+        .queue_profile_data  (queue_profile_data),
+        .slot_limit          (slot_limit),
+        .held_add            (held_add),
+        .held_sub            (held_sub),
+        .enq_queue           (enq_queue),
+        .enq_shaped          (enq_shaped),
+        .orphan              (orphan),
+        .link_orphan         (link_orphan),
+        .mark                (shaper_mark),
+        .held_events         (held_events),
+        .above_limit         (above_limit)
+    );
+
+    // Update the flags of each queue. The eligibility bit takes the next
+    // non-empty flag with the shaper's mark, so that it stays a register.
+    reg [63:0] nonempty_next;
+
+    always @* begin
+        for (n = 0; n < 64; n = n + 1)
+            nonempty_next[n] = !reset && (append_select[n] || (nonempty[n] && !(pop_select[n] && pop_empties)));
+    end
+
+    always @(posedge clk) begin
+        nonempty       <= nonempty_next;
+        queue_eligible <= nonempty_next & shaper_mark;
+    end
+
     generate
         for (i = 0; i < 64; i = i + 1) begin : queue
             always @(posedge clk) begin
@@ -304,23 +369,17 @@ module queue_lists (
                 else if (append_select[i] && write_head)
                     head_loaded[i] <= 1'b0;
 
-                if (reset) begin
-                    nonempty[i] <= 1'b0;
+                if (reset)
                     single[i]   <= 1'b0;
-                end else if (append_select[i]) begin
-                    nonempty[i] <= 1'b1;
+                else if (append_select[i])
                     single[i]   <= write_head;
-                end else if (pop_select[i] && pop_empties) begin
-                    nonempty[i] <= 1'b0;
+                else if (pop_select[i] && pop_empties)
                     single[i]   <= 1'b0;
-                end else if (update_select[i]) begin
+                else if (update_select[i])
                     single[i]   <= update_single;
-                end
             end
         end
     endgenerate
-
-    assign queue_eligible = nonempty & shaper_allow;
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin

@@ -72,6 +72,16 @@ module sched_core (
     wire [63:0]  inflight_limit;
     wire [13:0]  spill_threshold;
     wire [13:0]  refill_threshold;
+    wire         profile_write;
+    wire [2:0]   profile_number;
+    wire [24:0]  profile_data;
+    wire         queue_profile_write;
+    wire [2:0]   queue_profile_word;
+    wire [23:0]  queue_profile_data;
+    wire [13:0]  slot_limit;
+    wire [13:0]  shaped_events;
+    wire         above_limit;
+    wire [63:0]  orphan_served;
 
     // Copy the core reset beside each unit. Every copy loads the input of
     // the core reset register in the I/O ring, so it equals that register in
@@ -283,7 +293,7 @@ module sched_core (
         .free_slots       (free_slots),
         .spill_threshold  (spill_threshold),
         .refill_threshold (refill_threshold),
-        .orphan           (orphan),
+        .orphan           (orphan_served),
         .mask_write_hold  (mask_write_hold),
         .command_valid    (sram_command_valid),
         .command_ready    (sram_command_ready),
@@ -351,6 +361,12 @@ module sched_core (
     wire [12:0]  pop_flow;
     wire [3:0]   pop_empty;
     wire [63:0]  queue_eligible;
+    wire         enq_shaped;
+    wire [3:0]   resp_valid;
+    wire [3:0]   resp_count;
+    wire [5:0]   resp_queue;
+    wire         held_add;
+    wire [3:0]   held_sub;
 
     queue_lists lists (
         .clk            (clk),
@@ -364,9 +380,26 @@ module sched_core (
         .pop_queue      (pop_queue),
         .pop_done       (pop_done),
         .pop_flow       (pop_flow),
-        .pop_empty      (pop_empty),
-        .shaper_allow   ({64{1'b1}}),
-        .queue_eligible (queue_eligible)
+        .pop_empty           (pop_empty),
+        .queue_eligible      (queue_eligible),
+        .resp_valid          (resp_valid),
+        .resp_count          (resp_count),
+        .resp_queue          (resp_queue),
+        .profile_write       (profile_write),
+        .profile_number      (profile_number),
+        .profile_data        (profile_data),
+        .queue_profile_write (queue_profile_write),
+        .queue_profile_word  (queue_profile_word),
+        .queue_profile_data  (queue_profile_data),
+        .slot_limit          (slot_limit),
+        .held_add            (held_add),
+        .held_sub            (held_sub),
+        .enq_queue           (enq_queue),
+        .enq_shaped          (enq_shaped),
+        .orphan              (orphan_served),
+        .link_orphan         (orphan),
+        .held_events         (shaped_events),
+        .above_limit         (above_limit)
     );
 
     // Flow engine
@@ -376,9 +409,7 @@ module sched_core (
     wire [51:0]  asm_flow;
     wire [15:0]  asm_core;
     wire [51:0]  asm_head;
-    wire [3:0]   resp_valid;
     wire [12:0]  resp_head;
-    wire [3:0]   resp_count;
     wire         resp_more;
     wire         cpl_valid;
     wire         cpl_ready;
@@ -397,6 +428,7 @@ module sched_core (
         .enq_flow             (enq_flow),
         .enq_queue            (enq_queue),
         .enq_slot             (enq_slot),
+        .enq_shaped           (enq_shaped),
         .asm_valid            (asm_valid),
         .asm_ready            (asm_ready),
         .asm_op               (asm_op),
@@ -407,6 +439,7 @@ module sched_core (
         .resp_head            (resp_head),
         .resp_count           (resp_count),
         .resp_more            (resp_more),
+        .resp_queue           (resp_queue),
         .cpl_valid            (cpl_valid),
         .cpl_ready            (cpl_ready),
         .cpl_op               (cpl_op),
@@ -422,6 +455,8 @@ module sched_core (
         .append_queue         (append_queue),
         .append_space         (append_space),
         .busy                 (flow_busy),
+        .held_add             (held_add),
+        .held_sub             (held_sub),
         .count_queue_mismatch (count_queue_mismatch),
         .count_dispatch       (),
         .count_complete       (),
@@ -459,7 +494,7 @@ module sched_core (
         .return_start     (return_start),
         .return_done      (return_done),
         .queue_mask       (queue_mask),
-        .orphan           (orphan)
+        .orphan           (orphan_served)
     );
 
     // Completion register slices. They cut the loop from the completion
@@ -652,9 +687,18 @@ module sched_core (
         .inflight_limit          (inflight_limit),
         .spill_threshold         (spill_threshold),
         .refill_threshold        (refill_threshold),
+        .profile_write           (profile_write),
+        .profile_number          (profile_number),
+        .profile_data            (profile_data),
+        .queue_profile_write     (queue_profile_write),
+        .queue_profile_word      (queue_profile_word),
+        .queue_profile_data      (queue_profile_data),
+        .slot_limit              (slot_limit),
+        .shaped_events           (shaped_events),
+        .above_limit             (above_limit),
         .interrupt_request       (interrupt),
         .free_slots              (free_slots),
-        .orphan                  (orphan),
+        .orphan                  (orphan_served),
         .link_down               (link_down),
         .held_events             (held_events),
         .mask_write_hold         (mask_write_hold),

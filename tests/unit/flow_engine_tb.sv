@@ -61,7 +61,7 @@ module flow_engine_tb;
   flow_engine dut (
     .clk(clk), .reset(reset),
     .enq_valid(enq_valid), .enq_ready(enq_ready), .enq_flow(enq_flow),
-    .enq_queue(enq_queue), .enq_slot(enq_slot),
+    .enq_queue(enq_queue), .enq_slot(enq_slot), .enq_shaped(1'b0),
     .asm_valid(asm_valid), .asm_ready(asm_ready), .asm_op(asm_op),
     .asm_flow(asm_flow), .asm_core(asm_core), .asm_head(asm_head),
     .resp_valid(resp_valid), .resp_head(resp_head), .resp_count(resp_count),

@@ -25,7 +25,7 @@ tests=(
     "link_memory|link_memory_tb|link_memory_tb.sv|rtl/core/link_memory.v"
     "event_store|event_store_tb|event_store_tb.sv|rtl/core/event_store.v rtl/core/secded_encode.v rtl/core/secded_decode.v"
     "store_reader|store_reader_tb|store_reader_tb.sv|rtl/core/store_reader.v rtl/core/event_store.v rtl/core/secded_encode.v rtl/core/secded_decode.v"
-    "queue_lists|queue_lists_tb|queue_lists_tb.sv|rtl/core/queue_lists.v"
+    "queue_lists|queue_lists_tb|queue_lists_tb.sv|rtl/core/queue_lists.v rtl/core/queue_shaper.v"
     "burst_assembler|burst_assembler_tb|burst_assembler_tb.sv|rtl/core/burst_assembler.v"
     "burst_assembler_reset|burst_assembler_tb|burst_assembler_tb.sv|rtl/core/burst_assembler.v|+case=reset"
     "enqueue_unit|enqueue_unit_tb|enqueue_unit_tb.sv|rtl/core/enqueue_unit.v"

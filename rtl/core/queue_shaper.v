@@ -113,7 +113,6 @@ module queue_shaper (
             visit_index <= next_word[3 * next_queue[2:0] +: 3];
 
     // Read its profile in the cycle before its visit
-    reg [4:0] visit_yield;
     reg [4:0] visit_cap;
     reg [4:0] visit_depth;
 
@@ -121,11 +120,14 @@ module queue_shaper (
     wire [4:0] next_yield   = {1'b0, next_profile[3:0]} + {4'd0, carry_memory[{bank, visit_index}]};
     wire [4:0] next_depth   = next_profile[8:4];
 
+    wire       next_deep = next_depth > next_yield;
+    wire [4:0] next_cap  = next_deep ? next_depth : next_yield + 5'd1;
+    wire [4:0] next_room = next_deep ? next_depth - next_yield : 5'd1;
+
     always @(posedge clk) begin
         if (!visit_cycle) begin
-            visit_yield <= next_yield;
             visit_depth <= next_depth;
-            visit_cap   <= next_depth > next_yield ? next_depth : next_yield + 5'd1;
+            visit_cap   <= next_cap;
         end
     end
 
@@ -135,14 +137,59 @@ module queue_shaper (
     reg [2:0] debit_read;
     reg [3:0] debit_due;
 
-    wire       debit_ready = debit_write != debit_read;
     wire       debit_push  = |(resp_valid & debit_due);
-    wire       debit_apply = !visit_cycle && debit_ready && !clearing;
     wire [9:0] debit_head  = debit_memory[debit_read[1:0]];
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (debit_push)
             debit_memory[debit_write[1:0]] <= {resp_queue, resp_count};
+
+    // Choose the next cycle's update a cycle ahead and read its state then.
+    // The update of this cycle lands at its end, so a next update of the
+    // same queue takes this one's result instead of the memory's.
+    wire [6:0] round_next    = reset ? 7'd0 : round_cycle + 7'd1;
+    wire       clearing_next = reset || (clearing && round_cycle != 7'd127);
+    wire       waiting_next  = debit_write != debit_read || debit_push;
+    wire [9:0] head_next     = debit_write != debit_read ? debit_head : {resp_queue, resp_count};
+    wire       visit_next    = !round_next[0];
+    wire       debit_next    = round_next[0] && waiting_next && !clearing_next;
+    wire [5:0] queue_next    = visit_next ? round_next[6:1] : head_next[9:4];
+
+    (* no_rw_check *)
+    reg [9:0] state_memory [0:63];
+
+    initial begin : clear_state
+        integer k;
+
+        for (k = 0; k < 64; k = k + 1)
+            state_memory[k] = 10'd0;
+    end
+
+    reg        op_write;
+    reg        op_visit;
+    reg [5:0]  op_queue;
+    reg [5:0]  op_addend;
+    reg [4:0]  op_room;
+    reg [9:0]  op_read;
+    reg        op_bypass;
+    reg [9:0]  last_state;
+
+    wire [9:0] new_state;
+
+    always @(posedge clk) begin
+        op_write   <= visit_next || debit_next;
+        op_visit   <= visit_next;
+        op_queue   <= queue_next;
+        op_addend  <= visit_next ? {1'b0, next_yield} : -{2'b00, head_next[3:0]};
+        op_room    <= next_room;
+        op_read    <= state_memory[queue_next];
+        op_bypass  <= op_write && queue_next == op_queue;
+        last_state <= new_state;
+    end
+
+    wire debit_apply = op_write && !op_visit;
+
+    always @(posedge clk) begin
         if (reset) begin
             debit_write <= 3'd0;
             debit_read  <= 3'd0;
@@ -154,28 +201,18 @@ module queue_shaper (
         end
     end
 
-    // Update one queue's state in each cycle, in place
-    (* no_rw_check *)
-    reg [8:0] state_memory [0:63];
+    // Update the state. Bit 9 flips with every debit, against the pop
+    // toggles below.
+    wire [9:0] op_state     = op_bypass ? last_state : op_read;
+    wire       debit_toggle = op_state[9];
+    wire [2:0] applied      = op_state[8:6];
+    wire [5:0] count        = op_state[5:0];
 
-    initial begin : clear_state
-        integer k;
-
-        for (k = 0; k < 64; k = k + 1)
-            state_memory[k] = 9'd0;
-    end
-
-    wire [5:0] op_queue = visit_cycle ? visit_queue : debit_head[9:4];
-    wire       op_write = visit_cycle || debit_apply;
-    wire [8:0] op_state = state_memory[op_queue];
-    wire [2:0] applied  = op_state[8:6];
-    wire [5:0] count    = op_state[5:0];
-
+    // A refill passes the cap when the count is above the cap less the yield
     wire        join_profile = visit_index != applied;
-    wire [6:0]  addend       = visit_cycle ? {2'b00, visit_yield} : -{3'b000, debit_head[3:0]};
-    wire [6:0]  sum          = {count[5], count} + addend;
-    wire        over_cap     = !sum[6] && sum[5:0] > {1'b0, visit_cap};
-    wire [5:0]  refilled     = over_cap ? {1'b0, visit_cap} : sum[5:0];
+    wire [5:0]  sum          = count + op_addend;
+    wire        over_cap     = !count[5] && count[4:0] > op_room;
+    wire [5:0]  refilled     = over_cap ? {1'b0, visit_cap} : sum;
 
     reg  [5:0] new_count;
     reg  [2:0] new_applied;
@@ -184,8 +221,8 @@ module queue_shaper (
         if (clearing) begin
             new_count   = 6'd0;
             new_applied = 3'd0;
-        end else if (!visit_cycle) begin
-            new_count   = sum[5:0];
+        end else if (!op_visit) begin
+            new_count   = sum;
             new_applied = applied;
         end else if (join_profile) begin
             new_count   = {1'b0, visit_depth};
@@ -196,64 +233,78 @@ module queue_shaper (
         end
     end
 
+    wire new_toggle = !clearing && (debit_toggle ^ debit_apply);
     wire new_shaped = new_applied != 3'd0;
     wire new_token  = !new_count[5] && new_count != 6'd0;
     wire new_mark   = !new_shaped || new_token;
     wire new_held   = above_limit && new_shaped && !new_token;
 
+    assign new_state = {new_toggle, new_applied, new_count};
+
     always @(posedge clk)
         if (op_write)
-            state_memory[op_queue] <= {new_applied, new_count};
+            state_memory[op_queue] <= new_state;
 
-    // Keep copies of the shaped and token bits for the pop judgement and the
-    // enqueue, and of the marks for the eligibility vector, eight queues a
-    // word
-    reg [1:0] judge_memory   [0:63];
+    // Keep copies of the shaped and token bits and the debit toggle for the
+    // pop judgement, and of the shaped bit for the enqueue
+    reg [2:0] judge_memory   [0:63];
     reg       enqueue_memory [0:63];
 
     initial begin : clear_copies
         integer k;
 
         for (k = 0; k < 64; k = k + 1) begin
-            judge_memory[k]   = 2'd0;
+            judge_memory[k]   = 3'd0;
             enqueue_memory[k] = 1'b0;
         end
     end
 
     always @(posedge clk)
         if (op_write) begin
-            judge_memory[op_queue]   <= {new_shaped, new_token};
+            judge_memory[op_queue]   <= {new_toggle, new_shaped, new_token};
             enqueue_memory[op_queue] <= new_shaped;
         end
 
     assign enq_shaped = enqueue_memory[enq_queue];
 
-    // Each word holds the mark in bit 2j+1 and the held bit in bit 2j of
-    // queue 8w+j, and is written one queue at a time
-    reg [15:0] lane_memory [0:7];
-    reg        refresh;
-    reg [2:0]  refresh_word;
+    // Keep each queue's mark and held bit in the lane of its low three
+    // bits, so that a refresh reads the eight queues of a word at once
+    reg         refresh;
+    reg  [2:0]  refresh_word;
+    wire [15:0] refresh_lanes;
 
-    initial begin : clear_lanes
-        integer k;
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : lanes
+            reg [1:0] bits [0:7];
 
-        for (k = 0; k < 8; k = k + 1)
-            lane_memory[k] = 16'hAAAA;
-    end
+            initial begin : clear_lane
+                integer k;
 
-    always @(posedge clk)
-        if (op_write)
-            lane_memory[op_queue[5:3]][2 * op_queue[2:0] +: 2] <= {new_mark, new_held};
+                for (k = 0; k < 8; k = k + 1)
+                    bits[k] = 2'b10;
+            end
+
+            always @(posedge clk)
+                if (op_write && op_queue[2:0] == lane)
+                    bits[op_queue[5:3]] <= {new_mark, new_held};
+
+            assign refresh_lanes[2 * lane +: 2] = bits[refresh_word];
+        end
+    endgenerate
 
     // Refresh the marks and held bits of the word written a cycle before
     reg [63:0] held;
+
+    initial begin
+        mark = {64{1'b1}};
+        held = 64'd0;
+    end
 
     always @(posedge clk) begin
         refresh      <= op_write && !reset;
         refresh_word <= op_queue[5:3];
     end
-
-    wire [15:0] refresh_lanes = lane_memory[refresh_word];
 
     always @(posedge clk) begin : refresh_bits
         integer word, bit_index;
@@ -264,36 +315,26 @@ module queue_shaper (
                     mark[8 * word + bit_index] <= refresh_lanes[2 * bit_index + 1];
                     held[8 * word + bit_index] <= refresh_lanes[2 * bit_index];
                 end
-
-        if (reset) begin
-            mark <= {64{1'b1}};
-            held <= 64'd0;
-        end
     end
 
     assign link_orphan = orphan | held;
 
     // Judge a pop on the state at the start of the cycle after its grant.
-    // Pending debits are kept as two toggles a queue, one flipped by served
-    // pops and one by debits, so that each memory has one writer.
-    reg pop_toggle   [0:63];
-    reg debit_toggle [0:63];
-    reg debit_copy   [0:63];
+    // A pending debit shows as a pop toggle that differs from the queue's
+    // debit toggle, so that each memory has one writer.
+    reg pop_toggle [0:63];
     reg judged_shaped;
     reg judged_toggle;
 
     initial begin : clear_toggles
         integer k;
 
-        for (k = 0; k < 64; k = k + 1) begin
-            pop_toggle[k]   = 1'b0;
-            debit_toggle[k] = 1'b0;
-            debit_copy[k]   = 1'b0;
-        end
+        for (k = 0; k < 64; k = k + 1)
+            pop_toggle[k] = 1'b0;
     end
 
-    wire [1:0] judge_state   = judge_memory[judge_queue];
-    wire       judge_pending = pop_toggle[judge_queue] ^ debit_copy[judge_queue];
+    wire [2:0] judge_state   = judge_memory[judge_queue];
+    wire       judge_pending = pop_toggle[judge_queue] ^ judge_state[2];
 
     always @(posedge clk) begin
         judged_allow  <= !judge_state[1] || (judge_state[0] && !judge_pending);
@@ -301,21 +342,14 @@ module queue_shaper (
         judged_toggle <= pop_toggle[judge_queue];
     end
 
-    wire       mark_pending  = served && judged_shaped;
-    wire       toggle_write  = mark_pending || clearing;
-    wire [5:0] toggle_queue  = clearing ? visit_queue : served_queue;
-    wire       toggle_value  = !clearing && !judged_toggle;
-    wire       debit_flip    = debit_apply || (clearing && visit_cycle);
-    wire       debit_value   = !clearing && !debit_toggle[op_queue];
+    wire       mark_pending = served && judged_shaped;
+    wire       toggle_write = mark_pending || clearing;
+    wire [5:0] toggle_queue = clearing ? op_queue : served_queue;
+    wire       toggle_value = !clearing && !judged_toggle;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (toggle_write)
             pop_toggle[toggle_queue] <= toggle_value;
-        if (debit_flip) begin
-            debit_toggle[op_queue] <= debit_value;
-            debit_copy[op_queue]   <= debit_value;
-        end
-    end
 
     // Mark each port whose served pop is to be debited at its response
     always @(posedge clk) begin
@@ -327,12 +361,14 @@ module queue_shaper (
     end
 
     // Count the events held by shaped queues
+    wire [4:0] held_change = {4'd0, held_add} - {1'b0, held_sub};
+
     always @(posedge clk) begin
         if (reset) begin
             held_events <= 14'd0;
             above_limit <= 1'b0;
         end else begin
-            held_events <= held_events + {13'd0, held_add} - {10'd0, held_sub};
+            held_events <= held_events + {{9{held_change[4]}}, held_change};
             above_limit <= held_events > slot_limit;
         end
     end
@@ -344,7 +380,7 @@ module queue_shaper (
                 $display("ERROR: queue_shaper: debit FIFO overflow");
                 $stop;
             end
-            if (op_write && !clearing && !visit_cycle && $signed(new_count) < -6'sd8) begin
+            if (debit_apply && !clearing && $signed(new_count) < -6'sd8) begin
                 $display("ERROR: queue_shaper: count of queue %0d below -8", op_queue);
                 $stop;
             end

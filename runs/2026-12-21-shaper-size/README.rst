@@ -1,5 +1,5 @@
 Size of the rate shaper in the enqueue and queue-list unit, 2026-12-21
-=====================================================================
+======================================================================
 
 The enqueue and queue-list unit (enqueue_unit and queue_lists) was placed
 and routed alone with ``flow/ooc.sh`` (yosys synth_ecp5 -nowidelut,

@@ -1239,11 +1239,13 @@ Resets of the shaper
 
 The profile registers, the queue indices and SLOT_LIMIT are configuration,
 cleared by the core power-on reset only, like the rest of the core
-registers. A core reset clears the shaper's state: the round counter, the
-debit FIFO, the pending marks, HELD and the held bits. The first round after
-a core reset is a clearing round, in which every visit writes a count of 0
-and an applied index of 0 and sets M_q to 1 and H_q to 0 instead of the
-rules above. Shaped queues join their profiles at their visits in the
+registers. A core reset clears the round counter, the debit FIFO and HELD.
+The first round after a core reset is a clearing round, in which every
+visit writes a count of 0 and an applied index of 0, ends any pending
+debit, and sets M_q to 1 and H_q to 0 instead of the rules above, so the
+marks and held bits of before the reset can stand until the clearing visit
+of their queue. No link is in a session then, because a core reset ends
+every session. Shaped queues join their profiles at their visits in the
 second round, and the flow table is cleared for 4,097 cycles after the
 reset, so no pop is judged before every queue has been visited twice. A
 management reset leaves the shaper alone. After the core power-on reset the

@@ -111,11 +111,19 @@ these rules, in addition to the formats.
        not more often than every 0.4 us.
    * - reject
      - On a reject that carries the present reject toggle and names an
-       event frame not yet accepted, set that event aside with every later
-       unaccepted event of its flow, flip the toggle, resend the rest from
-       the rejected sequence number, and resend the set-aside events later
-       in their order. Ignore any other reject. Send the present toggle in
-       every event and completion frame, resends included.
+       event frame not yet accepted, set aside every unaccepted event of
+       the rejected event's queue, new ones included, together with every
+       later unaccepted event of their flows, flip the toggle, and resend
+       the rest from the rejected sequence number. Ignore any other reject.
+       Send the present toggle in every event and completion frame,
+       resends included.
+   * - probe
+     - Resend only the oldest set-aside event of a queue, at most once per
+       resend interval for each queue. The interval is 10 us or more, and
+       8 us times the number of queues of the link that can be held at
+       once when that is longer. When the probe is accepted, resend the
+       queue's other set-aside events and those of their flows in their
+       order.
    * - completion
      - Complete each burst once, with the tag of its header, after the
        core has finished every event of it.
@@ -123,13 +131,15 @@ these rules, in addition to the formats.
      - Take each event frame to the core it names. A burst header precedes
        the events of its burst, and frames of different cores interleave.
 
-The rate shaper holds a shaped queue when the events held by shaped queues
-exceed the slot limit and the queue has no token, and the link rejects its
-new events as it does for an orphaned queue, under the same rule. Each
-resend of a held queue's event costs the link up to 800 ns of inbound time
-(specification, section Rate shaper), so a host that waits 10 us or more
-before resending a rejected event keeps its link's other queues at their
-rate.
+The rate shaper holds a shaped queue that has no token while the events
+held by shaped queues exceed the slot limit or the spill holds events, and
+the link rejects its new events as it does for an orphaned queue. The host
+cannot tell the two apart and need not. Each probe of a held queue costs
+the link up to 800 ns of inbound time (specification, section Rate
+shaper), so one held queue probed every 10 us takes 8 % of the inbound
+link and h held queues h x 8 %, against the 10 % that the design point
+leaves free. These rules hold back more than the reject rule of the link
+protocol requires and change nothing on the device side.
 
 The device acknowledges within 0.5 us, retries after 4 us without progress,
 and declares the link down after 100 us without a clock or alignment. After
@@ -224,14 +234,20 @@ Where requests meet
      - Each pop is judged on the shaper's state at the start of the cycle
        after its grant, and pops of one queue are at least three cycles
        apart. The first pop judged with a positive count and no pending
-       debit is served, and every later pop is refused until its debit has
-       landed, whatever the count. With one token and four assemblers, one
-       burst is served.
+       debit is served. Its queue's eligibility bit falls in the next
+       cycle and stays down until its debit has landed, and a pop of a
+       choice made before the fall is refused, whatever the count. With one
+       token and four assemblers, one burst is served.
    * - a pop and a debit of one shaped queue
      - A debit applied at the end of the cycle in which a pop is judged, or
-       later, does not count for that pop. A pending debit refuses the pop;
-       the debit applied before the pop's judgement leaves the count that
-       decides it.
+       later, does not count for that pop, and a pending debit refuses the
+       pop. A debit applied before the pop's judgement leaves the count that
+       decides it. The eligibility bit shows the debit three cycles after
+       the cycle in which it is applied.
+   * - a debit or a visit and the held bit of one queue
+     - A visit sets the held bit from the count before its refill and
+       clears it otherwise. A debit in the next cycle can set it again and
+       never clears it, so a debit cannot release a held queue.
    * - a debit and the sweep on one queue
      - They take alternate cycles, and each reads and writes the queue's
        state in one cycle, so each sees the other's result in whichever
@@ -240,7 +256,8 @@ Where requests meet
      - A queue's visit uses its profile index as written three cycles before
        and its profile as written two cycles before. A later write takes
        effect at the next visit, one round later. See the register map.
-   * - the slot limit crossed while a reject is in flight
+   * - the slot limit crossed, or the spill started, while a reject is in
+       flight
      - A link judges each event frame on its own copy of the orphan vector
        with the held bits, which follows the shaper after the crossing. An
        event accepted before the copy shows its queue held is enqueued and

@@ -128,7 +128,7 @@ Registers
      - RW
      - 4,096
      - Bits [13:0]. Shaped queues without a token are held while HELD is
-       above this count.
+       above this count or the spill is not empty.
    * - 0x039 to 0x03F
      - SHAPER_PROFILE p at 0x038 + p, p from 1 to 7
      - RW
@@ -191,8 +191,9 @@ Registers
      - SHAPER_STATUS
      - RO
      - 0x00000000
-     - Bits [13:0] HELD, the events held by shaped queues, and bit 16 set
-       while HELD is above SLOT_LIMIT.
+     - Bits [13:0] HELD, the events held by shaped queues in the store, bit
+       16 set while HELD is above SLOT_LIMIT, and bit 17 set while the hold
+       condition is true (HELD above SLOT_LIMIT or the spill not empty).
    * - 0x080 to 0x08E
      - counters
      - RO, write clears
@@ -217,8 +218,11 @@ shaper's own copy, in the cycle in which the write takes effect, and the
 shaper applies it at the visits and advances that follow, as the
 specification describes in section Rate shaper. You choose a profile's rate
 field from a rate of r events/s as round(r x 0.0932068), that is r x 128 x
-65,536 / 90 MHz, with I_p in the upper four bits. Set SLOT_LIMIT below 8,192
-less SPILL_THRESHOLD by the backlog that the unshaped queues may build.
+65,536 / 90 MHz, with I_p in the upper four bits. Set SLOT_LIMIT so that
+SLOT_LIMIT + 1,152 + B is at most 8,192 less SPILL_THRESHOLD, where B is the
+backlog that the unshaped queues may build and 1,152 covers the ingress
+buffers and the events that reach the store before the links see a queue
+held (specification, section Slot limit).
 
 The scheduler takes the queue masks only while no parking pass runs
 (SPILL_STATUS bit 2), because a pass needs the orphaned queues to stay as
@@ -521,9 +525,12 @@ the outcome is as follows.
   cycle V - 2. A write that takes effect later is used from the queue's next
   visit, one round later. The advance of profile p uses F_p as written up to
   the end of the cycle before it.
-- The above-limit bit of a cycle compares HELD and SLOT_LIMIT as they were at
-  the end of the cycle before. SHAPER_STATUS shows HELD and that bit as they
-  are in the cycle after the request is taken.
+- The above-limit bit of cycle t compares HELD and SLOT_LIMIT as they were in
+  cycle t - 1. The hold condition of cycle t is that bit as it was in cycle
+  t - 1 or the spill unit's mode not direct in cycle t - 2, so a SLOT_LIMIT
+  write enters the hold condition in the third cycle after it takes effect.
+  SHAPER_STATUS shows HELD and both bits as they are in the cycle after the
+  request is taken.
 - A write that clears a link counter sets the core's copy to zero in the
   cycle in which reg_ready is high. Increments are not added while an
   access is on the bus, so an increment that meets the clear is added after

@@ -981,6 +981,12 @@ events.
    * - count
      - 6
      - per queue, signed, -8 to 31
+   * - held bit H_q
+     - 1
+     - per queue, 1 while the links reject the queue's new events
+   * - pending mark P_q
+     - 1
+     - per queue, 1 from a served pop of the shaped queue until its debit
    * - accumulator A_p
      - 16
      - per profile, the fraction of the rate carried from round to round
@@ -997,20 +1003,24 @@ reset. In a cycle with R even the shaper visits queue R/2, so the sweep
 passes every queue once a round, in queue order. Cycles with R odd are
 debit cycles.
 
-Profile p's accumulator advances once a round, in the cycle with R = p:
-A_p takes (A_p + F_p) mod 65,536, and the carry c_p, 1 when the sum reached
-65,536, belongs to the next round. The yield of profile p in round n is
+Profile p's accumulator advances once a round, in the cycle with R = p,
+with F_p as written up to the end of the cycle before: A_p takes
+(A_p + F_p) mod 65,536, and the carry c_p(n) of the advance in round n is 1
+when the sum reached 65,536. The carries are kept in two banks. The
+advances of round n write one bank and every visit of round n + 1 reads it,
+so all visits of a round use the same carry, and no visit uses a carry made
+in its own round. The yield of profile p at the visits of round n + 1 is
 
-    Y_p(n) = I_p + c_p(n)
+    Y_p(n + 1) = I_p + c_p(n)
 
 whole events. The carries of m successive advances number exactly the
 multiples of 65,536 that the running sum of m fractions passes, so the
 yields of any m successive rounds sum to m x I_p plus between
 floor(m x F_p / 65,536) and ceiling(m x F_p / 65,536). The mean over many
 rounds is R_p events per round, with no error beyond the fixed point of
-the rate field. The accumulators are not cleared by any reset, because their
-value only sets the round in which a profile's fraction carries. They hold
-zero after the FPGA is configured.
+the rate field. The accumulators and the carry banks are not cleared by
+any reset, because their value only sets the round in which a profile's
+fraction carries. They hold zero after the FPGA is configured.
 
 Visits
 ~~~~~~
@@ -1030,11 +1040,13 @@ than a round's refill loses no rate, and a depth of 0 still lets a queue
 run at its rate with bursts up to Y + 1 events. For an unshaped queue the
 profile reads zero, so the count goes to min(count, 1), which has no effect
 because the count is loaded again when the queue joins a profile. A count
-above the cap, left by a lower depth, falls to the cap at the visit.
+above the cap, left by a lower depth, falls to the cap at the visit. The
+visit also computes the held bit, as described under Slot limit.
 
 The visit in cycle V takes x as written up to the end of cycle V - 3, and
-the profile registers and the carry as they were at the end of cycle V - 2,
-because both are read ahead in the two cycles before the visit.
+I_x and D_x as written up to the end of cycle V - 2, because they are read
+ahead in the cycles before the visit. Its carry is the one that the
+profile's advance made in the round before.
 
 Pops
 ~~~~
@@ -1045,9 +1057,9 @@ only if the queue is not empty, judged as in release 1.0, and the shaper
 allows it. The shaper judges on its state at the start of the cycle after
 the pop was granted (the cycle in which the queue lists read the queue's
 flags), so a visit or debit that lands at the end of that cycle or later
-does not count for that pop. A refused pop returns pop_empty, like a pop of an empty queue, and
-changes nothing. The assembler then chooses again and leaves the queue
-alone for five cycles (see Choice).
+does not count for that pop. A refused pop returns pop_empty, like a pop of
+an empty queue, and changes nothing. The assembler then chooses again and
+leaves the queue alone for five cycles (see Choice).
 
 A served pop of a queue whose applied index was not 0 when the pop was
 judged makes a debit of that queue pending. Pops of one queue are at least
@@ -1062,11 +1074,11 @@ The dispatch response of a pending pop carries k = min(pending, 8), the
 events that the flow engine took. In the cycle of the response the debit
 (queue, k) enters the debit FIFO of four entries. In every debit cycle the
 oldest entry present at the start of the cycle is applied: the count takes
-count - k and the debit stops being pending at the end of that cycle. A
-pop needs a count of at least 1 and no pending debit, and k is at most 8, so
-the count never falls below -7. A queue that changes profile between a pop
-and its debit is loaded with D_x at the visit and then debited, so its
-count can reach -8 once.
+count - k and the debit stops being pending, for the pop rule, at the end
+of that cycle. A pop needs a count of at least 1 and no pending debit, and
+k is at most 8, so the count never falls below -7. A queue that changes
+profile between a pop and its debit is loaded with D_x at the visit and
+then debited, so its count can reach -8 once.
 
 At most one dispatch response leaves the flow engine per cycle, and an
 assembler has at most one response in ten cycles (pick, pop, three cycles
@@ -1090,39 +1102,57 @@ Eligibility
 ~~~~~~~~~~~
 
 The queue lists keep one registered eligibility bit a queue, the
-queue_eligible vector that the assemblers choose from. In every cycle it is
-loaded with the queue's non-empty flag for the next cycle, as release 1.0
-computed it, ANDed with the shaper's mark M_q. M_q is 1 when the applied
-index is 0 or the count is positive. Every visit and debit of q computes M_q
-from its result, and M_q takes that value at the end of the following
-cycle, so queue_eligible[q] shows a visit or debit in cycle t from cycle
-t + 3. The assemblers' choice path sees a register, as before, and gains no
-logic level.
+queue_eligible vector that the assemblers choose from. In every cycle bit q
+is loaded with
 
-M_q does not fall while a debit of q is pending, so the queue stays
-eligible from a served pop until its debit lands, and a pop of it in that
-time is refused by the pop rule. This departs from the plan, in which the
-served pop also cleared the eligibility bit until the debit. Clearing it
-needs a second writer of a per-queue bit, the pop beside the visit and the
-debit, which costs about one LUT4 a queue, 64 LUT4 or two fifths of what
-the shaper may add to the unit. A refused pop
-costs its assembler five cycles and cannot move the count, so the count
-floor and the conformance bound below do not depend on the bit. An
-assembler that is refused leaves the queue alone for five cycles and may
-then try it again.
+    queue_eligible[q] <= N_q and M_q and not (P_q or S_q)
 
-For an unshaped queue M_q stays 1, so queue_eligible equals the vector of
-release 1.0 in every cycle. With every profile index at 0 the device
-schedules exactly as release 1.0: no pop is refused or debited, no flow is
-counted and no queue is held.
+in which N_q is the queue's non-empty flag for the next cycle, as release
+1.0 computed it, and S_q is 1 in the cycle in which a pop of q is served
+that makes a debit pending. M_q is 1 when the applied index is 0 or the
+count is positive. Every visit and debit of q computes M_q from its result,
+and M_q takes that value at the end of the following cycle. The pending
+mark P_q rises at the end of the cycle in which such a pop is served and
+falls at the end of the cycle after the one in which its debit is applied.
+So a served pop in cycle t clears queue_eligible[q] from cycle t + 1, as a
+pop that empties the queue does, and a visit or debit in cycle t shows in
+queue_eligible[q] from cycle t + 3. The assemblers' choice path sees a
+register, as before, and gains no logic level.
+
+A shaped queue is therefore not eligible from its served pop until its
+debit has landed. Its count falls only at a debit, which P_q already covers,
+and at a visit that moves it to another profile with a lower depth, so it
+is eligible without a token only in the three cycles after such a visit.
+
+A pop can still be refused. An assembler whose choice saw the bit before it
+fell can pop the queue after another assembler's pop of it was served, and
+a choice can land in the three cycles after a profile change. The pop rule
+refuses such pops, so the count floor and the conformance bound below do
+not depend on the bit. A choice result is dropped in the cycle after its
+queue's bit falls, and a refused assembler leaves the queue alone for five
+cycles, while the bit stays down until the debit has landed, which is
+later. An assembler is therefore refused at most once
+for each pop of the queue that another assembler is served, and at most once
+for each profile change of it.
+
+For an unshaped queue M_q stays 1 and P_q stays 0, so queue_eligible equals
+the vector of release 1.0 in every cycle. With every profile index at 0 the
+device schedules exactly as release 1.0: no pop is refused or debited, no
+flow is counted and no queue is held.
 
 Conformance bound
 ~~~~~~~~~~~~~~~~~
 
-Take a queue whose profile index and profile registers have not changed
-since at least one visit before an interval began, and count the events of
-every pop of it that is judged and served in the interval, k for each. Over any such interval of T seconds that contains m
-visits of the queue (m is at most floor(T / 1,422.2 ns) + 1),
+Take a queue and an interval such that no write to the queue's
+QUEUE_PROFILE field or to its profile's SHAPER_PROFILE register took effect
+during the interval or in the 256 cycles (two rounds) before it began. A
+change of F_p takes effect at the profile's next advance, and the carry of
+that advance is used by the visits of the round after, so visits up to 253
+cycles after the write can still add a carry made with the old fraction.
+The other fields take effect sooner. Count the events of every pop of the
+queue that is judged and served in the interval, k for each. Over any such
+interval of T seconds that contains m visits of the queue (m is at most
+floor(T / 1,422.2 ns) + 1),
 
     events <= C_max + 7 + m x I_p + ceiling(m x F_p / 65,536)
 
@@ -1142,18 +1172,20 @@ interval and s the count started at most at C_max (a visit never leaves it
 above the cap and a debit only lowers it), gained the yields of at most m
 visits, lost the debits of the earlier pops of the interval and possibly
 one debit of a pop before the interval, and lost whatever clamping removed.
+The yields of those visits use carries of m successive advances made with
+the present F_p, because of the two rounds before the interval.
 So 1 <= C_max + (m x I_p + ceiling(m x F_p / 65,536)) - (events - k_s),
 and k_s is at most 8. The bound holds whatever the accumulator's phase.
 
 Slot limit
 ~~~~~~~~~~
 
-One counter, HELD, counts the events held by shaped queues, and one
-register, SLOT_LIMIT, bounds it. The flow table marks a flow as counted when
-an enqueue makes it non-idle while the queue it takes has an applied index
-other than 0, judged in the cycle in which the flow engine accepts that
-enqueue. The mark stays until the flow is idle again. While a flow is
-marked:
+One counter, HELD, counts the events held by shaped queues in the store,
+and one register, SLOT_LIMIT, bounds it. The flow table marks a flow as
+counted when an enqueue makes it non-idle while the queue it takes has an
+applied index other than 0, judged in the cycle in which the flow engine
+accepts that enqueue. The mark stays until the flow is idle again. While a
+flow is marked:
 
 * every event enqueued into it adds one to HELD when the flow engine
   accepts the enqueue, the first event included;
@@ -1168,34 +1200,66 @@ queue it names, and the count falls only when its burst completes. A profile
 change of the queue does not touch events already counted, and their flow
 keeps its mark until it is idle. Events in the spill are counted when they
 are enqueued from the spill, because the flow's queue is known only in the
-flow engine. This departs from the plan, which counted events in the spill
-as well. Set SLOT_LIMIT below the spill threshold's distance from a full
-store (8,192 less SPILL_THRESHOLD) by the backlog that unshaped queues may
-build, so that shaped queues are held before their backlog can spill.
+flow engine. The plan counted them in the spill as well. The hold condition
+below covers them instead.
 
-The shaper compares HELD with SLOT_LIMIT every cycle and registers the
-result: the count is above the limit in cycle t when HELD exceeded
-SLOT_LIMIT at the end of cycle t - 1. Every visit and debit of q computes
-the held bit
+The shaper holds queues while its hold condition is true: HELD is above
+SLOT_LIMIT, or the spill is not empty. The spill counts as not empty while
+the spill unit is not in direct mode (spill_mode not 0), which covers every
+event in the spill FIFO, because the unit returns to direct mode only when
+the SRAM, the refill FIFO and the enqueue pipeline hold no spilled event.
+Events in the parking FIFO do not count. They belong to orphaned queues and
+to the flows behind them, and counting them would hold every shaped queue
+for as long as a queue stays orphaned. Both inputs pass
+through two registers, so the condition in cycle t is true when HELD was
+above SLOT_LIMIT in cycle t - 2 or spill_mode was not 0 in cycle t - 2.
 
-    H_q = above the limit and a not 0 and count <= 0
+Every visit of q computes the held bit from the count that the visit starts
+from, before its refill:
 
-from its result, and H_q takes it at the end of the following cycle. A
-queue leaves the held set only at a later visit or debit, so it stays held
-for at most one round after the count falls back to the limit. The vector
-that the link receivers check is the orphan vector ORed with H. The spill
-unit, the ORPHAN registers and the orphan interrupt see the orphan vector
-alone, so a held queue never parks events or starts a parking pass.
+    H_q = hold and a not 0 and c0 <= 0
+
+with a the applied index after the visit, and c0 the count read or, at a
+visit that changes the profile, D_x. A debit of q can set the held bit and
+never clears it:
+
+    H_q = H_q or (hold and a not 0 and count after the debit <= 0)
+
+H_q takes the value at the end of the cycle after the visit or debit. A
+queue therefore leaves the held set only at a visit, and a queue that starts
+a visit without a token stays held for the whole round after it, even though
+the refill lets it pop again. A backlogged shaped queue spends its tokens
+within the round, starts its next visit without one and stays held round
+after round for as long as the hold condition lasts. It is released at the
+first visit at which the hold condition is false or it starts with a token.
+Its held bit falls at most 131 cycles after the first cycle in which HELD is
+at most SLOT_LIMIT and spill_mode is 0. While the hold condition is true every shaped queue
+whose count is not positive at a visit or after a debit is held, whatever
+its own backlog (see Limits of the shaper).
+
+The vector that the link receivers check is the orphan vector ORed with H.
+The spill unit, the ORPHAN registers and the orphan interrupt see the orphan
+vector alone, so a held queue never parks events or starts a parking pass.
 
 A link rejects every new event of a held queue, as for an orphaned queue
 (see Reject), and the host keeps it, so nothing is lost and order within
 each flow holds. Events that the link accepted before its copy of the vector
 changed are enqueued and counted. HELD can therefore exceed SLOT_LIMIT by
-the events of held queues that were in the ingress buffers, the register
-slices and the enqueue unit when the queues were held, plus those that
-arrive in the round and the crossing before the link sees the change. At
-the design point the ingress buffers are close to empty, and a link
-delivers at most 10 M events/s, 15 events a link in 1.5 us.
+the events of held queues in the four ingress buffers of 256 events, in the
+register slices of two events a link and in the enqueue pipeline, and by
+those that arrive before the links see the held bits: a queue is held at
+its next visit or debit, up to one round, and the crossing of the vector
+adds less than 0.2 us, so four links that deliver at most 12.5 M event
+frames/s each (1.8 Gb/s over 144 bits) add at most 80 in 1.6 us. Set
+SLOT_LIMIT so that
+
+    SLOT_LIMIT + 1,024 + 128 + B <= 8,192 - SPILL_THRESHOLD
+
+with B the backlog that unshaped queues may build in the store, 1,024 for
+the ingress buffers and 128 for the register slices, the enqueue pipeline
+and those 80. The shaped queues are then held before their backlog can make
+the store spill. With the reset values (SPILL_THRESHOLD 256, SLOT_LIMIT
+4,096) B may reach 2,688.
 
 Cost of a held queue on its link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1204,15 +1268,28 @@ Each rejected event costs its link one reject frame outbound and, inbound,
 the rejected frame and every frame that the host sent behind it before it
 took the reject, all of which are discarded and sent again. That is at most
 the frames of one inbound round trip, 756 ns (see Retry window and credit
-loop), 10 event frames or 800 ns of the inbound link. The host sets the
-event aside with the later events of its flow and resends the other
-frames, so the other flows and queues of the link lose only that time. The
-set-aside events are rejected again on every resend while the queue is
-held. If the host resends a held queue's set-aside event every t, the queue
-costs its link at most 800 ns / t of inbound time. The link carries 1.62 of
-1.8 Gb/s at the design point, so a resend interval of 10 us or more (8 % of
-the link at most) leaves the other queues their rate. A host that resends
-sooner cuts its own link's rate, and no other link's.
+loop), 10 event frames or 800 ns of the inbound link.
+
+The host rule for rejects (interface document, section Host links) makes
+that a cost per queue and not per flow. After a reject of an event of queue
+q, the host sets aside every unaccepted event of q, new ones included,
+together with every later event of the flows concerned, and probes the
+queue by resending only the oldest set-aside event of q, at most once per
+resend interval t of 10 us or more. When a probe is accepted it resends the
+rest in their order. The host cannot tell a held queue from an orphaned
+one, and the rule serves both. The reject rules of the device do not change,
+because the host only holds back more than they require, so the link model
+is unchanged.
+
+A held queue then costs its link at most 800 ns / t of inbound time, 8 % at
+t = 10 us, however many of its flows wait, and h held queues on one link
+cost h x 800 ns / t, h x 8 % at 10 us. At the design point a link carries
+1.53 Gb/s of events and completions (the requirements give about 1.52) and
+up to 1.62 Gb/s with the acknowledges, which leaves 0.18 Gb/s, 10 % of the
+1.8 Gb/s. One held queue a link at t = 10 us therefore leaves the other
+queues their rate, and a host with h held queues on its link keeps them
+at their rate with t of at least h x 8 us. A host that probes sooner cuts
+its own link's rate, and no other link's.
 
 Changes and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1220,38 +1297,42 @@ Changes and register writes
 * Enabling and disabling: a queue joins a profile at its first visit after
   its index is written, and its count is loaded with the profile's depth
   then. A queue whose index is 0 is neither refilled nor debited, except
-  for the debits of pops served while it was shaped, which still land.
+  for the debits of pops served while it was shaped, which still land. Its
+  counted flows keep adding to HELD until they are idle.
 * Rate: the integer part takes effect at the next visit of each queue of
-  the profile, and the fraction at the profile's next advance. A rate of 0
-  pauses the profile: its queues keep their counts, and pop until the count
-  is spent, and stop until the rate is raised. The slot limit makes a paused
-  queue safe for the others.
+  the profile, and the fraction at the profile's next advance, whose carry
+  the visits of the round after use. A rate of 0 pauses the profile: its
+  queues keep their counts, and pop until the count is spent, and stop
+  until the rate is raised. The slot limit makes a paused queue safe for
+  the others.
 * Depth: takes effect at each queue's next visit, which clamps a count
   above the new cap.
 * Profile index: takes effect at the queue's next visit, as described
   above. Moving a queue between two shaping profiles loads the count with
   the new depth.
-* Slot limit: takes effect in the second cycle after the write takes
-  effect, and the held bits follow at each queue's next visit or debit.
+* Slot limit: enters the hold condition in the third cycle after the write
+  takes effect, and the held bits follow at each queue's next visit or
+  debit.
 
 Resets of the shaper
 ~~~~~~~~~~~~~~~~~~~~
 
 The profile registers, the queue indices and SLOT_LIMIT are configuration,
 cleared by the core power-on reset only, like the rest of the core
-registers. A core reset clears the round counter, the debit FIFO and HELD.
-The first round after a core reset is a clearing round, in which every
-visit writes a count of 0 and an applied index of 0, ends any pending
-debit, and sets M_q to 1 and H_q to 0 instead of the rules above, so the
-marks and held bits of before the reset can stand until the clearing visit
-of their queue. No link is in a session then, because a core reset ends
-every session. Shaped queues join their profiles at their visits in the
-second round, and the flow table is cleared for 4,097 cycles after the
-reset, so no pop is judged before every queue has been visited twice. A
-management reset leaves the shaper alone. After the core power-on reset the
-register file writes zeros into the shaper's copies of the profile
-registers and queue indices, one word a cycle for eight cycles, and takes no
-register request before it has done so.
+registers. A core reset clears the round counter, the debit FIFO, HELD, the
+hold condition and every pending mark P_q. The first round after a core
+reset is a clearing round, in which every visit writes a count of 0, an
+applied index of 0 and a held bit of 0, ends any pending debit, and sets
+M_q to 1 and H_q to 0 instead of the rules above, so the marks and held
+bits of before the reset can stand until the clearing visit of their queue.
+No link is in a session then, because a core reset ends every session.
+Shaped queues join their profiles at their visits in the second round, and
+the flow table is cleared for 4,097 cycles after the reset, so no pop is
+judged before every queue has been visited twice. A management reset
+leaves the shaper alone. After the core power-on reset the register file
+writes zeros into the shaper's copies of the profile registers and queue
+indices, one word a cycle for eight cycles, and takes no register request
+before it has done so.
 
 Returned events
 ~~~~~~~~~~~~~~~
@@ -1267,8 +1348,9 @@ The round of 128 cycles comes from one visit every second cycle, so the
 debits take the other half of the cycles. One unit of F is 90 MHz / (128 x
 65,536) = 10.729 events/s, and I_p = 1 is 703,125 events/s. The rate field
 reaches 11.25 M events/s, above the 10 M events/s a queue at the top of the
-range. You set a rate of r events/s as round(r x 0.0932068) in the 20-bit
-field [I_p, F_p], and the setting is off by at most half a unit.
+range. You set a rate of r events/s as round(r x 128 x 65,536 / 90 MHz),
+that is round(r x 0.09320676), in the 20-bit field [I_p, F_p], and the
+setting is off by at most half a unit.
 
 .. list-table::
    :header-rows: 1
@@ -1287,11 +1369,11 @@ field [I_p, F_p], and the setting is off by at most half a unit.
      - -0.007 %
    * - 1 M
      - 93,207
-     - 1,000,004.9
-     - +0.0005 %
+     - 1,000,002.6
+     - +0.00026 %
    * - 10 M
      - 932,068
-     - 10,000,004.7
+     - 10,000,004.8
      - +0.00005 %
 
 The worst case in the range is at 1,000 events/s, half a unit of 10.729,
@@ -1309,8 +1391,23 @@ dispatch response, the debit cycle and the next pop's judgement, and ten
 when the debit waits for a debit cycle. With bursts of one event a shaped
 queue therefore delivers at most 10 M events/s, and about 9 M events/s
 when the debits fall evenly. The top of the range, 10 M events/s within
-1 %, needs a mean burst of at least two events, and bursts of one are
-limited to 9 M events/s, 10 % short of it.
+1 %, needs a mean burst of at least two events.
+
+Limits of the shaper
+~~~~~~~~~~~~~~~~~~~~
+
+* Bursts of one event: a shaped queue served in bursts of one reaches about
+  9 M events/s, 10 % short of the 10 M events/s at the top of the range, so
+  that target is not met for bursts of one.
+* One count for all shaped queues: while the hold condition is true, every
+  shaped queue that is out of tokens at a visit or debit is held and its
+  new events are rejected, even a queue whose own traffic conforms. A
+  shaped queue's depth must therefore cover its bursts. A hold-enable bit
+  per profile would exempt such queues, and it is not built because the
+  shaper already exceeds its size bar.
+* Marks outlive a profile change: a flow counted while its queue was shaped
+  keeps adding its events to HELD until it is idle, even after its queue
+  moved to index 0 and can no longer be held.
 
 Drop recovery
 -------------
@@ -1648,12 +1745,15 @@ arrives.
 * Shaped queue: if the event's queue has a profile index other than 0, its
   count stays positive and no debit of it is pending from the arrival until
   the flow is chosen. A token present at arrival can be spent by other
-  assemblers first, so a positive count at arrival is not enough. No pop of
-  the idle core's assembler is refused by the shaper in that time.
+  assemblers first, so a positive count at arrival is not enough.
+* No refused pop: the rate shaper refuses no pop of the idle core's
+  assembler from the arrival until the flow is chosen. This holds for an
+  event of any queue, and always when every profile index is 0.
 
-The shaper adds no cycle to this path. An unshaped queue's eligibility bit
-is the release 1.0 vector, and a shaped queue that meets the condition
-above is eligible and allowed at the same cycles.
+Under these conditions the shaper adds no cycle to the path. The
+eligibility bit is a register as before, an unshaped queue's bit is the
+release 1.0 vector, and a shaped queue that meets the condition above is
+eligible and allowed at the same cycles.
 
 Other links may run at any rate. The last column also lets the other three
 cores of the idle core's link receive bursts of up to eight events that
@@ -1781,10 +1881,16 @@ Outside the conditions the bound grows as follows.
   frames, up to 930 ns, and one that starts on the 4 us time-out adds the
   4 us. An event frame that the receiver discards is resent by the host on
   the retry request or on its own time-out.
-* A pop that the shaper refuses holds the assembler for five cycles, 56 ns,
-  before it chooses again. An event of a shaped queue whose count is not
-  positive waits for the queue's next visit, up to one round of 1,422 ns,
-  and for its turn in the queue's rate after that.
+* A pop that the shaper refuses, which needs a shaped queue in the masks
+  of the assembler's cores (see Eligibility), holds back the event of any
+  queue by up to 17 core cycles (189 ns): the refused pop with its waits, 9
+  cycles as in the pop row, and a new pass of the choice lane, 8 cycles as
+  in the choice-lane row. The assembler is refused at most once for each pop
+  of a shaped queue that another assembler is served while the event waits,
+  and once for each profile change.
+* An event of a shaped queue whose count is not positive waits for the
+  queue's next visit, up to one round of 1,422 ns, and for its turn in the
+  queue's rate after that.
 * With parked events, each ingress head is looked up before it is offered,
   one event in five cycles a link, which adds 56 ns for each earlier event
   of the link.
@@ -2356,7 +2462,8 @@ Queue lists
    * - queue_eligible
      - out
      - 64
-     - registered, non-empty and the shaper's mark (see Eligibility)
+     - registered, non-empty, the shaper's mark and no pending debit (see
+       Eligibility)
    * - resp_valid, resp_count, resp_queue
      - in
      - 4, 4, 6
@@ -2389,14 +2496,19 @@ Queue lists
      - 64, 64
      - the orphan vector, and the same ORed with the held bits, for the
        link receivers
-   * - held_events, above_limit
+   * - spill_mode
+     - in
+     - 2
+     - the spill unit's mode, 0 in direct mode
+   * - held_events, above_limit, hold
      - out
-     - 14, 1
-     - HELD, and HELD above SLOT_LIMIT, registered
+     - 14, 1, 1
+     - HELD, HELD above SLOT_LIMIT, and the hold condition, registered
 
 The shaper is the queue_shaper block inside the queue lists. Its state
 memory, state_memory in that block, holds one word a queue with the count
-in bits [5:0] (signed) and the applied index in bits [8:6]. A testbench
+in bits [5:0] (signed), the applied index in bits [8:6] and the held bit
+H_q in bit 10. A testbench
 reads it there, as of the start of a cycle, and nothing else does.
 
 Burst assembler

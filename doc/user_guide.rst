@@ -322,11 +322,14 @@ the list below to check your host's link layer against them.
      - Specification, Credits
    * - rejects
      - Act only on a reject that carries your present toggle and names an
-       event frame you hold unaccepted. Set that event aside with every
-       later unaccepted event of its flow, flip your toggle, resend the
-       rest, and resend the set-aside events later in their order. Send the
-       present toggle in every event and completion frame.
-     - Specification, Reject
+       event frame you hold unaccepted. Set aside every unaccepted event of
+       its queue, new ones included, with every later unaccepted event of
+       their flows, flip your toggle and resend the rest. Probe the queue
+       by resending only its oldest set-aside event, at most once per
+       resend interval of 10 us or more for each queue, and when a probe is
+       accepted resend the rest in their order. Send the present toggle in
+       every event and completion frame.
+     - Specification, Reject and Cost of a held queue on its link
    * - completions
      - Complete each burst exactly once, with the tag of its header, after
        the core has finished every event of it.
@@ -466,6 +469,44 @@ testbench case runs this setting.
 You can write the configuration at any time in service. To move a queue from
 one core to another, add it to the new core's mask before removing it from
 the old one, so that the queue never lacks a live core.
+
+Rate shaper
+-----------
+
+The rate shaper limits how fast the cores are handed events of a queue. You
+give a queue a rate and a bucket depth by pointing its index in
+QUEUE_PROFILE at one of seven shaping profiles (SHAPER_PROFILE 1 to 7), and
+every queue of a profile gets the profile's rate and depth with a bucket of
+its own. Index 0, the reset value, leaves a queue unshaped. The rules are in
+the Specification, section Rate shaper.
+
+Choose the rate field from a rate of r events/s as round(r x 0.09320676).
+The field's upper four bits go to I_p and the lower sixteen to F_p. Choose
+the depth to cover the largest burst that the queue's hosts send, because
+while the device holds shaped queues every shaped queue out of tokens has
+its new events rejected, even one that keeps to its rate. For example, a
+queue limited to 250,000 events/s whose hosts send bursts of up to eight
+events takes the field 23,302 (I_p 0, F_p 23,302, 250,003 events/s set) and
+a depth of 8, so you write 0x08005B06 to its profile. At the top of the
+range, 10 M events/s, a queue needs bursts of two events or more on average,
+because a queue served one event at a time reaches about 9 M events/s.
+
+The device holds a shaped queue that has no token while the events that
+shaped queues have in the store (HELD in SHAPER_STATUS) exceed SLOT_LIMIT,
+or while the spill holds events. Set SLOT_LIMIT so that SLOT_LIMIT + 1,152 +
+B is at most 8,192 less SPILL_THRESHOLD, with B the backlog that your
+unshaped queues may build. With the reset values (SPILL_THRESHOLD 256,
+SLOT_LIMIT 4,096) B may reach 2,688. A flow counted while its queue was
+shaped stays counted in HELD until it is idle, even after you set the
+queue's index to 0.
+
+A held queue looks to your host like an orphaned one: its events are
+rejected, and the host keeps them. Follow the reject rule above. Each probe
+of a held queue costs your link up to 800 ns of inbound time, so one held
+queue probed every 10 us takes 8 % of the link, and a link at the design
+point has 10 % to spare. If several queues of one link can be held at once,
+lengthen the interval to 8 us times their number. A host that probes sooner
+slows only its own link.
 
 Reading the counters
 --------------------

@@ -29,6 +29,7 @@ module core_registers (
 
     input  wire [13:0]   shaped_events,
     input  wire          above_limit,
+    input  wire          shaper_hold,
 
     input  wire [13:0]   free_slots,
     input  wire [63:0]   orphan,
@@ -379,7 +380,7 @@ module core_registers (
                           2'd0, sram_calibration_failed, sram_calibrated,
                           1'b0, mask_write_hold, spill_mode};
         other_value[8] = {14'd0, spill_events};
-        other_value[9] = {15'd0, above_limit, 2'd0, shaped_events};
+        other_value[9] = {14'd0, shaper_hold, above_limit, 2'd0, shaped_events};
         for (c = 0; c < COUNTER_COUNT; c = c + 1)
             if (c != DISCARDED)
                 other_value[10 + c] = counter[c];

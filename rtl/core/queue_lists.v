@@ -29,6 +29,7 @@ module queue_lists (
     input  wire [2:0]   queue_profile_word,
     input  wire [23:0]  queue_profile_data,
     input  wire [13:0]  slot_limit,
+    input  wire [1:0]   spill_mode,
     input  wire         held_add,
     input  wire [3:0]   held_sub,
     input  wire [5:0]   enq_queue,
@@ -36,7 +37,8 @@ module queue_lists (
     input  wire [63:0]  orphan,
     output wire [63:0]  link_orphan,
     output wire [13:0]  held_events,
-    output wire         above_limit
+    output wire         above_limit,
+    output wire         hold
 );
 
     // Append buffer of 16 entries in two halves, so that two appends can be written in a cycle
@@ -317,6 +319,9 @@ module queue_lists (
 
     // Rate shaper
     wire [63:0] shaper_mark;
+    wire        debit_marked;
+    wire [7:0]  landed_word;
+    wire [7:0]  landed_lane;
 
     queue_shaper shaper (
         .clk                 (clk),
@@ -336,6 +341,7 @@ module queue_lists (
         .queue_profile_word  (queue_profile_word),
         .queue_profile_data  (queue_profile_data),
         .slot_limit          (slot_limit),
+        .spill_mode          (spill_mode),
         .held_add            (held_add),
         .held_sub            (held_sub),
         .enq_queue           (enq_queue),
@@ -343,12 +349,33 @@ module queue_lists (
         .orphan              (orphan),
         .link_orphan         (link_orphan),
         .mark                (shaper_mark),
+        .debit_marked        (debit_marked),
+        .landed_word         (landed_word),
+        .landed_lane         (landed_lane),
         .held_events         (held_events),
-        .above_limit         (above_limit)
+        .above_limit         (above_limit),
+        .hold                (hold)
     );
 
+    // Mark each shaped queue from its served pop until its debit lands
+    reg  [63:0] pending;
+    wire [63:0] debit_started = debit_marked ? pop_select : 64'd0;
+
+    always @(posedge clk) begin : pending_marks
+        integer q;
+
+        for (q = 0; q < 64; q = q + 1)
+            if (reset)
+                pending[q] <= 1'b0;
+            else if (debit_started[q])
+                pending[q] <= 1'b1;
+            else if (landed_word[q / 8] && landed_lane[q % 8])
+                pending[q] <= 1'b0;
+    end
+
     // Update the flags of each queue. The eligibility bit takes the next
-    // non-empty flag with the shaper's mark, so that it stays a register.
+    // non-empty flag with the shaper's mark and no pending debit, so that it
+    // stays a register.
     reg [63:0] nonempty_next;
 
     always @* begin
@@ -358,7 +385,7 @@ module queue_lists (
 
     always @(posedge clk) begin
         nonempty       <= nonempty_next;
-        queue_eligible <= nonempty_next & shaper_mark;
+        queue_eligible <= nonempty_next & shaper_mark & ~(pending | debit_started);
     end
 
     generate

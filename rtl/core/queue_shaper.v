@@ -22,6 +22,7 @@ module queue_shaper (
     input  wire [2:0]   queue_profile_word,
     input  wire [23:0]  queue_profile_data,
     input  wire [13:0]  slot_limit,
+    input  wire [1:0]   spill_mode,
 
     input  wire         held_add,
     input  wire [3:0]   held_sub,
@@ -31,8 +32,12 @@ module queue_shaper (
     input  wire [63:0]  orphan,
     output wire [63:0]  link_orphan,
     output reg  [63:0]  mark,
+    output wire         debit_marked,
+    output reg  [7:0]   landed_word,
+    output reg  [7:0]   landed_lane,
     output reg  [13:0]  held_events,
-    output reg          above_limit
+    output reg          above_limit,
+    output reg          hold
 );
 
     integer i;
@@ -115,9 +120,11 @@ module queue_shaper (
     // Read its profile in the cycle before its visit
     reg [4:0] visit_cap;
     reg [4:0] visit_depth;
+    reg       visit_empty;
 
     wire [8:0] next_profile = profile_memory[visit_index];
-    wire [4:0] next_yield   = {1'b0, next_profile[3:0]} + {4'd0, carry_memory[{bank, visit_index}]};
+    wire       next_carry   = carry_memory[{bank, visit_index}];
+    wire [4:0] next_yield   = {1'b0, next_profile[3:0]} + {4'd0, next_carry};
     wire [4:0] next_depth   = next_profile[8:4];
 
     wire       next_deep = next_depth > next_yield;
@@ -127,6 +134,7 @@ module queue_shaper (
     always @(posedge clk) begin
         if (!visit_cycle) begin
             visit_depth <= next_depth;
+            visit_empty <= next_depth == 5'd0;
             visit_cap   <= next_cap;
         end
     end
@@ -156,31 +164,34 @@ module queue_shaper (
     wire [5:0] queue_next    = visit_next ? round_next[6:1] : head_next[9:4];
 
     (* no_rw_check *)
-    reg [9:0] state_memory [0:63];
+    reg [10:0] state_memory [0:63];
 
     initial begin : clear_state
         integer k;
 
         for (k = 0; k < 64; k = k + 1)
-            state_memory[k] = 10'd0;
+            state_memory[k] = 11'd0;
     end
 
     reg        op_write;
     reg        op_visit;
     reg [5:0]  op_queue;
     reg [5:0]  op_addend;
+    reg [6:0]  op_addend_less;
     reg [4:0]  op_room;
-    reg [9:0]  op_read;
+    reg [10:0] op_read;
     reg        op_bypass;
-    reg [9:0]  last_state;
+    reg [10:0] last_state;
 
-    wire [9:0] new_state;
+    wire [10:0] new_state;
 
     always @(posedge clk) begin
         op_write   <= visit_next || debit_next;
         op_visit   <= visit_next;
         op_queue   <= queue_next;
         op_addend  <= visit_next ? {1'b0, next_yield} : -{2'b00, head_next[3:0]};
+        op_addend_less <= visit_next ? {3'd0, next_profile[3:0]} - {6'd0, !next_carry}
+                                     : {3'b111, ~head_next[3:0]};
         op_room    <= next_room;
         op_read    <= state_memory[queue_next];
         op_bypass  <= op_write && queue_next == op_queue;
@@ -188,6 +199,13 @@ module queue_shaper (
     end
 
     wire debit_apply = op_write && !op_visit;
+
+    // Name the queue of each applied debit, a cycle later, for its pending
+    // mark in the queue lists
+    always @(posedge clk) begin
+        landed_word <= (debit_apply && !reset) ? 8'd1 << op_queue[5:3] : 8'd0;
+        landed_lane <= 8'd1 << op_queue[2:0];
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -203,7 +221,8 @@ module queue_shaper (
 
     // Update the state. Bit 9 flips with every debit, against the pop
     // toggles below.
-    wire [9:0] op_state     = op_bypass ? last_state : op_read;
+    wire [10:0] op_state    = op_bypass ? last_state : op_read;
+    wire       held_before  = op_state[10];
     wire       debit_toggle = op_state[9];
     wire [2:0] applied      = op_state[8:6];
     wire [5:0] count        = op_state[5:0];
@@ -213,6 +232,13 @@ module queue_shaper (
     wire [5:0]  sum          = count + op_addend;
     wire        over_cap     = !count[5] && count[4:0] > op_room;
     wire [5:0]  refilled     = over_cap ? {1'b0, visit_cap} : sum;
+
+    // Test the sum for a token on a second carry chain, count + addend - 1
+    // not negative, so that the marks need not wait for the sum's own bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [6:0]  trial        = {count[5], count} + op_addend_less;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        sum_token    = !trial[6];
 
     reg  [5:0] new_count;
     reg  [2:0] new_applied;
@@ -235,11 +261,48 @@ module queue_shaper (
 
     wire new_toggle = !clearing && (debit_toggle ^ debit_apply);
     wire new_shaped = new_applied != 3'd0;
-    wire new_token  = !new_count[5] && new_count != 6'd0;
-    wire new_mark   = !new_shaped || new_token;
-    wire new_held   = above_limit && new_shaped && !new_token;
+    wire join_mark  = visit_index == 3'd0 || !visit_empty;
 
-    assign new_state = {new_toggle, new_applied, new_count};
+    reg new_token;
+    reg new_mark;
+
+    always @* begin
+        if (clearing) begin
+            new_token = 1'b0;
+            new_mark  = 1'b1;
+        end else if (op_visit && join_profile) begin
+            new_token = !visit_empty;
+            new_mark  = join_mark;
+        end else if (op_visit) begin
+            new_token = over_cap || sum_token;
+            new_mark  = applied == 3'd0 || over_cap || sum_token;
+        end else begin
+            new_token = sum_token;
+            new_mark  = applied == 3'd0 || sum_token;
+        end
+    end
+
+    // Hold at a visit on the count before the refill, and let a debit only
+    // set the bit, so that a backlogged queue stays held for whole rounds
+    wire applied_shaped = applied != 3'd0;
+    wire count_empty    = count[5] || count == 6'd0;
+    wire sum_empty      = !sum_token;
+    wire visit_held     = join_profile ? visit_index != 3'd0 && visit_empty
+                                       : applied_shaped && count_empty;
+    wire debit_held     = held_before || (hold && applied_shaped && sum_empty);
+
+    reg new_held;
+
+    always @* begin
+        if (clearing)
+            new_held = 1'b0;
+        else if (op_visit)
+            new_held = hold && visit_held;
+        else
+            new_held = debit_held;
+    end
+
+    assign new_state = {new_held, new_toggle, new_applied, new_count};
 
     always @(posedge clk)
         if (op_write)
@@ -343,6 +406,8 @@ module queue_shaper (
     end
 
     wire       mark_pending = served && judged_shaped;
+
+    assign debit_marked = mark_pending;
     wire       toggle_write = mark_pending || clearing;
     wire [5:0] toggle_queue = clearing ? op_queue : served_queue;
     wire       toggle_value = !clearing && !judged_toggle;
@@ -363,13 +428,21 @@ module queue_shaper (
     // Count the events held by shaped queues
     wire [4:0] held_change = {4'd0, held_add} - {1'b0, held_sub};
 
+    // Register the spill's mode and the limit compare before they join, to
+    // keep the spill unit's paths short
+    reg spill_busy;
+
     always @(posedge clk) begin
         if (reset) begin
             held_events <= 14'd0;
             above_limit <= 1'b0;
+            spill_busy  <= 1'b0;
+            hold        <= 1'b0;
         end else begin
             held_events <= held_events + {{9{held_change[4]}}, held_change};
             above_limit <= held_events > slot_limit;
+            spill_busy  <= spill_mode != 2'd0;
+            hold        <= above_limit || spill_busy;
         end
     end
 

@@ -81,6 +81,7 @@ module sched_core (
     wire [13:0]  slot_limit;
     wire [13:0]  shaped_events;
     wire         above_limit;
+    wire         shaper_hold;
     wire [63:0]  orphan_served;
 
     // Copy the core reset beside each unit. Every copy loads the input of
@@ -392,6 +393,7 @@ module sched_core (
         .queue_profile_word  (queue_profile_word),
         .queue_profile_data  (queue_profile_data),
         .slot_limit          (slot_limit),
+        .spill_mode          (spill_mode),
         .held_add            (held_add),
         .held_sub            (held_sub),
         .enq_queue           (enq_queue),
@@ -399,7 +401,8 @@ module sched_core (
         .orphan              (orphan_served),
         .link_orphan         (orphan),
         .held_events         (shaped_events),
-        .above_limit         (above_limit)
+        .above_limit         (above_limit),
+        .hold                (shaper_hold)
     );
 
     // Flow engine
@@ -696,6 +699,7 @@ module sched_core (
         .slot_limit              (slot_limit),
         .shaped_events           (shaped_events),
         .above_limit             (above_limit),
+        .shaper_hold             (shaper_hold),
         .interrupt_request       (interrupt),
         .free_slots              (free_slots),
         .orphan                  (orphan_served),

@@ -37,9 +37,9 @@ module queue_lists_tb;
     .resp_valid(4'd0), .resp_count(4'd0), .resp_queue(6'd0),
     .profile_write(1'b0), .profile_number(3'd0), .profile_data(25'd0),
     .queue_profile_write(1'b0), .queue_profile_word(3'd0), .queue_profile_data(24'd0),
-    .slot_limit(14'd4096), .held_add(1'b0), .held_sub(4'd0),
+    .slot_limit(14'd4096), .spill_mode(2'd0), .held_add(1'b0), .held_sub(4'd0),
     .enq_queue(6'd0), .enq_shaped(), .orphan(64'd0), .link_orphan(),
-    .held_events(), .above_limit()
+    .held_events(), .above_limit(), .hold()
   );
 
   // Random numbers

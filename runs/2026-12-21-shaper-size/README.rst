@@ -182,6 +182,112 @@ The best figure that meets timing is 1,415 LUT4, +374, from cc25b89. The
 bar can only be met by changing the plan: the registered eligibility and
 the join with the orphan vector alone take 139 of the 153 LUT4.
 
+Changes after the review of the specification
+----------------------------------------------
+
+The specification was changed at 1e7762a: the hold condition also holds
+while the spill unit is not in direct mode, a visit sets a queue's held bit
+from the count before its refill and a debit can only set it, and a pending
+debit clears the queue's eligibility bit from the served pop. The RTL
+followed at 8dc7c96. The spill mode and the limit compare are each
+registered in the shaper before they join, and the pending marks are
+cleared from a registered one-hot of the debited queue, so none of the new
+inputs reaches a long path. The same command was run on seeds 1 and 2.
+
+.. list-table:: queue_lists out of context at 120 MHz, seeds 1 and 2
+   :header-rows: 1
+   :widths: 36 8 7 9 9 7 9 9
+
+   * - Change
+     - LUT4
+     - CCU2C
+     - Flip-flops
+     - RAM cells
+     - Block RAMs
+     - MHz, seed 1
+     - MHz, seed 2
+   * - cc25b89, before the changes
+     - 1,415
+     - 53
+     - 895
+     - 127
+     - 7
+     - 127.81
+     - 123.09
+   * - hold condition, held bit in the state, pending mark in the
+       eligibility register (not committed alone)
+     - 1,569
+     - 53
+     - 980
+     - 127
+     - 7
+     - 125.30
+     - 119.16
+   * - 8dc7c96, the token tested on its own carry chain
+     - 1,564
+     - 60
+     - 985
+     - 127
+     - 7
+     - 138.03
+     - 134.92
+   * - 8dc7c96 without the pending mark in the eligibility register
+       (synthesis only)
+     - 1,435
+     - 60
+     - 905
+     - 127
+     - 7
+     -
+     -
+
+The pending mark costs 129 LUT4 and 80 flip-flops, two LUT4 a queue for the
+mark's set and clear and the wider eligibility input. The hold condition and
+the held bit kept in the state cost about 20 LUT4. The first build with the
+three changes missed 120 MHz on seed 2 at 119.16 MHz, on the path from the
+bypass register through the count's adder and the token test to the marks.
+The token is now taken from the sign of count + addend - 1 on a second
+carry chain, with addend - 1 formed a cycle ahead, so the marks no longer
+wait for the sum's own bits. The worst paths are now the profile read ahead
+of a visit into visit_cap (7.24 ns on seed 1) and the bypass register into
+the state memory's write data (7.42 ns on seed 2)::
+
+    Info: Max frequency for clock 'clk': 138.03 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'clk': 134.92 MHz (PASS at 120.00 MHz)
+
+.. list-table:: Growth of the unit, 8dc7c96 against 7e2137f
+   :header-rows: 1
+
+   * - Resource
+     - Before
+     - After
+     - Growth
+   * - LUT4
+     - 1,529
+     - 2,052
+     - +523 (34.2 %), against a bar of under 153 (10 %)
+   * - CCU2C carry cells
+     - 3
+     - 60
+     - +57
+   * - flip-flops
+     - 825
+     - 1,206
+     - +381
+   * - distributed RAM cells
+     - 74
+     - 127
+     - +53
+   * - block RAMs
+     - 7
+     - 7
+     - 0
+
+The size bar stays missed, now by more than three times. A hold-enable bit
+per profile, which the review allowed only within the bar, was not built.
+The register file gains one status bit, SHAPER_STATUS bit 17, and was not
+run again out of context.
+
 What was not run
 ----------------
 
@@ -192,3 +298,9 @@ committed test yet: with every profile index at 0, the unit testbenches
 (26 of 26), the smoke cases (19 of 19), the trace check and the four-state
 run pass on cc25b89, which shows that the unshaped design is unchanged,
 not that the shaper meets its specification.
+
+After 8dc7c96 the unit testbenches (26 of 26), the smoke cases (19 of 19),
+the trace check and the four-state run pass, again with every profile index
+at 0, so they show the unshaped design unchanged and nothing of the hold
+condition, the held bits or the pending marks. The whole image was not
+placed after these changes either.

@@ -121,11 +121,19 @@ these rules, in addition to the formats.
        not more often than every 0.4 us.
    * - reject
      - On a reject that carries the present reject toggle and names an
-       event frame not yet accepted, set that event aside with every later
-       unaccepted event of its flow, flip the toggle, resend the rest from
-       the rejected sequence number, and resend the set-aside events later
-       in their order. Ignore any other reject. Send the present toggle in
-       every event and completion frame, resends included.
+       event frame not yet accepted, set aside every unaccepted event of
+       the rejected event's queue, new ones included, together with every
+       later unaccepted event of their flows, flip the toggle, and resend
+       the rest from the rejected sequence number. Ignore any other reject.
+       Send the present toggle in every event and completion frame,
+       resends included.
+   * - probe
+     - Resend only the oldest set-aside event of a queue, at most once per
+       resend interval for each queue. The interval is 10 us or more, and
+       8 us times the number of queues of the link that can be held at
+       once when that is longer. When the probe is accepted, resend the
+       queue's other set-aside events and those of their flows in their
+       order.
    * - completion
      - Complete each burst once, with the tag of its header, after the
        core has finished every event of it.
@@ -137,6 +145,16 @@ The type codes, the field positions and the rule for descriptor bits 15
 and 14 changed after release 1.0, which gave every frame a two-bit type
 (see the specification, Changes from release 1.0). A host built for release 1.0 must change its framing in both
 directions to work with this design. Nothing else in these rules changed.
+
+The rate shaper holds a shaped queue that has no token while the events
+held by shaped queues exceed the slot limit or the spill holds events, and
+the link rejects its new events as it does for an orphaned queue. The host
+cannot tell the two apart and need not. Each probe of a held queue costs
+the link up to 800 ns of inbound time (specification, section Rate
+shaper), so one held queue probed every 10 us takes 8 % of the inbound
+link and h held queues h x 8 %, against the 10 % that the design point
+leaves free. These rules hold back more than the reject rule of the link
+protocol requires and change nothing on the device side.
 
 The device acknowledges within 0.5 us, retries after 4 us without progress,
 and declares the link down after 100 us without a clock or alignment. After
@@ -227,6 +245,42 @@ Where requests meet
      - Pops are served one per cycle in round robin. An assembler that
        finds the queue already emptied chooses again. Which assembler gets
        a given flow is free.
+   * - assemblers popping one shaped queue
+     - Each pop is judged on the shaper's state at the start of the cycle
+       after its grant, and pops of one queue are at least three cycles
+       apart. The first pop judged with a positive count and no pending
+       debit is served. Its queue's eligibility bit falls in the next
+       cycle and stays down until its debit has landed, and a pop of a
+       choice made before the fall is refused, whatever the count. With one
+       token and four assemblers, one burst is served.
+   * - a pop and a debit of one shaped queue
+     - A debit applied at the end of the cycle in which a pop is judged, or
+       later, does not count for that pop, and a pending debit refuses the
+       pop. A debit applied before the pop's judgement leaves the count that
+       decides it. The eligibility bit shows the debit three cycles after
+       the cycle in which it is applied.
+   * - a debit or a visit and the held bit of one queue
+     - A visit sets the held bit from the count before its refill and
+       clears it otherwise. A debit in the next cycle can set it again and
+       never clears it, so a debit cannot release a held queue.
+   * - a debit and the sweep on one queue
+     - They take alternate cycles, and each reads and writes the queue's
+       state in one cycle, so each sees the other's result in whichever
+       order they come. No update is lost.
+   * - a shaper register write and the sweep
+     - A queue's visit uses its profile index as written three cycles before
+       and its profile as written two cycles before. A later write takes
+       effect at the next visit, one round later. See the register map.
+   * - the slot limit crossed, or the spill started, while a reject is in
+       flight
+     - A link judges each event frame on its own copy of the orphan vector
+       with the held bits, which follows the shaper after the crossing. An
+       event accepted before the copy shows its queue held is enqueued and
+       counted. A reject already sent stands, and the host resends the
+       event later under the reject rules, so it is accepted if its queue is
+       no longer held or no longer orphaned by then, and rejected again
+       otherwise. Nothing is lost and the order within each flow holds in
+       every case, because the reject rules do not change.
    * - a register write against a counter update in the same cycle
      - See the register map.
    * - a queue-mask write during a parking pass

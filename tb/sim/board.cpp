@@ -276,6 +276,12 @@ void Board::finish_action(double now) {
                 error(now, "%s: read 0x%03X bits %d:%d gave %u, expected at least %u", action.where.c_str(),
                       action.address, action.field_high, action.field_low, value, action.least);
         }
+        if (action.check_most) {
+            reads_checked_++;
+            if (value > action.most)
+                error(now, "%s: read 0x%03X bits %d:%d gave %u, expected at most %u", action.where.c_str(),
+                      action.address, action.field_high, action.field_low, value, action.most);
+        }
         // Judge IMAGE_CHECK against the complement of the XOR of the last reads of the other three
         if (action.expect_named == "image_check") {
             reads_checked_++;

@@ -162,6 +162,10 @@ void parse_action_tail(Line& line, RegisterAction& action) {
             if (action.kind != RegisterAction::READ) line.fail("only a read can expect a value");
             action.check_least = true;
             action.least = parse_value(line, 0xFFFFFFFFull, "value");
+        } else if (line.take("max")) {
+            if (action.kind != RegisterAction::READ) line.fail("only a read can expect a value");
+            action.check_most = true;
+            action.most = parse_value(line, 0xFFFFFFFFull, "value");
         } else if (line.take("mask")) {
             action.mask = parse_value(line, 0xFFFFFFFFull, "mask");
         } else if (line.take("on_release")) {
@@ -301,6 +305,65 @@ Window parse_window(Line& line, int limit, const char* what) {
     window.length_ps = line.time();
     line.done();
     return window;
+}
+
+// Queues as one word: numbers and ranges joined by commas, such as 0,8-15
+std::vector<int> parse_queue_word(Line& line) {
+    std::vector<int> queues;
+    std::string text = line.word();
+    size_t start = 0;
+    while (start <= text.size()) {
+        size_t comma = text.find(',', start);
+        std::string item = text.substr(start, comma == std::string::npos ? std::string::npos : comma - start);
+        std::vector<int> values = parse_items(line, item, 64);
+        queues.insert(queues.end(), values.begin(), values.end());
+        if (comma == std::string::npos) break;
+        start = comma + 1;
+    }
+    return queues;
+}
+
+// expect queue_rate QUEUES RATE within P% | max RATE, queue_share QUEUES S, queue_burst Q min N [max N] within T,
+// each ending with from T to T
+QueueCheck parse_queue_check(Line& line, const std::string& what) {
+    QueueCheck check;
+    check.where = line.file + ":" + std::to_string(line.number);
+    check.queues = parse_queue_word(line);
+    if (what == "queue_rate") {
+        if (line.take("max")) {
+            check.kind = QueueCheck::MOST;
+            check.rate = line.rate();
+        } else {
+            check.kind = QueueCheck::NEAR;
+            check.rate = line.rate();
+            if (!line.take("within")) line.fail("expected 'within' or 'max'");
+            std::string text = line.word();
+            if (text.empty() || text.back() != '%') line.fail("tolerance needs a % sign");
+            check.tolerance = line.number_value(text.substr(0, text.size() - 1), "tolerance") / 100;
+            if (check.rate <= 0 || check.tolerance <= 0) line.fail("rate and tolerance must be above 0");
+        }
+    } else if (what == "queue_share") {
+        check.kind = QueueCheck::SHARE;
+        check.share = line.real();
+        if (check.share <= 0) line.fail("share must be above 0");
+    } else {
+        check.kind = QueueCheck::BURST;
+        if (check.queues.size() != 1) line.fail("queue_burst takes one queue");
+        while (line.more() && !(line.words[line.next] == "within")) {
+            if (line.take("min")) check.burst_min = line.integer();
+            else if (line.take("max")) check.burst_max = line.integer();
+            else line.fail("expected min, max or within");
+        }
+        if (check.burst_min < 0 && check.burst_max < 0) line.fail("queue_burst needs min or max");
+        if (!line.take("within")) line.fail("expected 'within'");
+        check.length_ps = line.time();
+    }
+    if (!line.take("from")) line.fail("expected 'from'");
+    check.from_ps = line.time();
+    if (!line.take("to")) line.fail("expected 'to'");
+    check.to_ps = line.time();
+    if (check.to_ps <= check.from_ps) line.fail("window ends before it starts");
+    return check;
 }
 
 }  // namespace
@@ -472,6 +535,12 @@ Config load_case(const std::string& path) {
                 if (!line.take("within")) line.fail("expected 'within'");
                 config.expect.recovery_max_ps = line.time();
             }
+            else if (what == "queue_rate" || what == "queue_share" || what == "queue_burst")
+                config.expect.queue_checks.push_back(parse_queue_check(line, what));
+            else if (what == "digest") {
+                config.expect.digest = true;
+                config.expect.digest_value = parse_value(line, 0xFFFFFFFFull, "digest");
+            }
             else line.fail("unknown expectation '" + what + "'");
         } else if (key == "requires") {
             while (line.more()) config.requires_features.push_back(line.word());
@@ -520,6 +589,14 @@ Config load_case(const std::string& path) {
             std::string what = line.word();
             if (what == "dispatch_gap") config.report_dispatch_gap = true;
             else if (what == "rate_timeline") config.rate_timeline_ps = line.time();
+            else if (what == "queue_rates") {
+                config.report_queue_rates = true;
+                if (line.take("from")) {
+                    double from = line.time();
+                    if (!line.take("to")) line.fail("expected 'to'");
+                    config.queue_rate_windows.push_back({from, line.time()});
+                }
+            }
             else if (what == "slowest") {
                 config.report_slowest = size_t(line.integer());
                 if (line.take("host")) {

@@ -81,6 +81,22 @@ struct LatencyLimit {
     int core = -1;                 // -1: every core of the host
 };
 
+// A check on the events of some queues over a window: delivered rate near a value or at most a value, first
+// deliveries as a share of the events made, or the most deliveries of one queue inside any interval
+struct QueueCheck {
+    enum Kind { NEAR, MOST, SHARE, BURST } kind = NEAR;
+    std::vector<int> queues;
+    double rate = 0;
+    double tolerance = 0;          // NEAR: relative
+    double share = 0;
+    long burst_min = -1;           // BURST: -1 not checked
+    long burst_max = -1;
+    double length_ps = 0;
+    double from_ps = 0;
+    double to_ps = 0;
+    std::string where;
+};
+
 struct Expectations {
     long delivered_min = 1;
     std::vector<LatencyLimit> latency_limits;
@@ -104,6 +120,9 @@ struct Expectations {
     bool resend_gaps = false;      // every outbound go-back has twelve idle words in front
     long resend_gaps_retry_min = 0;    // go-backs after a retry request that must be seen
     long resend_gaps_timeout_min = 0;  // go-backs after an acknowledge timeout that must be seen
+    std::vector<QueueCheck> queue_checks;
+    bool digest = false;           // the deliveries must hash to this value
+    uint64_t digest_value = 0;
 };
 
 // A bad control frame in front of the next new event of a queue, so that the retry request crosses the event
@@ -145,6 +164,8 @@ struct RegisterAction {
     uint32_t mask = 0xFFFFFFFF;
     bool check_least = false;      // the read must be at least this value
     uint32_t least = 0;
+    bool check_most = false;       // and at most this value
+    uint32_t most = 0;
     int field_high = 31;           // the read is judged on these bits only
     int field_low = 0;
     std::string expect_named;      // discarded, stale, link and the others, judged by the testbench
@@ -187,6 +208,8 @@ struct Config {
     std::string description;
     bool report_dispatch_gap = false;
     double rate_timeline_ps = 0;    // print delivered rate in windows of this length
+    bool report_queue_rates = false;
+    std::vector<std::pair<double, double>> queue_rate_windows;  // print every queue's rates over these too
     size_t report_slowest = 0;      // print this many of the slowest free-flow events
     int report_slowest_host = -1;   // of this host only, -1: every host
     int report_slowest_core = -1;   // of this core of the host only

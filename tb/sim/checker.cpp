@@ -182,6 +182,7 @@ void Checker::error(double time_ps, const char* format, ...) {
 
 uint32_t Checker::new_event(int host, int flow, int queue, double time_ps) {
     generated_at_.push_back({time_ps, host});
+    meter_.made(queue, time_ps);
     EventRecord record;
     record.host = host;
     record.fields.flow = flow;
@@ -304,6 +305,7 @@ void Checker::burst_event(int burst, const Descriptor& descriptor, double time_p
     delivered_++;
     event.deliveries++;
     event.last_delivery_ps = time_ps;
+    meter_.delivered(record.host, record.core, fields.id, event.fields.queue, event.deliveries == 1, time_ps);
     last_delivery_ps_ = time_ps;
     if (event.deliveries == 1 && time_ps >= window_start_ && time_ps <= window_end_) delivered_in_window_++;
     if (event.deliveries == 1) {

@@ -9,6 +9,7 @@
 
 #include "case_config.h"
 #include "frames.h"
+#include "queue_meter.h"
 
 #ifdef TB_HAS_SCOREBOARD
 #include "scoreboard.h"
@@ -93,6 +94,7 @@ public:
     long rejects() const { return rejects_; }
     long returned_bursts() const { return returned_bursts_; }
     double window_rate() const;
+    const QueueMeter& meter() const { return meter_; }
 
     // Slowest free-flow events, for a stage breakdown from the device trace
     struct SlowEvent {
@@ -171,6 +173,7 @@ private:
     void commit(BurstRecord& record);
 
     std::vector<EventRecord> events_;
+    QueueMeter meter_;
     std::vector<bool> accepted_;
     std::function<void(int, uint32_t, double)> accept_through_;
     bool append_probe_ = false;

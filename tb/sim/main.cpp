@@ -1,6 +1,7 @@
 // Top-level testbench main
 #include <algorithm>
 #include <chrono>
+#include <cmath>
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
@@ -536,6 +537,14 @@ int main(int argc, char** argv) {
         recovery_max_ps = std::max(recovery_max_ps, c.recovery_max_ps);
     }
     checker.report(stdout, config);
+    const tb::QueueMeter& meter = checker.meter();
+    if (config.report_queue_rates) {
+        double warmup = std::min(10e6, config.run_ps / 5);
+        meter.report(stdout, traffic_start + warmup, traffic_end);
+        for (const auto& window : config.queue_rate_windows)
+            meter.report(stdout, traffic_start + window.first, traffic_start + window.second);
+    }
+    printf("deliveries digest 0x%08X\n", meter.digest());
 
     // Hunt probes, one line a trial
     long hunt_trials = 0, hunt_passed = 0, embedded_trials = 0, embedded_passed = 0;
@@ -749,6 +758,49 @@ int main(int argc, char** argv) {
         add("resend gap", short_gaps == 0 && go_backs_retry + go_backs_timeout > 0
             && go_backs_retry >= config.expect.resend_gaps_retry_min
             && go_backs_timeout >= config.expect.resend_gaps_timeout_min, text);
+    }
+
+    // Queue rates over their windows, counted at the host pins
+    for (const tb::QueueCheck& check : config.expect.queue_checks) {
+        double from = traffic_start + check.from_ps, to = traffic_start + check.to_ps;
+        std::string queues;
+        for (int queue : check.queues) queues += (queues.empty() ? "" : ",") + std::to_string(queue);
+        std::string name = (check.queues.size() == 1 ? "queue " : "queues ") + queues;
+        double offered = meter.offered_rate(check.queues, from, to);
+        bool ran = links_came_up && end_ps >= to;
+        if (check.kind == tb::QueueCheck::NEAR || check.kind == tb::QueueCheck::MOST) {
+            double rate = meter.delivered_rate(check.queues, from, to);
+            bool passed = check.kind == tb::QueueCheck::NEAR ? std::fabs(rate - check.rate) <= check.tolerance * check.rate
+                                                             : rate <= check.rate;
+            if (check.kind == tb::QueueCheck::NEAR)
+                snprintf(text, sizeof text, "%.4f M events/s delivered from %.1f to %.1f us, %.4f M expected within %.2f %%, "
+                         "off by %+.3f %%, %.4f M offered (%s)", rate * 1e-6, check.from_ps * 1e-6, check.to_ps * 1e-6,
+                         check.rate * 1e-6, check.tolerance * 100, (rate / check.rate - 1) * 100, offered * 1e-6,
+                         check.where.c_str());
+            else
+                snprintf(text, sizeof text, "%.4f M events/s delivered from %.1f to %.1f us, at most %.4f M expected, "
+                         "%.4f M offered (%s)", rate * 1e-6, check.from_ps * 1e-6, check.to_ps * 1e-6, check.rate * 1e-6,
+                         offered * 1e-6, check.where.c_str());
+            add("delivered rate of " + name, ran && passed, text);
+        } else if (check.kind == tb::QueueCheck::SHARE) {
+            double rate = meter.first_rate(check.queues, from, to);
+            snprintf(text, sizeof text, "%.4f M events/s first delivered from %.1f to %.1f us, %.4f M offered, share %.4f, "
+                     "at least %.4f expected (%s)", rate * 1e-6, check.from_ps * 1e-6, check.to_ps * 1e-6, offered * 1e-6,
+                     offered > 0 ? rate / offered : 0.0, check.share, check.where.c_str());
+            add("share delivered of " + name, ran && offered > 0 && rate >= check.share * offered, text);
+        } else {
+            double at = -1;
+            long most = meter.busiest(check.queues[0], check.length_ps, from, to, &at);
+            bool passed = (check.burst_min < 0 || most >= check.burst_min) && (check.burst_max < 0 || most <= check.burst_max);
+            snprintf(text, sizeof text, "at most %ld events delivered within %.3f us, from %.3f us, in %.1f to %.1f us; "
+                     "expected %ld to %ld (%s)", most, check.length_ps * 1e-6, (at - traffic_start) * 1e-6,
+                     check.from_ps * 1e-6, check.to_ps * 1e-6, check.burst_min, check.burst_max, check.where.c_str());
+            add("burst of " + name, ran && passed, text);
+        }
+    }
+    if (config.expect.digest) {
+        snprintf(text, sizeof text, "0x%08X, 0x%08X expected", meter.digest(), uint32_t(config.expect.digest_value));
+        add("deliveries digest", links_came_up && drained && meter.digest() == uint32_t(config.expect.digest_value), text);
     }
 
     int passed = 0, failed = 0;

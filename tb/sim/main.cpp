@@ -767,7 +767,7 @@ int main(int argc, char** argv) {
         for (int queue : check.queues) queues += (queues.empty() ? "" : ",") + std::to_string(queue);
         std::string name = (check.queues.size() == 1 ? "queue " : "queues ") + queues;
         double offered = meter.offered_rate(check.queues, from, to);
-        bool ran = links_came_up && end_ps >= to;
+        bool ran = links_came_up && check.to_ps <= config.run_ps;
         if (check.kind == tb::QueueCheck::NEAR || check.kind == tb::QueueCheck::MOST) {
             double rate = meter.delivered_rate(check.queues, from, to);
             bool passed = check.kind == tb::QueueCheck::NEAR ? std::fabs(rate - check.rate) <= check.tolerance * check.rate

@@ -792,9 +792,12 @@ int main(int argc, char** argv) {
             double at = -1;
             long most = meter.busiest(check.queues[0], check.length_ps, from, to, &at);
             bool passed = (check.burst_min < 0 || most >= check.burst_min) && (check.burst_max < 0 || most <= check.burst_max);
-            snprintf(text, sizeof text, "at most %ld events delivered within %.3f us, from %.3f us, in %.1f to %.1f us; "
-                     "expected %ld to %ld (%s)", most, check.length_ps * 1e-6, (at - traffic_start) * 1e-6,
-                     check.from_ps * 1e-6, check.to_ps * 1e-6, check.burst_min, check.burst_max, check.where.c_str());
+            std::string range = check.burst_max < 0 ? "at least " + std::to_string(check.burst_min)
+                              : check.burst_min < 0 ? "at most " + std::to_string(check.burst_max)
+                              : std::to_string(check.burst_min) + " to " + std::to_string(check.burst_max);
+            snprintf(text, sizeof text, "most events delivered within %.3f us %ld, from %.3f us, in %.1f to %.1f us; "
+                     "%s expected (%s)", check.length_ps * 1e-6, most, (at - traffic_start) * 1e-6, check.from_ps * 1e-6,
+                     check.to_ps * 1e-6, range.c_str(), check.where.c_str());
             add("burst of " + name, ran && passed, text);
         }
     }

@@ -159,6 +159,21 @@ A case can add the checks below.
      - added to every run with a read marked ``expect link``. A read of a
        link counter lies outside the range that the frames at the pins
        allow (see Link counters), or an access was not made
+   * - delivered rate of queue Q
+     - the event frames of the listed queues that reached a core in the
+       case's window, a returned event each time it is delivered, give a
+       rate that differs from the case's by more than its tolerance, or
+       exceed its most. Also when the window reaches past the traffic
+   * - share delivered of queue Q
+     - fewer events of the listed queues were first delivered in the
+       case's window than the case's share of those that the hosts made in
+       it
+   * - burst of queue Q
+     - the most events of the queue delivered inside any interval of the
+       case's length within its window lie outside the case's range
+   * - deliveries digest
+     - the digest of every event frame delivered differs from the case's
+       value, or the run did not drain (see Deliveries digest)
 
 Running
 -------
@@ -549,6 +564,42 @@ it checked and how many bursts it sized exactly, within bounds or not at
 all. A build without probes (the stand-in and the gate-level netlist)
 checks order per host only and no burst size.
 
+Queue rates and the deliveries digest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin scoreboard notes the time and queue of every event that a host
+makes and of every event frame that reaches a core. A queue's delivered
+rate counts every event frame, so an event that a drop returns counts again
+when it is delivered the second time, as the shaper debits it again. The
+share check counts first deliveries only, against the events made in the
+same window. The times are those of the host pins, so a window at the pins
+differs from the same window at the queue lists by the events on their way
+between the two at either end, a burst or two at the rates of the cases.
+The specification bounds the events that a shaped queue pops in an
+interval, and a window of W seconds measures a rate r within
+(C_max + 9) / (r W) of its setting once the queue is backlogged (section
+Sizes of the shaper). The shaper cases choose their windows so that this
+bound takes at most about half of their 1 % tolerance and leaves the rest
+for the pins.
+
+The deliveries digest is a 64-bit FNV-1a hash, folded to 32 bits, over
+every event frame delivered, in delivery order: its time in picoseconds,
+the host, the core and the event id. Every run prints it. Two runs of one
+testbench on one seed give the same digest only if every event reaches the
+same core at the same picosecond, which shows that a change of the device
+changed no scheduling decision. The value that design_point_unshaped
+expects, 0x8937BDE7, is the digest of design_point on the RTL of release
+1.0 (2b1bad1) with the testbench of the case's commit. A change of the
+testbench that moves any host or core pin event, such as the host's
+acknowledge timing, moves the digest too. Take the value again from
+design_point on the release 1.0 RTL with the changed testbench, for
+example::
+
+   mkdir -p build/r10/src && cp -r tb refmodel tests build/r10/src/
+   git archive 2b1bad1 rtl | tar -x -C build/r10/src
+   make -C build/r10/src/tb $PWD/build/r10/tb/rtl/Vtb_top BUILD=$PWD/build/r10/tb
+   build/r10/tb/rtl/Vtb_top tests/cases/design_point.case | grep digest
+
 Append and dispatch probes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -931,10 +982,11 @@ know stops the run with its file and line number.
      - a register access by the board controller. WHEN is ``startup``,
        ``end`` or a time. ``cut`` cuts the write short
    * - ``read ADDR at WHEN expect discarded|stale|spilled|refilled``,
-       ``read ADDR at WHEN min VALUE``
+       ``read ADDR at WHEN [bits H:L] [min VALUE] [max VALUE]``
      - a counter read judged against the range that the scoreboard allows,
        against the events written to or read from the spill FIFO at the SRAM
-       pins since the last core reset, or against a least value
+       pins since the last core reset, or against a least and a largest
+       value
    * - ``read ADDR at WHEN expect image_check``
      - a read judged against the complement of the XOR of the last reads
        of IMAGE_ID, IMAGE_VERSION and IMAGE_COMMIT, which must come before
@@ -1019,6 +1071,21 @@ know stops the run with its file and line number.
      - a read of a word of a link block (0x0C0 to 0x13F), judged as
        described under Link counters. A counter read is judged after the
        run, a status word at once, and an unused word must read zero
+   * - ``expect queue_rate QUEUES RATE within P% from T to T``,
+       ``expect queue_rate QUEUES max RATE from T to T``
+     - the delivered rate of queues check above, near RATE within P
+       percent or at most RATE. QUEUES is one word of numbers and ranges
+       joined by commas, for example ``0,8-15``
+   * - ``expect queue_share QUEUES SHARE from T to T``
+     - the share delivered check above
+   * - ``expect queue_burst Q [min N] [max N] within L from T to T``
+     - the burst check above
+   * - ``expect digest VALUE``
+     - the deliveries digest check above
+   * - ``report queue_rates [from T to T]``
+     - print, for every queue with traffic, the events made, delivered and
+       first delivered a second in the measurement window, and in the
+       given window
    * - ``host H|all bad_frames N [type] at T``
      - from T, host H sends N bad frames back to back, each behind twelve
        idle words so that the receiver decides every one: acknowledges
@@ -1162,6 +1229,43 @@ registers need the ``qspi`` feature.
        that moves each counter, a clear in mid-traffic and after the drain,
        and the counters across a receive domain, a link fabric and a core
        reset, see Link counters
+   * - shaped_rates
+     - five shaped queues in four profiles (5 M, 2 M, 1 M and twice 500 k
+       events/s) at the design point, each within 1 % of its rate over
+       5 ms, the unshaped queues at 98 % of what they are offered, HELD
+       against the shaped backlog, nothing spilled, see below
+   * - shaper_reconfigure
+     - a queue unshaped, then enabled, its rate raised, moved to another
+       profile, held by a lower SLOT_LIMIT, paused by a rate of 0 and
+       unshaped again, each phase at its rate within 1 %; a depth write
+       that cuts the burst after an idle spell from 31 events to at most
+       16, see below
+   * - shaper_backlog
+     - design review fault R11: a queue shaped to a tenth of its arrival
+       rate for 50 ms at the design point; the queue at its rate within
+       1 %, the other queues and every host at their rate, HELD near the
+       limit, no spill, no orphan interrupt, the rejects and go-backs of
+       every link read and judged against the pins, see below
+   * - shaper_drop
+     - a link drop while its cores hold bursts of a shaped queue; the
+       returned events are debited again when they are delivered again, so
+       the queue stays within 1 % of its rate counting every delivery, and
+       within 2.15 M events/s of its 2 M in the 200 us after the recovery
+   * - shaper_core_reset
+     - a core reset with a shaped queue backlogged; SHAPER_STATUS read in
+       the first core cycles after the reset shows HELD at 0, a profile
+       index written during the flow table's clearing takes effect, the
+       queue runs at its rate within 1 % before and after, the settings
+       read back, DISCARDED and STALE_COMPLETIONS match the pins
+   * - design_point_unshaped
+     - design_point with every profile set, SLOT_LIMIT at 0 and every
+       profile index written as 0 in the traffic; the deliveries digest of
+       design_point on the release 1.0 RTL, and HELD at 0
+   * - design_point_shaped
+     - design_point with every queue in a profile at least twice its
+       offered rate; the design point's rate and latency limits, every
+       queue at 98 % of what it is offered, HELD counting the events on
+       chip with none held
 
 The design point offers 10 M events/s a host, 40 M in all, for 1 ms. A
 device that keeps the rules hands a flow one burst at a time, so a flow can
@@ -1400,6 +1504,43 @@ times for 6 us while bursts are on the wire, so the device goes back after
 has a sender put at least twelve idle words in front of every go-back
 resend. The case checks every outbound go-back at the pins and needs at
 least 40 after retry requests and 8 after timeouts.
+
+The shaper cases feed each shaped queue through the cold flows of one host,
+whose queue list names only that queue, so that the queue's offered rate is
+the host's rate times the cold share. The hot flows go to unshaped queues.
+In shaped_rates every host offers 10 M events/s. Host 0 sends 52 % of its
+events over 16 flows to queue 0 (5 M events/s, depth 16), host 1 22 % over
+8 flows to queue 1 (2 M, depth 8), host 2 11 % over 8 flows to queue 2
+(1 M, depth 4), and host 3 14 % over 16 flows to queues 3 and 4, which
+share profile 4 (500 k, depth 0). Each shaped queue is offered 3 % to 60 %
+more than its rate, so its backlog grows through the run, some 0.9 M
+events/s in all, and SLOT_LIMIT is set to 7,000 so that no queue is held.
+With a cap of 2 a 5 ms window measures 500 k events/s within 0.52 %, and the
+higher rates more closely.
+
+In shaper_reconfigure host 0 offers 2.2 M events/s to queue 1 beside
+unshaped traffic, and every phase of queue 1 is measured from 0.2 ms after
+its write, which leaves one round and the way to the pins behind it. While
+the rate is 1.5 M in profile 2 the backlog passes 4,096, and SLOT_LIMIT at
+1,000 holds the queue, so host 0's events of it are rejected from then
+until the queue is unshaped. Host 3 sends only to queue 5, in bursts of
+12 M events/s for 10 us after idle spells of 1.5 to 2.5 ms, in which the
+bucket of profile 3 (400 k events/s) fills to its cap. A burst with a depth
+of 31 can pop 31 events plus one more burst of up to 8 at once, and one
+with a depth of 2 at most 2 plus 8 and the refill of the 4 us.
+
+shaper_backlog is design review fault R11 at the design point. Each host
+sends 8 hot flows to the unshaped queues 0 to 6 and one flow of
+156 k events/s to queue 7, which is shaped to 62.5 k. The backlog of queue
+7 passes the default SLOT_LIMIT after about 7 ms, and from then on the
+queue is held whenever it has no token. The hosts resend set-aside events
+after 10 us (``reject_retry``), the interval that the specification's cost
+of a held queue takes. The host sets aside and resends each flow on its
+own, so a held queue costs its link one resend every 10 us for each of its
+flows that the host holds, and the case gives each host one such flow. At
+50 ms queue 7 is unshaped, and the hosts' set-aside events, some 6,000 a
+host, drain. REJECTS_SENT and GO_BACKS of every link are read after the
+drain and judged against the pins.
 
 The counterexamples of both Murphi models are kept in
 ``tests/cases/murphi_*.txt``, and ``tests/cases/murphi_traces.csv`` lists

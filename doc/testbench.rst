@@ -1249,8 +1249,9 @@ registers need the ``qspi`` feature.
    * - shaper_drop
      - a link drop while its cores hold bursts of a shaped queue; the
        returned events are debited again when they are delivered again, so
-       the queue stays within 1 % of its rate counting every delivery, and
-       within 2.15 M events/s of its 2 M in the 200 us after the recovery
+       from the recovery on the queue stays within 1 % of its rate counting
+       every delivery, and at most 2.15 M events/s against its 2 M in the
+       first 200 us
    * - shaper_core_reset
      - a core reset with a shaped queue backlogged; SHAPER_STATUS read in
        the first core cycles after the reset shows HELD at 0, a profile

@@ -16,9 +16,9 @@ LIBRARY := $(BUILD)/libscoreboard.a
 MODEL := $(BUILD)/refmodel
 TESTS := $(BUILD)/test_scoreboard
 
-CHECKER_SOURCES := $(SOURCE)/checker/scoreboard.cpp
+CHECKER_SOURCES := $(SOURCE)/checker/scoreboard.cpp $(SOURCE)/checker/conformance.cpp
 MODEL_SOURCES := $(SOURCE)/model/device.cpp $(SOURCE)/model/traffic.cpp $(SOURCE)/model/main.cpp
-TEST_SOURCES := $(SOURCE)/tests/test_scoreboard.cpp
+TEST_SOURCES := $(SOURCE)/tests/test_scoreboard.cpp $(SOURCE)/tests/test_conformance.cpp
 C_TEST_SOURCES := $(SOURCE)/tests/test_c_interface.c
 
 HEADERS := $(wildcard $(SOURCE)/checker/*.h $(SOURCE)/model/*.h $(SOURCE)/tests/*.h)

@@ -8,6 +8,7 @@
 #include <deque>
 #include <unordered_map>
 
+#include "conformance.h"
 #include "id_table.h"
 
 namespace sched {
@@ -24,6 +25,7 @@ enum DoubtOutcome : uint8_t { kDoubtOpen, kDoubtVoid, kDoubtConsumed };
 const char *const kKindNames[SB_KIND_COUNT] = {
     "double_binding", "order",          "loss",     "duplication", "unknown_event",
     "framing",        "mixed_flow",     "inflight_limit", "id_reuse",    "burst_size",
+    "conformance",
 };
 
 const char *const kStatNames[SB_STAT_COUNT] = {
@@ -31,6 +33,8 @@ const char *const kStatNames[SB_STAT_COUNT] = {
     "completions_ignored", "consumed",    "void_bursts",    "void_events",    "doubt_bursts",
     "doubt_returned",   "doubt_consumed", "link_downs",     "appended",       "completions_taken",
     "doubt_unresolved", "size_exact",     "size_bounded",   "size_unchecked", "host_mixed_bursts",
+    "shaper_visits",    "shaper_segments", "shaper_pops",   "shaper_events",  "shaper_unchecked_pops",
+    "shaper_intervals",
 };
 
 struct Event {
@@ -132,6 +136,9 @@ struct Core {
 struct Scoreboard::State {
     ScoreboardOptions options;
     std::function<void(const Report &)> callback;
+    ShaperConformance shaper{[this](uint64_t time, int, const std::string &text) {
+        report(SB_CONFORMANCE, time, 0, -1, -1, -1, -1, text);
+    }};
 
     std::vector<Event> events;
     std::vector<uint32_t> free_events;
@@ -545,7 +552,32 @@ void Scoreboard::dispatched(uint64_t, int core, unsigned tag, uint64_t mark)
         state_->cores[core].dispatch_marks[tag] = mark;
 }
 
-void Scoreboard::discard_point(uint64_t) { state_->append_cut = state_->append_total; }
+void Scoreboard::discard_point(uint64_t time)
+{
+    state_->append_cut = state_->append_total;
+    state_->shaper.reset(time);
+}
+
+void Scoreboard::set_shaper_settle_time(uint64_t time) { state_->shaper.set_settle_time(time); }
+
+void Scoreboard::shaper_profile(uint64_t time, int profile, int integer, int fraction, int depth)
+{
+    state_->shaper.profile(time, profile, integer, fraction, depth);
+}
+
+void Scoreboard::shaper_queue(uint64_t time, int queue, int index) { state_->shaper.queue_profile(time, queue, index); }
+void Scoreboard::shaper_visit(uint64_t time, int queue) { state_->shaper.visit(time, queue); }
+void Scoreboard::shaper_pop(uint64_t time, int queue, int count) { state_->shaper.pop(time, queue, count); }
+
+bool Scoreboard::shaper_least_slack(int64_t *slack, int *queue) const
+{
+    const ConformanceCounts &counts = state_->shaper.counts();
+    if (slack)
+        *slack = counts.least_slack;
+    if (queue)
+        *queue = counts.least_slack_queue;
+    return counts.slack_seen;
+}
 
 void Scoreboard::burst_header(uint64_t time, int core, unsigned tag, int count)
 {
@@ -893,6 +925,7 @@ uint64_t Scoreboard::finish(uint64_t time)
     if (self.finished)
         return self.total;
     self.finished = true;
+    self.shaper.finish();
 
     // Leave every burst still in doubt unconsumed, so it is reported as lost
     for (int host = 0; host < kHosts; host++) {
@@ -963,7 +996,23 @@ uint64_t Scoreboard::total_violations() const { return state_->total; }
 
 uint64_t Scoreboard::stat(sb_stat which) const
 {
-    return which >= 0 && which < SB_STAT_COUNT ? state_->stats[which] : 0;
+    const ConformanceCounts &shaper = state_->shaper.counts();
+    switch (which) {
+    case SB_STAT_SHAPER_VISITS:
+        return shaper.visits;
+    case SB_STAT_SHAPER_SEGMENTS:
+        return shaper.segments;
+    case SB_STAT_SHAPER_POPS:
+        return shaper.pops;
+    case SB_STAT_SHAPER_EVENTS:
+        return shaper.events;
+    case SB_STAT_SHAPER_UNCHECKED_POPS:
+        return shaper.unchecked_pops;
+    case SB_STAT_SHAPER_INTERVALS:
+        return shaper.intervals;
+    default:
+        return which >= 0 && which < SB_STAT_COUNT ? state_->stats[which] : 0;
+    }
 }
 
 const std::vector<Report> &Scoreboard::reports() const { return state_->reports; }
@@ -972,7 +1021,13 @@ void Scoreboard::print_summary(FILE *out) const
 {
     const State &self = *state_;
     for (int i = 0; i < SB_STAT_COUNT; i++)
-        fprintf(out, "  %-24s %" PRIu64 "\n", kStatNames[i], self.stats[i]);
+        fprintf(out, "  %-24s %" PRIu64 "\n", kStatNames[i], stat(sb_stat(i)));
+    int64_t slack = 0;
+    int queue = -1;
+    if (shaper_least_slack(&slack, &queue))
+        fprintf(out, "  %-24s %" PRId64 " (queue %d)\n", "shaper_least_slack", slack, queue);
+    else
+        fprintf(out, "  %-24s none\n", "shaper_least_slack");
     for (int i = 0; i < SB_KIND_COUNT; i++)
         fprintf(out, "  violations %-13s %" PRIu64 "\n", kKindNames[i], self.counts[i]);
     fprintf(out, "  violations total         %" PRIu64 "\n", self.total);
@@ -1043,6 +1098,30 @@ void sb_discard_point(sb_scoreboard *board, uint64_t time) { board->board.discar
 void sb_link_down(sb_scoreboard *board, uint64_t time, int host) { board->board.link_down(time, host); }
 void sb_link_up(sb_scoreboard *board, uint64_t time, int host) { board->board.link_up(time, host); }
 uint64_t sb_finish(sb_scoreboard *board, uint64_t time) { return board->board.finish(time); }
+
+void sb_set_shaper_settle_time(sb_scoreboard *board, uint64_t time) { board->board.set_shaper_settle_time(time); }
+
+void sb_shaper_profile(sb_scoreboard *board, uint64_t time, int profile, int integer, int fraction, int depth)
+{
+    board->board.shaper_profile(time, profile, integer, fraction, depth);
+}
+
+void sb_shaper_queue(sb_scoreboard *board, uint64_t time, int queue, int index)
+{
+    board->board.shaper_queue(time, queue, index);
+}
+
+void sb_shaper_visit(sb_scoreboard *board, uint64_t time, int queue) { board->board.shaper_visit(time, queue); }
+
+void sb_shaper_pop(sb_scoreboard *board, uint64_t time, int queue, int count)
+{
+    board->board.shaper_pop(time, queue, count);
+}
+
+int sb_shaper_least_slack(const sb_scoreboard *board, int64_t *slack, int *queue)
+{
+    return board->board.shaper_least_slack(slack, queue) ? 1 : 0;
+}
 
 uint64_t sb_violations(const sb_scoreboard *board, int kind) { return board->board.violations(sb_kind(kind)); }
 uint64_t sb_total_violations(const sb_scoreboard *board) { return board->board.total_violations(); }

@@ -21,6 +21,7 @@ enum sb_kind {
     SB_INFLIGHT_LIMIT,
     SB_ID_REUSE,
     SB_BURST_SIZE,
+    SB_CONFORMANCE,
     SB_KIND_COUNT
 };
 
@@ -45,6 +46,12 @@ enum sb_stat {
     SB_STAT_SIZE_BOUNDED,
     SB_STAT_SIZE_UNCHECKED,
     SB_STAT_HOST_MIXED_BURSTS,
+    SB_STAT_SHAPER_VISITS,
+    SB_STAT_SHAPER_SEGMENTS,
+    SB_STAT_SHAPER_POPS,
+    SB_STAT_SHAPER_EVENTS,
+    SB_STAT_SHAPER_UNCHECKED_POPS,
+    SB_STAT_SHAPER_INTERVALS,
     SB_STAT_COUNT
 };
 
@@ -86,6 +93,13 @@ void sb_discard_point(sb_scoreboard *board, uint64_t time);
 void sb_link_down(sb_scoreboard *board, uint64_t time, int host);
 void sb_link_up(sb_scoreboard *board, uint64_t time, int host);
 uint64_t sb_finish(sb_scoreboard *board, uint64_t time);
+
+void sb_set_shaper_settle_time(sb_scoreboard *board, uint64_t time);
+void sb_shaper_profile(sb_scoreboard *board, uint64_t time, int profile, int integer, int fraction, int depth);
+void sb_shaper_queue(sb_scoreboard *board, uint64_t time, int queue, int index);
+void sb_shaper_visit(sb_scoreboard *board, uint64_t time, int queue);
+void sb_shaper_pop(sb_scoreboard *board, uint64_t time, int queue, int count);
+int sb_shaper_least_slack(const sb_scoreboard *board, int64_t *slack, int *queue);
 
 uint64_t sb_violations(const sb_scoreboard *board, int kind);
 uint64_t sb_total_violations(const sb_scoreboard *board);
@@ -159,6 +173,14 @@ public:
     void link_down(uint64_t time, int host);
     void link_up(uint64_t time, int host);
     uint64_t finish(uint64_t time);
+
+    // Rate shaper settings as the shaper applies them, its visits and its served pops
+    void set_shaper_settle_time(uint64_t time);
+    void shaper_profile(uint64_t time, int profile, int integer, int fraction, int depth);
+    void shaper_queue(uint64_t time, int queue, int index);
+    void shaper_visit(uint64_t time, int queue);
+    void shaper_pop(uint64_t time, int queue, int count);
+    bool shaper_least_slack(int64_t *slack, int *queue) const;
 
     uint64_t violations(sb_kind kind) const;
     uint64_t total_violations() const;

@@ -113,3 +113,34 @@ int c_interface_short_burst(void)
     sb_destroy(board);
     return failures;
 }
+
+/* Pop 12 events of a queue of depth 0 and rate 0.5 between two visits, where 9 are allowed */
+int c_interface_conformance(void)
+{
+    sb_scoreboard *board = sb_create();
+    int failures = 0;
+    int64_t slack = 0;
+    int queue = -1;
+    int n;
+
+    sb_set_log(board, 0);
+    sb_set_shaper_settle_time(board, 260);
+    sb_shaper_profile(board, 0, 7, 0, 32768, 0);
+    sb_shaper_queue(board, 0, 30, 7);
+    for (n = 3; n < 6; n++) {
+        sb_shaper_visit(board, 128 * (uint64_t)n + 60, 30);
+        if (n == 4) {
+            sb_shaper_pop(board, 128 * 4 + 61, 30, 8);
+            sb_shaper_pop(board, 128 * 4 + 90, 30, 4);
+        }
+    }
+
+    if (sb_finish(board, 1000) != 1)
+        failures++;
+    if (sb_violations(board, SB_CONFORMANCE) != 1 || sb_stat_value(board, SB_STAT_SHAPER_POPS) != 2)
+        failures++;
+    if (!sb_shaper_least_slack(board, &slack, &queue) || slack != -3 || queue != 30)
+        failures++;
+    sb_destroy(board);
+    return failures;
+}

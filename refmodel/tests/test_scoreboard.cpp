@@ -18,6 +18,8 @@ extern "C" int c_interface_short_burst(void);
 
 using namespace sched;
 
+const std::vector<std::pair<const char *, std::function<bool()>>> &conformance_tests(std::string **text);
+
 namespace {
 
 std::string failure;
@@ -923,6 +925,18 @@ int main()
         } else {
             failed++;
             printf("FAIL %s: %s\n", test.first, failure.c_str());
+        }
+        fflush(stdout);
+    }
+    std::string *text = nullptr;
+    for (const auto &test : conformance_tests(&text)) {
+        text->clear();
+        if (test.second()) {
+            passed++;
+            printf("pass %s\n", test.first);
+        } else {
+            failed++;
+            printf("FAIL %s: %s\n", test.first, text->c_str());
         }
         fflush(stdout);
     }

@@ -62,19 +62,20 @@ smoke: $(MODEL)
 
 # Each planted fault must make the model exit with status 1
 planted: $(MODEL)
-	@for fault in double-binding reorder loss duplication host-reorder short-burst doubt-loss; do \
+	@for fault in double-binding reorder loss duplication host-reorder short-burst doubt-loss lost-debits; do \
 	    echo "planted fault $$fault"; \
 	    $(MODEL) --seed $(SEED) --events 300000 $(TRAFFIC) --plant $$fault > $(BUILD)/planted-$$fault.log 2>&1; \
-	    status=$$?; tail -n 14 $(BUILD)/planted-$$fault.log; \
+	    status=$$?; tail -n 16 $(BUILD)/planted-$$fault.log; \
 	    if [ $$status -ne 1 ]; then echo "planted fault $$fault: exit status $$status, expected 1"; exit 1; fi; \
 	    echo "planted fault $$fault: caught"; \
 	done
 
-# The plan's tail rule and the specification's parking rule must break order, park-all must not
+# The plan's tail rule and the specification's parking rule must break order, park-all must not,
+# with the traffic of the first release
 spill-rules: $(MODEL)
 	@for rule in tail park park-all; do \
 	    expected=1; if [ $$rule = park-all ]; then expected=0; fi; \
-	    $(MODEL) --seed 2 --events 2000000 --progress 0 --spill-orphan $$rule > $(BUILD)/spill-$$rule.log 2>&1; \
+	    $(MODEL) --seed 2 --events 2000000 --progress 0 --no-shaper --spill-orphan $$rule > $(BUILD)/spill-$$rule.log 2>&1; \
 	    status=$$?; \
 	    grep -E '^scoreboard: order' $(BUILD)/spill-$$rule.log | head -n 2; \
 	    grep -E 'orphan spill rewrites|^  parked|violations order' $(BUILD)/spill-$$rule.log; \
@@ -89,7 +90,7 @@ long: $(MODEL)
 	      echo $$? > $(BUILD)/long-$$seed.status ) & \
 	done; wait
 	@failed=0; for seed in $(LONG_SEEDS); do \
-	    tail -n 60 $(BUILD)/long-$$seed.log; \
+	    tail -n 100 $(BUILD)/long-$$seed.log; \
 	    status=$$(cat $(BUILD)/long-$$seed.status); \
 	    echo "long run seed $$seed: exit status $$status"; \
 	    if [ $$status -ne 0 ]; then failed=1; fi; \

@@ -23,7 +23,7 @@ constexpr int kTokenUnit = 1000;
 Device::Device(const Config &config, FrameSink &sink) : config_(config), sink_(sink), fault_(config.fault)
 {
     for (FlowEntry &flow : flows_)
-        flow = FlowEntry{kIdle, 0, 0, 0, 0, 0, kNoFlow};
+        flow = FlowEntry{kIdle, 0, 0, 0, 0, 0, kNoFlow, false};
     std::fill(std::begin(ready_head_), std::end(ready_head_), kNoFlow);
     std::fill(std::begin(ready_tail_), std::end(ready_tail_), kNoFlow);
     for (int link = 0; link < kLinks; link++) {
@@ -149,17 +149,27 @@ void Device::enqueue(const Descriptor &event, int slot)
     counters_.enqueued++;
     sink_.appended(now_, event);
 
-    // Make an idle flow ready in the event's queue
+    // Make an idle flow ready in the event's queue, counted when the queue is shaped
     if (entry.state == kIdle) {
         entry.queue = event.queue;
         entry.state = kReady;
+        entry.counted = applied_[event.queue] != 0;
         append_ready(event.flow);
     } else if (entry.queue != event.queue) {
         counters_.queue_mismatches++;
     }
+    if (entry.counted) {
+        held_count_++;
+        counters_.counted_enqueues++;
+        if (from_spill_)
+            counters_.counted_from_spill++;
+        if (applied_[entry.queue] == 0)
+            counters_.counted_unshaped++;
+        counters_.held_peak = std::max<uint64_t>(counters_.held_peak, uint64_t(held_count_));
+    }
 }
 
-void Device::dispatch(uint64_t now, int core, int flow, bool planted)
+int Device::dispatch(uint64_t now, int core, int flow, bool planted)
 {
     FlowEntry &entry = flows_[flow];
     int link = core / kCoresPerHost;
@@ -226,6 +236,7 @@ void Device::dispatch(uint64_t now, int core, int flow, bool planted)
     for (int i = 0; i < frames; i++)
         queue.push(Frame{false, 0, 0, events[i]});
     update_room(core);
+    return count;
 }
 
 // Plant a swap or a repeat in the frames
@@ -258,16 +269,22 @@ bool Device::plant_in_burst(Descriptor *events, int &frames)
     return false;
 }
 
-void Device::complete(int flow, int core)
+void Device::complete(int flow, int core, int count)
 {
     FlowEntry &entry = flows_[flow];
     if (entry.state != kBound || entry.owner != core)
         counters_.internal_errors++;
+    if (entry.counted) {
+        held_count_ -= count;
+        if (held_count_ < 0)
+            counters_.internal_errors++;
+    }
     if (entry.pending != 0) {
         entry.state = kReady;
         append_ready(flow);
     } else {
         entry.state = kIdle;
+        entry.counted = false;
     }
 }
 
@@ -311,7 +328,7 @@ void Device::completion(uint64_t, int core, unsigned tag)
     // Free the chain and release the flow
     free_chain(record.first, record.last, record.count);
     if (!record.planted)
-        complete(record.flow, core);
+        complete(record.flow, core, record.count);
     record.in_use = false;
     records_used_[core]--;
     update_room(core);
@@ -351,7 +368,7 @@ void Device::session_end(uint64_t, int link)
             if (fault_ == Fault::loss || doubtful) {
                 free_chain(record.first, record.last, record.count);
                 if (!record.planted)
-                    complete(record.flow, core);
+                    complete(record.flow, core, record.count);
                 fault_ = Fault::none;
                 counters_.planted++;
             } else {
@@ -474,7 +491,9 @@ void Device::enqueue_step(uint64_t now)
             park(event);
             return;
         }
+        from_spill_ = true;
         store_event(event);
+        from_spill_ = false;
         counters_.refilled++;
         return;
     }
@@ -520,7 +539,7 @@ void Device::enqueue_step(uint64_t now)
 
 int Device::choose_queue(int link, int core)
 {
-    uint64_t candidates = eligible_ & queue_mask[core];
+    uint64_t candidates = eligible_ & shaper_mark_ & queue_mask[core] & ~holdoff_[link];
     if (candidates == 0)
         return -1;
     for (int level = kLevels - 1; level >= 0; level--) {
@@ -540,6 +559,15 @@ int Device::choose_queue(int link, int core)
 
 void Device::assemble(uint64_t now, int link)
 {
+    // Let refused queues be chosen again after their hold
+    uint64_t held_off = holdoff_[link];
+    while (held_off != 0) {
+        int queue = __builtin_ctzll(held_off);
+        held_off &= held_off - 1;
+        if (now >= holdoff_until_[link][queue])
+            holdoff_[link] &= ~(uint64_t(1) << queue);
+    }
+
     if (eligible_ == 0)
         return;
     unsigned room = (room_ >> (link * kCoresPerHost)) & 15u;
@@ -556,11 +584,28 @@ void Device::assemble(uint64_t now, int link)
         if (queue < 0)
             continue;
 
+        // Refuse a pop of a shaped queue with no token or a pending debit, and leave the queue alone a while
+        if (!pop_allowed(queue)) {
+            holdoff_[link] |= uint64_t(1) << queue;
+            holdoff_until_[link][queue] = now + kRefusalHold;
+            counters_.refused_pops++;
+            continue;
+        }
+
         int flow = pop_ready(queue);
         if (flow < 0)
             continue;
-        dispatch(now, core, flow, false);
+        int count = dispatch(now, core, flow, false);
         assembler_core_[link] = local;
+        sink_.shaper_pop(now, queue, count);
+
+        // Mark the debit pending until the dispatch response has been applied
+        if (applied_[queue] != 0) {
+            pending_[queue] = true;
+            debits_.push_back(Debit{now + kResponseDelay, uint8_t(queue), uint8_t(count)});
+            counters_.shaped_pops++;
+            counters_.shaped_events += uint64_t(count);
+        }
         return;
     }
 }
@@ -614,11 +659,100 @@ void Device::transmit(uint64_t now, int link)
 void Device::step(uint64_t now)
 {
     now_ = now;
+
+    // Compare HELD at the end of the last cycle with the limit
+    bool above = held_count_ > slot_limit;
+    if (above && !above_)
+        counters_.limit_episodes++;
+    above_ = above;
+    if (held_ != 0)
+        counters_.held_cycles++;
+
     enqueue_step(now);
     for (int link = 0; link < kLinks; link++)
         assemble(now, link);
+    shaper_step(now);
     for (int link = 0; link < kLinks; link++)
         transmit(now, link);
+}
+
+void Device::update_marks(int queue)
+{
+    uint64_t bit = uint64_t(1) << queue;
+    int count = count_[queue];
+    bool shaped = applied_[queue] != 0;
+    if (!shaped || count > 0)
+        shaper_mark_ |= bit;
+    else
+        shaper_mark_ &= ~bit;
+    if (above_ && shaped && count <= 0)
+        held_ |= bit;
+    else
+        held_ &= ~bit;
+
+    // Hold the count to the width of its field
+    counters_.least_count = std::min(counters_.least_count, count);
+    counters_.most_count = std::max(counters_.most_count, count);
+    if (count < -8 || count > 31)
+        counters_.internal_errors++;
+}
+
+void Device::visit(uint64_t now, int queue)
+{
+    int index = queue_profile[queue] & 7;
+    if (index != applied_[queue]) {
+        applied_[queue] = uint8_t(index);
+        count_[queue] = index == 0 ? 0 : depth[index];
+        if (index != 0)
+            counters_.profile_joins++;
+    } else {
+        int yield = index == 0 ? 0 : rate_integer[index] + carry_[index];
+        int cap = std::max(index == 0 ? 0 : depth[index], yield + 1);
+        count_[queue] = std::min(count_[queue] + yield, cap);
+    }
+    update_marks(queue);
+    sink_.shaper_visit(now, queue);
+}
+
+void Device::shaper_step(uint64_t now)
+{
+    int phase = int(now % kRoundCycles);
+
+    // Advance profile p in cycle p, its carry for the next round
+    if (phase == 0)
+        for (int profile = 1; profile < kProfiles; profile++)
+            carry_[profile] = carry_next_[profile];
+    if (phase >= 1 && phase < kProfiles) {
+        int sum = accumulator_[phase] + rate_fraction[phase];
+        carry_next_[phase] = sum >= 65536 ? 1 : 0;
+        accumulator_[phase] = sum & 65535;
+    }
+
+    if (phase % 2 == 0) {
+        visit(now, phase / 2);
+        return;
+    }
+
+    // Apply the oldest debit whose response came before this cycle
+    size_t waiting = 0;
+    for (size_t i = debit_head_; i < debits_.size() && debits_[i].due < now; i++)
+        waiting++;
+    counters_.debit_peak = std::max<uint64_t>(counters_.debit_peak, waiting);
+    if (waiting == 0)
+        return;
+    Debit debit = debits_[debit_head_++];
+    if (debit_head_ == debits_.size()) {
+        debits_.clear();
+        debit_head_ = 0;
+    }
+    counters_.debits++;
+    if (fault_ == Fault::lost_debits && counters_.shaped_pops > 2000) {
+        counters_.planted++;
+    } else {
+        count_[debit.queue] -= debit.count;
+    }
+    pending_[debit.queue] = false;
+    update_marks(debit.queue);
 }
 
 bool Device::plant_second_binding(uint64_t now, int core, unsigned tag)
@@ -680,6 +814,8 @@ uint64_t Device::check_idle_state()
         if (entry.state != kIdle || entry.pending != 0)
             errors++;
     if (eligible_ != 0 || free_list_count_ + (kSlots - fresh_slots_) != kSlots)
+        errors++;
+    if (held_count_ != 0 || debit_head_ != debits_.size())
         errors++;
     counters_.internal_errors += errors;
     return errors;

@@ -28,7 +28,12 @@ struct Descriptor {
 
 enum class SpillMode { direct, spilling, draining };
 enum class OrphanRule { tail, park, park_all };
-enum class Fault { none, double_binding, reorder, loss, duplication, host_reorder, short_burst, doubt_loss };
+enum class Fault { none, double_binding, reorder, loss, duplication, host_reorder, short_burst, doubt_loss, lost_debits };
+
+constexpr int kProfiles = 8;
+constexpr int kRoundCycles = 128;
+constexpr int kResponseDelay = 6;
+constexpr int kRefusalHold = 5;
 
 class FrameSink {
 public:
@@ -37,6 +42,8 @@ public:
     virtual void event_frame(uint64_t now, int core, const Descriptor &event) = 0;
     virtual void appended(uint64_t now, const Descriptor &event) = 0;
     virtual void dispatched(uint64_t now, int core, unsigned tag) = 0;
+    virtual void shaper_visit(uint64_t now, int queue) = 0;
+    virtual void shaper_pop(uint64_t now, int queue, int count) = 0;
 };
 
 struct DeviceCounters {
@@ -64,6 +71,20 @@ struct DeviceCounters {
     uint64_t queue_mismatches = 0;
     uint64_t internal_errors = 0;
     uint64_t planted = 0;
+    uint64_t shaped_pops = 0;
+    uint64_t shaped_events = 0;
+    uint64_t refused_pops = 0;
+    uint64_t debits = 0;
+    uint64_t debit_peak = 0;
+    uint64_t profile_joins = 0;
+    uint64_t limit_episodes = 0;
+    uint64_t held_peak = 0;
+    uint64_t counted_enqueues = 0;
+    uint64_t counted_from_spill = 0;
+    uint64_t counted_unshaped = 0;
+    uint64_t held_cycles = 0;
+    int least_count = 0;
+    int most_count = 0;
 };
 
 class Device {
@@ -83,10 +104,21 @@ public:
     int inflight_limit[kCores] = {};
     void configure();
 
+    // Shaper registers, taken by the shaper at its visits and advances
+    int rate_integer[kProfiles] = {};
+    int rate_fraction[kProfiles] = {};
+    int depth[kProfiles] = {};
+    uint8_t queue_profile[kQueues] = {};
+    int slot_limit = 4096;
+
     // Link side
     bool ingress_room(int link) const { return ingress_count_[link] < kIngressDepth; }
     void ingress_push(int link, const Descriptor &event);
     bool orphaned(int queue) const { return (orphans_ >> queue) & 1; }
+    bool rejected(int queue) const { return ((orphans_ | held_) >> queue) & 1; }
+    uint64_t held_queues() const { return held_; }
+    int held_events() const { return held_count_; }
+    bool above_limit() const { return above_; }
     uint64_t orphan_vector() const { return orphans_; }
     void set_wire(int link, bool up) { wire_up_[link] = up; }
     void completion(uint64_t now, int core, unsigned tag);
@@ -123,6 +155,7 @@ private:
         uint16_t tail;
         uint16_t pending;
         uint16_t ready_next;
+        bool counted;
     };
 
     struct Record {
@@ -171,6 +204,7 @@ private:
     enum FlowState : uint8_t { kIdle, kReady, kBound };
 
     // Store and link memory
+    bool from_spill_ = false;
     int allocate_slot();
     bool plant_in_burst(Descriptor *events, int &frames);
     void free_chain(int first, int last, int count);
@@ -178,8 +212,8 @@ private:
 
     // Flow engine operations
     void enqueue(const Descriptor &event, int slot);
-    void dispatch(uint64_t now, int core, int flow, bool planted);
-    void complete(int flow, int core);
+    int dispatch(uint64_t now, int core, int flow, bool planted);
+    void complete(int flow, int core, int count);
     void return_chain(int core, const Record &record);
 
     // Ready lists
@@ -195,6 +229,20 @@ private:
     void transmit(uint64_t now, int link);
     int choose_queue(int link, int core);
     void update_room(int core);
+
+    // Rate shaper
+    struct Debit {
+        uint64_t due;
+        uint8_t queue;
+        uint8_t count;
+    };
+    void shaper_step(uint64_t now);
+    void visit(uint64_t now, int queue);
+    void update_marks(int queue);
+    bool pop_allowed(int queue) const
+    {
+        return applied_[queue] == 0 || (count_[queue] > 0 && !pending_[queue]);
+    }
 
     unsigned make_tag(int link, int record, int generation) const
     {
@@ -251,6 +299,21 @@ private:
     int sram_tokens_ = 0;
     uint64_t drain_start_ = 0;
     uint64_t now_ = 0;
+
+    int count_[kQueues] = {};
+    uint8_t applied_[kQueues] = {};
+    bool pending_[kQueues] = {};
+    uint64_t shaper_mark_ = ~uint64_t(0);
+    uint64_t held_ = 0;
+    int accumulator_[kProfiles] = {};
+    int carry_[kProfiles] = {};
+    int carry_next_[kProfiles] = {};
+    std::vector<Debit> debits_;
+    size_t debit_head_ = 0;
+    int held_count_ = 0;
+    bool above_ = false;
+    uint64_t holdoff_[kLinks] = {};
+    uint64_t holdoff_until_[kLinks][kQueues] = {};
 };
 
 }  // namespace sched

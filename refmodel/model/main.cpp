@@ -27,6 +27,9 @@ void usage(FILE *out)
             "  --no-overload            no overload phases, so rarely a spill\n"
             "  --no-orphans             serve every queue from two hosts\n"
             "  --no-hot-flows           flows drawn uniformly\n"
+            "  --no-shaper              leave every queue unshaped\n"
+            "  --shaper-change-us N     mean time between shaper register writes (500)\n"
+            "  --slow-profiles N        percent of profile draws below a busy queue's arrival rate (10)\n"
             "  --train-length N         mean events in a train of one flow (1, no trains)\n"
             "  --trains N               trains each host interleaves (4)\n"
             "  --ordered-completions    each core completes its bursts in order\n"
@@ -35,7 +38,7 @@ void usage(FILE *out)
             "  --refill-threshold N     free slots from which the spill drains (4096)\n"
             "  --spill-orphan RULE      tail, park or park-all, for events of orphaned queues (park-all)\n"
             "  --plant FAULT            double-binding, reorder, loss, duplication, host-reorder,\n"
-            "                           short-burst or doubt-loss\n"
+            "                           short-burst, doubt-loss or lost-debits\n"
             "  --abort-on-first         abort at the first violation\n"
             "  --no-append-order        check order per host only, and no burst size\n"
             "  --no-completion-acks     decide bursts in doubt by the flow's next delivery only\n"
@@ -82,6 +85,8 @@ const char *fault_name(Fault fault)
         return "short-burst";
     case Fault::doubt_loss:
         return "doubt-loss";
+    case Fault::lost_debits:
+        return "lost-debits";
     default:
         return "none";
     }
@@ -118,6 +123,12 @@ int main(int argc, char **argv)
             options.orphans = false;
         } else if (option == "--no-hot-flows") {
             options.hot_flows = false;
+        } else if (option == "--no-shaper") {
+            options.shaper = false;
+        } else if (option == "--slow-profiles") {
+            options.slow_profile_share = int(number(value(), "--slow-profiles"));
+        } else if (option == "--shaper-change-us") {
+            options.shaper_change_interval = number(value(), "--shaper-change-us") * kCyclesPerMicrosecond;
         } else if (option == "--train-length") {
             options.train_length = int(number(value(), "--train-length"));
         } else if (option == "--trains") {
@@ -158,6 +169,8 @@ int main(int argc, char **argv)
                 options.device.fault = Fault::short_burst;
             else if (fault == "doubt-loss")
                 options.device.fault = Fault::doubt_loss;
+            else if (fault == "lost-debits")
+                options.device.fault = Fault::lost_debits;
             else if (fault != "none") {
                 fprintf(stderr, "refmodel: unknown fault '%s'\n", fault.c_str());
                 return 2;
@@ -183,11 +196,11 @@ int main(int argc, char **argv)
         options.progress = ~uint64_t(0);
 
     printf("refmodel: seed %" PRIu64 ", %" PRIu64 " events, drops %s, overload %s, orphans %s, hot flows %s, "
-           "trains %d of mean length %d, completions %s, spill orphan rule %s, planted fault %s\n",
+           "trains %d of mean length %d, completions %s, spill orphan rule %s, shaper %s, planted fault %s\n",
            options.seed, options.events, options.drops ? "on" : "off", options.overload ? "on" : "off",
            options.orphans ? "on" : "off", options.hot_flows ? "on" : "off", options.trains, options.train_length,
            options.shuffled_completions ? "shuffled" : "ordered",
-           rule_name(options.device.orphan_rule), fault_name(options.device.fault));
+           rule_name(options.device.orphan_rule), options.shaper ? "on" : "off", fault_name(options.device.fault));
     fflush(stdout);
 
     // Run the model against the scoreboard
@@ -248,6 +261,17 @@ int main(int argc, char **argv)
            counts.restores);
     printf("  overload phases          %" PRIu64 " (%" PRIu64 " with slow cores)\n", counts.overload_phases,
            counts.slow_phases);
+    printf("  shaper writes            %" PRIu64 " profile, %" PRIu64 " queue, %" PRIu64 " pauses, %" PRIu64 " limit\n",
+           counts.profile_writes, counts.queue_writes, counts.pauses, counts.limit_writes);
+    printf("  profile joins            %" PRIu64 "\n", device.profile_joins);
+    printf("  shaped pops (events)     %" PRIu64 " (%" PRIu64 ")\n", device.shaped_pops, device.shaped_events);
+    printf("  refused pops             %" PRIu64 "\n", device.refused_pops);
+    printf("  debits, waiting peak     %" PRIu64 ", %" PRIu64 "\n", device.debits, device.debit_peak);
+    printf("  count range              %d to %d\n", device.least_count, device.most_count);
+    printf("  slot limit episodes      %" PRIu64 ", HELD peak %" PRIu64 ", cycles with a held queue %" PRIu64 "\n",
+           device.limit_episodes, device.held_peak, device.held_cycles);
+    printf("  counted enqueues         %" PRIu64 " (%" PRIu64 " from the spill, %" PRIu64 " into unshaped queues)\n",
+           device.counted_enqueues, device.counted_from_spill, device.counted_unshaped);
     printf("  internal errors          %" PRIu64 "\n", device.internal_errors);
     printf("  planted faults           %" PRIu64 "\n", device.planted);
     printf("scoreboard summary\n");

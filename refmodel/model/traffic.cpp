@@ -125,6 +125,82 @@ void Traffic::setup()
     }
     next_phase();
     fault_armed_ = options_.device.fault == Fault::double_binding;
+
+    // Shape about half of the queues, and change the shaper now and then
+    board_.set_shaper_settle_time(2 * kRoundCycles + 4);
+    if (options_.shaper) {
+        for (int profile = 1; profile < kProfiles; profile++)
+            draw_profile(profile);
+        for (int queue = 0; queue < kQueues; queue++)
+            write_queue_profile(queue, random_.chance(0.5) ? 0 : int(random_.between(1, kProfiles - 1)));
+        device_.slot_limit = int(random_.between(512, 4096));
+        wheel_.schedule(now_, now_ + options_.shaper_change_interval, Action{kShaperChange, 0, 0});
+    }
+}
+
+void Traffic::write_profile(int profile, int integer, int fraction, int depth)
+{
+    device_.rate_integer[profile] = integer;
+    device_.rate_fraction[profile] = fraction;
+    device_.depth[profile] = depth;
+    board_.shaper_profile(now_, profile, integer, fraction, depth);
+    counters_.profile_writes++;
+}
+
+void Traffic::write_queue_profile(int queue, int index)
+{
+    device_.queue_profile[queue] = uint8_t(index);
+    board_.shaper_queue(now_, queue, index);
+    counters_.queue_writes++;
+}
+
+// Draw a rate in events per round of 1.42 us, a share of them below a busy queue's arrival rate
+void Traffic::draw_profile(int profile)
+{
+    int integer;
+    int fraction = int(random_.below(65536));
+    uint64_t kind = random_.below(100);
+    if (kind < uint64_t(options_.slow_profile_share)) {
+        integer = 0;
+        fraction = int(random_.between(4000, 40000));
+    } else if (kind < uint64_t(options_.slow_profile_share) + 40) {
+        integer = int(random_.between(1, 2));
+    } else {
+        integer = int(random_.between(2, 15));
+    }
+    write_profile(profile, integer, fraction, int(random_.below(32)));
+}
+
+void Traffic::change_shaper()
+{
+    if (!generating_)
+        return;
+    uint64_t kind = random_.below(20);
+    if (kind < 8) {
+        draw_profile(int(random_.between(1, kProfiles - 1)));
+    } else if (kind < 16) {
+        write_queue_profile(int(random_.below(kQueues)), int(random_.below(kProfiles)));
+    } else if (kind < 17) {
+        // Pause a profile until a later change draws it again
+        int profile = int(random_.between(1, kProfiles - 1));
+        write_profile(profile, 0, 0, device_.depth[profile]);
+        counters_.pauses++;
+    } else {
+        device_.slot_limit = int(random_.between(256, 4096));
+        counters_.limit_writes++;
+    }
+    uint64_t gap = uint64_t(-std::log(1.0 - random_.uniform()) * double(options_.shaper_change_interval));
+    wheel_.schedule(now_, now_ + gap + 1, Action{kShaperChange, 0, 0});
+}
+
+// Give every profile at least one event a round once generation ends, so paused and slow queues drain
+void Traffic::release_profiles()
+{
+    if (!options_.shaper)
+        return;
+    for (int profile = 1; profile < kProfiles; profile++)
+        if (device_.rate_integer[profile] == 0)
+            write_profile(profile, 1, device_.rate_fraction[profile], device_.depth[profile]);
 }
 
 void Traffic::next_phase()
@@ -191,6 +267,7 @@ void Traffic::generate(Host &host, int index)
     }
     if (counters_.generated >= options_.events && generating_) {
         generating_ = false;
+        release_profiles();
         print_progress("generation done");
     }
 }
@@ -216,7 +293,7 @@ void Traffic::send(Host &host, int index)
         // Send the frame, which the receiver takes or rejects
         host.outbox.pop_front();
         host.inbound_budget -= kEventFrameBits;
-        if (device_.orphaned(event.queue)) {
+        if (device_.rejected(event.queue)) {
             counters_.rejected++;
             host.set_aside.push_back(event);
             host.set_aside_count[event.flow]++;
@@ -462,6 +539,9 @@ void Traffic::handle(const Action &action)
         break;
     case kPhase:
         next_phase();
+        break;
+    case kShaperChange:
+        change_shaper();
         break;
     }
 }

@@ -28,6 +28,9 @@ struct TrafficOptions {
     bool shuffled_completions = true;
     int train_length = 1;
     int trains = 4;
+    bool shaper = true;
+    int slow_profile_share = 10;
+    uint64_t shaper_change_interval = 500 * kCyclesPerMicrosecond;
     uint64_t drop_interval = 15000 * kCyclesPerMicrosecond;
     uint64_t progress = 10000000;
     Device::Config device;
@@ -46,6 +49,10 @@ struct TrafficCounters {
     uint64_t restores = 0;
     uint64_t overload_phases = 0;
     uint64_t slow_phases = 0;
+    uint64_t profile_writes = 0;
+    uint64_t queue_writes = 0;
+    uint64_t pauses = 0;
+    uint64_t limit_writes = 0;
 };
 
 class Traffic : public FrameSink {
@@ -64,6 +71,8 @@ public:
     void event_frame(uint64_t now, int core, const Descriptor &event) override;
     void appended(uint64_t now, const Descriptor &event) override;
     void dispatched(uint64_t now, int core, unsigned tag) override;
+    void shaper_visit(uint64_t now, int queue) override { board_.shaper_visit(now, queue); }
+    void shaper_pop(uint64_t now, int queue, int count) override { board_.shaper_pop(now, queue, count); }
 
 private:
     enum ActionKind : uint8_t {
@@ -76,6 +85,7 @@ private:
         kRestoreHome,
         kRetry,
         kPhase,
+        kShaperChange,
     };
 
     struct Action {
@@ -124,6 +134,11 @@ private:
     void reassign();
     void restore_home(int host);
     void next_phase();
+    void write_profile(int profile, int integer, int fraction, int depth);
+    void write_queue_profile(int queue, int index);
+    void draw_profile(int profile);
+    void change_shaper();
+    void release_profiles();
     bool drained() const;
     void print_progress(const char *label);
 

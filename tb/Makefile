@@ -8,7 +8,7 @@ VERILATOR ?= verilator
 JOBS      := 3
 
 PRIMITIVES := $(wildcard $(TB)/primitives/*.v)
-SIM_SOURCES := $(wildcard $(TB)/sim/*.cpp) $(ROOT)/refmodel/checker/scoreboard.cpp
+SIM_SOURCES := $(wildcard $(TB)/sim/*.cpp) $(wildcard $(ROOT)/refmodel/checker/*.cpp)
 SIM_HEADERS := $(wildcard $(TB)/sim/*.h)
 BOARD      := $(TB)/board/zbt_sram.v $(TB)/tb_top.sv
 

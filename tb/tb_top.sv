@@ -187,6 +187,90 @@ module tb_top (
         end
     endgenerate
 
+    // Tell the shared scoreboard the rate shaper's copies of its registers, its visits and every
+    // served pop with its k, for the conformance check. A pop is judged in the cycle after its
+    // grant, and its result comes three cycles after the grant.
+    import "DPI-C" function void tb_shaper_profile(input int profile, input int data, input longint time_ps);
+    import "DPI-C" function void tb_shaper_queue_word(input int word, input int indices, input longint time_ps);
+    import "DPI-C" function void tb_shaper_visit(input int queue_number, input longint time_ps);
+    import "DPI-C" function void tb_shaper_pop(input int queue_number, input int count, input longint judged_ps);
+    import "DPI-C" function void tb_shaper_reset(input longint time_ps);
+
+    reg        shaper_in_reset = 1'b1;
+    reg [6:0]  shaper_round = 7'd0;
+    integer    shaper_schedule_errors = 0;
+    reg [3:0]  grant_valid [1:3];
+    reg [5:0]  grant_queue [1:3][0:3];
+    longint    grant_judged [2:3][0:3];
+    reg [3:0]  served_valid = 4'd0;
+    reg [5:0]  served_queue [0:3];
+    longint    served_judged [0:3];
+
+    initial for (int s = 1; s <= 3; s++) grant_valid[s] = 4'd0;
+
+    always @(posedge dut.ring.clk_core) begin
+        if (dut.core.lists.profile_write)
+            tb_shaper_profile(dut.core.lists.profile_number, dut.core.lists.profile_data, $time);
+        if (dut.core.lists.queue_profile_write)
+            tb_shaper_queue_word(dut.core.lists.queue_profile_word, dut.core.lists.queue_profile_data, $time);
+
+        if (dut.core.lists.reset) begin
+            shaper_in_reset = 1'b1;
+            shaper_round = 7'd0;
+            served_valid = 4'd0;
+            for (int s = 1; s <= 3; s++) grant_valid[s] = 4'd0;
+        end else begin
+            if (shaper_in_reset)
+                tb_shaper_reset($time);
+            shaper_in_reset = 1'b0;
+
+            // Check the sweep against the round that the specification counts from the reset
+            if (dut.core.lists.shaper.visit_cycle != !shaper_round[0]
+                || (!shaper_round[0] && dut.core.lists.shaper.visit_queue != shaper_round[6:1])) begin
+                if (shaper_schedule_errors < 10)
+                    $display("ERROR: %0.3f us: shaper visit out of schedule, round cycle %0d, visit %b of queue %0d",
+                             $time / 1.0e6, shaper_round, dut.core.lists.shaper.visit_cycle,
+                             dut.core.lists.shaper.visit_queue);
+                shaper_schedule_errors = shaper_schedule_errors + 1;
+            end
+            if (dut.core.lists.shaper.visit_cycle)
+                tb_shaper_visit(dut.core.lists.shaper.visit_queue, $time);
+            shaper_round = shaper_round + 7'd1;
+
+            for (int n = 0; n < 4; n++) begin
+                // Hold a served pop until its dispatch response names k
+                if (dut.core.pop_done[n] && !grant_valid[3][n])
+                    $display("ERROR: %0.3f us: pop result on port %0d with no grant three cycles before", $time / 1.0e6, n);
+                if (dut.core.pop_done[n] && grant_valid[3][n] && !dut.core.pop_empty[n]) begin
+                    if (served_valid[n])
+                        $display("ERROR: %0.3f us: pop served on port %0d before the dispatch response of the one before",
+                                 $time / 1.0e6, n);
+                    served_valid[n] = 1'b1;
+                    served_queue[n] = grant_queue[3][n];
+                    served_judged[n] = grant_judged[3][n];
+                end
+                if (dut.core.resp_valid[n]) begin
+                    if (!served_valid[n] || dut.core.resp_queue != served_queue[n])
+                        $display("ERROR: %0.3f us: dispatch response on port %0d for queue %0d matches no served pop",
+                                 $time / 1.0e6, n, dut.core.resp_queue);
+                    else
+                        tb_shaper_pop(served_queue[n], dut.core.resp_count, served_judged[n]);
+                    served_valid[n] = 1'b0;
+                end
+
+                // Move each grant on, timing its judgement at the edge after the grant
+                grant_valid[3][n] = grant_valid[2][n];
+                grant_queue[3][n] = grant_queue[2][n];
+                grant_judged[3][n] = grant_judged[2][n];
+                grant_valid[2][n] = grant_valid[1][n];
+                grant_queue[2][n] = grant_queue[1][n];
+                grant_judged[2][n] = $time;
+                grant_valid[1][n] = dut.core.pop_valid[n] && dut.core.pop_ready[n];
+                grant_queue[1][n] = dut.core.pop_queue[6 * n +: 6];
+            end
+        end
+    end
+
     // Write each event's way through the device to a file, when +trace_events=FILE is given
     integer trace_file = 0;
     string  trace_name;

@@ -568,6 +568,7 @@ void Scoreboard::shaper_profile(uint64_t time, int profile, int integer, int fra
 void Scoreboard::shaper_queue(uint64_t time, int queue, int index) { state_->shaper.queue_profile(time, queue, index); }
 void Scoreboard::shaper_visit(uint64_t time, int queue) { state_->shaper.visit(time, queue); }
 void Scoreboard::shaper_pop(uint64_t time, int queue, int count) { state_->shaper.pop(time, queue, count); }
+void Scoreboard::shaper_reset(uint64_t time) { state_->shaper.reset(time); }
 
 bool Scoreboard::shaper_least_slack(int64_t *slack, int *queue) const
 {
@@ -1117,6 +1118,8 @@ void sb_shaper_pop(sb_scoreboard *board, uint64_t time, int queue, int count)
 {
     board->board.shaper_pop(time, queue, count);
 }
+
+void sb_shaper_reset(sb_scoreboard *board, uint64_t time) { board->board.shaper_reset(time); }
 
 int sb_shaper_least_slack(const sb_scoreboard *board, int64_t *slack, int *queue)
 {

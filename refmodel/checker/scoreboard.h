@@ -99,6 +99,7 @@ void sb_shaper_profile(sb_scoreboard *board, uint64_t time, int profile, int int
 void sb_shaper_queue(sb_scoreboard *board, uint64_t time, int queue, int index);
 void sb_shaper_visit(sb_scoreboard *board, uint64_t time, int queue);
 void sb_shaper_pop(sb_scoreboard *board, uint64_t time, int queue, int count);
+void sb_shaper_reset(sb_scoreboard *board, uint64_t time);
 int sb_shaper_least_slack(const sb_scoreboard *board, int64_t *slack, int *queue);
 
 uint64_t sb_violations(const sb_scoreboard *board, int kind);
@@ -180,6 +181,7 @@ public:
     void shaper_queue(uint64_t time, int queue, int index);
     void shaper_visit(uint64_t time, int queue);
     void shaper_pop(uint64_t time, int queue, int count);
+    void shaper_reset(uint64_t time);
     bool shaper_least_slack(int64_t *slack, int *queue) const;
 
     uint64_t violations(sb_kind kind) const;

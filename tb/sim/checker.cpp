@@ -12,6 +12,12 @@ namespace {
 // A completion cannot act before its three words have crossed the pins
 constexpr double COMPLETION_FRAME_PS = 3 * 4 * 1e6 / 600.0;
 
+// Shaper settings are judged from two rounds and four core cycles after they change, when every
+// carry that a visit uses comes from the new fraction
+constexpr double SHAPER_SETTLE_PS = 260 * 1e6 / 90.0;
+
+Checker* shaper_probe_checker = nullptr;
+
 // Frames already in the transmit path still leave the pins this long after a core reset
 constexpr double RESET_SETTLE_PS = 2e6;
 
@@ -29,6 +35,49 @@ Checker::Checker() {
     shared_.on_violation([this](const sched::Report& report) {
         if (report.kind == SB_LOSS) shared_losses_.push_back(report.id);
     });
+    shared_.set_shaper_settle_time(uint64_t(SHAPER_SETTLE_PS));
+#endif
+    shaper_probe_checker = this;
+}
+
+// Shaper probes: the shaper's copies of its registers, its visits and the served pops with their k
+void Checker::shaper_profile(int profile, uint32_t data, double time_ps) {
+#ifdef TB_HAS_SCOREBOARD
+    shared_.shaper_profile(uint64_t(time_ps), profile, int((data >> 16) & 15), int(data & 0xffff), int((data >> 20) & 31));
+#else
+    (void)profile, (void)data, (void)time_ps;
+#endif
+}
+
+void Checker::shaper_queue_word(int word, uint32_t indices, double time_ps) {
+#ifdef TB_HAS_SCOREBOARD
+    for (int i = 0; i < 8; i++) shared_.shaper_queue(uint64_t(time_ps), 8 * word + i, int((indices >> (3 * i)) & 7));
+#else
+    (void)word, (void)indices, (void)time_ps;
+#endif
+}
+
+void Checker::shaper_visit(int queue, double time_ps) {
+#ifdef TB_HAS_SCOREBOARD
+    shared_.shaper_visit(uint64_t(time_ps), queue);
+#else
+    (void)queue, (void)time_ps;
+#endif
+}
+
+void Checker::shaper_pop(int queue, int count, double judged_ps) {
+#ifdef TB_HAS_SCOREBOARD
+    shared_.shaper_pop(uint64_t(judged_ps), queue, count);
+#else
+    (void)queue, (void)count, (void)judged_ps;
+#endif
+}
+
+void Checker::shaper_reset(double time_ps) {
+#ifdef TB_HAS_SCOREBOARD
+    shared_.shaper_reset(uint64_t(time_ps));
+#else
+    (void)time_ps;
 #endif
 }
 
@@ -946,3 +995,22 @@ void SpillWatch::report(FILE* out) const {
 }
 
 }  // namespace tb
+
+// Shaper probes of tb_top, with the probe's own time in ps
+extern "C" void tb_shaper_profile(int profile, int data, long long time_ps) {
+    tb::shaper_probe_checker->shaper_profile(profile, uint32_t(data), double(time_ps));
+}
+
+extern "C" void tb_shaper_queue_word(int word, int indices, long long time_ps) {
+    tb::shaper_probe_checker->shaper_queue_word(word, uint32_t(indices), double(time_ps));
+}
+
+extern "C" void tb_shaper_visit(int queue, long long time_ps) {
+    tb::shaper_probe_checker->shaper_visit(queue, double(time_ps));
+}
+
+extern "C" void tb_shaper_pop(int queue, int count, long long judged_ps) {
+    tb::shaper_probe_checker->shaper_pop(queue, count, double(judged_ps));
+}
+
+extern "C" void tb_shaper_reset(long long time_ps) { tb::shaper_probe_checker->shaper_reset(double(time_ps)); }

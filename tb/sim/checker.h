@@ -69,6 +69,11 @@ public:
     void event_appended(uint32_t id, double time_ps);
     void dispatch_accepted(int assembler);
     void dispatch_bound(int assembler, int core, int tag, double time_ps);
+    void shaper_profile(int profile, uint32_t data, double time_ps);
+    void shaper_queue_word(int word, uint32_t indices, double time_ps);
+    void shaper_visit(int queue, double time_ps);
+    void shaper_pop(int queue, int count, double judged_ps);
+    void shaper_reset(double time_ps);
     std::string shared_mode() const;
     bool shared_scoreboard() const;
     long shared_violations(double time_ps);

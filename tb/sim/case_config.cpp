@@ -617,6 +617,8 @@ Config load_case(const std::string& path) {
             config.rx_hold_ps = line.time();
         } else if (key == "reject_retry") {
             config.reject_retry_ps = line.time();
+        } else if (key == "reject_probe") {
+            config.reject_probe = true;
         } else if (key == "retry_cross") {
             RetryCross cross;
             cross.host = int(line.integer());

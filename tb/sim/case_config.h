@@ -203,6 +203,7 @@ struct Config {
     double rx_setup_ps = 300;
     double rx_hold_ps = 300;
     double reject_retry_ps = 5e6;
+    bool reject_probe = false;      // set aside by queue and resend one probe a queue each reject_retry
     std::vector<RetryCross> retry_crosses;
     std::vector<HuntProbe> hunt_probes;
     std::string description;

@@ -346,10 +346,10 @@ bool Host::choose_frame(double now) {
             frame.burst = completion.burst;
             window_.push_back(frame);
         } else {
-            while (!pending_events_.empty() && set_aside_.count(checker_.fields(pending_events_.front()).flow)) {
+            while (!pending_events_.empty() && set_aside_.count(aside_key(pending_events_.front()))) {
                 uint32_t id = pending_events_.front();
                 pending_events_.pop_front();
-                set_aside_[checker_.fields(id).flow].push_back(id);
+                set_aside_[aside_key(id)].push_back(id);
             }
             if (!pending_events_.empty() && credits_ > 0) {
                 Frame frame;
@@ -444,6 +444,7 @@ void Host::advance_to(int sequence, double now, const char* what) {
         if (frame.is_event && i >= next_index_) credits_--;
         if (frame.is_event) checker_.event_accepted(frame.id, now);
         else checker_.completion_accepted(frame.burst, now);
+        if (frame.is_event) probe_accepted(frame.id);
         for (HuntTrial& trial : trials_) {
             if (!frame.is_event) break;
             if (trial.id != 0 && trial.id == frame.id) trial.accepted_ps = now;
@@ -535,21 +536,27 @@ void Host::reject(int sequence, bool toggle, double now) {
            now * 1e-6, sequence, int(reject_toggle_));
     checker_.event_rejected(rejected.id);
     go_back(0, now);
-    std::deque<uint32_t>& aside = set_aside_[flow];
+
+    // Set aside the flow's unaccepted events, or with the probe rule the queue's, ahead of those already aside
+    int key = aside_key(rejected.id);
+    probes_.erase(key);
+    std::deque<uint32_t> aside;
     std::deque<Frame> kept;
     for (Frame& frame : window_) {
-        if (frame.is_event && checker_.fields(frame.id).flow == flow) aside.push_back(frame.id);
+        if (frame.is_event && aside_key(frame.id) == key) aside.push_back(frame.id);
         else kept.push_back(frame);
     }
     window_.swap(kept);
     sent_high_ = 0;
+    aside.insert(aside.end(), set_aside_[key].begin(), set_aside_[key].end());
     std::deque<uint32_t> others;
     for (uint32_t id : pending_events_) {
-        if (checker_.fields(id).flow == flow) aside.push_back(id);
+        if (aside_key(id) == key) aside.push_back(id);
         else others.push_back(id);
     }
     pending_events_.swap(others);
-    set_aside_until_[flow] = now + config_.reject_retry_ps;
+    set_aside_[key].swap(aside);
+    set_aside_until_[key] = now + config_.reject_retry_ps;
     set_toggle(!reject_toggle_);
     last_change_ps_ = now;
 }
@@ -565,6 +572,24 @@ void Host::lose_reject(int sequence, bool toggle, double now) {
     counters_.lost_rejects_named++;
     lost_reject_event_ = window_[named].id;
     lost_reject_ps_ = now;
+}
+
+// Set-aside events go by flow, or by queue with the probe rule
+int Host::aside_key(uint32_t id) const {
+    return config_.reject_probe ? checker_.fields(id).queue : checker_.fields(id).flow;
+}
+
+// An accepted probe lets the rest of its queue's set-aside events go, in their order
+void Host::probe_accepted(uint32_t id) {
+    if (probes_.empty()) return;
+    int queue = checker_.fields(id).queue;
+    auto probe = probes_.find(queue);
+    if (probe == probes_.end() || probe->second != id) return;
+    probes_.erase(probe);
+    std::deque<uint32_t>& aside = set_aside_[queue];
+    pending_events_.insert(pending_events_.begin(), aside.begin(), aside.end());
+    set_aside_.erase(queue);
+    set_aside_until_.erase(queue);
 }
 
 // Time at which the next set-aside events go back into the queue, or -1
@@ -583,6 +608,18 @@ void Host::release_set_aside(double now) {
             continue;
         }
         std::deque<uint32_t>& aside = set_aside_[entry->first];
+
+        // Probe a held queue with its oldest event alone, and keep the rest aside until the probe is accepted
+        if (config_.reject_probe) {
+            if (!aside.empty()) {
+                probes_[entry->first] = aside.front();
+                pending_events_.push_front(aside.front());
+                aside.pop_front();
+                counters_.probes++;
+            }
+            entry = set_aside_until_.erase(entry);
+            continue;
+        }
         pending_events_.insert(pending_events_.begin(), aside.begin(), aside.end());
         set_aside_.erase(entry->first);
         entry = set_aside_until_.erase(entry);
@@ -949,7 +986,7 @@ bool Host::probe_turn(double now, bool* frame_loaded) {
             if (trial.started) probe_stage_ = PROBE_FEED;
             return false;
         }
-        if (pending_events_.empty() || set_aside_.count(checker_.fields(pending_events_.front()).flow)) return false;
+        if (pending_events_.empty() || set_aside_.count(aside_key(pending_events_.front()))) return false;
         trial.started = true;
         trial.start_ps = now;
         trial.sequence = base_sequence_;

@@ -25,6 +25,7 @@ struct HostCounters {
     long rejects_ignored = 0;
     long rejects_repeated = 0;
     long rejects_lost = 0;
+    long probes = 0;
     long lost_rejects_named = 0;
     long lost_rejects_recovered = 0;
     double recovery_max_ps = 0;
@@ -191,6 +192,8 @@ private:
     bool start_crossing(const Frame& frame, double now);
     void restart(double now);
     void release_set_aside(double now);
+    int aside_key(uint32_t id) const;
+    void probe_accepted(uint32_t id);
     bool probe_turn(double now, bool* frame_loaded);
     void probe_quiet_end(double now);
     void probe_event(double now);
@@ -271,6 +274,7 @@ private:
     std::deque<Completion> pending_completions_;
     std::map<int, std::deque<uint32_t>> set_aside_;
     std::map<int, double> set_aside_until_;
+    std::map<int, uint32_t> probes_;    // queue and the probe out for it, with the probe rule
     bool reject_toggle_ = false;
     double link_init_ps_ = -1;
 

@@ -531,6 +531,7 @@ int main(int argc, char** argv) {
                    "rejected again and taken, longest %.3f us after the first loss\n",
                    h, c.rejects_repeated, c.rejects_lost, c.lost_rejects_named, c.lost_rejects_recovered,
                    c.recovery_max_ps * 1e-6);
+        if (c.probes > 0) printf("host %d: %ld probes of held queues sent\n", h, c.probes);
         lost_rejects += c.lost_rejects_named;
         lost_recovered += c.lost_rejects_recovered;
         lost_open += hosts[h]->lost_reject_open() ? 1 : 0;

@@ -10,12 +10,16 @@ drop and come back. Two facts cannot be seen at the pins, the order in which
 the device appends the events of one flow from different hosts and the moment
 of each dispatch. A caller that can watch the flow engine passes them in, and
 the scoreboard then checks order over all hosts and the size of every burst.
-The scoreboard is also the scoreboard of the top-level testbench, so the
-model and the RTL are held to one set of rules.
+A caller that can watch the rate shaper also passes in its settings, its
+visits and its served pops, and the scoreboard checks every shaped queue
+against the conformance bound of the specification. The scoreboard is also
+the scoreboard of the top-level testbench, so the model and the RTL are held
+to one set of rules.
 
 Both live in ``refmodel/``. The scoreboard is ``refmodel/checker/`` (header
-``scoreboard.h``), the model is ``refmodel/model/`` and the unit tests of
-the scoreboard are ``refmodel/tests/``.
+``scoreboard.h``, with the conformance check in ``conformance.cpp``), the
+model is ``refmodel/model/`` and the unit tests of the scoreboard are
+``refmodel/tests/``.
 
 Scoreboard
 ----------
@@ -90,6 +94,25 @@ functions, so a testbench can reach them through DPI as well.
      - ``sb_finish``
      - The traffic has stopped and the device has drained. Returns the
        number of violations.
+   * - ``shaper_profile(time, profile, integer, fraction, depth)``
+     - ``sb_shaper_profile``
+     - The shaper's copy of profile 1 to 7 takes I_p, F_p and D_p at the
+       end of this cycle.
+   * - ``shaper_queue(time, queue, index)``
+     - ``sb_shaper_queue``
+     - The shaper's copy of the queue's profile index takes this value.
+   * - ``shaper_visit(time, queue)``
+     - ``sb_shaper_visit``
+     - The sweep visits the queue in this cycle.
+   * - ``shaper_pop(time, queue, k)``
+     - ``sb_shaper_pop``
+     - A pop of the queue that was judged in cycle ``time`` was served,
+       and its dispatch response carried k. Every pop may be passed, shaped
+       or not. Calls for one queue come in judgement order, each before the
+       second visit of the queue after its judgement.
+   * - ``shaper_reset(time)``
+     - ``sb_shaper_reset``
+     - The core reset has ended and the shaper starts its clearing round.
 
 If a testbench sees an event delivered or appended before the acknowledge
 that covers its frame, it calls ``accepted()`` first, for that frame and for
@@ -114,6 +137,11 @@ it. Frames are accepted in sequence order, so the host model knows them.
      - Without completion acknowledgements, the longest time from a
        completion leaving the core model to its arrival at the in-flight
        lists, retries included. The default is forever.
+   * - ``set_shaper_settle_time(time)``
+     - How long a queue's settings must stand before its conformance is
+       judged, at least two rounds and four cycles (see Conformance). Until
+       it is set, a visit is reported as a conformance violation, because
+       nothing could be judged.
    * - ``set_inflight_limit(core, n)``
      - Check that the core never has more than n live bursts. Zero, the
        default, checks nothing.
@@ -128,7 +156,8 @@ it. Frames are accepted in sequence order, so the host model knows them.
 
 ``violations(kind)``, ``total_violations()``, ``stat(which)`` and
 ``reports()`` give the counts, the statistics and the first thousand
-reports. ``append_mark()`` is the number of ``appended()`` calls so far.
+reports. ``shaper_least_slack(&slack, &queue)`` gives the least margin under
+the conformance bound over every judged interval and its queue. ``append_mark()`` is the number of ``appended()`` calls so far.
 ``print_summary()`` prints them all.
 
 Rules
@@ -174,6 +203,47 @@ report.
   voided) and min(8, events appended before the header arrived), because
   the dispatch falls somewhere between the two.
 * Without the append order, the size is not checked beyond the range 1 to 8.
+
+Conformance
+~~~~~~~~~~~
+
+The specification bounds the events popped from a shaped queue over any
+interval whose settings have not changed,
+
+    events <= C_max + 7 + m x I_p + ceiling(m x F_p / 65,536)
+
+where m is the number of the queue's visits in the interval, C_max is
+max(D_p, I_p + 2) when F_p is not 0 and max(D_p, I_p + 1) when it is, and a
+pop counts its k in the cycle in which it was judged. The scoreboard judges
+this bound exactly, over every interval, for every queue with a profile
+index other than 0.
+
+A queue's settings are its index and its profile's I_p, F_p and D_p. A
+segment of unchanged settings starts at the queue's first visit at least
+the settle time after the last change of any of them, or after a shaper
+reset, and ends at the next change. Intervals begin after the start visit
+and end before the change, so pops in the settle time are not judged and
+are counted as unchecked. The settle time covers the specification's
+condition, one visit with the new settings before the interval, and the
+carry of the fraction as well. A carry is made at the profile's advance with
+the fraction of that moment and is used one round later, so a visit up to
+two rounds after a change of F_p can still add a carry of the old fraction.
+Two rounds and four cycles (260 core cycles) is enough for both.
+
+A pop judged in the cycle of a visit counts before the visit's yield, as
+the shaper judges on its state at the start of the cycle. The interval
+that breaks the bound most is reported, once per segment, with its events,
+visits and bound. A pop of more than eight events, a pop reported after the
+check has closed the visit after it, and a visit with no settle time set
+are reported as conformance violations too.
+
+The check costs constant time a visit. With v_j the visits of a segment,
+X_j the events judged before v_j and Y_j those judged at v_j or before, an
+interval that holds visits v_i to v_(j-1) has X_j - Y_(i-1) events, and the
+ceiling splits as floor(j F / 65,536) - floor(i F / 65,536) + [r_j > r_i]
+with r_n = n F mod 65,536. The least start term, kept with the largest r
+among those that reach it, decides every end exactly. A visit is closed one
+visit later, so pops may be reported up to a round after their judgement.
 
 Completions in doubt
 ~~~~~~~~~~~~~~~~~~~~
@@ -240,6 +310,10 @@ doubt must be decided before the run ends.
      - ``accepted()`` names an id that the scoreboard still holds
    * - burst_size
      - a burst's count breaks the burst size rule above
+   * - conformance
+     - the events popped from a shaped queue over an interval exceed the
+       conformance bound (once per segment), or the shaper calls break
+       their rules above
 
 Each report gives the kind, the time stamp, the event id, the host, the
 flow, the core and, where there is one, the other core involved. A
@@ -314,6 +388,26 @@ burst in doubt is decided at link init.
        11.7 M events/s and refill reads and parking moves at 23.3 M
        events/s. The spill FIFO and the parking FIFO share the SRAM's
        131,072 places.
+   * - Rate shaper
+     - Rounds of 128 cycles from cycle 0. In an even cycle R the queue R/2
+       is visited (profile change with the count loaded with the depth, or
+       the yield clamped to the cap), in cycle R = p profile p's
+       accumulator advances, and in an odd cycle the oldest debit whose
+       response came before it is applied. A pop is allowed when the
+       applied index is 0, or the count is positive and no debit of the
+       queue is pending. The dispatch response, and with it the debit,
+       comes six cycles after the pop. The count is checked against -8 to
+       31 at every visit and debit.
+   * - Eligibility and refused pops
+     - An assembler chooses among queues that are not empty and whose
+       mark M_q is set (index 0 or a positive count). A refused pop leaves
+       the queue to the other choices of that assembler for five cycles.
+   * - Slot limit
+     - HELD counts the events of counted flows from their enqueue to the
+       completion of their burst, and is compared with the limit at the
+       start of each cycle. Each visit and debit sets the queue's held bit,
+       and the hosts check the orphan vector ORed with the held bits. The
+       spill and parking rules see the orphan vector alone.
 
 .. list-table:: Traffic
    :header-rows: 1
@@ -358,6 +452,17 @@ burst in doubt is decided at link init.
        burst of about four.
    * - Set-aside events
      - Resent at every reassignment, at link init and every 100 us.
+   * - Shaper settings
+     - Half of the queues start in a random profile of 1 to 7. Each rate
+       is drawn as slow (F_p of 4,000 to 40,000, about 43 k to 430 k
+       events/s) in one draw in ten, I_p of 1 or 2 in four, and I_p of 2
+       to 15 otherwise, with F_p and the depth random. The slot limit
+       starts at 512 to 4,096. Every 500 us on average the board controller
+       draws a profile again (two in five), moves a queue to a random index
+       (two in five), pauses a profile with a rate of 0 until it is drawn
+       again (one in twenty) or writes a slot limit of 256 to 4,096. When
+       generation ends, every paused profile is set to one event a round,
+       so the backlog drains.
 
 The model leaves out the frame-level link protocol (alignment, sequence
 numbers, check codes, retry, credits in flight), which the Murphi message
@@ -365,7 +470,11 @@ model covers, and the cycle timing of the flow engine with its bypasses,
 which the Murphi pipeline model covers. It also leaves out the store reader
 and ECC, resets of single domains, the management unit and the latency
 target. A core reset discards events by design, so the scoreboard would
-report them as lost.
+report them as lost. Of the shaper it leaves out the register crossings and
+the cycles in which a visit reads ahead, the three cycles before an
+eligibility bit shows a change, the limit of one dispatch response a cycle
+(the model's debit queue has no bound, and its deepest wait is reported),
+SHAPER_STATUS, and the clearing round after a core reset.
 
 Model choices
 ~~~~~~~~~~~~~
@@ -405,6 +514,12 @@ they differ.
      - The board controller tells the hosts when it reassigns a queue.
    * - in-flight limit n
      - A core uses records 0 to n - 1.
+   * - which round a carry belongs to
+     - The advance in cycle R = p of round n - 1 makes the carry of every
+       visit of round n, taken over at R = 0.
+   * - shaper writes
+     - Take effect in the shaper's copy at once, so a visit uses the
+       values of its own cycle.
 
 Events of orphaned queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,8 +569,8 @@ Running
    * - ``planted``
      - each planted fault in a run of 300,000 events, which must fail
    * - ``spill-rules``
-     - the three spill rules on seed 2, where tail and park must fail and
-       park-all must pass
+     - the three spill rules on seed 2 without the shaper, where tail and
+       park must fail and park-all must pass
    * - ``check``
      - ``test``, ``smoke`` and ``planted``
    * - ``long``
@@ -489,6 +604,12 @@ Running
        store has room (4,096)
    * - ``--spill-orphan RULE``
      - tail, park or park-all (park-all)
+   * - ``--no-shaper``
+     - leave every queue unshaped and write no shaper register, as in the
+       first release
+   * - ``--shaper-change-us N``, ``--slow-profiles N``
+     - mean gap between shaper writes (500) and the percentage of profile
+       draws in the slow band (10)
    * - ``--plant FAULT``
      - plant one fault: ``double-binding`` binds the flow of a delivered
        burst to a second core, ``reorder`` swaps the first two events of a
@@ -497,7 +618,8 @@ Running
        ``host-reorder`` swaps two neighbouring events of different hosts in
        a burst, ``short-burst`` takes one event fewer than min(pending, 8),
        ``doubt-loss`` frees, at a drop, a burst whose completion the core
-       had sent but the device had not taken
+       had sent but the device had not taken, ``lost-debits`` drops every
+       debit after the first 2,000 shaped pops
    * - ``--abort-on-first``
      - abort at the first violation
    * - ``--progress N``
@@ -521,11 +643,75 @@ and the scoreboard's counts at the end.
    * - 3
      - a planted fault found no place to go in
 
+Testbench probes
+----------------
+
+The top-level testbench feeds the conformance check from probes in
+``tb/tb_top.sv``, in builds with probes only. The times are those of the
+clk_core edge that samples each signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Signal
+     - Use
+   * - ``core.lists.profile_write``, ``profile_number``, ``profile_data``
+     - ``shaper_profile()`` for every write of the shaper's copy
+   * - ``core.lists.queue_profile_write``, ``queue_profile_word``,
+       ``queue_profile_data``
+     - ``shaper_queue()`` for each of the eight queues of the word
+   * - ``core.lists.reset``
+     - ``shaper_reset()`` in the first cycle after it falls
+   * - ``core.lists.shaper.visit_cycle``, ``visit_queue``
+     - ``shaper_visit()``, and an ERROR line when the sweep differs from
+       the round counted from the reset (queue R/2 in every even cycle)
+   * - ``core.pop_valid``, ``pop_ready``, ``pop_queue``, ``pop_done``,
+       ``pop_empty``
+     - a grant, judged at the next edge, and its result three cycles after
+       the grant
+   * - ``core.resp_valid``, ``resp_count``, ``resp_queue``
+     - ``shaper_pop()`` with the judgement time of the port's served pop
+       and k, and an ERROR line for a response that matches no served pop
+
+The settle time is 260 cycles of 90 MHz. Every top-level case runs the
+check, and it judges any queue that a case puts in a profile.
+
 Results
 -------
 
-The runs below were made at commits 4148a13 and 3897d52, whose model and
-scoreboard differ only in two options, and are recorded in
+The shaper runs below were made at commit 09e64b0 (the model) and 7872a50
+(the testbench), and are recorded in runs/2026-12-21-refmodel-long-shaper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Result
+   * - ``make -C refmodel test``
+     - 58 passed, 0 failed. The fourteen conformance tests drive a bucket
+       written from the specification cycle by cycle: it meets the bound,
+       reaches it with no slack, and breaks it by one event with one debit
+       short, which is reported once.
+   * - ``make -C refmodel planted``
+     - Every planted fault caught, each as its own kind only, and
+       lost-debits as conformance 21 (one a segment).
+   * - ``make -C refmodel long``
+     - 300 million events on three seeds with half of the queues shaped,
+       about 7,500 profile and 6,800 queue writes, 800 pauses and 2,500 slot
+       limit writes a seed, drops, spill and orphaned queues. Every burst
+       sized exactly, every burst in doubt decided, 21.6 to 21.9 million
+       shaped pops a seed judged against the bound with a least slack of 0,
+       and no violation, in 11 min 18 s on three cores. HELD reached the
+       whole store on every seed (see the run record).
+   * - case shaper_probe (testbench)
+     - 399 served pops in 10 segments judged, least slack 0, passes. With
+       the shaper's debit made one event short in a copy of the RTL, 7
+       conformance violations and the case fails.
+
+The earlier runs below were made at commits 4148a13 and 3897d52, with the
+first release's traffic, and are recorded in
 runs/2026-12-21-refmodel-long-coalescing.
 
 .. list-table::

@@ -167,8 +167,8 @@ committed::
    scoreboard: conformance at 74331111: ... queue 0: 26 events popped in an interval with 2 visits, bound 17 (C_max + 7 = 15, rate 1 + 0/65536, depth 8)
    FAIL shared scoreboard: 7 violations, flow order from the append probe, burst sizes 1117 exact, 0 bounded, 0 unchecked
 
-``make tb-smoke`` passed all CI cases with the probes in (19 passed, 0
-failed in its last case, 7 min 11 s at one build job), and in none of them
+``make tb-smoke`` passed all 19 CI cases with the probes in (no FAIL line,
+7 min 11 s with one build job), and in none of them
 did the sweep leave the schedule counted from the core reset.
 
 Not checked

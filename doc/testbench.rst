@@ -292,6 +292,14 @@ The host link layer follows the Link protocol section of the specification.
   new ones, flips its toggle, resends the rest from the rejected number,
   and puts the set-aside events back at the head of its queue after the
   reject retry time (5 us), in order.
+* With ``reject_probe`` the host follows the probe rule of the interface
+  instead: a reject sets aside every unaccepted event of the rejected
+  event's queue, new ones included, and after the reject retry time the
+  host resends only the oldest of them, the probe. When the probe is
+  accepted the others follow in their order, and when it is rejected the
+  queue waits another reject retry time. Each queue has its own timer. The
+  cases written before the probe rule keep the flow rule, which resends
+  more often than the probe rule and so asks more of the device.
 * A reject with the other toggle repeats one that the host has already
   taken. The host ignores it, counts it as a repeated reject and prints it.
   A reject with the present toggle that names no such event frame is
@@ -1043,8 +1051,9 @@ know stops the run with its file and line number.
      - hand ``+NAME`` to the design
    * - ``stub_fault KIND at T``, ``stub_orphan Q at T for D``
      - stand-in device only: inject a fault, reject queue Q
-   * - ``resend_idles N``, ``rx_window SETUP HOLD``, ``reject_retry T``
-     - host settings (16, 300 ps 300 ps, 5 us)
+   * - ``resend_idles N``, ``rx_window SETUP HOLD``, ``reject_retry T``,
+       ``reject_probe``
+     - host settings (16, 300 ps 300 ps, 5 us, the flow rule for rejects)
    * - ``retry_cross H queue Q at T [idles N]``
      - from T, host H puts an acknowledge with a bad check code and N idle
        words (16, at least 12) in front of its next new event frame of
@@ -1524,7 +1533,10 @@ unshaped traffic, and every phase of queue 1 is measured from 0.2 ms after
 its write, which leaves one round and the way to the pins behind it. While
 the rate is 1.5 M in profile 2 the backlog passes 4,096, and SLOT_LIMIT at
 1,000 holds the queue, so host 0's events of it are rejected from then
-until the queue is unshaped. Host 3 sends only to queue 5, in bursts of
+until the queue is unshaped. The hosts probe held queues every 10 us.
+From 12 ms SPILL_THRESHOLD is 16,383 for about 15 us, so the spill takes
+every new event and the hold condition must be true while HELD is below
+SLOT_LIMIT. Host 3 sends only to queue 5, in bursts of
 12 M events/s for 10 us after idle spells of 1.5 to 2.5 ms, in which the
 bucket of profile 3 (400 k events/s) fills to its cap. A burst with a depth
 of 31 can pop 31 events plus one more burst of up to 8 at once, and one
@@ -1534,13 +1546,11 @@ shaper_backlog is design review fault R11 at the design point. Each host
 sends 8 hot flows to the unshaped queues 0 to 6 and one flow of
 156 k events/s to queue 7, which is shaped to 62.5 k. The backlog of queue
 7 passes the default SLOT_LIMIT after about 7 ms, and from then on the
-queue is held whenever it has no token. The hosts resend set-aside events
-after 10 us (``reject_retry``), the interval that the specification's cost
-of a held queue takes. The host sets aside and resends each flow on its
-own, so a held queue costs its link one resend every 10 us for each of its
-flows that the host holds, and the case gives each host one such flow. At
-50 ms queue 7 is unshaped, and the hosts' set-aside events, some 6,000 a
-host, drain. REJECTS_SENT and GO_BACKS of every link are read after the
+queue is held whenever it has no token. The hosts follow the probe rule
+(``reject_probe``) with a resend interval of 10 us, so each link pays for
+one probe every 10 us whatever the number of the queue's flows, four a
+host here. At 50 ms queue 7 is unshaped, and the hosts' set-aside events,
+some 6,000 a host, drain. REJECTS_SENT and GO_BACKS of every link are read after the
 drain and judged against the pins.
 
 The counterexamples of both Murphi models are kept in

@@ -1549,8 +1549,10 @@ sends 8 hot flows to the unshaped queues 0 to 6 and one flow of
 queue is held whenever it has no token. The hosts follow the probe rule
 (``reject_probe``) with a resend interval of 10 us, so each link pays for
 one probe every 10 us whatever the number of the queue's flows, four a
-host here. At 50 ms queue 7 is unshaped, and the hosts' set-aside events,
-some 6,000 a host, drain. REJECTS_SENT and GO_BACKS of every link are read after the
+host here. At 50 ms queue 7 is unshaped, and the hosts send their set-aside
+events, some 6,000 a host, at the link rate, so the store fills and the
+spill takes part of them. SPILLED is read as 0 at 49 ms and against the
+SRAM pins after the drain. REJECTS_SENT and GO_BACKS of every link are read after the
 drain and judged against the pins.
 
 The counterexamples of both Murphi models are kept in

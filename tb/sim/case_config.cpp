@@ -328,6 +328,7 @@ std::vector<int> parse_queue_word(Line& line) {
 QueueCheck parse_queue_check(Line& line, const std::string& what) {
     QueueCheck check;
     check.where = line.file + ":" + std::to_string(line.number);
+    check.queue_text = line.more() ? line.words[line.next] : "";
     check.queues = parse_queue_word(line);
     if (what == "queue_rate") {
         if (line.take("max")) {

@@ -86,6 +86,7 @@ struct LatencyLimit {
 struct QueueCheck {
     enum Kind { NEAR, MOST, SHARE, BURST } kind = NEAR;
     std::vector<int> queues;
+    std::string queue_text;        // as the case wrote them
     double rate = 0;
     double tolerance = 0;          // NEAR: relative
     double share = 0;

@@ -764,9 +764,7 @@ int main(int argc, char** argv) {
     // Queue rates over their windows, counted at the host pins
     for (const tb::QueueCheck& check : config.expect.queue_checks) {
         double from = traffic_start + check.from_ps, to = traffic_start + check.to_ps;
-        std::string queues;
-        for (int queue : check.queues) queues += (queues.empty() ? "" : ",") + std::to_string(queue);
-        std::string name = (check.queues.size() == 1 ? "queue " : "queues ") + queues;
+        std::string name = (check.queues.size() == 1 ? "queue " : "queues ") + check.queue_text;
         double offered = meter.offered_rate(check.queues, from, to);
         bool ran = links_came_up && check.to_ps <= config.run_ps;
         if (check.kind == tb::QueueCheck::NEAR || check.kind == tb::QueueCheck::MOST) {

@@ -346,7 +346,7 @@ bool Host::choose_frame(double now) {
             frame.burst = completion.burst;
             window_.push_back(frame);
         } else {
-            while (!pending_events_.empty() && set_aside_.count(aside_key(pending_events_.front()))) {
+            while (!pending_events_.empty() && held_back(pending_events_.front())) {
                 uint32_t id = pending_events_.front();
                 pending_events_.pop_front();
                 set_aside_[aside_key(id)].push_back(id);
@@ -577,6 +577,14 @@ void Host::lose_reject(int sequence, bool toggle, double now) {
 // Set-aside events go by flow, or by queue with the probe rule
 int Host::aside_key(uint32_t id) const {
     return config_.reject_probe ? checker_.fields(id).queue : checker_.fields(id).flow;
+}
+
+// An event waits while its flow, or with the probe rule its queue, is set aside, unless it is the probe itself
+bool Host::held_back(uint32_t id) const {
+    int key = aside_key(id);
+    if (!set_aside_.count(key)) return false;
+    auto probe = probes_.find(key);
+    return probe == probes_.end() || probe->second != id;
 }
 
 // An accepted probe lets the rest of its queue's set-aside events go, in their order
@@ -986,7 +994,7 @@ bool Host::probe_turn(double now, bool* frame_loaded) {
             if (trial.started) probe_stage_ = PROBE_FEED;
             return false;
         }
-        if (pending_events_.empty() || set_aside_.count(aside_key(pending_events_.front()))) return false;
+        if (pending_events_.empty() || held_back(pending_events_.front())) return false;
         trial.started = true;
         trial.start_ps = now;
         trial.sequence = base_sequence_;

@@ -193,6 +193,7 @@ private:
     void restart(double now);
     void release_set_aside(double now);
     int aside_key(uint32_t id) const;
+    bool held_back(uint32_t id) const;
     void probe_accepted(uint32_t id);
     bool probe_turn(double now, bool* frame_loaded);
     void probe_quiet_end(double now);

@@ -600,11 +600,14 @@ expects, 0x8937BDE7, is the digest of design_point on the RTL of release
 1.0 (2b1bad1) with the testbench of the case's commit. A change of the
 testbench that moves any host or core pin event, such as the host's
 acknowledge timing, moves the digest too. Take the value again from
-design_point on the release 1.0 RTL with the changed testbench, for
-example::
+design_point on the release 1.0 RTL with the changed testbench. The
+probes of the shaper name signals that release 1.0 does not have, so take
+tb_top.sv of release 1.0 as well. The probes only watch, so the pins and the
+digest are the same. For example::
 
    mkdir -p build/r10/src && cp -r tb refmodel tests build/r10/src/
    git archive 2b1bad1 rtl | tar -x -C build/r10/src
+   git show 2b1bad1:tb/tb_top.sv > build/r10/src/tb/tb_top.sv
    make -C build/r10/src/tb $PWD/build/r10/tb/rtl/Vtb_top BUILD=$PWD/build/r10/tb
    build/r10/tb/rtl/Vtb_top tests/cases/design_point.case | grep digest
 

@@ -1537,9 +1537,12 @@ its write, which leaves one round and the way to the pins behind it. While
 the rate is 1.5 M in profile 2 the backlog passes 4,096, and SLOT_LIMIT at
 1,000 holds the queue, so host 0's events of it are rejected from then
 until the queue is unshaped. The hosts probe held queues every 10 us.
-From 12 ms SPILL_THRESHOLD is 16,383 for about 15 us, so the spill takes
-every new event and the hold condition must be true while HELD is below
-SLOT_LIMIT. Host 3 sends only to queue 5, in bursts of
+From 12 ms SPILL_THRESHOLD and REFILL_THRESHOLD are 16,383 for about
+30 us, so the spill takes every new event and does not drain, and the hold
+condition must be true while HELD is below SLOT_LIMIT. With the refill
+threshold left at 4,096 the spill drains as soon as it has taken an event,
+returns to direct mode and starts again, so a read can find it in direct
+mode. Host 3 sends only to queue 5, in bursts of
 12 M events/s for 10 us after idle spells of 1.5 to 2.5 ms, in which the
 bucket of profile 3 (400 k events/s) fills to its cap. A burst with a depth
 of 31 can pop 31 events plus one more burst of up to 8 at once, and one

@@ -2363,6 +2363,119 @@ began to choose its next frame late the tail of a few flows' backlogs ended
 at 5.71 ms on the RTL of commit 2c51b97 and at 5.64 ms in the release run, past
 its earlier 4 ms drain, with no event lost.
 
+Rate shaper cases
+~~~~~~~~~~~~~~~~~
+
+Every case in ``tests/cases`` ran on the model of commit 46662e7, which
+holds the shaper RTL of 8dc7c96, four at a time on a shared machine, and
+all 40 passed. shaper_reconfigure failed there once, because its spill
+phase then left the refill threshold at 4,096, so the spill drained at once
+and SHAPER_STATUS found it in direct mode; the case now holds the refill
+threshold as well and passed on the same model. The trace check passed its
+10 link traces over the run. The figures of the shaper cases are in the
+table, each queue rate with its error against the setting, and the shared
+scoreboard found no conformance violation in any of them.
+
+.. list-table:: Shaper cases on the model of commit 46662e7
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Case
+     - Result
+     - Figures
+   * - shaped_rates
+     - passed, 16 checks
+     - queue 0 5.0006 M events/s (+0.012 %), queue 1 2.0000 M
+       (0.000 %), queue 2 1.0010 M (+0.100 %), queues 3 and 4 0.5008 M
+       (+0.161 %) and 0.4992 M (-0.159 %), from 1.5 to 6.5 ms; unshaped
+       queues 30.16 M events/s, share 1.0000; HELD 3,717 at 4 ms; 39.20 M
+       events/s delivered; 7 ms of traffic and the drain in 281 s
+   * - shaper_reconfigure
+     - passed, 19 checks
+     - queue 1 at 1.0017 M (+0.174 %), 2.0000 M (0.000 %), 1.5006 M
+       (+0.040 %) and 0 events while paused; HELD 3,645 with both hold bits
+       at 9.3 ms and the hold bit alone while the spill took events; 379
+       rejects after 379 probes; queue 5 delivered 30 events within 4 us
+       with a depth of 31 and at most 8 with a depth of 2; 13 ms of
+       traffic in 322 s
+   * - shaper_backlog
+     - passed, 19 checks
+     - queue 7 at 62.6 k events/s (+0.168 %) of 620.5 k offered from 10 to
+       50 ms; queues 0 to 6 39.36 M events/s, share 1.0000; hosts 9.84 to
+       9.88 M events/s; HELD 4,108, 4,116 and 4,143 at 20, 30 and 45 ms;
+       no spill before 50 ms, 4,016 events spilled in the drain;
+       REJECTS_SENT 4,118 to 4,120 a link, one for each probe, some 10.4 us
+       apart; GO_BACKS 0 on every link, 4,118 to 4,120 inbound go-backs a
+       host with 11,669 to 11,960 frames resent; 50 ms of traffic in
+       1,237 s
+   * - shaper_drop
+     - passed, 13 checks
+     - queue 2 at 2.0028 M (+0.139 %) from 0.7 to 2.5 ms and 2.025 M in
+       the 200 us after the recovery; RETURNED 87, 8 returned bursts seen
+       at the pins, 57 events delivered twice; 66 s
+   * - shaper_core_reset
+     - passed, 13 checks
+     - queue 1 at 1.9981 M (-0.093 %) before the reset and 1.5020 M
+       (+0.136 %) in profile 2 after it; SHAPER_STATUS 0 in core cycle 10
+       after the reset; DISCARDED 1,078 and STALE_COMPLETIONS 33 as the
+       pins allow; 183 s
+   * - design_point_unshaped
+     - passed, 12 checks
+     - 40.23 M events/s, average burst 3.74, free-flow latency max
+       1,165.7 ns, 99.9th percentile 1,137.4 ns, digest 0x8937BDE7, the
+       figures and digest of design_point on the same model and on the
+       release 1.0 RTL; HELD 0 throughout
+   * - design_point_shaped
+     - passed, 12 checks
+     - 40.14 M events/s, average burst 3.74, free-flow latency max
+       1,233.8 ns; every queue at share 1.0004 of its offered rate; HELD
+       195 to 219 in the traffic
+
+Each new check was seen to fail, as below, with the testbench of commit
+7ce684d. The release 1.0 model was built as described under Queue rates and
+the deliveries digest, and gave design_point the digest 0x8937BDE7 with that
+testbench too. The other runs used the shaper RTL of cc25b89. The copies of
+the cases were made for the run and not kept.
+
+.. list-table:: Bad inputs and the queue checks that failed them
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Bad input
+     - Result
+   * - delivered rate, near
+     - shaped_rates and shaper_reconfigure on the release 1.0 RTL, which
+       has no shaper
+     - +2.7 % to +61 % in shaped_rates, +14.8 % to +122 % in
+       shaper_reconfigure, failed
+   * - delivered rate, at most
+     - shaper_drop and shaper_reconfigure on the release 1.0 RTL
+     - 3.83 M events/s against 2.15 M after the recovery, 2.17 M against
+       1 k while paused, failed
+   * - share delivered
+     - shaper_backlog for 25 ms with SLOT_LIMIT at 16,383, which is design
+       review fault R11 without its fix
+     - the spill filled (114,688 events), queues 0 to 6 got 10.22 of
+       39.37 M events/s (share 0.26) from 10 to 25 ms, failed; the spill
+       FIFO empty and host rate checks failed as well
+   * - burst, at least
+     - shaper_reconfigure with queue 5 at a depth of 2 from the start
+     - 8 events within 4 us against at least 28, failed
+   * - burst, at most
+     - shaper_reconfigure on the release 1.0 RTL
+     - 46 events within 4 us against at most 16, failed
+   * - deliveries digest
+     - design_point_unshaped with queue 0 in profile 6 (10 M events/s,
+       depth 31), far above its 2.4 M
+     - 0xCDCD4940 against 0x8937BDE7, failed
+   * - register read, at most
+     - shaped_rates with HELD allowed up to 3,500
+     - 3,673 read at 4 ms, failed (a bad limit, not a bad device)
+   * - window past the traffic
+     - design_point_shaped with ``--run 500``
+     - the share check failed although its rates were met
+
 Runs on the stand-in device
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

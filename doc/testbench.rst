@@ -159,6 +159,21 @@ A case can add the checks below.
      - added to every run with a read marked ``expect link``. A read of a
        link counter lies outside the range that the frames at the pins
        allow (see Link counters), or an access was not made
+   * - delivered rate of queue Q
+     - the event frames of the listed queues that reached a core in the
+       case's window, a returned event each time it is delivered, give a
+       rate that differs from the case's by more than its tolerance, or
+       exceed its most. Also when the window reaches past the traffic
+   * - share delivered of queue Q
+     - fewer events of the listed queues were first delivered in the
+       case's window than the case's share of those that the hosts made in
+       it
+   * - burst of queue Q
+     - the most events of the queue delivered inside any interval of the
+       case's length within its window lie outside the case's range
+   * - deliveries digest
+     - the digest of every event frame delivered differs from the case's
+       value, or the run did not drain (see Deliveries digest)
 
 Running
 -------
@@ -281,6 +296,14 @@ The host link layer follows the Link protocol section of the specification.
   new ones, flips its toggle, resends the rest from the rejected number,
   and puts the set-aside events back at the head of its queue after the
   reject retry time (5 us), in order.
+* With ``reject_probe`` the host follows the probe rule of the interface
+  instead: a reject sets aside every unaccepted event of the rejected
+  event's queue, new ones included, and after the reject retry time the
+  host resends only the oldest of them, the probe. When the probe is
+  accepted the others follow in their order, and when it is rejected the
+  queue waits another reject retry time. Each queue has its own timer. The
+  cases written before the probe rule keep the flow rule, which resends
+  more often than the probe rule and so asks more of the device.
 * A reject with the other toggle repeats one that the host has already
   taken. The host ignores it, counts it as a repeated reject and prints it.
   A reject with the present toggle that names no such event frame is
@@ -552,6 +575,45 @@ at link init. The last check line of the shared scoreboard says which order
 it checked and how many bursts it sized exactly, within bounds or not at
 all. A build without probes (the stand-in and the gate-level netlist)
 checks order per host only and no burst size.
+
+Queue rates and the deliveries digest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin scoreboard notes the time and queue of every event that a host
+makes and of every event frame that reaches a core. A queue's delivered
+rate counts every event frame, so an event that a drop returns counts again
+when it is delivered the second time, as the shaper debits it again. The
+share check counts first deliveries only, against the events made in the
+same window. The times are those of the host pins, so a window at the pins
+differs from the same window at the queue lists by the events on their way
+between the two at either end, a burst or two at the rates of the cases.
+The specification bounds the events that a shaped queue pops in an
+interval, and a window of W seconds measures a rate r within
+(C_max + 9) / (r W) of its setting once the queue is backlogged (section
+Sizes of the shaper). The shaper cases choose their windows so that this
+bound takes at most about half of their 1 % tolerance and leaves the rest
+for the pins.
+
+The deliveries digest is a 64-bit FNV-1a hash, folded to 32 bits, over
+every event frame delivered, in delivery order: its time in picoseconds,
+the host, the core and the event id. Every run prints it. Two runs of one
+testbench on one seed give the same digest only if every event reaches the
+same core at the same picosecond, which shows that a change of the device
+changed no scheduling decision. The value that design_point_unshaped
+expects, 0x8937BDE7, is the digest of design_point on the RTL of release
+1.0 (2b1bad1) with the testbench of the case's commit. A change of the
+testbench that moves any host or core pin event, such as the host's
+acknowledge timing, moves the digest too. Take the value again from
+design_point on the release 1.0 RTL with the changed testbench. The
+probes of the shaper name signals that release 1.0 does not have, so take
+tb_top.sv of release 1.0 as well. The probes only watch, so the pins and the
+digest are the same. For example::
+
+   mkdir -p build/r10/src && cp -r tb refmodel tests build/r10/src/
+   git archive 2b1bad1 rtl | tar -x -C build/r10/src
+   git show 2b1bad1:tb/tb_top.sv > build/r10/src/tb/tb_top.sv
+   make -C build/r10/src/tb $PWD/build/r10/tb/rtl/Vtb_top BUILD=$PWD/build/r10/tb
+   build/r10/tb/rtl/Vtb_top tests/cases/design_point.case | grep digest
 
 Append and dispatch probes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -933,10 +995,11 @@ know stops the run with its file and line number.
      - a register access by the board controller. WHEN is ``startup``,
        ``end`` or a time. ``cut`` cuts the write short
    * - ``read ADDR at WHEN expect discarded|stale|spilled|refilled``,
-       ``read ADDR at WHEN min VALUE``
+       ``read ADDR at WHEN [bits H:L] [min VALUE] [max VALUE]``
      - a counter read judged against the range that the scoreboard allows,
        against the events written to or read from the spill FIFO at the SRAM
-       pins since the last core reset, or against a least value
+       pins since the last core reset, or against a least and a largest
+       value
    * - ``read ADDR at WHEN expect image_check``
      - a read judged against the complement of the XOR of the last reads
        of IMAGE_ID, IMAGE_VERSION and IMAGE_COMMIT, which must come before
@@ -993,8 +1056,9 @@ know stops the run with its file and line number.
      - hand ``+NAME`` to the design
    * - ``stub_fault KIND at T``, ``stub_orphan Q at T for D``
      - stand-in device only: inject a fault, reject queue Q
-   * - ``resend_idles N``, ``rx_window SETUP HOLD``, ``reject_retry T``
-     - host settings (16, 300 ps 300 ps, 5 us)
+   * - ``resend_idles N``, ``rx_window SETUP HOLD``, ``reject_retry T``,
+       ``reject_probe``
+     - host settings (16, 300 ps 300 ps, 5 us, the flow rule for rejects)
    * - ``retry_cross H queue Q at T [idles N]``
      - from T, host H puts an acknowledge with a bad check code and N idle
        words (16, at least 12) in front of its next new event frame of
@@ -1021,6 +1085,21 @@ know stops the run with its file and line number.
      - a read of a word of a link block (0x0C0 to 0x13F), judged as
        described under Link counters. A counter read is judged after the
        run, a status word at once, and an unused word must read zero
+   * - ``expect queue_rate QUEUES RATE within P% from T to T``,
+       ``expect queue_rate QUEUES max RATE from T to T``
+     - the delivered rate of queues check above, near RATE within P
+       percent or at most RATE. QUEUES is one word of numbers and ranges
+       joined by commas, for example ``0,8-15``
+   * - ``expect queue_share QUEUES SHARE from T to T``
+     - the share delivered check above
+   * - ``expect queue_burst Q [min N] [max N] within L from T to T``
+     - the burst check above
+   * - ``expect digest VALUE``
+     - the deliveries digest check above
+   * - ``report queue_rates [from T to T]``
+     - print, for every queue with traffic, the events made, delivered and
+       first delivered a second in the measurement window, and in the
+       given window
    * - ``host H|all bad_frames N [type] at T``
      - from T, host H sends N bad frames back to back, each behind twelve
        idle words so that the receiver decides every one: acknowledges
@@ -1177,6 +1256,44 @@ registers need the ``qspi`` feature.
        that moves each counter, a clear in mid-traffic and after the drain,
        and the counters across a receive domain, a link fabric and a core
        reset, see Link counters
+   * - shaped_rates
+     - five shaped queues in four profiles (5 M, 2 M, 1 M and twice 500 k
+       events/s) at the design point, each within 1 % of its rate over
+       5 ms, the unshaped queues at 98 % of what they are offered, HELD
+       against the shaped backlog, nothing spilled, see below
+   * - shaper_reconfigure
+     - a queue unshaped, then enabled, its rate raised, moved to another
+       profile, held by a lower SLOT_LIMIT, paused by a rate of 0 and
+       unshaped again, each phase at its rate within 1 %; a depth write
+       that cuts the burst after an idle spell from 31 events to at most
+       16, see below
+   * - shaper_backlog
+     - design review fault R11: a queue shaped to a tenth of its arrival
+       rate for 50 ms at the design point; the queue at its rate within
+       1 %, the other queues and every host at their rate, HELD near the
+       limit, no spill, no orphan interrupt, the rejects and go-backs of
+       every link read and judged against the pins, see below
+   * - shaper_drop
+     - a link drop while its cores hold bursts of a shaped queue; the
+       returned events are debited again when they are delivered again, so
+       from the recovery on the queue stays within 1 % of its rate counting
+       every delivery, and at most 2.15 M events/s against its 2 M in the
+       first 200 us
+   * - shaper_core_reset
+     - a core reset with a shaped queue backlogged; SHAPER_STATUS read in
+       the first core cycles after the reset shows HELD at 0, a profile
+       index written during the flow table's clearing takes effect, the
+       queue runs at its rate within 1 % before and after, the settings
+       read back, DISCARDED and STALE_COMPLETIONS match the pins
+   * - design_point_unshaped
+     - design_point with every profile set, SLOT_LIMIT at 0 and every
+       profile index written as 0 in the traffic; the deliveries digest of
+       design_point on the release 1.0 RTL, and HELD at 0
+   * - design_point_shaped
+     - design_point with every queue in a profile at least twice its
+       offered rate; the design point's rate and latency limits, every
+       queue at 98 % of what it is offered, HELD counting the events on
+       chip with none held
 
 The design point offers 10 M events/s a host, 40 M in all, for 1 ms. A
 device that keeps the rules hands a flow one burst at a time, so a flow can
@@ -1432,6 +1549,49 @@ case reads CHECK_ERRORS and TYPE_ERRORS of every link, which must be
 exactly 0 and 6, 0 and 6, 0 and 0, 0 and 0, and judges eight more counters
 of every link against the pins, so a receiver that misframed on a flip
 and decided other frames than the host's copy would be caught.
+
+The shaper cases feed each shaped queue through the cold flows of one host,
+whose queue list names only that queue, so that the queue's offered rate is
+the host's rate times the cold share. The hot flows go to unshaped queues.
+In shaped_rates every host offers 10 M events/s. Host 0 sends 52 % of its
+events over 16 flows to queue 0 (5 M events/s, depth 16), host 1 22 % over
+8 flows to queue 1 (2 M, depth 8), host 2 11 % over 8 flows to queue 2
+(1 M, depth 4), and host 3 14 % over 16 flows to queues 3 and 4, which
+share profile 4 (500 k, depth 0). Each shaped queue is offered 3 % to 60 %
+more than its rate, so its backlog grows through the run, some 0.9 M
+events/s in all, and SLOT_LIMIT is set to 7,000 so that no queue is held.
+With a cap of 2 a 5 ms window measures 500 k events/s within 0.52 %, and the
+higher rates more closely.
+
+In shaper_reconfigure host 0 offers 2.2 M events/s to queue 1 beside
+unshaped traffic, and every phase of queue 1 is measured from 0.2 ms after
+its write, which leaves one round and the way to the pins behind it. While
+the rate is 1.5 M in profile 2 the backlog passes 4,096, and SLOT_LIMIT at
+1,000 holds the queue, so host 0's events of it are rejected from then
+until the queue is unshaped. The hosts probe held queues every 10 us.
+From 12 ms SPILL_THRESHOLD and REFILL_THRESHOLD are 16,383 for about
+30 us, so the spill takes every new event and does not drain, and the hold
+condition must be true while HELD is below SLOT_LIMIT. With the refill
+threshold left at 4,096 the spill drains as soon as it has taken an event,
+returns to direct mode and starts again, so a read can find it in direct
+mode. Host 3 sends only to queue 5, in bursts of
+12 M events/s for 10 us after idle spells of 1.5 to 2.5 ms, in which the
+bucket of profile 3 (400 k events/s) fills to its cap. A burst with a depth
+of 31 can pop 31 events plus one more burst of up to 8 at once, and one
+with a depth of 2 at most 2 plus 8 and the refill of the 4 us.
+
+shaper_backlog is design review fault R11 at the design point. Each host
+sends 8 hot flows to the unshaped queues 0 to 6 and one flow of
+156 k events/s to queue 7, which is shaped to 62.5 k. The backlog of queue
+7 passes the default SLOT_LIMIT after about 7 ms, and from then on the
+queue is held whenever it has no token. The hosts follow the probe rule
+(``reject_probe``) with a resend interval of 10 us, so each link pays for
+one probe every 10 us whatever the number of the queue's flows, four a
+host here. At 50 ms queue 7 is unshaped, and the hosts send their set-aside
+events, some 6,000 a host, at the link rate, so the store fills and the
+spill takes part of them. SPILLED is read as 0 at 49 ms and against the
+SRAM pins after the drain. REJECTS_SENT and GO_BACKS of every link are read after the
+drain and judged against the pins.
 
 The counterexamples of both Murphi models are kept in
 ``tests/cases/murphi_*.txt``, and ``tests/cases/murphi_traces.csv`` lists
@@ -2291,6 +2451,119 @@ and 719.8 ns for core 3 of host 1, against budgets of 2,379 ns and
 began to choose its next frame late the tail of a few flows' backlogs ended
 at 5.71 ms on the RTL of commit 2c51b97 and at 5.64 ms in the release run, past
 its earlier 4 ms drain, with no event lost.
+
+Rate shaper cases
+~~~~~~~~~~~~~~~~~
+
+Every case in ``tests/cases`` ran on the model of commit 46662e7, which
+holds the shaper RTL of 8dc7c96, four at a time on a shared machine, and
+all 40 passed. shaper_reconfigure failed there once, because its spill
+phase then left the refill threshold at 4,096, so the spill drained at once
+and SHAPER_STATUS found it in direct mode; the case now holds the refill
+threshold as well and passed on the same model. The trace check passed its
+10 link traces over the run. The figures of the shaper cases are in the
+table, each queue rate with its error against the setting, and the shared
+scoreboard found no conformance violation in any of them.
+
+.. list-table:: Shaper cases on the model of commit 46662e7
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Case
+     - Result
+     - Figures
+   * - shaped_rates
+     - passed, 16 checks
+     - queue 0 5.0006 M events/s (+0.012 %), queue 1 2.0000 M
+       (0.000 %), queue 2 1.0010 M (+0.100 %), queues 3 and 4 0.5008 M
+       (+0.161 %) and 0.4992 M (-0.159 %), from 1.5 to 6.5 ms; unshaped
+       queues 30.16 M events/s, share 1.0000; HELD 3,717 at 4 ms; 39.20 M
+       events/s delivered; 7 ms of traffic and the drain in 281 s
+   * - shaper_reconfigure
+     - passed, 19 checks
+     - queue 1 at 1.0017 M (+0.174 %), 2.0000 M (0.000 %), 1.5006 M
+       (+0.040 %) and 0 events while paused; HELD 3,645 with both hold bits
+       at 9.3 ms and the hold bit alone while the spill took events; 379
+       rejects after 379 probes; queue 5 delivered 30 events within 4 us
+       with a depth of 31 and at most 8 with a depth of 2; 13 ms of
+       traffic in 322 s
+   * - shaper_backlog
+     - passed, 19 checks
+     - queue 7 at 62.6 k events/s (+0.168 %) of 620.5 k offered from 10 to
+       50 ms; queues 0 to 6 39.36 M events/s, share 1.0000; hosts 9.84 to
+       9.88 M events/s; HELD 4,108, 4,116 and 4,143 at 20, 30 and 45 ms;
+       no spill before 50 ms, 4,016 events spilled in the drain;
+       REJECTS_SENT 4,118 to 4,120 a link, one for each probe, some 10.4 us
+       apart; GO_BACKS 0 on every link, 4,118 to 4,120 inbound go-backs a
+       host with 11,669 to 11,960 frames resent; 50 ms of traffic in
+       1,237 s
+   * - shaper_drop
+     - passed, 13 checks
+     - queue 2 at 2.0028 M (+0.139 %) from 0.7 to 2.5 ms and 2.025 M in
+       the 200 us after the recovery; RETURNED 87, 8 returned bursts seen
+       at the pins, 57 events delivered twice; 66 s
+   * - shaper_core_reset
+     - passed, 13 checks
+     - queue 1 at 1.9981 M (-0.093 %) before the reset and 1.5020 M
+       (+0.136 %) in profile 2 after it; SHAPER_STATUS 0 in core cycle 10
+       after the reset; DISCARDED 1,078 and STALE_COMPLETIONS 33 as the
+       pins allow; 183 s
+   * - design_point_unshaped
+     - passed, 12 checks
+     - 40.23 M events/s, average burst 3.74, free-flow latency max
+       1,165.7 ns, 99.9th percentile 1,137.4 ns, digest 0x8937BDE7, the
+       figures and digest of design_point on the same model and on the
+       release 1.0 RTL; HELD 0 throughout
+   * - design_point_shaped
+     - passed, 12 checks
+     - 40.14 M events/s, average burst 3.74, free-flow latency max
+       1,233.8 ns; every queue at share 1.0004 of its offered rate; HELD
+       195 to 219 in the traffic
+
+Each new check was seen to fail, as below, with the testbench of commit
+7ce684d. The release 1.0 model was built as described under Queue rates and
+the deliveries digest, and gave design_point the digest 0x8937BDE7 with that
+testbench too. The other runs used the shaper RTL of cc25b89. The copies of
+the cases were made for the run and not kept.
+
+.. list-table:: Bad inputs and the queue checks that failed them
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Bad input
+     - Result
+   * - delivered rate, near
+     - shaped_rates and shaper_reconfigure on the release 1.0 RTL, which
+       has no shaper
+     - +2.7 % to +61 % in shaped_rates, +14.8 % to +122 % in
+       shaper_reconfigure, failed
+   * - delivered rate, at most
+     - shaper_drop and shaper_reconfigure on the release 1.0 RTL
+     - 3.83 M events/s against 2.15 M after the recovery, 2.17 M against
+       1 k while paused, failed
+   * - share delivered
+     - shaper_backlog for 25 ms with SLOT_LIMIT at 16,383, which is design
+       review fault R11 without its fix
+     - the spill filled (114,688 events), queues 0 to 6 got 10.22 of
+       39.37 M events/s (share 0.26) from 10 to 25 ms, failed; the spill
+       FIFO empty and host rate checks failed as well
+   * - burst, at least
+     - shaper_reconfigure with queue 5 at a depth of 2 from the start
+     - 8 events within 4 us against at least 28, failed
+   * - burst, at most
+     - shaper_reconfigure on the release 1.0 RTL
+     - 46 events within 4 us against at most 16, failed
+   * - deliveries digest
+     - design_point_unshaped with queue 0 in profile 6 (10 M events/s,
+       depth 31), far above its 2.4 M
+     - 0xCDCD4940 against 0x8937BDE7, failed
+   * - register read, at most
+     - shaped_rates with HELD allowed up to 3,500
+     - 3,673 read at 4 ms, failed (a bad limit, not a bad device)
+   * - window past the traffic
+     - design_point_shaped with ``--run 500``
+     - the share check failed although its rates were met
 
 Runs on the stand-in device
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,6 +9,7 @@
 
 #include "case_config.h"
 #include "frames.h"
+#include "queue_meter.h"
 
 #ifdef TB_HAS_SCOREBOARD
 #include "scoreboard.h"
@@ -69,6 +70,11 @@ public:
     void event_appended(uint32_t id, double time_ps);
     void dispatch_accepted(int assembler);
     void dispatch_bound(int assembler, int core, int tag, double time_ps);
+    void shaper_profile(int profile, uint32_t data, double time_ps);
+    void shaper_queue_word(int word, uint32_t indices, double time_ps);
+    void shaper_visit(int queue, double time_ps);
+    void shaper_pop(int queue, int count, double judged_ps);
+    void shaper_reset(double time_ps);
     std::string shared_mode() const;
     bool shared_scoreboard() const;
     long shared_violations(double time_ps);
@@ -93,6 +99,7 @@ public:
     long rejects() const { return rejects_; }
     long returned_bursts() const { return returned_bursts_; }
     double window_rate() const;
+    const QueueMeter& meter() const { return meter_; }
 
     // Slowest free-flow events, for a stage breakdown from the device trace
     struct SlowEvent {
@@ -171,6 +178,7 @@ private:
     void commit(BurstRecord& record);
 
     std::vector<EventRecord> events_;
+    QueueMeter meter_;
     std::vector<bool> accepted_;
     std::function<void(int, uint32_t, double)> accept_through_;
     bool append_probe_ = false;

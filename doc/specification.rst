@@ -1457,7 +1457,7 @@ within one event of m x R_p, so a window of W seconds measures the set rate
 to within (C_max + 9) / (rate x W), the conformance bound's constant over
 the events of the window, once the queue is backlogged. At 1,000 events/s
 with C_max of 2 that needs W of at least 1.1 s for 1 %, and at 10 M events/s
-with C_max of 16, 2.5 ms.
+with C_max of 16, 0.25 ms.
 
 The count needs -8 to 31: D_p is at most 31 and the cap is at most
 max(31, 15 + 2) = 31. The shortest time between two served pops of one

@@ -817,6 +817,8 @@ behavioural and add no delay except where the table says so.
        synchronous (IX, JX) clear or preset
    * - DCCA, DCSC, OSCG, GSR, SGSR, PUR, USRMCLK
      - Clock gate, clock select, 310 MHz / DIV oscillator, and empty cells
+   * - DP16KD
+     - Block RAM, described under Gate-level smoke
 
 The 25 ps step, the 10 us lock time and the absence of clock insertion delay
 are assumed figures. Intra-assignment delays are avoided because Verilator
@@ -1575,8 +1577,10 @@ cell models are taken from three places.
        clocking and gearing cells, and its TRELLIS_IO compares the
        tristate control with z, which Verilator does not accept
    * - DP16KD
-     - ``tb/gate/dp16kd.v``, because the DP16KD in yosys's simulation
-       library is an empty black box
+     - the testbench's model ``tb/primitives/dp16kd.v``, because the
+       DP16KD in yosys's simulation library is an empty black box. The
+       register-transfer build uses the same model for the retry buffer,
+       which instantiates the cell
 
 Verilator keeps the first of two models of one cell, so the testbench's
 models are read first, and a second model of any cell other than the I/O
@@ -1586,8 +1590,9 @@ The block RAM model covers what yosys's mapping sets. Each port can be 1, 2,
 4, 9 or 18 bits wide, with ADx1 and ADx0 as byte enables at 18 bits, or the
 RAM is a 36-bit pseudo dual port that writes through port A, with ADA3 to
 ADA0 as byte enables, and reads through port B. It has the three write
-modes and a synchronous or asynchronous output reset, starts from INITVAL,
-and stops with an error on output registers or other widths. A narrow port
+modes, a synchronous or asynchronous output reset and the output register
+of REGMODE OUTREG, which adds a cycle, starts from INITVAL, and stops with
+an error on other widths or register modes. A narrow port
 is placed nine bits to a byte inside the 18-bit words. That order is
 assumed, and it matters only where two ports of different widths share a
 RAM, which the netlist does not have.

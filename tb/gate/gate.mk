@@ -7,9 +7,9 @@ YOSYS_CELLS := $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.v
 NETLIST     ?= $(BUILD)/mudgee_top_netlist.v
 GATE_MODEL  := $(BUILD)/gate/Vtb_top
 
-# The testbench's models stand in where yosys has only black boxes, and for TRELLIS_IO, whose
-# yosys model compares its tristate control with z, which Verilator refuses
-GATE_PRIMITIVES := $(PRIMITIVES) $(TB)/gate/dp16kd.v
+# The testbench's models stand in where yosys has only black boxes (DP16KD among them), and for
+# TRELLIS_IO, whose yosys model compares its tristate control with z, which Verilator refuses
+GATE_PRIMITIVES := $(PRIMITIVES)
 
 .PHONY: gate-model
 

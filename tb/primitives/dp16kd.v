@@ -124,12 +124,14 @@ module DP16KD #(
         for (w = 0; w < 1024; w = w + 1)
             memory[w] = INITVAL[20 * w +: 18];
 
-    // Refuse the modes that the yosys mapping never sets and this model does not hold
+    // Refuse the modes that this model does not hold
     localparam WIDE = DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36;
 
     initial begin
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $fatal(1, "DP16KD model: output registers (REGMODE OUTREG) are not modelled");
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "DP16KD model: output register modes %s and %s are not modelled", REGMODE_A, REGMODE_B);
+        if (WIDE && REGMODE_A != REGMODE_B)
+            $fatal(1, "DP16KD model: a 36-bit read takes one output register mode for both halves");
         if (WIDE ? DATA_WIDTH_A != DATA_WIDTH_B : !valid_width(DATA_WIDTH_A) || !valid_width(DATA_WIDTH_B))
             $fatal(1, "DP16KD model: data widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
     end
@@ -182,10 +184,31 @@ module DP16KD #(
     wire        async_reset_b = RESETMODE == "ASYNC" && RSTB;
     reg  [17:0] read_b = 18'd0;
 
+    // Pass each read through the output register when REGMODE is OUTREG, which
+    // its own port clock, OCE and reset drive
+    reg  [17:0] held_a = 18'd0;
+    reg  [17:0] held_b = 18'd0;
+    wire        held_clock_a = WIDE ? clock_b : clock_a;
+    wire        held_enable_a = WIDE ? OCEB : OCEA;
+    wire        held_reset_a = WIDE ? RSTB : RSTA;
+    wire        held_async_a = WIDE ? async_reset_b : async_reset_a;
+
+    always @(posedge held_clock_a or posedge held_async_a)
+        if (held_async_a || held_reset_a)
+            held_a <= 18'd0;
+        else if (held_enable_a)
+            held_a <= read_a;
+
+    always @(posedge clock_b or posedge async_reset_b)
+        if (async_reset_b || RSTB)
+            held_b <= 18'd0;
+        else if (OCEB)
+            held_b <= read_b;
+
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = read_a;
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? held_a : read_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = read_b;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? held_b : read_b;
 
     generate
         if (WIDE) begin : pseudo_dual_port

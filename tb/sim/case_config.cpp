@@ -267,6 +267,12 @@ void parse_host(Config& config, Line& line) {
         } else if (key == "init_pair") {
             host.init_pair_ps = line.time();
             if (host.init_pair_ps <= 0 || host.init_pair_ps >= 2e6) line.fail("init_pair must be above 0 and below 2 us");
+        } else if (key == "acknowledge") {
+            host.ack_delay_ps = line.time();
+            if (line.take("spacing")) host.ack_spacing_ps = line.time();
+            if (host.ack_delay_ps <= 0 || host.ack_delay_ps > 0.5e6 || host.ack_spacing_ps < 0.4e6
+                || host.ack_spacing_ps > 1.5e6)
+                line.fail("acknowledge needs a delay above 0 and at most 0.5 us, and a spacing of 0.4 to 1.5 us");
         } else if (key == "lose_rejects") {
             host.lose_rejects = int(line.integer());
             if (host.lose_rejects < 1) line.fail("lose_rejects needs at least 1");
@@ -457,6 +463,12 @@ Config load_case(const std::string& path) {
                 int host = int(line.integer());
                 if (host < 0 || host >= HOSTS) line.fail("host out of range");
                 config.expect.link_inits_max.push_back({host, line.integer()});
+            }
+            else if (what == "acknowledge_latest_min" || what == "reserve_headers_min") {
+                int host = int(line.integer());
+                if (host < 0 || host >= HOSTS) line.fail("host out of range");
+                if (what == "acknowledge_latest_min") config.expect.ack_latest_min.push_back({host, line.time()});
+                else config.expect.reserve_headers_min.push_back({host, line.integer()});
             }
             else if (what == "rejected_twice_min") config.expect.rejected_twice_min = line.integer();
             else if (what == "resend_gaps_min") {

@@ -37,6 +37,8 @@ struct HostSettings {
     bool late_completions = false; // cores finish bursts of an ended session and complete them
     int lose_rejects = 0;          // the first rejects that arrive are lost, as if corrupted on the wire
     double init_pair_ps = 0;       // a second link init request this long after each one, zero: none
+    double ack_delay_ps = 0.25e6;  // acknowledge this long after the first frame it covers is accepted
+    double ack_spacing_ps = 0.4e6; // and no sooner than this after the last acknowledge
     std::vector<BadFrames> bad_frames;
 };
 
@@ -101,6 +103,9 @@ struct Expectations {
     long spill_reset_after = 0;    // events written to the spill FIFO after it and read back
     double recovery_max_ps = 0;    // within this time of the loss
     std::vector<std::pair<int, long>> link_inits_max;  // host and the most link inits it may see
+    std::vector<std::pair<int, double>> ack_latest_min;   // host and how late its latest acknowledge must be
+    std::vector<std::pair<int, long>> reserve_headers_min;  // host and the burst headers that must find more
+                                                            // than 11 frames unacknowledged
     bool resend_gaps = false;      // every outbound go-back has twelve idle words in front
     long resend_gaps_retry_min = 0;    // go-backs after a retry request that must be seen
     long resend_gaps_timeout_min = 0;  // go-backs after an acknowledge timeout that must be seen

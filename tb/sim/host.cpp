@@ -10,7 +10,6 @@ namespace tb {
 namespace {
 constexpr double NOMINAL_PERIOD_PS = 1e6 / 300.0;
 constexpr double RETRY_TIMEOUT_PS = 4e6;
-constexpr double ACK_DELAY_PS = 0.25e6;
 constexpr double ACK_INTERVAL_PS = 1.5e6;
 constexpr double INIT_INTERVAL_PS = 2e6;
 constexpr double SESSION_LOSS_PS = 10e6;
@@ -26,6 +25,14 @@ constexpr int ALIGN_IDLES = 64;
 constexpr int LOSS_FRAMES = 16;
 constexpr int HUNT_COUNT_WORDS = 128;
 constexpr uint16_t TYPE_ERROR_WORD = 0xFFF;
+
+// What the interface requires of the device's acknowledges, from the frame's last bit or the last
+// acknowledge's first bit to an acknowledge's first bit at the pins
+constexpr double DEVICE_ACK_SPACING_PS = 0.2e6;
+constexpr double DEVICE_ACK_TIME_PS = 0.5e6;
+constexpr double DEVICE_ACK_PERIOD_PS = 2e6;
+constexpr long DEVICE_ACK_PRINTS = 5;
+constexpr double ACK_REACH_PS = 170e3;
 
 // The register map's bound on the carry of a link counter to the core, and the time that the pins can lie
 // away from the link fabric's decision, an acknowledge lost on the wire included
@@ -322,14 +329,21 @@ bool Host::choose_frame(double now) {
         counters_.retries_sent++;
         retry_since_go_back_ = true;
         retry_named_ = expected_outbound_;
-        outbound_acknowledged(expected_outbound_);
+        outbound_acknowledged(expected_outbound_, now);
+        first_unacked_ps_ = -1;
         start_frame(inbound_control(IN_RETRY, expected_outbound_));
         return true;
     }
     if (!crossing_due && ((ack_due_ && now >= ack_due_ps_) || now - last_ack_ps_ > ACK_INTERVAL_PS)) {
+        // Note how late and how close the host's own acknowledges are
+        if (first_unacked_ps_ >= 0) counters_.ack_latest_ps = std::max(counters_.ack_latest_ps, now - first_unacked_ps_);
+        if (counters_.acks_sent > 0 && (counters_.ack_least_spacing_ps < 0 || now - last_ack_ps_ < counters_.ack_least_spacing_ps))
+            counters_.ack_least_spacing_ps = now - last_ack_ps_;
+        counters_.acks_sent++;
+        first_unacked_ps_ = -1;
         ack_due_ = false;
         last_ack_ps_ = now;
-        outbound_acknowledged(expected_outbound_);
+        outbound_acknowledged(expected_outbound_, now);
         start_frame(inbound_control(IN_ACK, expected_outbound_));
         return true;
     }
@@ -391,6 +405,7 @@ bool Host::choose_frame(double now) {
             if (!frame.sent_once) checker_.completion_leaves(index_, frame.core, frame.tag, now);
         }
         double end = now + double(tx_words_.size()) * 2 * period_ps(now);
+        frame_end_ps_[sequence] = end;
         if (frame.copies++ == 0) frame.first_end_ps = end;
         frame.last_end_ps = end;
         if (crossing_due) cross_hold_until_ps_ = end + CROSS_HOLD_PS;
@@ -679,7 +694,7 @@ void Host::rx_bit(double now, unsigned bits) {
 }
 
 void Host::rx_word(double now, uint16_t word, double first_bit_ps) {
-    watch_outbound(now, word);
+    watch_outbound(now, word, first_bit_ps);
     if (phase_ == DOWN) return;
     if (rx_words_.empty()) {
         rx_length_ = outbound_length(word);
@@ -805,9 +820,10 @@ void Host::rx_frame(double now, const std::vector<uint16_t>& words, double first
     }
     expected_outbound_ = (expected_outbound_ + 1) & 15;
     retry_blocked_ = false;
+    if (first_unacked_ps_ < 0) first_unacked_ps_ = now;
     if (!ack_due_) {
         ack_due_ = true;
-        ack_due_ps_ = now + ACK_DELAY_PS;
+        ack_due_ps_ = std::max(now + settings_.ack_delay_ps, last_ack_ps_ + settings_.ack_spacing_ps);
     }
     if (type == TYPE_01) deliver_header(now, frame, first_bit_ps);
     else deliver_event(now, frame);
@@ -865,6 +881,7 @@ void Host::link_init(double now, const Bits& frame) {
     retry_due_ = false;
     retry_blocked_ = false;
     ack_due_ = false;
+    first_unacked_ps_ = -1;
     last_progress_ps_ = now;
     last_rx_valid_ps_ = now;
     last_ack_ps_ = now;
@@ -1122,7 +1139,7 @@ void Host::finish_probes(double) {
 }
 
 // Find outbound go-backs in the words the device sent and count the idle words in front of each
-void Host::watch_outbound(double now, uint16_t word) {
+void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
     if (raw_words_.empty()) {
         if (word == OUTBOUND_IDLE) {
             raw_idles_++;
@@ -1135,6 +1152,7 @@ void Host::watch_outbound(double now, uint16_t word) {
         }
         raw_gap_ = raw_idles_;
         raw_idles_ = 0;
+        raw_first_bit_ps_ = first_bit_ps;
     }
     raw_words_.push_back(word);
     if (int(raw_words_.size()) < raw_length_) return;
@@ -1144,6 +1162,8 @@ void Host::watch_outbound(double now, uint16_t word) {
     if (!check_code_good(frame)) return;
     if (type == CONTROL) {
         int kind = int(frame.get(frame.width - 3, frame.width - 5));
+        if (frame.width == 32 && (kind == OUT_ACK || kind == OUT_RETRY))
+            judge_device_ack(raw_first_bit_ps_, kind, int(frame.get(26, 23)));
         if (frame.width == 32 && kind == OUT_RETRY) tally(RETRIES_SENT, now, true);
         if (frame.width == 32 && kind == OUT_REJECT) tally(REJECTS_SENT, now, true);
         if (frame.width == 64 && kind == OUT_INIT) {
@@ -1158,6 +1178,13 @@ void Host::watch_outbound(double now, uint16_t word) {
             raw_high_number_ = (raw_high_number_ & ~15L) + 16 + next_outbound - 1;
             raw_last_number_ = raw_high_number_;
             raw_acknowledged_ = raw_high_number_ + 1;
+            acks_in_flight_.clear();
+            device_base_estimate_ = raw_acknowledged_;
+
+            // Judge the device's acknowledges of the new session from here
+            device_acked_ = int(frame.get(58, 55));
+            device_last_ack_ps_ = -1;
+            device_session_ps_ = raw_first_bit_ps_;
         }
         return;
     }
@@ -1171,6 +1198,21 @@ void Host::watch_outbound(double now, uint16_t word) {
     bool resent = number <= raw_high_number_;
     raw_last_number_ = number;
     raw_high_number_ = std::max(raw_high_number_, number);
+
+    // Count the frames that the device had not seen acknowledged when it chose this one, this one included. An
+    // acknowledge counts from 170 ns after its first bit, sooner than the 205 ns of the specification (20 ns of
+    // frame, 127 ns of receive path, and the 58 ns from the choice to this frame's first bit), so the count can
+    // only be too low.
+    while (!acks_in_flight_.empty() && acks_in_flight_.front().first <= raw_first_bit_ps_ - ACK_REACH_PS) {
+        device_base_estimate_ = std::max(device_base_estimate_, acks_in_flight_.front().second);
+        acks_in_flight_.pop_front();
+    }
+    if (previous >= 0 && !resent && device_base_estimate_ >= 0) {
+        int open = int(number - device_base_estimate_ + 1);
+        counters_.outbound_most_open = std::max(counters_.outbound_most_open, open);
+        if (type == TYPE_01 && open > 11) counters_.outbound_headers_past_events++;
+        if (type == TYPE_10 && open > 11) counters_.outbound_events_past_limit++;
+    }
 
     // The first frame after the host aligns has no number to follow
     if (previous < 0) {
@@ -1207,13 +1249,62 @@ void Host::reset_outbound_watch() {
     raw_idles_ = 0;
     raw_last_number_ = -1;
     raw_acknowledged_ = 0;
+    acks_in_flight_.clear();
+    device_base_estimate_ = -1;
+    device_acked_ = -1;
+    device_last_ack_ps_ = -1;
+    device_session_ps_ = -1;
+}
+
+// Judge an acknowledge or retry request of the device against the interface. Both cover the frames before the
+// number they name, and each frame is judged from the end of its last copy, which is no earlier than the copy
+// that the device accepted. Spacing and period apply to acknowledges alone, within one session as the words
+// show it.
+void Host::judge_device_ack(double first_bit_ps, int kind, int named) {
+    if (kind == OUT_ACK) {
+        counters_.device_acks++;
+        if (device_last_ack_ps_ >= 0) {
+            double spacing = first_bit_ps - device_last_ack_ps_;
+            if (counters_.device_least_spacing_ps < 0 || spacing < counters_.device_least_spacing_ps)
+                counters_.device_least_spacing_ps = spacing;
+            if (spacing < DEVICE_ACK_SPACING_PS && counters_.device_ack_close++ < DEVICE_ACK_PRINTS)
+                printf("host %d: device acknowledge at %.3f us only %.0f ns after the last one\n", index_,
+                       first_bit_ps * 1e-6, spacing * 1e-3);
+        }
+        double since = device_last_ack_ps_ >= 0 ? device_last_ack_ps_ : device_session_ps_;
+        if (since >= 0) {
+            double gap = first_bit_ps - since;
+            counters_.device_longest_gap_ps = std::max(counters_.device_longest_gap_ps, gap);
+            if (gap > DEVICE_ACK_PERIOD_PS && counters_.device_ack_gaps++ < DEVICE_ACK_PRINTS)
+                printf("host %d: device acknowledge at %.3f us %.3f us after the last one or link init\n", index_,
+                       first_bit_ps * 1e-6, gap * 1e-6);
+        }
+        device_last_ack_ps_ = first_bit_ps;
+    }
+    if (device_acked_ < 0) {
+        device_acked_ = named;
+        return;
+    }
+    int covered = (named - device_acked_) & 15;
+    for (int k = 0; k < covered; k++) {
+        int sequence = (device_acked_ + k) & 15;
+        if (frame_end_ps_[sequence] < 0) continue;
+        double late = first_bit_ps - frame_end_ps_[sequence];
+        counters_.device_frames_judged++;
+        counters_.device_latest_ps = std::max(counters_.device_latest_ps, late);
+        if (late > DEVICE_ACK_TIME_PS && counters_.device_ack_late++ < DEVICE_ACK_PRINTS)
+            printf("host %d: device %s at %.3f us covers frame %d %.0f ns after its end\n", index_,
+                   kind == OUT_ACK ? "acknowledge" : "retry request", first_bit_ps * 1e-6, sequence, late * 1e-3);
+    }
+    device_acked_ = named;
 }
 
 // Number the outbound frames that an acknowledge or retry request the host sends covers
-void Host::outbound_acknowledged(int expected) {
+void Host::outbound_acknowledged(int expected, double now) {
     if (raw_last_number_ < 0) return;
     long number = raw_high_number_ + 1 - ((raw_high_number_ + 1 - expected) & 15);
     raw_acknowledged_ = std::max(raw_acknowledged_, number);
+    acks_in_flight_.push_back({now, raw_acknowledged_});
 }
 
 // Send the case's bad frames back to back, each behind twelve idle words so that the receiver decides it

@@ -45,6 +45,27 @@ struct HostCounters {
     long outbound_short_gaps = 0;
     long outbound_stale = 0;
     int outbound_least_gap = -1;
+
+    // The host's own acknowledges: latest after the frame they cover, least spacing
+    long acks_sent = 0;
+    double ack_latest_ps = 0;
+    double ack_least_spacing_ps = -1;
+
+    // The device's acknowledges against the interface, from the words it sent
+    long device_acks = 0;
+    long device_frames_judged = 0;
+    long device_ack_close = 0;      // closer than the device's least spacing
+    long device_ack_late = 0;       // first covering acknowledge later than 0.5 us after the frame
+    long device_ack_gaps = 0;       // more than 2 us without an acknowledge in a session
+    double device_least_spacing_ps = -1;
+    double device_latest_ps = 0;
+    double device_longest_gap_ps = 0;
+
+    // Outbound frames unacknowledged when the device chose a new one, at least: the most, and the burst
+    // headers and event frames that found more than 11
+    int outbound_most_open = 0;
+    long outbound_headers_past_events = 0;
+    long outbound_events_past_limit = 0;
 };
 
 // Link counters in the order of a link's block in the register map, then the good event and completion
@@ -194,9 +215,10 @@ private:
     bool probe_turn(double now, bool* frame_loaded);
     void probe_quiet_end(double now);
     void probe_event(double now);
-    void watch_outbound(double now, uint16_t word);
+    void watch_outbound(double now, uint16_t word, double first_bit_ps);
     void reset_outbound_watch();
-    void outbound_acknowledged(int expected);
+    void outbound_acknowledged(int expected, double now);
+    void judge_device_ack(double first_bit_ps, int kind, int named);
     bool bad_frame_turn(double now, bool* frame_loaded);
 
     // Device receiver as the words sent imply
@@ -303,6 +325,8 @@ private:
     long raw_high_number_ = 15;
     long raw_acknowledged_ = 0;     // first frame number that no acknowledge or retry request of the host covers
     bool retry_since_go_back_ = false;
+    std::deque<std::pair<double, long>> acks_in_flight_;  // the host's acknowledges, first bit and number covered
+    long device_base_estimate_ = -1;                       // the window base the device had at the latest, -1 unknown
     int retry_named_ = -1;
 
     int expected_outbound_ = 0;
@@ -312,6 +336,15 @@ private:
     bool ack_due_ = false;
     double ack_due_ps_ = 0;
     double last_ack_ps_ = 0;
+    double first_unacked_ps_ = -1;  // acceptance of the first outbound frame no acknowledge has covered
+
+    // The device's acknowledges as sent: end of the last copy of each inbound sequence number, the next
+    // number the device has acknowledged (-1 unknown), its last acknowledge and the start of its session
+    double frame_end_ps_[16] = {-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
+    int device_acked_ = -1;
+    double device_last_ack_ps_ = -1;
+    double device_session_ps_ = -1;
+    double raw_first_bit_ps_ = 0;
     double last_rx_valid_ps_ = 0;
 
     Core cores_[CORES_PER_HOST];

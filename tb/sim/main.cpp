@@ -562,6 +562,23 @@ int main(int argc, char** argv) {
     printf("outbound go-backs: %ld after retry requests, %ld after timeouts, %ld with fewer than 12 idle words in "
            "front, least %d; %ld acknowledged frames sent ahead of the last\n", go_backs_retry, go_backs_timeout, short_gaps,
            least_gap, stale);
+
+    // Acknowledges of both sides, one line a host
+    long device_acks = 0, device_judged = 0, device_violations = 0;
+    for (int h = 0; h < tb::HOSTS; h++) {
+        const tb::HostCounters& c = hosts[h]->counters();
+        printf("acknowledges host %d: %ld sent, latest %.0f ns after the first frame covered, least spacing %.0f ns; "
+               "device %ld, least spacing %.0f ns, longest gap %.0f ns, latest %.0f ns after the frame over %ld frames, "
+               "%ld too close, %ld gaps too long, %ld late; outbound at least %d frames unacknowledged, %ld headers "
+               "and %ld event frames past 11\n", h, c.acks_sent, c.ack_latest_ps * 1e-3,
+               c.ack_least_spacing_ps * 1e-3, c.device_acks, c.device_least_spacing_ps * 1e-3,
+               c.device_longest_gap_ps * 1e-3, c.device_latest_ps * 1e-3, c.device_frames_judged, c.device_ack_close,
+               c.device_ack_gaps, c.device_ack_late, c.outbound_most_open, c.outbound_headers_past_events,
+               c.outbound_events_past_limit);
+        device_acks += c.device_acks;
+        device_judged += c.device_frames_judged;
+        device_violations += c.device_ack_close + c.device_ack_gaps + c.device_ack_late;
+    }
     if (config.report_slowest > 0) report_slowest(checker, config, context);
     if (checker.shared_scoreboard()) checker.shared_summary(stdout);
     spill.report(stdout);
@@ -593,6 +610,9 @@ int main(int argc, char** argv) {
     long minimum = config.expect.delivered_min > 0 ? config.expect.delivered_min : 1;
     snprintf(text, sizeof text, "%ld completed, at least %ld expected", checker.completed(), minimum);
     add("traffic delivered", checker.completed() >= minimum, text);
+    snprintf(text, sizeof text, "%ld acknowledges, %ld frames judged, %ld outside the interface's spacing, period or "
+             "time", device_acks, device_judged, device_violations);
+    add("device acknowledges", links_came_up && device_acks > 0 && device_judged > 0 && device_violations == 0, text);
     for (const tb::LatencyLimit& limit : config.expect.latency_limits) {
         double latency = checker.latency_max_ps(limit.host, limit.core);
         std::string where = limit.host < 0 ? "" : " on host " + std::to_string(limit.host);
@@ -726,6 +746,21 @@ int main(int argc, char** argv) {
         snprintf(text, sizeof text, "%ld returned bursts, at least %ld expected", checker.returned_bursts(),
                  config.expect.returned_min);
         add("bursts returned", checker.returned_bursts() >= config.expect.returned_min, text);
+    }
+    for (const auto& [host, least] : config.expect.ack_latest_min) {
+        const tb::HostCounters& c = hosts[host]->counters();
+        snprintf(text, sizeof text, "latest %.0f ns after the first frame covered, %.0f to 500 ns expected, least "
+                 "spacing %.0f ns, at least 400 ns expected", c.ack_latest_ps * 1e-3, least * 1e-3,
+                 c.ack_least_spacing_ps * 1e-3);
+        add("acknowledges of host " + std::to_string(host) + " at the limit", c.ack_latest_ps >= least
+            && c.ack_latest_ps <= 0.5e6 && c.ack_least_spacing_ps >= 0.4e6, text);
+    }
+    for (const auto& [host, least] : config.expect.reserve_headers_min) {
+        long headers = hosts[host]->counters().outbound_headers_past_events;
+        long events = hosts[host]->counters().outbound_events_past_limit;
+        snprintf(text, sizeof text, "%ld burst headers and %ld event frames sent with more than 11 frames "
+                 "unacknowledged, at least %ld and none expected", headers, events, least);
+        add("window places kept for headers on link " + std::to_string(host), headers >= least && events == 0, text);
     }
     for (const auto& [host, most] : config.expect.link_inits_max) {
         long inits = hosts[host]->counters().link_inits;

@@ -41,6 +41,13 @@ module link_transmitter (
     // 4 us at 150 MHz
     localparam [9:0] ACK_TIMEOUT = 10'd600;
 
+    // Send a new event frame only while fewer than 11 frames are
+    // unacknowledged, so four places of the window of 15 stay for burst
+    // headers. Each other core can take at most one of them, because its
+    // next frame is an event frame, so a new header never waits for the
+    // window however late the host acknowledges.
+    localparam [3:0] EVENT_WINDOW = 4'd11;
+
     integer i, j, n;
 
     // Move frames from the FIFO into two slots per core. The slot path and
@@ -81,6 +88,7 @@ module link_transmitter (
     // formed after the frame choice below.
     reg        pick_valid;
     reg  [1:0] pick_core;
+    reg        pick_header;
     reg  [1:0] last_core;
     wire       took;
     reg        found;
@@ -101,10 +109,13 @@ module link_transmitter (
     always @(posedge clk) begin
         pick_valid <= found;
         pick_core  <= chosen;
+        pick_header <= header_found;
     end
 
+    // Take the kind of the picked frame from the registered search, which
+    // is settled whenever a take is allowed, rather than from the slot
     wire [2:0] pick_address = {pick_core, slot_read_index[pick_core]};
-    wire       pick_event   = slot_event[pick_address];
+    wire       pick_event   = !pick_header;
 
     // Sequence window. The flags are registered, and a frame is chosen only
     // when the window did not change at the last edge, so they are current.
@@ -113,6 +124,7 @@ module link_transmitter (
     reg  [3:0] send_position;
     reg        kind_table [0:15];
     reg        window_open;
+    reg        event_window_open;
     reg        replay_pending;
     reg        replay_event;
     reg        gap_owed;
@@ -126,6 +138,7 @@ module link_transmitter (
         window_open    <= outstanding != 4'd15;
         replay_pending <= send_position != sent_end;
         replay_event   <= kind_table[send_position];
+        event_window_open <= outstanding < EVENT_WINDOW;
     end
 
     // Choose link init, control, resent or new frame
@@ -140,7 +153,8 @@ module link_transmitter (
     wire choose_control   = choose && !link_init_owed && (nak_owed || ack_request);
     wire choose_sequenced = choose && !link_init_owed && !nak_owed && !ack_request;
     wire choose_replay    = choose_sequenced && replay_pending;
-    wire choose_new       = choose_sequenced && !replay_pending && window_open && pick_valid && !took;
+    wire room             = pick_header ? window_open : event_window_open;
+    wire choose_new       = choose_sequenced && !replay_pending && room && pick_valid && !took;
     wire flush            = !in_session && pick_valid && !took;
     wire take             = choose_new || flush;
 
@@ -508,6 +522,13 @@ module link_transmitter (
     end
 
 `ifndef SYNTHESIS
+    // The registered pick kind must be the kind of the frame that is taken
+    always @(posedge clk)
+        if (!power_on_reset && take && pick_event != slot_event[pick_address]) begin
+            $display("ERROR: %m pick kind disagrees with the slot of core %0d", pick_core);
+            $stop;
+        end
+
     // The assembler keeps at most two frames of a core between it and here
     always @(posedge clk)
         if (!power_on_reset && holding_valid && slot_count[holding_core] == 2'd2) begin

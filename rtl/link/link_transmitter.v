@@ -100,10 +100,13 @@ module link_transmitter (
     reg  [1:0] header_core, any_core;
     integer    h;
 
+    reg  [3:0] slot_waiting;
+    reg  [3:0] head_event;
+
     always @(*)
         for (h = 0; h < 4; h = h + 1) begin
-            waiting[h]     = slot_count[h] != 2'd0;
-            header_next[h] = waiting[h] && !slot_event[{h[1:0], slot_read_index[h]}];
+            waiting[h]     = slot_waiting[h];
+            header_next[h] = slot_waiting[h] && !head_event[h];
         end
 
     always @(posedge clk) begin
@@ -191,6 +194,27 @@ module link_transmitter (
     reg        take_settling;
 
     assign took = take_pending || take_settling;
+
+    // Keep each core's waiting flag and the kind of its head frame in
+    // registers, loaded from the next values of the counts, indices and
+    // kinds, so that the round robin starts from flip-flops
+    reg  [1:0] count_next [0:3];
+    reg  [3:0] read_next;
+    integer    c;
+
+    always @(*)
+        for (c = 0; c < 4; c = c + 1) begin
+            count_next[c] = slot_count[c] + (slot_write && holding_core == c[1:0] ? 2'd1 : 2'd0)
+                                          - (take_pending && take_core == c[1:0] ? 2'd1 : 2'd0);
+            read_next[c]  = slot_read_index[c] ^ (take_pending && take_core == c[1:0]);
+        end
+
+    always @(posedge clk)
+        for (n = 0; n < 4; n = n + 1) begin
+            slot_waiting[n] <= !power_on_reset && count_next[n] != 2'd0;
+            head_event[n]   <= slot_write && holding_core == n[1:0] && slot_write_index[n] == read_next[n] ?
+                               holding[130] : slot_event[{n[1:0], read_next[n]}];
+        end
 
     reg        load_link_init;
     reg        load_control;
@@ -522,6 +546,15 @@ module link_transmitter (
     end
 
 `ifndef SYNTHESIS
+    // The registered flags must follow the slots
+    always @(posedge clk)
+        for (n = 0; n < 4; n = n + 1)
+            if (!power_on_reset && (slot_waiting[n] != (slot_count[n] != 2'd0) ||
+                                    (slot_waiting[n] && head_event[n] != slot_event[{n[1:0], slot_read_index[n]}]))) begin
+                $display("ERROR: %m slot flags of core %0d disagree with the slots", n);
+                $stop;
+            end
+
     // The registered pick kind must be the kind of the frame that is taken
     always @(posedge clk)
         if (!power_on_reset && take && pick_event != slot_event[pick_address]) begin

@@ -269,6 +269,7 @@ void parse_host(Config& config, Line& line) {
             if (host.init_pair_ps <= 0 || host.init_pair_ps >= 2e6) line.fail("init_pair must be above 0 and below 2 us");
         } else if (key == "acknowledge") {
             host.ack_delay_ps = line.time();
+            host.ack_spacing_ps = 0.4e6;
             if (line.take("spacing")) host.ack_spacing_ps = line.time();
             if (host.ack_delay_ps <= 0 || host.ack_delay_ps > 0.5e6 || host.ack_spacing_ps < 0.4e6
                 || host.ack_spacing_ps > 1.5e6)

@@ -38,7 +38,7 @@ struct HostSettings {
     int lose_rejects = 0;          // the first rejects that arrive are lost, as if corrupted on the wire
     double init_pair_ps = 0;       // a second link init request this long after each one, zero: none
     double ack_delay_ps = 0.25e6;  // acknowledge this long after the first frame it covers is accepted
-    double ack_spacing_ps = 0.4e6; // and no sooner than this after the last acknowledge
+    double ack_spacing_ps = 0;     // and no sooner than this after the last acknowledge
     std::vector<BadFrames> bad_frames;
 };
 

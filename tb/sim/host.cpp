@@ -28,7 +28,7 @@ constexpr uint16_t TYPE_ERROR_WORD = 0xFFF;
 
 // What the interface requires of the device's acknowledges, from the frame's last bit or the last
 // acknowledge's first bit to an acknowledge's first bit at the pins
-constexpr double DEVICE_ACK_SPACING_PS = 0.2e6;
+constexpr double DEVICE_ACK_SPACING_PS = 0.15e6;
 constexpr double DEVICE_ACK_TIME_PS = 0.5e6;
 constexpr double DEVICE_ACK_PERIOD_PS = 2e6;
 constexpr long DEVICE_ACK_PRINTS = 5;
@@ -1048,6 +1048,7 @@ void Host::probe_event(double now) {
     tx_position_ = 0;
     counters_.frames_sent++;
     trial.event_end_ps = now + double(tx_words_.size()) * 2 * period_ps(now);
+    frame_end_ps_[trial.sequence] = trial.event_end_ps;
     probe_idles_left_ = PROBE_AFTER_IDLES;
     probe_quiet_until_ps_ = trial.event_end_ps + PROBE_QUIET_PS;
     probe_stage_ = PROBE_QUIET;
@@ -1142,7 +1143,9 @@ void Host::finish_probes(double) {
 void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
     if (raw_words_.empty()) {
         if (word == OUTBOUND_IDLE) {
-            raw_idles_++;
+            // Frames are cut from the words only after twelve idle words, as the device hunts, before they are
+            // judged as acknowledges
+            if (++raw_idles_ >= HUNT_IDLES) ack_watch_ready_ = true;
             return;
         }
         raw_length_ = outbound_length(word);
@@ -1251,6 +1254,7 @@ void Host::reset_outbound_watch() {
     raw_acknowledged_ = 0;
     acks_in_flight_.clear();
     device_base_estimate_ = -1;
+    ack_watch_ready_ = false;
     device_acked_ = -1;
     device_last_ack_ps_ = -1;
     device_session_ps_ = -1;
@@ -1261,6 +1265,7 @@ void Host::reset_outbound_watch() {
 // that the device accepted. Spacing and period apply to acknowledges alone, within one session as the words
 // show it.
 void Host::judge_device_ack(double first_bit_ps, int kind, int named) {
+    if (!ack_watch_ready_) return;
     if (kind == OUT_ACK) {
         counters_.device_acks++;
         if (device_last_ack_ps_ >= 0) {

@@ -345,6 +345,7 @@ private:
     double device_last_ack_ps_ = -1;
     double device_session_ps_ = -1;
     double raw_first_bit_ps_ = 0;
+    bool ack_watch_ready_ = false;  // twelve idle words seen since the host aligned
     double last_rx_valid_ps_ = 0;
 
     Core cores_[CORES_PER_HOST];

@@ -383,8 +383,10 @@ struct Scoreboard::State {
             stats[SB_STAT_SIZE_UNCHECKED]++;
             return;
         }
+        // A mark equal to the cut of a discard point counts no event appended before it, so such a burst,
+        // dispatched with no append between it and a core reset, cannot be judged either
         bool exact = burst.dispatch_mark != kNoMark;
-        if ((exact ? burst.dispatch_mark : burst.header_mark) < append_cut) {
+        if ((exact ? burst.dispatch_mark : burst.header_mark) <= append_cut) {
             stats[SB_STAT_SIZE_UNCHECKED]++;
             return;
         }

@@ -200,7 +200,7 @@ module link_transmitter (
     // kinds, so that the round robin starts from flip-flops
     reg  [1:0] count_next [0:3];
     reg  [3:0] read_next;
-    integer    c;
+    integer    c, f;
 
     always @(*)
         for (c = 0; c < 4; c = c + 1) begin
@@ -210,10 +210,10 @@ module link_transmitter (
         end
 
     always @(posedge clk)
-        for (n = 0; n < 4; n = n + 1) begin
-            slot_waiting[n] <= !power_on_reset && count_next[n] != 2'd0;
-            head_event[n]   <= slot_write && holding_core == n[1:0] && slot_write_index[n] == read_next[n] ?
-                               holding[130] : slot_event[{n[1:0], read_next[n]}];
+        for (f = 0; f < 4; f = f + 1) begin
+            slot_waiting[f] <= !power_on_reset && count_next[f] != 2'd0;
+            head_event[f]   <= slot_write && holding_core == f[1:0] && slot_write_index[f] == read_next[f] ?
+                               holding[130] : slot_event[{f[1:0], read_next[f]}];
         end
 
     reg        load_link_init;

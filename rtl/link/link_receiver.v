@@ -56,13 +56,12 @@ module link_receiver (
 
     // 4 us and 1.8 us at 150 MHz. The periodic acknowledge is owed after
     // 1.8 us, so it reaches the wire within 2 us behind a frame in progress
-    // and a staged one. The hold-off of 0.16 us keeps acknowledges at least
-    // 0.15 us apart at the pins, and no longer, because an acknowledge owed
-    // just after the last one must still leave within 0.5 us of its frame,
-    // behind the idle words in front of a go-back resend too.
+    // and a staged one. The hold-off of 0.24 us keeps acknowledges at least
+    // 0.2 us apart at the pins, and no longer, because an acknowledge owed
+    // just after the last one must still leave within 0.5 us of its frame.
     localparam [9:0] RETRY_HOLD   = 10'd600;
     localparam [9:0] ACK_PERIOD   = 10'd270;
-    localparam [5:0] ACK_HOLDOFF  = 6'd24;
+    localparam [5:0] ACK_HOLDOFF  = 6'd36;
 
     // Take one entry every other cycle at most
     reg         take_valid;

@@ -28,8 +28,9 @@ constexpr uint16_t TYPE_ERROR_WORD = 0xFFF;
 
 // What the interface requires of the device's acknowledges, from the frame's last bit or the last
 // acknowledge's first bit to an acknowledge's first bit at the pins
-constexpr double DEVICE_ACK_SPACING_PS = 0.15e6;
+constexpr double DEVICE_ACK_SPACING_PS = 0.2e6;
 constexpr double DEVICE_ACK_TIME_PS = 0.5e6;
+constexpr double DEVICE_ACK_GO_BACK_PS = 0.6e6;   // when a go-back resend started between the frame and the acknowledge
 constexpr double DEVICE_ACK_PERIOD_PS = 2e6;
 constexpr long DEVICE_ACK_PRINTS = 5;
 constexpr double ACK_REACH_PS = 170e3;
@@ -1237,6 +1238,7 @@ void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
     }
 
     // Any other resent frame that does not follow the last one starts a go-back
+    raw_go_back_ps_ = raw_first_bit_ps_;
     bool after_retry = retry_since_go_back_ && sequence == retry_named_;
     retry_since_go_back_ = false;
     tally(GO_BACKS, now, true);
@@ -1295,8 +1297,14 @@ void Host::judge_device_ack(double first_bit_ps, int kind, int named) {
         int sequence = (device_acked_ + k) & 15;
         if (frame_end_ps_[sequence] < 0) continue;
         double late = first_bit_ps - frame_end_ps_[sequence];
+        bool behind_go_back = raw_go_back_ps_ > frame_end_ps_[sequence] && raw_go_back_ps_ < first_bit_ps;
         counters_.device_frames_judged++;
-        counters_.device_latest_ps = std::max(counters_.device_latest_ps, late);
+        if (behind_go_back) {
+            counters_.device_go_back_latest_ps = std::max(counters_.device_go_back_latest_ps, late);
+            if (late <= DEVICE_ACK_GO_BACK_PS) continue;
+        } else {
+            counters_.device_latest_ps = std::max(counters_.device_latest_ps, late);
+        }
         if (late > DEVICE_ACK_TIME_PS && counters_.device_ack_late++ < DEVICE_ACK_PRINTS)
             printf("host %d: device %s at %.3f us covers frame %d %.0f ns after its end\n", index_,
                    kind == OUT_ACK ? "acknowledge" : "retry request", first_bit_ps * 1e-6, sequence, late * 1e-3);

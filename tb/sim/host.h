@@ -60,6 +60,7 @@ struct HostCounters {
     double device_least_spacing_ps = -1;
     double device_latest_ps = 0;
     double device_longest_gap_ps = 0;
+    double device_go_back_latest_ps = 0;    // latest of the acknowledges behind a go-back resend
 
     // Outbound frames unacknowledged when the device chose a new one, at least: the most, and the burst
     // headers and event frames that found more than 11
@@ -346,6 +347,7 @@ private:
     double device_session_ps_ = -1;
     double raw_first_bit_ps_ = 0;
     bool ack_watch_ready_ = false;  // twelve idle words seen since the host aligned
+    double raw_go_back_ps_ = -1;    // first bit of the last outbound go-back resend
     double last_rx_valid_ps_ = 0;
 
     Core cores_[CORES_PER_HOST];

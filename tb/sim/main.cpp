@@ -568,11 +568,12 @@ int main(int argc, char** argv) {
     for (int h = 0; h < tb::HOSTS; h++) {
         const tb::HostCounters& c = hosts[h]->counters();
         printf("acknowledges host %d: %ld sent, latest %.0f ns after the first frame covered, least spacing %.0f ns; "
-               "device %ld, least spacing %.0f ns, longest gap %.0f ns, latest %.0f ns after the frame over %ld frames, "
+               "device %ld, least spacing %.0f ns, longest gap %.0f ns, latest %.0f ns after the frame (%.0f ns behind a "
+               "go-back) over %ld frames, "
                "%ld too close, %ld gaps too long, %ld late; outbound at least %d frames unacknowledged, %ld headers "
                "and %ld event frames past 11\n", h, c.acks_sent, c.ack_latest_ps * 1e-3,
                c.ack_least_spacing_ps * 1e-3, c.device_acks, c.device_least_spacing_ps * 1e-3,
-               c.device_longest_gap_ps * 1e-3, c.device_latest_ps * 1e-3, c.device_frames_judged, c.device_ack_close,
+               c.device_longest_gap_ps * 1e-3, c.device_latest_ps * 1e-3, c.device_go_back_latest_ps * 1e-3, c.device_frames_judged, c.device_ack_close,
                c.device_ack_gaps, c.device_ack_late, c.outbound_most_open, c.outbound_headers_past_events,
                c.outbound_events_past_limit);
         device_acks += c.device_acks;

@@ -218,6 +218,7 @@ module link_transmitter (
 
     reg        load_link_init;
     reg        load_control;
+    reg        load_nak;
     reg        load_replay;
     reg        load_gap;
     reg        load_new;
@@ -230,6 +231,7 @@ module link_transmitter (
         load_pending   <= !reset && (choose_link_init || choose_control || choose_replay || choose_new);
         load_link_init <= choose_link_init;
         load_control   <= choose_control;
+        load_nak       <= nak_owed;
         load_replay    <= choose_replay;
         load_gap       <= choose_replay && gap_owed;
         load_new       <= choose_new;
@@ -252,8 +254,11 @@ module link_transmitter (
     wire         load       = load_pending && in_session;
 
     assign link_init_sent = load && load_link_init;
-    assign nak_sent       = load && load_control && nak_owed;
-    assign ack_sent       = load && load_control && !nak_owed;
+    // Keep the kind of a control frame that was chosen. A retry request
+    // whose discard an acceptance cleared meanwhile still goes out, since
+    // as an acknowledge it would pass the receiver's hold-off.
+    assign nak_sent       = load && load_control && load_nak;
+    assign ack_sent       = load && load_control && !load_nak;
 
     always @(posedge clk) begin
         if (reset || !in_session)
@@ -274,8 +279,8 @@ module link_transmitter (
             if (load_link_init)
                 staging_frame <= {2'b00, 3'b100, expected, load_number, free_slots, epoch, 28'd0, 88'd0};
             else if (load_control)
-                staging_frame <= {2'b00, nak_owed ? (nak_reject ? 3'b011 : 3'b001) : 3'b000, expected,
-                                  nak_owed ? 9'd0 : freed, nak_owed && nak_reject && nak_toggle, 5'd0, 120'd0};
+                staging_frame <= {2'b00, load_nak ? (nak_reject ? 3'b011 : 3'b001) : 3'b000, expected,
+                                  load_nak ? 9'd0 : freed, load_nak && nak_reject && nak_toggle, 5'd0, 120'd0};
             else if (load_event)
                 staging_frame <= {2'b10, load_core, load_number, slot_frame, 8'd0};
             else

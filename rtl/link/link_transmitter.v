@@ -74,14 +74,22 @@ module link_transmitter (
 
     assign fifo_pop = fifo_valid;
 
+    // Register the slot that the held frame goes to with the frame, from
+    // the write index as the write in progress leaves it, so the slot
+    // writes decode a register
+    reg  [2:0]   holding_address;
+    wire [1:0]   fifo_core = fifo_data[129:128];
+
     always @(posedge clk)
-        if (fifo_pop)
-            holding <= fifo_data;
+        if (fifo_pop) begin
+            holding         <= fifo_data;
+            holding_address <= {fifo_core, slot_write_index[fifo_core] ^ (slot_write && holding_core == fifo_core)};
+        end
 
     always @(posedge clk)
         if (slot_write) begin
-            slot_memory[{holding_core, slot_write_index[holding_core]}] <= holding[127:0];
-            slot_event[{holding_core, slot_write_index[holding_core]}]  <= holding[130];
+            slot_memory[holding_address] <= holding[127:0];
+            slot_event[holding_address]  <= holding[130];
         end
 
     // Pick the next core round robin, one cycle ahead. The pick itself is
@@ -212,7 +220,7 @@ module link_transmitter (
     always @(posedge clk)
         for (f = 0; f < 4; f = f + 1) begin
             slot_waiting[f] <= !power_on_reset && count_next[f] != 2'd0;
-            head_event[f]   <= slot_write && holding_core == f[1:0] && slot_write_index[f] == read_next[f] ?
+            head_event[f]   <= slot_write && holding_address == {f[1:0], read_next[f]} ?
                                holding[130] : slot_event[{f[1:0], read_next[f]}];
         end
 
@@ -551,6 +559,13 @@ module link_transmitter (
     end
 
 `ifndef SYNTHESIS
+    // The registered slot address must be the one the write index names
+    always @(posedge clk)
+        if (!power_on_reset && slot_write && holding_address != {holding_core, slot_write_index[holding_core]}) begin
+            $display("ERROR: %m held frame of core %0d addressed to the wrong slot", holding_core);
+            $stop;
+        end
+
     // The registered flags must follow the slots
     always @(posedge clk)
         for (n = 0; n < 4; n = n + 1)

@@ -99,7 +99,7 @@ these rules, in addition to the formats.
        arrives, and none later than 1 us after it arrives. Then clear the
        reject toggle, resend from the inbound sequence number it names,
        expect the outbound number it names, and take the free count as the
-       credits. Keep the wire delay of each direction below 0.2 us.
+       credits. Keep the wire delay of each direction below 25 ns.
    * - credits
      - Send an event frame only with a credit, and take one credit back for
        every event frame that the device did not accept.
@@ -107,8 +107,9 @@ these rules, in addition to the formats.
      - Keep at most 15 frames unacknowledged, and send at least twelve idle
        words before every go-back resend.
    * - acknowledge
-     - Acknowledge outbound frames within 0.5 us, at least every 2 us and
-       not more often than every 0.4 us.
+     - Start an acknowledge that covers each accepted outbound frame within
+       0.5 us of the frame's last bit, start one at least every 2 us, and
+       start them at least 0.4 us apart, all at your pins.
    * - reject
      - On a reject that carries the present reject toggle and names an
        event frame not yet accepted, set that event aside with every later
@@ -123,12 +124,26 @@ these rules, in addition to the formats.
      - Take each event frame to the core it names. A burst header precedes
        the events of its burst, and frames of different cores interleave.
 
-The device acknowledges within 0.5 us, retries after 4 us without progress,
-and declares the link down after 100 us without a clock or alignment. After
-a drop every unfinished burst of the link's cores goes back to the head of
-its flow and is handed out again, possibly to another host's core. A
-completion of such a burst that arrives after link init carries an old
-epoch and is dropped.
+The device starts an acknowledge that covers each accepted inbound frame
+within 0.5 us of the frame's last bit, or within 0.6 us when a go-back
+resend of its own starts in between, starts one at least every 2 us and
+starts them at least 0.2 us apart, all at its pins. It retries after 4 us
+without progress, and declares the link down after 100 us without a clock
+or alignment. It keeps four places of its window of 15 outbound frames for
+burst headers, so a slow acknowledge never holds a burst header back, but
+event frames wait when 11 frames are unacknowledged. The link carries the
+design point's 12.5 M frames/s only if the round trip from a frame's choice
+to its acknowledge in the window stays below 880 ns, which the 0.5 us rule
+and the 25 ns wires keep. After a drop every unfinished burst of the
+link's cores goes back to the head of its flow and is handed out again,
+possibly to another host's core. A completion of such a burst that arrives
+after link init carries an old epoch and is dropped.
+
+Release 1.0 allowed wires of 0.2 us each way and asked the device, too, to
+space its acknowledges 0.4 us apart. The wires are now bounded at 25 ns
+because of the window. The device acknowledges at least 0.2 us apart, and
+within 0.6 us when one of its go-back resends starts before the
+acknowledge.
 
 QSPI target
 -----------

@@ -489,10 +489,30 @@ retry request naming the expected number, and sends no other retry request
 until a frame has been accepted or 4 us have passed. A sender keeps at most
 15 unacknowledged frames, keeps each until a cumulative acknowledge passes
 it, and goes back to the oldest unacknowledged frame on a retry request that
-names it or when no acknowledge has advanced for 4 us. Each side sends an
-acknowledge within 0.5 us of accepting a frame and at least every 2 us
-while the link is up, and no more often than every 0.4 us. The device also
-owes an acknowledge when its count of freed slots has changed. A retry
+names it or when no acknowledge has advanced for 4 us.
+
+Acknowledges are timed at the sender's pins. Each side starts an
+acknowledge that covers a frame within 0.5 us of the last bit of the frame,
+and starts one at least every 2 us while the link is up. The host starts
+its acknowledges at least 0.4 us apart and the device at least 0.2 us
+apart. The host's acknowledges take 36 bits of the inbound link, which the
+events and completions of the design point already load to 85 %, while the
+outbound link has room for the device's 32 bits. The device cannot space
+its acknowledges as far as the host. From the last bit of a frame its
+acknowledge passes the receive path (about 100 ns), the hold-off, the
+transmitter's choice behind an event frame and an inbound acknowledge (up
+to 12 cycles) and the transmit pipeline (58 ns), and a hold-off of 0.4 us
+would make that 0.65 us. The receiver holds acknowledges off for 36 link
+cycles (240 ns), which gives at least 37 cycles (247 ns) at the pins and
+at most about 491 ns from a frame to its acknowledge. An acknowledge that
+falls due while a go-back resend is staged also waits for the twelve idle
+words in front of it, up to 80 ns more, so the device's limit is 0.6 us
+for a frame whose acknowledge follows the start of a go-back resend. A
+shorter hold-off would meet 0.5 us there too, but the more frequent
+acknowledges delay the burst headers of a loaded link: with 24 cycles the
+design point reached 1,738.2 ns on its seed 81, against 1,296.8 ns with
+40 cycles (run 2026-12-21-acknowledge-window). The device also owes an
+acknowledge when its count of freed slots has changed. A retry
 request that names a sequence number also acknowledges every frame before
 it. An in-sequence event that finds the ingress buffer full, or a completion
 that finds the completion FIFO full, is discarded like a frame with a bad
@@ -574,8 +594,9 @@ the link init frame reaches the device within 2 us of the session start.
 The device sends link init within 0.2 us of the start, after the frame in
 progress, and its receive path takes about 0.1 us. The host must therefore
 stop sending requests within 1 us of receiving link init, and the board
-must keep the wire delay of each direction below 0.2 us. The sum of these
-bounds and the two frames is 1.8 us. A request that arrives later ends the new session, and the
+must keep the wire delay of each direction below 25 ns, as the retry
+window needs (see Retry window and credit loop). The sum of these bounds
+and the two frames is 1.4 us. A request that arrives later ends the new session, and the
 host starts another one, so a host that breaks this rule loses time but no
 events. The Murphi link model shows the early-timer case without the bound.
 
@@ -1066,11 +1087,11 @@ so 2.5 M bursts and 2.5 M completions per second per link.
      - events, 10 M/s x 144 bits
      - 1.440
    * - outbound
-     - acknowledges, at most 2.5 M/s x 32 bits
-     - 0.080
+     - acknowledges, at most 5 M/s x 32 bits
+     - 0.160
    * - outbound
      - total of 2.4 Gb/s (4 pairs x 600 Mb/s)
-     - 1.600 (67 %)
+     - 1.680 (70 %)
 
 The requirements give about 1.52 Gb/s inbound, which counts events and
 completions only. The acknowledges add up to 0.09 Gb/s at their highest
@@ -1079,50 +1100,87 @@ rate, which leaves 10 % of the inbound link for retries.
 Retry window and credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A sender can have 15 sequenced frames unacknowledged, so its window stays
+open only if the acknowledge of a frame is back before 15 more frames have
+been sent. The round trip is counted at the pins from the moment a frame is
+chosen. The host's figures are the limits of the interface.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Inbound
-     - Outbound
-   * - frame on the wire
-     - 80 ns (event)
-     - 60 ns (event)
-   * - receiver to acceptance
-     - 70 ns (assumed)
-     - 70 ns (assumed, host)
-   * - acknowledge delay, worst
-     - 500 ns
-     - 500 ns
-   * - wait on the return link for the frames already chosen
-     - 93 ns
-     - 80 ns
+     - Outbound, ns
+     - Inbound, ns
+   * - choice to the first bit at the sender's pins
+     - 57.8 (2 link cycles to the take and the transmit pipeline)
+     - the host's own
+   * - frame, first to last bit
+     - 60.0 (event)
+     - 80.0 (event)
+   * - wire
+     - 25
+     - 25
+   * - last bit of the frame to the first bit of its acknowledge
+     - 500 (host)
+     - 500 (device)
    * - acknowledge frame
-     - 13 ns
-     - 20 ns
+     - 20.0 (3 words)
+     - 13.3 (2 words)
+   * - wire
+     - 25
+     - 25
+   * - receive path to the window
+     - 126.7 (7 receive cycles, 9 link cycles, 3 cycles to apply)
+     - the host's own
    * - round trip
-     - 756 ns
-     - 730 ns
-   * - window of 15 frames
-     - 1,200 ns
-     - 900 ns
+     - 814.5
+     - 643.3 and the host's own paths
 
-On the device's return link an acknowledge waits for the last two cycles of
-the frame in progress, one event frame chosen in them and one inbound
-acknowledge applied to the window (13, 60 and 20 ns).
-The inbound window covers the round trip at the link's full rate of event
-frames, so it never stalls a busy link.
+The inbound window of 15 event frames spans 1,200 ns, so it stays open at
+the link's full rate of event frames unless the host's own paths take more
+than 556 ns. Completions are three words, and a host that sends many of
+them back to back can close its window, which delays its own frames before
+they reach the device's pins.
 
-The outbound window does not always cover it. Burst headers are sequenced
-frames too and hold the wire for 20 ns each, two words and the idle word
-before the next frame. Within 15 consecutive frames each core has at most
-one header more than event frames, so with bursts of one event the 15
+The outbound window can close. Burst headers are sequenced frames too and
+hold the transmitter for 3 cycles (20 ns), two words and the cycle in which
+the next frame is loaded. Within 15 consecutive frames each core has at
+most one header more than event frames, so with bursts of one event the 15
 frames can be nine headers and six event frames, 9 x 20 + 6 x 60 = 540 ns.
-A host that takes the full 0.5 us that the protocol allows therefore closes
-the window for up to 730 - 540 = 190 ns. The window stays open for any mix
-of frames when the host acknowledges within 540 - 230 = 310 ns, where
-230 ns is the round trip less the acknowledge delay. The latency budget
-assumes 0.25 us and states it as a condition.
+The window of 15 frames would therefore close for up to 814.5 - 540 =
+274.5 ns. It would stay open only if the host acknowledged within 540 -
+264.5 - 50 = 225.5 ns of each frame. A host that spaces its acknowledges
+0.4 us apart cannot, because a frame accepted just after an acknowledge
+waits for the next one. Without the spacing it would still have to send one
+at least every 145 ns, since an acknowledge can wait behind an inbound
+event frame of 80 ns, and 36 bits every 145 ns with the events and
+completions of the design point fill 99 % of the inbound link. A larger
+sequence number does not fit either, because the burst header and the
+outbound event frame have no spare bit and longer frames would take the
+busy-link latency bound past 1.5 us.
+
+The transmitter therefore keeps four places of the window for burst
+headers. It sends a new event frame only while fewer than 11 frames are
+unacknowledged, and a new burst header while fewer than 15 are. A core
+whose header is sent with 11 or more frames outstanding has an event frame
+of the same burst next, which must wait, so it takes no second place until
+an acknowledge has brought the count below 11. The frames beyond 11 are
+thus headers of different cores, at most three of them belong to the other
+cores of the link, and a burst header of an idle core always finds a
+place. A new burst header never waits for the window, whatever the host's
+acknowledge time and the wire delay.
+
+Event frames pay for the reserve. At most 11 frames can be outstanding
+when an event frame is chosen, so while event frames wait the link carries
+at most 11 frames per round trip, 13.5 M frames/s at 814.5 ns. The design point needs 10 M event
+frames and 2.5 M headers a second on each link, 12.5 M frames/s. Wires of
+0.2 us each way, as the interface allowed before this rule, would make the
+round trip 1,164.5 ns and limit the link to 9.4 M frames/s, 7.6 M events/s
+in bursts of four, so the interface bounds the wire delay at 25 ns each way,
+which a board with its hosts on it keeps easily. A host that acknowledges
+sooner than the interface requires gets a shorter round trip and a faster
+link: within 250 ns the round trip is 564.5 ns and the limit 19.5 M
+frames/s.
 
 The credit loop adds the time an
 event waits in the ingress buffer, which is short whenever the enqueue port
@@ -1260,9 +1318,10 @@ arrives.
 * Spill empty: the spill FIFO holds no event and no event is parked, so the
   spill unit passes ingress events straight through.
 * No retry: no frame error, go-back, reject or link init is in progress on
-  the event's link in either direction, and the host acknowledges every
-  outbound frame within 0.25 us, so the transmitter's window of 15 frames
-  never closes.
+  the event's link in either direction, and the host keeps the interface's
+  rules. The host's acknowledge time and the wire delay do not enter the
+  bound, because the transmitter keeps places of its window for burst
+  headers (see Retry window and credit loop).
 * Idle core: a core that serves the event's queue is live, has an in-flight
   record free within its limit, no burst in preparation and no frame of its
   own waiting in its link's transmitter, and its assembler chooses no other
@@ -1362,16 +1421,28 @@ when its nine words end, 8 cycles later than with an idle transmitter. A
 frame of two words holds the transmitter for three cycles, because the next
 frame is loaded only after the previous one has started.
 
+The transmit pipeline is the same for new and resent frames. A resent word
+is read from the retry buffer through the block RAM's output register, two
+cycles after its address, in step with the two registers that carry a new
+word, so the registered read adds no cycle to the budget. Without the
+output register the block RAM's clock-to-output took 4.26 ns of the 5 ns
+that the link unit is timed at out of context.
+
 A choice waits while an inbound acknowledge is checked and applied to the
-window, 3 cycles. The host sends at most one acknowledge in 0.4 us, so
-this happens at most once while a header waits.
+window, 3 cycles. The host starts at most one acknowledge in 0.4 us, so
+this happens at most once while a header waits. The device's own
+acknowledges are chosen at least 38 cycles (253 ns) apart, longer than a
+header waits in the transmitter (153 ns), so at most one goes first, which
+is the one acknowledge of the busy column.
 
 With its link otherwise quiet, an event that meets the conditions reaches
 its first burst bit within 1,222 ns, inside the 1.5 us of the requirements.
 With the other three cores of the link busy, the bound is 1,479 ns, 21 ns
 inside the 1.5 us. That bound needs every arbiter in clk_core and the
 transmitter to lose every round at once. Case latency_worst builds both
-situations, and its figures are in the testbench document.
+situations, and case latency_ack_limit builds the busy one again with every
+host acknowledging at the limits of the interface. Their figures, and the
+waits that they did not reach, are in the testbench document.
 
 Outside the conditions the bound grows as follows.
 
@@ -1386,10 +1457,6 @@ Outside the conditions the bound grows as follows.
 * A frame of the idle core still waiting in the transmitter holds the
   header back for a round of the other cores' frames, up to 300 ns each,
   and the assembler lets a core have two such frames.
-* A host that acknowledges later than 0.25 us, up to the 0.5 us that the
-  link protocol allows, lets the window of 15 frames close, which adds up to
-  190 ns when the link carries bursts of one event (see Retry window and
-  credit loop).
 * An outbound go-back sends up to 15 frames and four idle words before new
   frames, up to 930 ns, and one that starts on the 4 us time-out adds the
   4 us. An event frame that the receiver discards is resent by the host on

@@ -313,8 +313,13 @@ the list below to check your host's link layer against them.
      - Specification, Sequence numbers and retry
    * - acknowledges
      - Acknowledge the outbound frames within the time the rules give, at
-       least at the rules' interval and not more often than allowed.
-     - Interface, Host links
+       least at the rules' interval and not more often than allowed, all
+       counted at your pins. An inbound event frame already on the wire
+       holds an acknowledge back by up to 80 ns, so plan each one at least
+       that much before its limit, or hold the event frame back. The
+       sooner you acknowledge, the shorter the device's round trip and the
+       more frames a second your link carries.
+     - Interface, Host links. Specification, Retry window and credit loop
    * - credits
      - Send an event frame only with a credit. Add the difference of the
        freed count in each acknowledge to your credits, and take a credit
@@ -343,9 +348,9 @@ the list below to check your host's link layer against them.
      - Specification, Link init and sessions and Decisions taken in the
        models
    * - wire delay
-     - Keep the delay of each direction within the bound that the link
-       init rule sets.
-     - Interface, Host links
+     - Keep the delay of each direction within the bound of the rules,
+       25 ns, which the outbound window needs to carry the design point.
+     - Interface, Host links. Specification, Retry window and credit loop
 
 The free-flow latency that your flow control can count on holds only for a
 flow with credit, no backlog in the ingress buffer, the spill empty and no

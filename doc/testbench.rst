@@ -72,6 +72,13 @@ non-zero if any check fails.
        an event discarded by a core reset was written or read again
    * - traffic delivered
      - fewer events than the case's minimum, and at least one, were completed
+   * - device acknowledges
+     - an acknowledge of the device started less than 0.2 us after the last
+       one or more than 2 us after the last one or the session's link init
+       frame, an acknowledge or retry request was the first to cover an
+       inbound frame more than 0.5 us after the end of that frame's last
+       copy (0.6 us when an outbound go-back resend started in between), or
+       no acknowledge was seen (see Device acknowledges)
 
 A case can add the checks below.
 
@@ -159,6 +166,14 @@ A case can add the checks below.
      - added to every run with a read marked ``expect link``. A read of a
        link counter lies outside the range that the frames at the pins
        allow (see Link counters), or an access was not made
+   * - acknowledges of host H at the limit
+     - host H's latest acknowledge came sooner than the case's limit or
+       later than 0.5 us after the first frame it covered, or two came
+       closer than 0.4 us
+   * - window places kept for headers on link H
+     - fewer burst headers than the case's minimum, or any event frame, went
+       out on link H with more than 11 frames unacknowledged, counted as
+       described under Device acknowledges
 
 Running
 -------
@@ -262,8 +277,12 @@ The host link layer follows the Link protocol section of the specification.
   4 us, and is preceded by 16 idle words.
 * Received sequenced frames are accepted in order only. After the first
   discard the host sends one retry request and no other until a frame is
-  accepted or 4 us have passed. Acknowledges go out 0.25 us after an
-  accepted frame and at least every 1.5 us.
+  accepted or 4 us have passed. An acknowledge goes out 0.25 us after the
+  first accepted frame that it covers and at least every 1.5 us. That is
+  sooner than the interface requires and, with frames arriving, more often
+  than its 0.4 us spacing allows. A case can set the delay and the spacing
+  (see ``acknowledge``). The host keeps its latest acknowledge, counted
+  from the first frame it covers, and its least spacing.
 * Credits are spent on every event frame sent, returned for every event
   frame a go-back resends, and topped up by the difference in the freed
   count of each acknowledge.
@@ -294,6 +313,35 @@ The host link layer follows the Link protocol section of the specification.
   short, and is printed but starts no go-back. A go-back counts as one
   after a retry request when the host has sent a retry request naming that
   frame since the last go-back, and as one after a timeout otherwise.
+
+Device acknowledges
+~~~~~~~~~~~~~~~~~~~
+
+Every host judges the device's acknowledges against the interface from the
+words the device sent, before any bit error that the case injects. It keeps
+the end of the last copy of every inbound sequence number it sent. An
+acknowledge or retry request names the next number the device expects, so
+it is the first to cover the frames from the number named before it, and
+each of them must end no more than 0.5 us before its first bit, or
+0.6 us when an outbound go-back resend started in between. The end of
+the last copy is no earlier than that of the copy the device accepted, so
+the check cannot fail a device that keeps the rule. Acknowledges alone must
+start at least 0.2 us apart and at most 2 us after the last one or after
+the link init frame of their session. A link init frame starts a new
+session, with the inbound number it names. A host that realigns can cut
+the words inside a frame, so it judges nothing until it has seen twelve
+idle words, as the device's hunt does, and then starts from the device's
+next link init or acknowledge. The check of
+every run fails on any violation and when no acknowledge was judged.
+
+The host also counts, for each new outbound sequenced frame, how many
+frames the device had not seen acknowledged when it chose it, the frame
+included. An acknowledge of the host counts from 170 ns after its first
+bit, sooner than the 205 ns that the specification gives from its first bit
+to the window (20 ns of frame and 127 ns of receive path) plus the 58 ns
+from a choice to the frame's first bit, so the count is never too high. A
+burst header counted above 11 used one of the places that the transmitter
+keeps for headers, and an event frame counted above 11 breaks the rule.
 
 Hunt probes
 ~~~~~~~~~~~
@@ -915,6 +963,11 @@ know stops the run with its file and line number.
    * - ``host H|all lose_rejects N``
      - the host loses the first N rejects that arrive, as if a bit error
        had spoilt their check code
+   * - ``host H|all acknowledge DELAY [spacing S]``
+     - the host acknowledges DELAY after the first frame an acknowledge
+       covers (0.25 us, at most 0.5 us) and no sooner than S after the last
+       one (0.4 to 1.5 us, 0.4 us when the setting is given, none without
+       it)
    * - ``queues LIST``
      - queues used, for example ``0-7 40``
    * - ``hold fixed T``, ``hold uniform LOW HIGH``, ``hold exp MEAN``, each
@@ -1017,6 +1070,10 @@ know stops the run with its file and line number.
        and prints at link init how long before it the last request started
    * - ``expect link_inits_max H N``
      - the link inits of host H check above
+   * - ``expect acknowledge_latest_min H T``, ``expect reserve_headers_min
+       H N``
+     - the checks of host H's acknowledges at the limit and of the window
+       places kept for headers above
    * - ``read ADDR at WHEN expect link``
      - a read of a word of a link block (0x0C0 to 0x13F), judged as
        described under Link counters. A counter read is judged after the
@@ -1155,6 +1212,11 @@ registers need the ``qspi`` feature.
        of an idle core on a link whose other cores receive bursts of eight,
        and of an idle core on a quiet link, each against its bound and
        against 1.5 us, with the spill empty
+   * - latency_ack_limit
+     - latency_worst with every host acknowledging at the limits of the
+       interface, see below: the same bounds, the hosts' acknowledges at
+       the limit, and burst headers of link 0 sent on the places of the
+       window kept for them
    * - spill_latency
      - the free-flow latency of an idle core while the spill holds events,
        printed and not judged; SPILL_EVENTS must show events in the spill at
@@ -1242,6 +1304,18 @@ against 2,379 ns, the budget with a busy link and three choices ahead, and
 those of core 3 of host 1 against 1,222 ns, the budget with a quiet link,
 and both against 1.5 us. The spill FIFO must stay empty for the whole run.
 The case runs 2 ms of traffic.
+
+The case latency_ack_limit runs the same traffic with every host set to
+``acknowledge 410ns spacing 400ns``. An acknowledge then goes out 410 ns
+after the first frame it covers, or later behind a word boundary and an
+inbound event frame of 80 ns, but never later than 0.5 us, and never within
+0.4 us of the last one. Host 0 must show a latest acknowledge of at least
+470 ns, so the case fails if the host runs ahead of the limit. The round
+trip of link 0 is then about 750 ns, more than 11 of its event frames, so
+the transmitter holds event frames back at 11 unacknowledged frames and
+sends burst headers on the places it keeps for them. The case requires at
+least one such header, and no event frame past 11, as the host counts them
+(see Device acknowledges).
 
 The spill latency case keeps the spill holding events while an idle core
 receives events of free flows. Hosts 1 to 3 offer 12.5 M events/s each to
@@ -2207,6 +2281,118 @@ and 719.8 ns for core 3 of host 1, against budgets of 2,379 ns and
 began to choose its next frame late the tail of a few flows' backlogs ended
 at 5.71 ms on the RTL of commit 2c51b97 and at 5.64 ms in the release run, past
 its earlier 4 ms drain, with no event lost.
+
+Acknowledge timing and the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 2026-12-21-acknowledge-window ran ``make cases`` on commit 6260f78,
+the design with the device's hold-off of 36 cycles, the window places for
+burst headers and the retry buffer's registered read, and the testbench
+that judges the device's acknowledges. latency_worst measured at most
+951.2 ns for core 3 of host 0 and 706.5 ns for core 3 of host 1,
+busy_cores_latency 830.3 ns, and latency_ack_limit 937.3 ns for core 3 of
+host 0 (99.9th percentile 890.6 ns) and 706.3 ns for core 3 of host 1,
+with 129 burst headers of link 0 sent past 11 unacknowledged frames and no
+event frame, and host 0's acknowledges at most 484 ns after the first
+frame they covered and at least 413 ns apart. design_point delivered
+40.21 M events/s with a free-flow maximum of 1,092.3 ns. Over those five
+cases the device's acknowledges started at least 260 ns apart, at most
+1,840 ns apart, and at most 478 ns after the frame they covered. All 33
+cases passed, and the same latency cases and design_point gave the same
+figures on commit a0583b1, which registers the transmitter's slot address.
+
+The slowest event of latency_ack_limit (event 130, 937.3 ns) is set
+against the busy column of the budget below, from its trace. It stays
+542 ns below the bound because most arbiters did not lose their rounds at
+once. The trace gives the time of each stage but not each arbiter's round,
+so the waits not reached are read from how far a stage stayed above its
+fixed cycles and from the traffic of the case.
+
+.. list-table:: Slowest event of latency_ack_limit against the budget
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Budget rows
+     - Bound, ns
+     - Case, ns
+     - Wait not reached
+   * - inbound frame, gearing, alignment and frame check
+     - 126.7
+     - 124
+     - none, fixed
+   * - receive FIFO, sequence check and ingress write
+     - 60.0
+     - 56
+     - none, fixed
+   * - ingress buffer into clk_core
+     - 55.6
+     - 52
+     - none, fixed
+   * - enqueue behind three links, four assembler requests on the bank
+       and an urgent completion
+     - 277.8
+     - 34
+     - no event of another link and no assembler request met the event at
+       the enqueue port; hosts 2 and 3 offer 10 M events/s, which leave the
+       port free in most cycles
+   * - flow-engine stages to the append
+     - 33.3
+     - 33
+     - none, fixed
+   * - append buffer, choice lane and pop
+     - 400.0
+     - 355
+     - part of the 15 appends ahead and of the other pop ports; the
+       cold flows of hosts 2 and 3 keep the append buffer in use
+   * - dispatch to the header in the frame FIFO
+     - 266.7
+     - 112
+     - no write-back already offered and no dispatch of another assembler
+       or urgent completion ahead of it
+   * - frame FIFO to the take, frame in progress, acknowledge hold,
+       headers of the other cores and one acknowledge
+     - 214.4
+     - 127
+     - the other cores of link 0 carry bursts of eight, so their headers
+       are seldom waiting at once, and no inbound acknowledge met the
+       choice
+   * - transmit pipeline
+     - 44.4
+     - 44
+     - none, fixed
+   * - total
+     - 1,478.9
+     - 937.3
+     -
+
+The fixed rows are met to within a cycle. The window holds no row, because
+the transmitter keeps places for burst headers. The same case on a copy of
+commit 360589c whose transmitter uses the plain window of 15 (EVENT_WINDOW
+15), with hosts then spaced 0.4 us apart by default, sent 1,728
+event frames past 11 unacknowledged frames and failed the window check, as
+it must, while its core 3 of host 0 measured 830.6 ns. That traffic never
+closed the whole window to a header, and a probe with bursts of one to
+cores 0 to 2 (hosts 2 and 3 at 7 M events/s to 1,600 flows each) did not
+either, because the choices for cores 0 to 2 kept headers below the rate
+that fills the window. That probe took core 3 of host 0 to 1,670.1 ns
+(1,650.1 ns with the plain window), beyond 1.5 us and inside 2,379 ns, in
+waits between the append and the pop, when the assembler chose flows for
+the other cores first, which is outside the budget's conditions. No case
+has yet shown a closed window holding a header back.
+
+The check of the device's acknowledges was seen failing on copies of
+commit 360589c: with a hold-off of 20 cycles it found acknowledges 153 ns
+apart in smoke, with 60 cycles (0.4 us) acknowledges up to 611 ns after
+their frame in smoke, and with the periodic acknowledge at 400 cycles gaps
+of 2.687 us in registers and mgmt_reset. It also caught the design itself
+twice: an acknowledge 536 ns after its frame behind a go-back resend in
+link_drop, which the 0.6 us rule now covers, and in misframing an
+acknowledge 187 ns after the last, most likely a frame that the host had
+cut from inside a device frame after realigning, which the wait for twelve
+idle words now excludes (misframing passes with it; the frame was not
+traced). With a hold-off of 24 cycles every case passed but
+design_point, whose free-flow maximum rose to 1,738.2 ns, which is why the
+hold-off stayed at 36 cycles.
 
 Runs on the stand-in device
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,13 @@ module link_transmitter (
     // 4 us at 150 MHz
     localparam [9:0] ACK_TIMEOUT = 10'd600;
 
+    // Send a new event frame only while fewer than 11 frames are
+    // unacknowledged, so four places of the window of 15 stay for burst
+    // headers. Each other core can take at most one of them, because its
+    // next frame is an event frame, so a new header never waits for the
+    // window however late the host acknowledges.
+    localparam [3:0] EVENT_WINDOW = 4'd11;
+
     integer i, j, n;
 
     // Move frames from the FIFO into two slots per core. The slot path and
@@ -67,20 +74,29 @@ module link_transmitter (
 
     assign fifo_pop = fifo_valid;
 
+    // Register the slot that the held frame goes to with the frame, from
+    // the write index as the write in progress leaves it, so the slot
+    // writes decode a register
+    reg  [2:0]   holding_address;
+    wire [1:0]   fifo_core = fifo_data[129:128];
+
     always @(posedge clk)
-        if (fifo_pop)
-            holding <= fifo_data;
+        if (fifo_pop) begin
+            holding         <= fifo_data;
+            holding_address <= {fifo_core, slot_write_index[fifo_core] ^ (slot_write && holding_core == fifo_core)};
+        end
 
     always @(posedge clk)
         if (slot_write) begin
-            slot_memory[{holding_core, slot_write_index[holding_core]}] <= holding[127:0];
-            slot_event[{holding_core, slot_write_index[holding_core]}]  <= holding[130];
+            slot_memory[holding_address] <= holding[127:0];
+            slot_event[holding_address]  <= holding[130];
         end
 
     // Pick the next core round robin, one cycle ahead. The pick itself is
     // formed after the frame choice below.
     reg        pick_valid;
     reg  [1:0] pick_core;
+    reg        pick_header;
     reg  [1:0] last_core;
     wire       took;
     reg        found;
@@ -92,19 +108,25 @@ module link_transmitter (
     reg  [1:0] header_core, any_core;
     integer    h;
 
+    reg  [3:0] slot_waiting;
+    reg  [3:0] head_event;
+
     always @(*)
         for (h = 0; h < 4; h = h + 1) begin
-            waiting[h]     = slot_count[h] != 2'd0;
-            header_next[h] = waiting[h] && !slot_event[{h[1:0], slot_read_index[h]}];
+            waiting[h]     = slot_waiting[h];
+            header_next[h] = slot_waiting[h] && !head_event[h];
         end
 
     always @(posedge clk) begin
         pick_valid <= found;
         pick_core  <= chosen;
+        pick_header <= header_found;
     end
 
+    // Take the kind of the picked frame from the registered search, which
+    // is settled whenever a take is allowed, rather than from the slot
     wire [2:0] pick_address = {pick_core, slot_read_index[pick_core]};
-    wire       pick_event   = slot_event[pick_address];
+    wire       pick_event   = !pick_header;
 
     // Sequence window. The flags are registered, and a frame is chosen only
     // when the window did not change at the last edge, so they are current.
@@ -113,10 +135,14 @@ module link_transmitter (
     reg  [3:0] send_position;
     reg        kind_table [0:15];
     reg        window_open;
+    reg        event_window_open;
     reg        replay_pending;
     reg        replay_event;
     reg        gap_owed;
     reg        changed;
+    // Flush a picked frame while no session is up
+    wire flush            = !in_session && pick_valid && !took;
+
     reg        timeout;
     reg        apply_ack;
 
@@ -126,6 +152,7 @@ module link_transmitter (
         window_open    <= outstanding != 4'd15;
         replay_pending <= send_position != sent_end;
         replay_event   <= kind_table[send_position];
+        event_window_open <= outstanding < EVENT_WINDOW;
     end
 
     // Choose link init, control, resent or new frame
@@ -140,8 +167,8 @@ module link_transmitter (
     wire choose_control   = choose && !link_init_owed && (nak_owed || ack_request);
     wire choose_sequenced = choose && !link_init_owed && !nak_owed && !ack_request;
     wire choose_replay    = choose_sequenced && replay_pending;
-    wire choose_new       = choose_sequenced && !replay_pending && window_open && pick_valid && !took;
-    wire flush            = !in_session && pick_valid && !took;
+    wire room             = pick_header ? window_open : event_window_open;
+    wire choose_new       = choose_sequenced && !replay_pending && room && pick_valid && !took;
     wire take             = choose_new || flush;
 
     // A core whose next frame is a burst header goes ahead of the event
@@ -178,8 +205,30 @@ module link_transmitter (
 
     assign took = take_pending || take_settling;
 
+    // Keep each core's waiting flag and the kind of its head frame in
+    // registers, loaded from the next values of the counts, indices and
+    // kinds, so that the round robin starts from flip-flops
+    reg  [1:0] count_next [0:3];
+    reg  [3:0] read_next;
+    integer    c, f;
+
+    always @(*)
+        for (c = 0; c < 4; c = c + 1) begin
+            count_next[c] = slot_count[c] + (slot_write && holding_core == c[1:0] ? 2'd1 : 2'd0)
+                                          - (take_pending && take_core == c[1:0] ? 2'd1 : 2'd0);
+            read_next[c]  = slot_read_index[c] ^ (take_pending && take_core == c[1:0]);
+        end
+
+    always @(posedge clk)
+        for (f = 0; f < 4; f = f + 1) begin
+            slot_waiting[f] <= !power_on_reset && count_next[f] != 2'd0;
+            head_event[f]   <= slot_write && holding_address == {f[1:0], read_next[f]} ?
+                               holding[130] : slot_event[{f[1:0], read_next[f]}];
+        end
+
     reg        load_link_init;
     reg        load_control;
+    reg        load_nak;
     reg        load_replay;
     reg        load_gap;
     reg        load_new;
@@ -192,6 +241,7 @@ module link_transmitter (
         load_pending   <= !reset && (choose_link_init || choose_control || choose_replay || choose_new);
         load_link_init <= choose_link_init;
         load_control   <= choose_control;
+        load_nak       <= nak_owed;
         load_replay    <= choose_replay;
         load_gap       <= choose_replay && gap_owed;
         load_new       <= choose_new;
@@ -214,8 +264,11 @@ module link_transmitter (
     wire         load       = load_pending && in_session;
 
     assign link_init_sent = load && load_link_init;
-    assign nak_sent       = load && load_control && nak_owed;
-    assign ack_sent       = load && load_control && !nak_owed;
+    // Keep the kind of a control frame that was chosen. A retry request
+    // whose discard an acceptance cleared meanwhile still goes out, since
+    // as an acknowledge it would pass the receiver's hold-off.
+    assign nak_sent       = load && load_control && load_nak;
+    assign ack_sent       = load && load_control && !load_nak;
 
     always @(posedge clk) begin
         if (reset || !in_session)
@@ -239,8 +292,8 @@ module link_transmitter (
             if (load_link_init)
                 staging_frame <= {7'b1100011, expected, load_number, free_slots, epoch, 26'd0, 88'd0};
             else if (load_control)
-                staging_frame <= {7'b1100000, nak_owed ? {nak_reject, 1'b1} : 2'b00, expected,
-                                  nak_owed ? 9'd0 : freed, nak_owed && nak_reject && nak_toggle, 1'b0, 120'd0};
+                staging_frame <= {7'b1100000, load_nak ? {nak_reject, 1'b1} : 2'b00, expected,
+                                  load_nak ? 9'd0 : freed, load_nak && nak_reject && nak_toggle, 1'b0, 120'd0};
             else if (load_event)
                 staging_frame <= {4'b1111, load_core, load_number, slot_frame[127:16], slot_frame[13:0], 8'd0};
             else
@@ -511,6 +564,29 @@ module link_transmitter (
     end
 
 `ifndef SYNTHESIS
+    // The registered slot address must be the one the write index names
+    always @(posedge clk)
+        if (!power_on_reset && slot_write && holding_address != {holding_core, slot_write_index[holding_core]}) begin
+            $display("ERROR: %m held frame of core %0d addressed to the wrong slot", holding_core);
+            $stop;
+        end
+
+    // The registered flags must follow the slots
+    always @(posedge clk)
+        for (n = 0; n < 4; n = n + 1)
+            if (!power_on_reset && (slot_waiting[n] != (slot_count[n] != 2'd0) ||
+                                    (slot_waiting[n] && head_event[n] != slot_event[{n[1:0], slot_read_index[n]}]))) begin
+                $display("ERROR: %m slot flags of core %0d disagree with the slots", n);
+                $stop;
+            end
+
+    // The registered pick kind must be the kind of the frame that is taken
+    always @(posedge clk)
+        if (!power_on_reset && take && pick_event != slot_event[pick_address]) begin
+            $display("ERROR: %m pick kind disagrees with the slot of core %0d", pick_core);
+            $stop;
+        end
+
     // The assembler keeps at most two frames of a core between it and here
     always @(posedge clk)
         if (!power_on_reset && holding_valid && slot_count[holding_core] == 2'd2) begin

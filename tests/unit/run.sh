@@ -25,7 +25,7 @@ tests=(
     "link_memory|link_memory_tb|link_memory_tb.sv|rtl/core/link_memory.v"
     "event_store|event_store_tb|event_store_tb.sv|rtl/core/event_store.v rtl/core/secded_encode.v rtl/core/secded_decode.v"
     "store_reader|store_reader_tb|store_reader_tb.sv|rtl/core/store_reader.v rtl/core/event_store.v rtl/core/secded_encode.v rtl/core/secded_decode.v"
-    "queue_lists|queue_lists_tb|queue_lists_tb.sv|rtl/core/queue_lists.v"
+    "queue_lists|queue_lists_tb|queue_lists_tb.sv|rtl/core/queue_lists.v rtl/core/queue_shaper.v"
     "queue_shaper|queue_shaper_tb|queue_shaper_tb.sv|rtl/core/queue_lists.v rtl/core/queue_shaper.v tests/unit/queue_lists_release_1_0.v"
     "burst_assembler|burst_assembler_tb|burst_assembler_tb.sv|rtl/core/burst_assembler.v"
     "burst_assembler_reset|burst_assembler_tb|burst_assembler_tb.sv|rtl/core/burst_assembler.v|+case=reset"

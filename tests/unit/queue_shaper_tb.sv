@@ -15,6 +15,9 @@ module queue_shaper_tb;
   localparam SPACE_DELAY = 3;
   localparam real CORE_HZ = 90.0e6;
 
+  // Loops over the queues run to a variable bound, so that Verilator does not unroll them
+  int queue_count = QUEUES;
+
   reg clk = 0;
   always #5 clk = ~clk;
   reg reset = 1;
@@ -40,6 +43,7 @@ module queue_shaper_tb;
   reg  [2:0]  queue_profile_word = 0;
   reg  [23:0] queue_profile_data = 0;
   reg  [13:0] slot_limit = 14'd4096;
+  reg  [1:0]  spill_mode = 0;
   reg         held_add = 0;
   reg  [3:0]  held_sub = 0;
   reg  [5:0]  enq_queue = 0;
@@ -48,6 +52,7 @@ module queue_shaper_tb;
   wire [63:0] link_orphan;
   wire [13:0] held_events;
   wire        above_limit;
+  wire        hold;
 
   queue_lists dut (
     .clk(clk), .reset(reset),
@@ -60,10 +65,10 @@ module queue_shaper_tb;
     .profile_write(profile_write), .profile_number(profile_number), .profile_data(profile_data),
     .queue_profile_write(queue_profile_write), .queue_profile_word(queue_profile_word),
     .queue_profile_data(queue_profile_data),
-    .slot_limit(slot_limit), .held_add(held_add), .held_sub(held_sub),
+    .slot_limit(slot_limit), .spill_mode(spill_mode), .held_add(held_add), .held_sub(held_sub),
     .enq_queue(enq_queue), .enq_shaped(enq_shaped),
     .orphan(orphan), .link_orphan(link_orphan),
-    .held_events(held_events), .above_limit(above_limit)
+    .held_events(held_events), .above_limit(above_limit), .hold(hold)
   );
 
   // Release 1.0 queue lists on the same inputs
@@ -116,6 +121,7 @@ module queue_shaper_tb;
     C_FLOOR,
     C_FLOW,
     C_HELD,
+    C_HOLD,
     C_JOIN,
     C_ORPHAN,
     C_PAUSED,
@@ -131,7 +137,7 @@ module queue_shaper_tb;
     C_YIELD,
     CHECKS
   } check_t;
-  string check_names [CHECKS] = '{"above", "burst", "ceiling", "clearing", "conformance", "coverage", "eligible", "enq", "fifo", "floor", "flow", "held", "join", "orphan", "paused", "pop", "pop_debit", "rate", "release", "single", "state", "testbench", "window", "write", "yield"};
+  string check_names [CHECKS] = '{"above", "burst", "ceiling", "clearing", "conformance", "coverage", "eligible", "enq", "fifo", "floor", "flow", "held", "hold", "join", "orphan", "paused", "pop", "pop_debit", "rate", "release", "single", "state", "testbench", "window", "write", "yield"};
   int errors [CHECKS];
   int checked [CHECKS];
   int error_total = 0;
@@ -141,13 +147,28 @@ module queue_shaper_tb;
     return broken_id == int'(check);
   endfunction
 
+  // Errors are queued here and printed by the monitor, which keeps each call site small
+  check_t error_check [$];
+  string error_text [$];
+
   function automatic void error(input check_t check, input string text);
-    errors[check]++;
-    error_total++;
-    if (errors[check] <= 5)
-      $display("ERROR: cycle %0d, round cycle %0d: %s: %s", cycle, since_reset, check_names[check], text);
-    if (errors[check] == 5)
-      $display("queue_shaper: further %s errors are counted, not printed", check_names[check]);
+    error_check.push_back(check);
+    error_text.push_back(text);
+  endfunction
+
+  function automatic void print_errors();
+    while (error_check.size() > 0) begin
+      check_t check;
+      string text;
+      check = error_check.pop_front();
+      text = error_text.pop_front();
+      errors[check]++;
+      error_total++;
+      if (errors[check] <= 5)
+        $display("ERROR: cycle %0d, round cycle %0d: %s: %s", cycle, since_reset, check_names[check], text);
+      if (errors[check] == 5)
+        $display("queue_shaper: further %s errors are counted, not printed", check_names[check]);
+    end
   endfunction
 
   function automatic void count_check(input check_t check);
@@ -169,6 +190,11 @@ module queue_shaper_tb;
   int applied [QUEUES];
   bit known [QUEUES];
   bit pending [QUEUES];
+  bit held_state [QUEUES];
+  int pending_mark_from [QUEUES];
+  int pending_mark_to [QUEUES];
+  int previous_mark_from [QUEUES];
+  int previous_mark_to [QUEUES];
   bit minus8_allowed [QUEUES];
   int accumulator [PROFILES];
   bit carry_next [PROFILES];
@@ -190,6 +216,11 @@ module queue_shaper_tb;
   bit stage_unsure [QUEUES];
   int held_model = 0;
   bit above_model = 0;
+  bit hold_model = 0;
+  int spill_last = 0;
+  int last_change [QUEUES];
+  int eligible_fall_next = 0;
+  int eligible_fall_late = 0;
 
   // Queue lists model
   int list_flow [QUEUES][$];
@@ -332,6 +363,7 @@ module queue_shaper_tb;
   function automatic void clear_history(input int q);
     if (observe_queue == q)
       observe_queue = -1;
+    last_change[q] = cycle;
     visits_since_change[q] = 0;
     history_judge[q].delete();
     history_k[q].delete();
@@ -339,14 +371,19 @@ module queue_shaper_tb;
 
   // Reset of the shaper state and of everything in flight
   function automatic void model_reset();
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       known[q] = 0;
       pending[q] = 0;
-      mark_known[q] = 0;
-      mark_known_last[q] = 0;
-      held[q] = 0;
-      held_unsure[q] = 0;
+      if (stage_valid[q]) begin
+        mark_known[q] = 0;
+        mark_known_last[q] = 0;
+        held_unsure[q] = 1;
+      end
       stage_valid[q] = 0;
+      pending_mark_from[q] = -1;
+      pending_mark_to[q] = -1;
+      previous_mark_from[q] = -1;
+      previous_mark_to[q] = -1;
       list_flow[q].delete();
       list_cycle[q].delete();
       last_append[q] = cycle;
@@ -358,6 +395,8 @@ module queue_shaper_tb;
     fifo_k.delete();
     held_model = 0;
     above_model = 0;
+    hold_model = 0;
+    spill_last = 0;
     for (int p = 0; p < 4; p++) begin
       expected_pops[p].delete();
       port_state[p] = IDLE;
@@ -376,14 +415,14 @@ module queue_shaper_tb;
   endfunction
 
   // Stage the mark and the held bit of a visit or debit
-  function automatic void stage(input int q, input bit above_now, input bit above_next);
+  function automatic void stage(input int q);
     stage_valid[q] = 1;
     stage_mark[q] = applied[q] == 0 || count[q] > 0;
-    stage_held[q] = above_now && applied[q] != 0 && count[q] <= 0;
-    stage_unsure[q] = (above_now != above_next) && applied[q] != 0 && count[q] <= 0;
+    stage_held[q] = held_state[q];
+    stage_unsure[q] = 0;
   endfunction
 
-  function automatic void visit(input int q, input bit clearing, input bit above_now, input bit above_next);
+  function automatic void visit(input int q, input bit clearing);
     int x;
     int i;
     int d;
@@ -392,6 +431,8 @@ module queue_shaper_tb;
     if (clearing) begin
       count[q] = 0;
       applied[q] = 0;
+      held_state[q] = 0;
+      pending[q] = 0;
       known[q] = 1;
       stage_valid[q] = 1;
       stage_mark[q] = 1;
@@ -405,22 +446,25 @@ module queue_shaper_tb;
       minus8_allowed[q] = pending[q];
       applied[q] = x;
       count[q] = x == 0 ? 0 : depth_ring[wrap4(cycle - 2)][x];
+      held_state[q] = hold_model && x != 0 && count[q] <= 0;
       clear_history(q);
     end else if (applied[q] == 0) begin
+      held_state[q] = 0;
       if (count[q] > 1)
         count[q] = 1;
     end else begin
       i = int_ring[wrap4(cycle - 2)][x];
       d = depth_ring[wrap4(cycle - 2)][x];
+      held_state[q] = hold_model && count[q] <= 0;
       y = i + carry_round[x];
       c = d > y + 1 ? d : y + 1;
       count[q] = count[q] + y < c ? count[q] + y : c;
     end
     visits_since_change[q]++;
-    stage(q, above_now, above_next);
+    stage(q);
   endfunction
 
-  function automatic void debit(input bit above_now, input bit above_next);
+  function automatic void debit();
     int q;
     int k;
     if (fifo_queue.size() == 0)
@@ -429,16 +473,19 @@ module queue_shaper_tb;
     k = fifo_k.pop_front();
     count[q] -= k;
     pending[q] = 0;
+    pending_mark_to[q] = cycle + 1;
+    if (hold_model && applied[q] != 0 && count[q] <= 0)
+      held_state[q] = 1;
     if (q == watch_queue && watch_visit >= 0)
       debit_landing[$sformatf("%0d", cycle - watch_visit)] = 1;
-    stage(q, above_now, above_next);
+    stage(q);
   endfunction
 
   // Checks of one cycle's outputs against the model
   function automatic void check_cycle();
     // state memory, floor and yields
-    for (int q = 0; q < QUEUES; q++) begin
-      logic [8:0] word;
+    for (int q = 0; q < queue_count; q++) begin
+      logic [10:0] word;
       int dut_count;
       int dut_applied;
       int expected;
@@ -451,11 +498,12 @@ module queue_shaper_tb;
         continue;
       expected = count[q] + ((broken(C_STATE) && q == 1 && since_reset == 3 * ROUND + 40) ? 1 : 0);
       count_check(C_STATE);
-      if (dut_count != expected || dut_applied != applied[q]) begin
-        error(C_STATE, $sformatf("queue %0d count %0d index %0d, expected count %0d index %0d",
-                                 q, dut_count, dut_applied, expected, applied[q]));
+      if (dut_count != expected || dut_applied != applied[q] || word[10] != held_state[q]) begin
+        error(C_STATE, $sformatf("queue %0d count %0d index %0d held %0d, expected count %0d index %0d held %0d",
+                                 q, dut_count, dut_applied, word[10], expected, applied[q], held_state[q]));
         count[q] = dut_count;
         applied[q] = dut_applied;
+        held_state[q] = word[10];
       end
       floor_limit = broken(C_FLOOR) ? -6 : -7;
       count_check(C_FLOOR);
@@ -492,7 +540,11 @@ module queue_shaper_tb;
     if (above_limit != (above_model ^ (broken(C_ABOVE) && since_reset == 300)))
       error(C_ABOVE, $sformatf("above_limit %0d, expected %0d (HELD %0d, SLOT_LIMIT %0d)",
                                above_limit, above_model, held_model, slot_limit));
-    for (int q = 0; q < QUEUES; q++)
+    count_check(C_HOLD);
+    if (hold != (hold_model ^ (broken(C_HOLD) && since_reset == 300)))
+      error(C_HOLD, $sformatf("hold %0d, expected %0d (above_limit %0d, spill_mode %0d)", hold, hold_model,
+                              above_model, spill_mode));
+    for (int q = 0; q < queue_count; q++)
       if (!held_unsure[q]) begin
         bit expected;
         expected = orphan[q] | held[q];
@@ -505,7 +557,7 @@ module queue_shaper_tb;
       end
 
     // eligibility, where the release 1.0 flag has settled
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       if (mark_known_last[q]) begin
         int flag;
         bit expected;
@@ -513,6 +565,22 @@ module queue_shaper_tb;
         if (flag == 2)
           continue;
         expected = flag[0] & mark_last[q];
+        // the mark rises with the served pop judged in cycle t and is seen from t + 2,
+        // or from t + 3 if the pop counts as served in the pop stage, so t + 1 is recorded
+        if (previous_mark_from[q] >= 0 && cycle - 1 >= previous_mark_from[q] && cycle - 1 <= previous_mark_to[q])
+          expected = 0;
+        else if (pending_mark_from[q] >= 0 && cycle - 1 >= pending_mark_from[q] && cycle - 1 <= pending_mark_to[q]) begin
+          if (cycle - 1 == pending_mark_from[q]) begin
+            if (expected) begin
+              if (queue_eligible[q])
+                eligible_fall_late++;
+              else
+                eligible_fall_next++;
+            end
+            continue;
+          end
+          expected = 0;
+        end
         if (broken(C_ELIGIBLE) && q == 2 && since_reset == 3 * ROUND + 11)
           expected = !expected;
         count_check(C_ELIGIBLE);
@@ -556,8 +624,12 @@ module queue_shaper_tb;
           pending[e.queue] = 0;
         if (e.served == 0 && served && applied[e.queue] != 0) begin
           pending[e.queue] = 1;
+          pending_mark_from[e.queue] = e.grant + 1;
+          pending_mark_to[e.queue] = 1 << 30;
           e.shaped = 1;
         end
+        if (e.served == 1 && !served && e.shaped)
+          pending_mark_from[e.queue] = -1;
         if (served) begin
           count_check(C_FLOW);
           if (list_flow[e.queue].size() == 0)
@@ -581,7 +653,7 @@ module queue_shaper_tb;
     int events;
     int n;
     p = applied[q];
-    if (p == 0 || visits_since_change[q] < 2)
+    if (p == 0 || judge <= last_change[q] + 2 * ROUND)
       return;
     history_judge[q].push_back(judge);
     history_k[q].push_back(k);
@@ -656,12 +728,13 @@ module queue_shaper_tb;
     int position;
     bit clearing;
     bit above_next;
+    bit hold_next;
     int held_next;
     position = since_reset % ROUND;
     clearing = since_reset < ROUND;
 
     // commit marks and held bits staged in the cycle before
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       mark_last[q] = mark[q];
       mark_known_last[q] = mark_known[q];
       if (stage_valid[q]) begin
@@ -674,6 +747,7 @@ module queue_shaper_tb;
     end
 
     above_next = held_model > slot_limit;
+    hold_next = above_model || spill_last != 0;
     held_next = held_model + held_add - held_sub;
 
     // visit or debit
@@ -681,16 +755,16 @@ module queue_shaper_tb;
       int q;
       q = position / 2;
       if (!clearing && known[q] && index_ring[wrap4(cycle - 3)][q] == applied[q] && applied[q] != 0 &&
-          visits_since_change[q] >= 2 && state_start[q] <= 0) begin
+          cycle > last_change[q] + 2 * ROUND && state_start[q] <= 0) begin
         observe_queue = q;
         observe_before = state_start[q];
         observe_round = (cycle - reset_end) / ROUND;
         observe_int = int_ring[wrap4(cycle - 2)][applied[q]];
         observe_frac = frac_ring[wrap4(cycle - 2)][applied[q]];
       end
-      visit(q, clearing, above_model, above_next);
+      visit(q, clearing);
     end else
-      debit(above_model, above_next);
+      debit();
 
     // accumulators
     if (position >= 1 && position < PROFILES) begin
@@ -731,7 +805,7 @@ module queue_shaper_tb;
       rate_frac[p] = profile_data[15:0];
       rate_int[p] = profile_data[19:16];
       depth[p] = profile_data[24:20];
-      for (int q = 0; q < QUEUES; q++)
+      for (int q = 0; q < queue_count; q++)
         if (index_written[q] == p || applied[q] == p)
           clear_history(q);
     end
@@ -771,8 +845,13 @@ module queue_shaper_tb;
         if (shaped)
           shaped_judged++;
         e.flip = broken(C_POP) && shaped && shaped_judged == 700;
-        if (e.shaped)
+        if (e.shaped) begin
           pending[q] = 1;
+          previous_mark_from[q] = pending_mark_from[q];
+          previous_mark_to[q] = pending_mark_to[q];
+          pending_mark_from[q] = cycle + 1;
+          pending_mark_to[q] = 1 << 30;
+        end
         expected_pops[p].push_back(e);
         pops_in_flight[q]++;
         port_state[p] = WAIT;
@@ -791,6 +870,8 @@ module queue_shaper_tb;
 
     held_model = held_next;
     above_model = above_next;
+    hold_model = hold_next;
+    spill_last = spill_mode;
   endfunction
 
   always @(posedge clk) begin : monitor
@@ -807,6 +888,7 @@ module queue_shaper_tb;
       update_cycle();
       since_reset++;
     end
+    print_errors();
     cycle++;
     if (error_total > 2000) begin
       $display("FAIL queue_shaper: more than 2000 errors, stopped at cycle %0d", cycle);
@@ -976,6 +1058,8 @@ module queue_shaper_tb;
 
   task automatic core_reset(input int cycles);
     agents_on = 0;
+    spill_mode = 0;
+    repeat (2) step();
     reset = 1;
     pop_valid = 0;
     repeat (cycles) step();
@@ -1055,14 +1139,14 @@ module queue_shaper_tb;
   // Clearing round and second-round join after a core reset
   task automatic check_reset_rounds(input string name);
     wait_until(reset_end + ROUND);
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       expect_value(C_CLEARING, $sformatf("%s: count of queue %0d after the clearing round", name, q),
                    dut_count_of(q), broken(C_CLEARING) && q == 9 ? 1 : 0);
       expect_value(C_CLEARING, $sformatf("%s: index of queue %0d after the clearing round", name, q),
                    dut_index_of(q), 0);
     end
     wait_until(reset_end + 2 * ROUND);
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       int x;
       x = index_written[q];
       expect_value(C_JOIN, $sformatf("%s: index of queue %0d after the second round", name, q), dut_index_of(q), x);
@@ -1162,7 +1246,7 @@ module queue_shaper_tb;
     step();
     write_profile(7, low_field, 2);
     step();
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       plan[q] = 0;
     plan[1] = 1; plan[2] = 2; plan[3] = 3; plan[4] = 4; plan[5] = 5; plan[6] = 6; plan[7] = 6; plan[63] = 7;
     for (int q = 8; q < 44; q++)
@@ -1203,7 +1287,7 @@ module queue_shaper_tb;
     repeat (4 * ROUND) step();
 
     // measure
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       window_events[q] = 0;
     window_start = cycle;
     window_end = cycle + window_cycles;
@@ -1249,7 +1333,7 @@ module queue_shaper_tb;
       held_sub = 1;
       step();
     end
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       plan[q] = q == 63 ? 7 : 0;
     write_indices(plan);
     repeat (2 * ROUND) step();
@@ -1651,15 +1735,31 @@ module queue_shaper_tb;
       wait_until(v - offset);
       slot_limit = 10;
       wait_until(v + 2);
-      if (offset != 0)
-        expect_value(C_WRITE, $sformatf("held bit after a limit change %0d cycles before the visit", offset),
-                     link_orphan[q], offset >= 1);
+      expect_value(C_WRITE, $sformatf("held bit after a limit change %0d cycles before the visit", offset),
+                   link_orphan[q], offset >= 2);
       write_cover[$sformatf("limit %0d", offset)] = 1;
       wait_until(v + ROUND + 2);
       expect_value(C_WRITE, "held bit a round later", link_orphan[q], 1);
       slot_limit = 100;
       repeat (ROUND + 2) step();
       expect_value(C_WRITE, "held bit after the limit is raised", link_orphan[q], 0);
+    end
+
+    // the spill holds queues as HELD does, two cycles after spill_mode changes
+    for (int offset = -1; offset <= 3; offset++) begin
+      int v;
+      v = next_visit(q, cycle + 8);
+      wait_until(v - offset);
+      spill_mode = 2'd1 + offset[1:0] % 3;
+      wait_until(v + 2);
+      expect_value(C_WRITE, $sformatf("held bit after the spill started %0d cycles before the visit", offset),
+                   link_orphan[q], offset >= 2);
+      write_cover[$sformatf("spill %0d", offset)] = 1;
+      wait_until(v + ROUND + 2);
+      expect_value(C_WRITE, "held bit a round later", link_orphan[q], 1);
+      spill_mode = 0;
+      repeat (ROUND + 2) step();
+      expect_value(C_WRITE, "held bit after the spill is empty", link_orphan[q], 0);
     end
 
     // HELD at the limit and one above it
@@ -1675,8 +1775,8 @@ module queue_shaper_tb;
     end
     $display("queue_shaper: register writes: %0d write offsets covered", write_cover.size());
     count_check(C_COVERAGE);
-    if (write_cover.size() != 7 + 6 + 6 + 5 + 7 || broken(C_COVERAGE))
-      error(C_COVERAGE, $sformatf("%0d write offsets covered, expected 31", write_cover.size()));
+    if (write_cover.size() != 7 + 6 + 6 + 5 + 7 + 5 || broken(C_COVERAGE))
+      error(C_COVERAGE, $sformatf("%0d write offsets covered, expected 36", write_cover.size()));
   endtask
 
   // Random shaped traffic with writes in mid traffic
@@ -1713,6 +1813,8 @@ module queue_shaper_tb;
       end
       if (chance(1) && chance(10))
         slot_limit = held_model + rnd(20) - 10;
+      if (chance(1) && chance(20))
+        spill_mode = chance(60) ? 2'd0 : 2'd1 + rnd(3);
       step();
     end
   endtask
@@ -1751,12 +1853,28 @@ module queue_shaper_tb;
       yield_rounds_checked++;
     end
     if (report && n > 0) begin
+      int best_first;
+      int best_length;
       longint total;
+      // report the longest run of successive rounds at one rate
+      best_first = 0;
+      best_length = 0;
+      first = 0;
+      for (int j = 0; j <= n; j++)
+        if (j == n || (j > 0 && (yield_round[q][j] != yield_round[q][j - 1] + 1 ||
+                                 yield_int[q][j] != yield_int[q][j - 1] || yield_frac[q][j] != yield_frac[q][j - 1]))) begin
+          if (j - first > best_length) begin
+            best_first = first;
+            best_length = j - first;
+          end
+          first = j;
+        end
       total = 0;
-      foreach (yield_value[q][i])
+      for (int i = best_first; i < best_first + best_length; i++)
         total += yield_value[q][i];
-      $display("queue_shaper: yields: queue %0d, %0d rounds seen, %0d tokens, %0.4f a round against %0.4f set",
-               q, n, total, real'(total) / n, yield_int[q][n - 1] + yield_frac[q][n - 1] / 65536.0);
+      $display("queue_shaper: yields: queue %0d, %0d successive rounds at %0.5f events a round gave %0d tokens (%0.5f a round), %0d rounds seen in all",
+               q, best_length, yield_int[q][best_first] + yield_frac[q][best_first] / 65536.0, total,
+               real'(total) / best_length, n);
     end
   endtask
 
@@ -1772,7 +1890,7 @@ module queue_shaper_tb;
     step();
     write_profile(1, rate_field(10.0e6), 8);
     step();
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       plan[q] = 0;
     plan[63] = 7;
     plan[1] = 1;
@@ -1791,7 +1909,7 @@ module queue_shaper_tb;
     needed = (cap_max(7) + 9) / (0.01 * set_rate(7));
     window_cycles = int'(needed * CORE_HZ) + ROUND;
     $display("queue_shaper: long: window of %0d cycles (%0.3f s)", window_cycles, window_cycles / CORE_HZ);
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       window_events[q] = 0;
     window_start = cycle;
     window_end = cycle + window_cycles;
@@ -1825,7 +1943,7 @@ module queue_shaper_tb;
     void'($value$plusargs("case=%s", test_case));
     $display("queue_shaper: seed %0d, case %s%s", seed, test_case,
              break_check != "" ? {", deliberately broken check ", break_check} : "");
-    for (int q = 0; q < QUEUES; q++) begin
+    for (int q = 0; q < queue_count; q++) begin
       index_written[q] = 0;
       burst[q] = 0;
       for (int p = 0; p < 4; p++)
@@ -1892,10 +2010,13 @@ module queue_shaper_tb;
       agents_stop();
     end
 
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < queue_count; q++)
       check_yields(q, q <= 5 || q == 63);
+    print_errors();
     $display("queue_shaper: %0d served pops, %0d responses, debit queue at most %0d deep", served_count,
              responses_sent, fifo_most);
+    $display("queue_shaper: eligibility in the second cycle after a served shaped pop's judgement: %0d fell, %0d still high",
+             eligible_fall_next, eligible_fall_late);
     for (int i = 0; i < CHECKS; i++)
       $display("queue_shaper: check %s: %0d times, %0d errors", check_names[i], checked[i], errors[i]);
     step();

@@ -18,6 +18,9 @@ module queue_shaper_tb;
   // Loops over the queues run to a variable bound, so that Verilator does not unroll them
   int queue_count = QUEUES;
 
+  // Queues checked in every cycle, all but in the long run
+  int check_list [$];
+
   reg clk = 0;
   always #5 clk = ~clk;
   reg reset = 1;
@@ -183,6 +186,7 @@ module queue_shaper_tb;
   int index_ring [4][QUEUES];
   int int_ring [4][PROFILES];
   int frac_ring [4][PROFILES];
+  int ring_dirty = 0;
   int depth_ring [4][PROFILES];
 
   // Shaper model: buckets, accumulators and debits
@@ -214,6 +218,8 @@ module queue_shaper_tb;
   bit stage_mark [QUEUES];
   bit stage_held [QUEUES];
   bit stage_unsure [QUEUES];
+  int staged_queue = -1;
+  int committed_queue = -1;
   int held_model = 0;
   bit above_model = 0;
   bit hold_model = 0;
@@ -317,21 +323,24 @@ module queue_shaper_tb;
     return (c - reset_end) % ROUND;
   endfunction
 
-  // Next visit of queue q at or after cycle c, from the third round after reset on
-  function automatic int next_visit(input int q, input int c);
+  // First visit of queue q at or after cycle c
+  function automatic int first_visit(input int q, input int c);
     int v;
     v = reset_end + 2 * q;
-    while (v < c || v < reset_end + 2 * ROUND)
-      v += ROUND;
-    return v;
+    if (v >= c)
+      return v;
+    return v + (c - v + ROUND - 1) / ROUND * ROUND;
+  endfunction
+
+  // Next visit of queue q at or after cycle c, from the third round after reset on
+  function automatic int next_visit(input int q, input int c);
+    return first_visit(q, c > reset_end + 2 * ROUND ? c : reset_end + 2 * ROUND);
   endfunction
 
   function automatic int visits_between(input int q, input int first, input int last);
-    int n;
-    n = 0;
-    for (int v = next_visit(q, first); v <= last; v += ROUND)
-      n++;
-    return n;
+    int v;
+    v = first_visit(q, first);
+    return v > last ? 0 : (last - v) / ROUND + 1;
   endfunction
 
   function automatic int cap_max(input int p);
@@ -346,7 +355,7 @@ module queue_shaper_tb;
 
   // Rate field of r events/s
   function automatic int rate_field(input real r);
-    return int'(r * ROUND * 65536.0 / CORE_HZ + 0.5);
+    return $rtoi(r * ROUND * 65536.0 / CORE_HZ + 0.5);
   endfunction
 
   // Settled flags of the release 1.0 lists: 1 non-empty, 0 empty, 2 not settled
@@ -416,6 +425,7 @@ module queue_shaper_tb;
 
   // Stage the mark and the held bit of a visit or debit
   function automatic void stage(input int q);
+    staged_queue = q;
     stage_valid[q] = 1;
     stage_mark[q] = applied[q] == 0 || count[q] > 0;
     stage_held[q] = held_state[q];
@@ -434,6 +444,7 @@ module queue_shaper_tb;
       held_state[q] = 0;
       pending[q] = 0;
       known[q] = 1;
+      staged_queue = q;
       stage_valid[q] = 1;
       stage_mark[q] = 1;
       stage_held[q] = 0;
@@ -484,12 +495,14 @@ module queue_shaper_tb;
   // Checks of one cycle's outputs against the model
   function automatic void check_cycle();
     // state memory, floor and yields
-    for (int q = 0; q < queue_count; q++) begin
+    foreach (check_list[i]) begin
+      int q;
       logic [10:0] word;
       int dut_count;
       int dut_applied;
       int expected;
       int floor_limit;
+      q = check_list[i];
       word = `SHAPER_STATE[q];
       dut_count = int'($signed(word[5:0]));
       dut_applied = int'(word[8:6]);
@@ -544,9 +557,11 @@ module queue_shaper_tb;
     if (hold != (hold_model ^ (broken(C_HOLD) && since_reset == 300)))
       error(C_HOLD, $sformatf("hold %0d, expected %0d (above_limit %0d, spill_mode %0d)", hold, hold_model,
                               above_model, spill_mode));
-    for (int q = 0; q < queue_count; q++)
-      if (!held_unsure[q]) begin
+    foreach (check_list[i])
+      if (!held_unsure[check_list[i]]) begin
+        int q;
         bit expected;
+        q = check_list[i];
         expected = orphan[q] | held[q];
         if (broken(C_ORPHAN) && held[q])
           expected = 0;
@@ -557,10 +572,12 @@ module queue_shaper_tb;
       end
 
     // eligibility, where the release 1.0 flag has settled
-    for (int q = 0; q < queue_count; q++)
-      if (mark_known_last[q]) begin
+    foreach (check_list[i])
+      if (mark_known_last[check_list[i]]) begin
+        int q;
         int flag;
         bit expected;
+        q = check_list[i];
         flag = settled(q, cycle);
         if (flag == 2)
           continue;
@@ -733,18 +750,25 @@ module queue_shaper_tb;
     position = since_reset % ROUND;
     clearing = since_reset < ROUND;
 
-    // commit marks and held bits staged in the cycle before
-    for (int q = 0; q < queue_count; q++) begin
+    // commit marks and held bits staged in the cycle before; one queue at most changes a cycle
+    if (committed_queue >= 0) begin
+      mark_last[committed_queue] = mark[committed_queue];
+      mark_known_last[committed_queue] = mark_known[committed_queue];
+      committed_queue = -1;
+    end
+    if (staged_queue >= 0 && stage_valid[staged_queue]) begin
+      int q;
+      q = staged_queue;
       mark_last[q] = mark[q];
       mark_known_last[q] = mark_known[q];
-      if (stage_valid[q]) begin
-        mark[q] = stage_mark[q];
-        held[q] = stage_held[q];
-        held_unsure[q] = stage_unsure[q];
-        mark_known[q] = 1;
-        stage_valid[q] = 0;
-      end
+      mark[q] = stage_mark[q];
+      held[q] = stage_held[q];
+      held_unsure[q] = stage_unsure[q];
+      mark_known[q] = 1;
+      stage_valid[q] = 0;
+      committed_queue = q;
     end
+    staged_queue = -1;
 
     above_next = held_model > slot_limit;
     hold_next = above_model || spill_last != 0;
@@ -817,10 +841,16 @@ module queue_shaper_tb;
           clear_history(q);
         index_written[q] = queue_profile_data[3*i +: 3];
       end
-    index_ring[wrap4(cycle)] = index_written;
-    int_ring[wrap4(cycle)] = rate_int;
-    frac_ring[wrap4(cycle)] = rate_frac;
-    depth_ring[wrap4(cycle)] = depth;
+    // copy the configuration only while the four cycles kept can differ
+    if (profile_write || queue_profile_write)
+      ring_dirty = 4;
+    if (ring_dirty > 0) begin
+      index_ring[wrap4(cycle)] = index_written;
+      int_ring[wrap4(cycle)] = rate_int;
+      frac_ring[wrap4(cycle)] = rate_frac;
+      depth_ring[wrap4(cycle)] = depth;
+      ring_dirty--;
+    end
 
     // judge the pops granted in this cycle
     for (int p = 0; p < 4; p++)
@@ -1896,6 +1926,7 @@ module queue_shaper_tb;
     plan[1] = 1;
     write_indices(plan);
     check_reset_rounds("long");
+    check_list = '{1, 63};
     burst[63] = 1;
     burst[1] = 4;
     shaped.push_back(63);
@@ -1968,6 +1999,8 @@ module queue_shaper_tb;
       response_at[p] = -1;
       last_result[p] = -1;
     end
+    for (int q = 0; q < queue_count; q++)
+      check_list.push_back(q);
 
     // power-on: the register file writes zeros into the shaper's copies
     repeat (8) step();

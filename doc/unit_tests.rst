@@ -82,6 +82,12 @@ Tests
    * - queue_lists
      - queue_lists
      - FIFO order per queue, pop_empty, eligibility, one-entry cases
+   * - queue_shaper
+     - queue_lists, queue_shaper
+     - the rate shaper against a model of its specification: state memory,
+       pops served and refused, eligibility, held bits and hold condition,
+       rates, conformance bound, token yields, meeting points, resets, and
+       release 1.0 behaviour with every profile index at 0
    * - enqueue_unit
      - enqueue_unit
      - stored event, request fields, slot use, order per source, fairness
@@ -253,6 +259,102 @@ cases are a pop and an append in one cycle on a queue of one flow, two ports
 popping a queue of one flow in one cycle and in successive cycles, an append
 and a pop in one cycle on an empty queue, and two appends to one queue in
 one cycle.
+
+queue_shaper
+~~~~~~~~~~~~
+
+The testbench drives the queue lists, with the rate shaper inside, at their
+ports and holds a model of the shaper written from the Specification
+(sections Rate shaper and Unit interfaces). The model keeps each queue's
+count, applied index, held bit, pending debit and eligibility mark, each
+profile's accumulator and its two carry banks, the debit FIFO, HELD and
+the hold condition. In every cycle it is compared with the state memory
+(count, applied index and held bit of every queue), with queue_eligible
+wherever the release 1.0 non-empty flag has settled, and with link_orphan,
+held_events, above_limit, hold and enq_shaped. Every pop is predicted
+served or refused, and a served pop must return the oldest flow of its
+queue.
+
+The testbench plays four assemblers, the flow engine and the register
+file. An assembler pops only eligible queues that hold a settled flow and
+leaves a refused queue alone for five cycles. A dispatch response comes 8
+or more cycles after its pop, at most one a cycle and at most one an
+assembler in ten cycles. Register writes are presented at the shaper's
+ports in chosen cycles.
+
+A copy of the release 1.0 queue lists, kept as
+``tests/unit/queue_lists_release_1_0.v``, runs beside the unit on the same
+inputs. While every profile index is 0, pop_ready, pop_done, pop_empty,
+pop_flow, queue_eligible and append_space must equal it in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Phase
+     - What it does
+   * - release
+     - every index at 0, random pops (some of empty queues), responses,
+       held count, orphan and slot-limit changes, and a core reset in mid
+       traffic, for 24,000 cycles, compared with release 1.0
+   * - rates
+     - profiles at 10 M events/s with depths 0, 1, 4 and 8 and bursts of
+       4, one at 10 M events/s with depth 31 and bursts of 1 to 8, a
+       paused profile held above the slot limit, 1,000 events/s on queue
+       63, and 36 load queues shaped at 10 M events/s. Two assemblers prefer
+       the test queues and two serve the load at one response in ten
+       cycles. Each rate is measured over 40,000 cycles (0.44 ms), longer
+       than the 0.25 ms (0.40 ms for depth 31) that the conformance
+       bound's constant needs for 1 %
+   * - single events
+     - 10 M events/s with bursts of one, each pop presented in the cycle of
+       the previous debit: 9 M events/s within 1 %
+   * - four assemblers
+     - one token (a paused profile of depth 1), four pops at once or one a
+       cycle, bursts of 1 to 8: one burst served, count 1 - k down to -7
+   * - count floor
+     - a profile change between a pop of 8 and its debit gives -8, both to
+       a shaping profile of depth 0 and to index 0
+   * - join
+     - a pop served with index 0, a join, a shaped pop, then both
+       responses: only the shaped one is debited
+   * - debit and sweep
+     - a debit response at every offset from -8 to +8 cycles from the
+       queue's visit, with 0 to 3 debits of other queues ahead, so the
+       debit lands from 7 cycles before to 11 after the visit
+   * - pop and debit
+     - a second pop granted from 3 cycles before to 2 cycles after the
+       debit of the first, with tokens left and with none
+   * - register writes
+     - an index write from 5 cycles before to 1 after the visit, depth and
+       integer rate writes from 4 before to 1 after, a fraction write from
+       3 before to 1 after the profile's advance, a SLOT_LIMIT change from
+       4 before to 2 after and spill_mode from 3 before to 1 after
+   * - random
+     - 30,000 cycles of random profiles and indices with writes, SLOT_LIMIT
+       and spill_mode changes in mid traffic
+   * - resets
+     - at power-on, before the rates and in mid traffic: every state word
+       0 after the clearing round and every shaped queue joined with its
+       depth after the second, with shaper writes in the first cycle after
+       the reset
+
+Over the whole run the testbench also checks the conformance bound of the
+Specification on every interval that ends at a served pop of a shaped queue
+(up to 48 pops back), the count floor of -7 (-8 only after a profile change
+between a pop and its debit), that at most three debits wait, and the token
+yields that the state memory shows. A yield is read at each visit that
+starts with a count of 0 or less, and every run of successive rounds must
+sum to m x I_p plus the floor or ceiling of m x F_p / 65,536.
+
+The 1,000 events/s window needs 1.1 s, 99 million cycles, so the short run
+checks that rate through its yields and the long run measures it::
+
+    make -C tests/unit shaper-long
+
+It builds the testbench with -O2 in ``build/unit/queue_shaper_long`` and
+runs queue 63 at 1,000 events/s and queue 1 at 10 M events/s for
+99,220,223 cycles.
 
 enqueue_unit
 ~~~~~~~~~~~~
@@ -524,6 +626,15 @@ Rules assumed where the Specification gives no figure
      - path_reset rises within 16 and falls within 64 core cycles, the
        calibration ends within 20,000 core cycles, and calibrated and
        read_latency may read zero for 64 cycles after a core reset
+   * - rate shaper
+     - a pop counts as served for the eligibility bit either in the cycle
+       of its judgement or in the next, so queue_eligible may still be high
+       in the second cycle after the judgement and must be low from the
+       third, and the run counts which it was
+   * - rate shaper
+     - a visit and a debit use the hold condition of their own cycle, and
+       the register file's writes of zeros after power-on are played by
+       the testbench in the first eight cycles after reset
 
 Checks shown failing
 --------------------
@@ -559,6 +670,12 @@ This target passes only when each such run fails at its check.
      - data, next, latency, fair
    * - queue_lists
      - order, empty, latency, space, eligible
+   * - queue_shaper
+     - state, floor, pop, flow, eligible, release, enq, held, above, hold,
+       orphan, fifo, conformance, yield, rate, window, ceiling, paused,
+       single, burst, pop_debit, write, coverage, clearing, join. Each makes
+       its check expect a value off by one, a flipped bit, a bound lowered
+       or a window or coverage it did not get
    * - burst_assembler
      - pop, prepare, writeback, alternate, walked, header, count, last,
        outstanding

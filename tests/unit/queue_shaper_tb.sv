@@ -816,6 +816,7 @@ module queue_shaper_tb;
           fifo_k.push_back(r.k);
           if (fifo_queue.size() > fifo_most)
             fifo_most = fifo_queue.size();
+          count_check(C_FIFO);
           if (fifo_queue.size() > (broken(C_FIFO) ? 2 : 3))
             error(C_FIFO, $sformatf("%0d debits wait, more than the three the specification allows", fifo_queue.size()));
         end

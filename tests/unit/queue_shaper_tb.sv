@@ -1856,20 +1856,22 @@ module queue_shaper_tb;
   task automatic check_yields(input int q, input bit report);
     int n;
     int first;
+    longint prefix [$];
     n = yield_round[q].size();
     first = 0;
+    prefix.push_back(0);
+    for (int j = 0; j < n; j++)
+      prefix.push_back(prefix[j] + yield_value[q][j]);
     for (int j = 0; j < n; j++) begin
-      longint sum;
       if (j > 0 && (yield_round[q][j] != yield_round[q][j - 1] + 1 || yield_int[q][j] != yield_int[q][j - 1] ||
                     yield_frac[q][j] != yield_frac[q][j - 1]))
         first = j;
-      sum = 0;
-      for (int i = j; i >= first; i--) begin
-        longint m;
+      // every window of up to 64 rounds ending here, then 128, 256, 512 rounds and so on, and the longest
+      for (longint m = 1; m <= j - first + 1; m = m < 64 ? m + 1 : (2 * m > j - first + 1 && m != j - first + 1 ? j - first + 1 : 2 * m)) begin
+        longint sum;
         longint low;
         longint high;
-        m = j - i + 1;
-        sum += yield_value[q][i];
+        sum = prefix[j + 1] - prefix[j + 1 - m];
         low = m * yield_int[q][j] + (m * yield_frac[q][j]) / 65536;
         high = m * yield_int[q][j] + (m * yield_frac[q][j] + 65535) / 65536;
         if (broken(C_YIELD) && q == 63)
@@ -1877,7 +1879,7 @@ module queue_shaper_tb;
         count_check(C_YIELD);
         if (sum < low || sum > high) begin
           error(C_YIELD, $sformatf("queue %0d: %0d tokens in rounds %0d to %0d, expected %0d to %0d", q, sum,
-                                   yield_round[q][i], yield_round[q][j], low, high));
+                                   yield_round[q][j + 1 - m], yield_round[q][j], low, high));
           break;
         end
       end

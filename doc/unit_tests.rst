@@ -853,6 +853,53 @@ follows it. The SRAM controller kept command_ready and result_valid high in
 the second cycle of a core reset, against the Resets section; it now closes
 both ports with the core reset itself.
 
+The shaper testbench was run on commit efcb08b, with the shaper RTL of
+commit 8dc7c96 and its revised specification. ``make unit-tests`` with
+JOBS=2 passed all 27 tests in 4 min 42 s on a shared machine, queue_shaper
+with 35,614 served pops in 155,718 cycles and no error in any check. The
+figures of that run are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Result
+   * - 10 M events/s, depths 0, 1, 4 and 8, bursts of 4
+     - 9,990,000 events/s each over 0.444 ms, -0.10 % from the set
+       10,000,004.8
+   * - 10 M events/s, depth 31, bursts of 1 to 8
+     - 10,012,500 events/s, +0.13 %
+   * - dispatch responses in the rates window
+     - 35.80 M/s of the 36 M/s that four assemblers can ask, ports 1 to 3
+       at one response in ten cycles, port 0 refused 190 times
+   * - 10 M events/s, bursts of one
+     - 9.000 M events/s
+   * - paused profile above the slot limit
+     - held in each of the 40,000 cycles, no event served
+   * - token yields
+     - 318 successive rounds at 14.22223 events a round gave 4,523
+       tokens, 731 rounds at 1,000 events/s gave 1 token, every window
+       within the fixed-point bounds
+   * - debit queue
+     - at most 3 entries
+   * - eligibility after a served shaped pop
+     - still high in the second cycle after the judgement in all 24,621
+       cases, low from the third
+
+``make -C tests/unit broken TESTS=queue_shaper`` caught all 25 broken checks
+of the testbench (8 min 18 s). Eight operator swaps drawn at random among
+the 80 operators of ``queue_shaper.v`` (and to or, or to and, equal to not
+equal), each in its own copy of the file, were all caught, seven first by
+the state check and one by the eligibility check.
+
+A first start of ``make -C tests/unit shaper-long`` was stopped at 56
+million of its 99 million cycles, 23 min in, because the final check of the
+token yields compared every pair of rounds and would not have ended. Queue
+63 had then delivered 620 events against the 620.8 that its set rate gives.
+The yields are now checked from prefix sums over every window of up to 64
+rounds and the windows of 128, 256, 512 rounds and so on.
+
 Not covered
 -----------
 
@@ -865,3 +912,15 @@ and does not check the capture margin. The trace replays drive the flow
 engine alone, so the walks, pops and slot allocation of a trace are played
 by the testbench and not by the link memory, the queue lists and the
 assemblers.
+
+The shaper testbench drives the queue lists alone. HELD is driven through
+held_add and held_sub, not by the flow table's counted marks, and the
+shaper registers are written at the queue lists' ports, not through the
+core registers, so SHAPER_STATUS and the register file's writes of zeros
+after power-on are not checked here. queue_eligible is compared only where
+the release 1.0 non-empty flag has settled, 32 cycles after the last
+append, and the cycle in which a served shaped pop first lowers it is
+recorded, not checked. The assemblers are played by the testbench, and the
+bursts-of-one rate is measured with each pop presented in the cycle of the
+previous debit, not through an assembler's choice. The short run sees one
+token at 1,000 events/s, so that rate is measured only by shaper-long.

@@ -893,12 +893,14 @@ the 80 operators of ``queue_shaper.v`` (and to or, or to and, equal to not
 equal), each in its own copy of the file, were all caught, seven first by
 the state check and one by the eligibility check.
 
-A first start of ``make -C tests/unit shaper-long`` was stopped at 56
-million of its 99 million cycles, 23 min in, because the final check of the
-token yields compared every pair of rounds and would not have ended. Queue
-63 had then delivered 620 events against the 620.8 that its set rate gives.
-The yields are now checked from prefix sums over every window of up to 64
-rounds and the windows of 128, 256, 512 rounds and so on.
+``make -C tests/unit shaper-long`` passed on commit 79d7ef9 in 12 min 21 s,
+2.5 min of it the build. Over 99,220,223 cycles (1.102 s) queue 63 delivered
+997.8 events/s against the 997.78 set for 1,000 events/s, and queue 1
+10,000,006.1 events/s against 10,000,004.8. The state memory showed 1,108
+tokens in 781,252 successive rounds at 1,000 events/s, every window within
+the fixed-point bounds. A first start was stopped at 56 million cycles,
+because its final check of the yields compared every pair of rounds, and
+the yields are now checked from prefix sums.
 
 Not covered
 -----------

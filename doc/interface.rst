@@ -265,8 +265,9 @@ Where requests meet
      - Each pop is judged on the shaper's state at the start of the cycle
        after its grant, and pops of one queue are at least three cycles
        apart. The first pop judged with a positive count and no pending
-       debit is served. Its queue's eligibility bit falls in the next
-       cycle and stays down until its debit has landed, and a pop of a
+       debit is served. Its queue's eligibility bit falls in the third
+       cycle after the judgement, the cycle after the pop result, and
+       stays down until its debit has landed, and a pop of a
        choice made before the fall is refused, whatever the count. With one
        token and four assemblers, one burst is served.
    * - a pop and a debit of one shaped queue

@@ -1205,7 +1205,8 @@ is loaded with
 
 in which N_q is the queue's non-empty flag for the next cycle, as release
 1.0 computed it, and S_q is 1 in the cycle in which a pop of q is served
-that makes a debit pending. M_q is 1 when the applied index is 0 or the
+that makes a debit pending, which is the cycle of its pop result, two
+cycles after its judgement. M_q is 1 when the applied index is 0 or the
 count is positive. Every visit and debit of q computes M_q from its result,
 and M_q takes that value at the end of the following cycle. The pending
 mark P_q rises at the end of the cycle in which such a pop is served and

@@ -218,15 +218,20 @@ module tb_top (
         end
     endgenerate
 
+    reg [3:0] pop_requested = 4'd0;
+
     always @(posedge dut.ring.clk_core) begin
+        pop_requested <= dut.core.pop_valid & ~dut.core.pop_ready;
         if (trace_file != 0) begin
             for (int n = 0; n < 4; n++) begin
                 if (dut.ingress_pop[n])
                     $fwrite(trace_file, "pop %0d %0d %0t\n", n, dut.ingress_data[128*n+32 +: 32], $time);
                 if (dut.core.pop_done[n] && !dut.core.pop_empty[n])
                     $fwrite(trace_file, "ready_pop %0d %0d %0t\n", n, dut.core.pop_flow, $time);
+                if (dut.core.pop_valid[n] && !pop_requested[n])
+                    $fwrite(trace_file, "pop_request %0d %0d %0t\n", n, dut.core.pop_queue[6*n +: 6], $time);
                 if (dut.core.pop_empty[n])
-                    $fwrite(trace_file, "empty_pop %0d 0 %0t\n", n, $time);
+                    $fwrite(trace_file, "empty_pop %0d %0d %0t\n", n, dut.core.pop_queue[6*n +: 6], $time);
                 if (dut.frame_valid[n] && dut.frame_ready[n])
                     $fwrite(trace_file, "%0s %0d %0d %0d %0t\n", dut.frame_kind[n] ? "frame" : "header", n,
                             dut.frame_core[2*n +: 2], dut.frame_kind[n] ? dut.frame_payload[128*n+32 +: 32]

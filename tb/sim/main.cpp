@@ -77,6 +77,18 @@ void report_slowest(const tb::Checker& checker, const tb::Config& config, Verila
     if (!trace_name.empty()) {
         FILE* trace = fopen(trace_name.c_str(), "r");
         if (!trace) printf("ERROR: cannot read the event trace %s\n", trace_name.c_str());
+        // Index the events by id, flow and core, so that each line is tested against its own events only
+        std::map<long, std::vector<size_t>> by_id, by_flow, by_core;
+        for (size_t i = 0; i < shown; i++) {
+            by_id[long(slowest[i].id)].push_back(i);
+            by_flow[long(slowest[i].flow)].push_back(i);
+            by_core[long(slowest[i].host) * 4 + slowest[i].core].push_back(i);
+        }
+        const std::vector<size_t> none;
+        auto find = [&none](const std::map<long, std::vector<size_t>>& index, long key) -> const std::vector<size_t>& {
+            auto found = index.find(key);
+            return found == index.end() ? none : found->second;
+        };
         char line[256];
         while (trace && fgets(line, sizeof line, trace)) {
             // Split a line into its kind, its numbers and the time at the end
@@ -92,7 +104,18 @@ void report_slowest(const tb::Checker& checker, const tb::Config& config, Verila
             snprintf(text, sizeof text, "%s %.3f", kind.c_str(), time * 1e-6);
 
             // Match event lines by id, flow lines by flow and header lines by link, core and tag, inside the event's wait
-            for (size_t i = 0; i < shown; i++) {
+            const std::vector<size_t>* candidates = &none;
+            if ((kind == "ingress" || kind == "pop" || kind == "read" || kind == "rx_frame") && values.size() >= 2)
+                candidates = &find(by_id, values[1]);
+            else if (kind == "frame" && values.size() == 3)
+                candidates = &find(by_id, values[2]);
+            else if ((kind == "tx_take" || kind == "header") && values.size() == 3)
+                candidates = &find(by_core, values[0] * 4 + values[1]);
+            else if ((kind == "enqueue" || kind == "append") && values.size() == 1)
+                candidates = &find(by_flow, values[0]);
+            else if (kind == "ready_pop" && values.size() == 2)
+                candidates = &find(by_flow, values[1]);
+            for (size_t i : *candidates) {
                 const tb::Checker::SlowEvent& event = slowest[i];
                 bool inside = time >= event.first_bit_ps && time <= event.header_ps;
                 bool match = false;

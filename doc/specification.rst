@@ -828,6 +828,16 @@ without moving its round-robin position, and does not pop that queue again
 for five cycles, which covers the oldest choice that could still have seen
 it eligible.
 
+A pop that takes the last flow of a queue clears the queue's eligibility bit
+from the third cycle after its grant. A result of the choice lane carries
+the check of its third stage, made three cycles before the result appears,
+and a result register is checked against the vector of the cycle before, so
+another assembler can still pick the queue up to five cycles after that
+grant. Its pop is granted three cycles after that grant at the earliest and
+finds the queue empty. Most such races start in one cycle, because every
+assembler sees the bit of a queue that a new flow made eligible rise at
+once. No rule limits how many races in a row an assembler can lose.
+
 Bursts and reads
 ~~~~~~~~~~~~~~~~
 
@@ -1821,6 +1831,12 @@ arrives.
   count stays positive and no debit of it is pending from the arrival until
   the flow is chosen. A token present at arrival can be spent by other
   assemblers first, so a positive count at arrival is not enough.
+* No race lost: no pop of another assembler clears the eligibility bit of a
+  queue that the idle core's assembler has seen eligible ahead of the
+  event's queue, from the arrival until the flow is chosen. Such a race
+  ends in a pop that finds the queue empty, or in a pass of the choice lane
+  that sees the queue in its first stage and not in its third and so has no
+  result.
 * No refused pop: the rate shaper refuses no pop of the idle core's
   assembler from the arrival until the flow is chosen. This holds for an
   event of any queue, and always when every profile index is 0.
@@ -1945,6 +1961,19 @@ Outside the conditions the bound grows as follows.
   with a busy link is 2,379 ns. When the flows ahead take every idle core
   that serves the queue, the event waits for a core to be completed by its
   host, which the device does not bound.
+* A race lost by the idle core's assembler (see Choice) adds up to 18 core
+  cycles (200 ns) when it ends in an empty pop: the pop with its waits, up
+  to 13 cycles when the other three assemblers pop the same queue just
+  ahead of it, and then a pass of the choice lane that no longer sees the
+  queue. The queue's bit fell at least three cycles before the empty
+  answer, so that pass has begun by then and its result follows within
+  five cycles of the answer. A pass with no result adds up to 4 cycles, the round
+  robin of the lane over four cores. The number of lost races is not
+  bounded. An empty pop holds the assembler for at least five cycles while
+  the other three assemblers can be served three pops in ten cycles, so the
+  traffic decides how many it loses. At the design point 63 % of pops find
+  their queue empty, up to 22 in a row, and up to 7 come between the append
+  and the pop of one free-flow event (run 2026-12-21-empty-pops).
 * A frame of the idle core still waiting in the transmitter holds the
   header back for a round of the other cores' frames, up to 300 ns each,
   and the assembler lets a core have two such frames.

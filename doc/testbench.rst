@@ -207,7 +207,9 @@ run prints that it did. The plusarg
 write every event's way through the device to FILE: frame checked in the
 receive domain, ingress buffer write, ingress pop, flow-engine enqueue,
 ready-list append, ready-list pop, burst header and event frame into the
-frame FIFO, store read, and each frame the transmitter takes. It also
+frame FIFO, store read, and each frame the transmitter takes. It also writes
+every pop request of an assembler with its queue and every pop answered
+empty with its queue. It also
 writes every link cycle in which a frame waits because the window of 15
 frames is closed. With ``report slowest N`` the testbench then prints these
 times for the N slowest free-flow events.

@@ -1950,10 +1950,10 @@ read from the RTL and agree with the least times of the event trace in run
        robin
      - 88.9
      - 88.9
-   * - pop, 4 cycles, with three other pop ports ahead and a pop of the
-       same queue in progress
-     - 100.0
-     - 100.0
+   * - pop, 4 cycles, with the three other pop ports ahead, each popping
+       the same queue and holding it for three cycles
+     - 144.4
+     - 144.4
    * - dispatch to the header in the frame FIFO, 9 cycles, with the
        dispatch passed by the enqueue port, three assemblers, an urgent
        completion and the other bank's turn, and when the link is busy a
@@ -1984,8 +1984,8 @@ read from the RTL and agree with the least times of the event trace in run
      - 44.4
      - 44.4
    * - total, against 1,500
-     - 1,221.1
-     - 1,478.9
+     - 1,265.5
+     - 1,523.3
 
 The transmitter moves one frame a cycle from the frame FIFO into its slots.
 The assembler writes at most one frame a core cycle, which is longer than a
@@ -2015,10 +2015,14 @@ header waits in the transmitter (153 ns), so at most one goes first, which
 is the one acknowledge of the busy column.
 
 With its link otherwise quiet, an event that meets the conditions reaches
-its first burst bit within 1,222 ns, inside the 1.5 us of the requirements.
-With the other three cores of the link busy, the bound is 1,479 ns, 21 ns
-inside the 1.5 us. That bound needs every arbiter in clk_core and the
-transmitter to lose every round at once. Case latency_worst builds both
+its first burst bit within 1,266 ns, inside the 1.5 us of the requirements.
+With the other three cores of the link busy, the bound is 1,524 ns, 24 ns
+beyond the 1.5 us, so the requirement is not met by the bound in that
+case. The pop row was 100 ns until the traces of run 2026-12-21-empty-pops
+showed three other assemblers popping the event's queue just ahead of it,
+each holding the queue for three cycles, which the conditions allow. The
+busy-link bound needs every arbiter in clk_core and the transmitter to
+lose every round at once. Case latency_worst builds both
 situations, and case latency_ack_limit builds the busy one again with every
 host acknowledging at the limits of the interface. Their figures, and the
 waits that they did not reach, are in the testbench document.

@@ -2705,7 +2705,7 @@ fixed cycles and from the traffic of the case.
      - 33
      - none, fixed
    * - append buffer, choice lane and pop
-     - 400.0
+     - 444.4
      - 355
      - part of the 15 appends ahead and of the other pop ports; the
        cold flows of hosts 2 and 3 keep the append buffer in use
@@ -2726,7 +2726,7 @@ fixed cycles and from the traffic of the case.
      - 44
      - none, fixed
    * - total
-     - 1,478.9
+     - 1,523.3
      - 937.3
      -
 

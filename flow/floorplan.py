@@ -202,6 +202,34 @@ for cell_name, cell in ctx.cells:
     if cell_name.startswith(("core.enqueue.", "core.spill.")) and cell.type in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
         constrain(cell, "enqueue_spill")
 
+# Queue lists
+# With the rate shaper the queue lists grew by half and took the middle of
+# the enqueue and spill region, which pushed the enqueue unit and the
+# ingress slices apart and left up to 10 ns of routing in the spill
+# handshake. The lists keep the bottom left of the core, where they sat
+# before the shaper.
+region("lists", 42, 78, 80, 92)
+lists_cells = 0
+for cell_name, cell in ctx.cells:
+    if cell_name.startswith("core.lists.") and cell.type in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+        lists_cells += constrain(cell, "lists")
+if lists_cells == 0:
+    raise RuntimeError("floorplan: no cells of the queue lists")
+
+# In-flight lists and completion slices
+# The completion slices sat beside the link units while the in-flight lists
+# filled the top of the die, so the completion take crossed 40 columns in
+# one cycle. The slices' inputs are registers, so the slices move to the
+# in-flight lists and the long wire is left to the completion FIFOs.
+region("inflight", 58, 6, 92, 46)
+inflight_cells = 0
+for cell_name, cell in ctx.cells:
+    if cell_name.startswith(("core.inflight.", "core.completion_input[")) and \
+            cell.type in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+        inflight_cells += constrain(cell, "inflight")
+if inflight_cells == 0:
+    raise RuntimeError("floorplan: no cells of the in-flight lists")
+
 counts = {name: 0 for name in regions}
 for name in placed.values():
     counts[name] += 1

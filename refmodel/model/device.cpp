@@ -160,6 +160,23 @@ void Device::enqueue(const Descriptor &event, int slot)
     }
     if (entry.counted) {
         held_count_++;
+        held_by_queue_[entry.queue]++;
+        int64_t excess = held_count_ - std::max(slot_limit, excess_floor_);
+        if (excess > counters_.held_excess_peak) {
+            counters_.held_excess_peak = excess;
+            counters_.held_excess_limit = slot_limit;
+        }
+
+        // Leave out the events of queues that cannot be held, unshaped or with a token
+        if (excess > counters_.holdable_excess_peak) {
+            for (int queue = 0; queue < kQueues; queue++)
+                if (applied_[queue] == 0 || count_[queue] > 0)
+                    excess -= held_by_queue_[queue];
+            if (excess > counters_.holdable_excess_peak) {
+                counters_.holdable_excess_peak = excess;
+                counters_.holdable_excess_limit = slot_limit;
+            }
+        }
         counters_.counted_enqueues++;
         if (from_spill_)
             counters_.counted_from_spill++;
@@ -276,6 +293,7 @@ void Device::complete(int flow, int core, int count)
         counters_.internal_errors++;
     if (entry.counted) {
         held_count_ -= count;
+        held_by_queue_[entry.queue] -= count;
         if (held_count_ < 0)
             counters_.internal_errors++;
     }
@@ -526,6 +544,8 @@ void Device::enqueue_step(uint64_t now)
             sram_tokens_ -= kTokenUnit;
             spill_.push(event);
             counters_.spilled++;
+            if (applied_[event.queue] != 0)
+                counters_.spilled_shaped++;
             counters_.spill_peak = std::max<uint64_t>(counters_.spill_peak, spill_.count);
         } else if (to_parking) {
             park(event);
@@ -539,7 +559,7 @@ void Device::enqueue_step(uint64_t now)
 
 int Device::choose_queue(int link, int core)
 {
-    uint64_t candidates = eligible_ & shaper_mark_ & queue_mask[core] & ~holdoff_[link];
+    uint64_t candidates = eligible_ & shaper_eligible_ & queue_mask[core] & ~holdoff_[link];
     if (candidates == 0)
         return -1;
     for (int level = kLevels - 1; level >= 0; level--) {
@@ -602,6 +622,7 @@ void Device::assemble(uint64_t now, int link)
         // Mark the debit pending until the dispatch response has been applied
         if (applied_[queue] != 0) {
             pending_[queue] = true;
+            served_pops_ |= uint64_t(1) << queue;
             debits_.push_back(Debit{now + kResponseDelay, uint8_t(queue), uint8_t(count)});
             counters_.shaped_pops++;
             counters_.shaped_events += uint64_t(count);
@@ -660,13 +681,30 @@ void Device::step(uint64_t now)
 {
     now_ = now;
 
-    // Compare HELD at the end of the last cycle with the limit
+    // Measure HELD's excess from the limit, or from HELD itself after a write set the limit below it
+    if (slot_limit != last_limit_) {
+        excess_floor_ = held_count_ > slot_limit ? held_count_ : 0;
+        last_limit_ = slot_limit;
+    }
+    if (held_count_ <= slot_limit)
+        excess_floor_ = 0;
+
+    // Pass HELD above the limit, or the spill out of direct mode, through two registers
     bool above = held_count_ > slot_limit;
     if (above && !above_)
         counters_.limit_episodes++;
     above_ = above;
+    hold_ = hold_stages_[1];
+    hold_stages_[1] = hold_stages_[0];
+    hold_stages_[0] = above || mode_ != SpillMode::direct;
+    if (mode_ != SpillMode::direct)
+        counters_.spill_hold_cycles++;
     if (held_ != 0)
         counters_.held_cycles++;
+
+    // Show the links the held bits of kHeldDelay cycles before
+    if (now >= uint64_t(kHeldDelay))
+        held_visible_ = held_history_[(now - kHeldDelay) % kHeldHistory];
 
     enqueue_step(now);
     for (int link = 0; link < kLinks; link++)
@@ -674,9 +712,24 @@ void Device::step(uint64_t now)
     shaper_step(now);
     for (int link = 0; link < kLinks; link++)
         transmit(now, link);
+
+    held_history_[now % kHeldHistory] = held_;
+    register_eligibility();
 }
 
-void Device::update_marks(int queue)
+// Load the shaper's part of queue_eligible, then M_q and P_q, as at the end of the cycle
+void Device::register_eligibility()
+{
+    shaper_eligible_ = mark_register_ & ~(pending_register_ | served_pops_);
+    mark_register_ = mark_previous_;
+    mark_previous_ = shaper_mark_;
+    pending_register_ = (pending_register_ & ~debited_previous_) | served_pops_;
+    debited_previous_ = debited_;
+    debited_ = 0;
+    served_pops_ = 0;
+}
+
+void Device::update_mark(int queue)
 {
     uint64_t bit = uint64_t(1) << queue;
     int count = count_[queue];
@@ -685,10 +738,6 @@ void Device::update_marks(int queue)
         shaper_mark_ |= bit;
     else
         shaper_mark_ &= ~bit;
-    if (above_ && shaped && count <= 0)
-        held_ |= bit;
-    else
-        held_ &= ~bit;
 
     // Hold the count to the width of its field
     counters_.least_count = std::min(counters_.least_count, count);
@@ -700,17 +749,27 @@ void Device::update_marks(int queue)
 void Device::visit(uint64_t now, int queue)
 {
     int index = queue_profile[queue] & 7;
+    int start;
     if (index != applied_[queue]) {
         applied_[queue] = uint8_t(index);
         count_[queue] = index == 0 ? 0 : depth[index];
+        start = count_[queue];
         if (index != 0)
             counters_.profile_joins++;
     } else {
+        start = count_[queue];
         int yield = index == 0 ? 0 : rate_integer[index] + carry_[index];
         int cap = std::max(index == 0 ? 0 : depth[index], yield + 1);
         count_[queue] = std::min(count_[queue] + yield, cap);
     }
-    update_marks(queue);
+    update_mark(queue);
+
+    // Set or clear the held bit from the count before the refill
+    uint64_t bit = uint64_t(1) << queue;
+    if (hold_ && index != 0 && start <= 0)
+        held_ |= bit;
+    else
+        held_ &= ~bit;
     sink_.shaper_visit(now, queue);
 }
 
@@ -752,7 +811,12 @@ void Device::shaper_step(uint64_t now)
         count_[debit.queue] -= debit.count;
     }
     pending_[debit.queue] = false;
-    update_marks(debit.queue);
+    debited_ |= uint64_t(1) << debit.queue;
+    update_mark(debit.queue);
+
+    // Let a debit set the held bit, never clear it
+    if (hold_ && applied_[debit.queue] != 0 && count_[debit.queue] <= 0)
+        held_ |= uint64_t(1) << debit.queue;
 }
 
 bool Device::plant_second_binding(uint64_t now, int core, unsigned tag)

@@ -35,6 +35,10 @@ constexpr int kRoundCycles = 128;
 constexpr int kResponseDelay = 6;
 constexpr int kRefusalHold = 5;
 
+// Held bits reach the link receivers one register and a crossing of under 0.2 us later
+constexpr int kHeldDelay = 19;
+constexpr int kHeldHistory = 32;
+
 class FrameSink {
 public:
     virtual ~FrameSink() = default;
@@ -78,7 +82,14 @@ struct DeviceCounters {
     uint64_t debit_peak = 0;
     uint64_t profile_joins = 0;
     uint64_t limit_episodes = 0;
+    uint64_t spill_hold_cycles = 0;
     uint64_t held_peak = 0;
+    int64_t held_excess_peak = 0;
+    int held_excess_limit = 0;
+    int64_t holdable_excess_peak = 0;
+    int holdable_excess_limit = 0;
+    uint64_t spilled_shaped = 0;
+    uint64_t spilled_while_direct_hold = 0;
     uint64_t counted_enqueues = 0;
     uint64_t counted_from_spill = 0;
     uint64_t counted_unshaped = 0;
@@ -115,10 +126,11 @@ public:
     bool ingress_room(int link) const { return ingress_count_[link] < kIngressDepth; }
     void ingress_push(int link, const Descriptor &event);
     bool orphaned(int queue) const { return (orphans_ >> queue) & 1; }
-    bool rejected(int queue) const { return ((orphans_ | held_) >> queue) & 1; }
+    bool rejected(int queue) const { return ((orphans_ | held_visible_) >> queue) & 1; }
     uint64_t held_queues() const { return held_; }
     int held_events() const { return held_count_; }
     bool above_limit() const { return above_; }
+    bool hold() const { return hold_; }
     uint64_t orphan_vector() const { return orphans_; }
     void set_wire(int link, bool up) { wire_up_[link] = up; }
     void completion(uint64_t now, int core, unsigned tag);
@@ -238,7 +250,8 @@ private:
     };
     void shaper_step(uint64_t now);
     void visit(uint64_t now, int queue);
-    void update_marks(int queue);
+    void update_mark(int queue);
+    void register_eligibility();
     bool pop_allowed(int queue) const
     {
         return applied_[queue] == 0 || (count_[queue] > 0 && !pending_[queue]);
@@ -304,7 +317,21 @@ private:
     uint8_t applied_[kQueues] = {};
     bool pending_[kQueues] = {};
     uint64_t shaper_mark_ = ~uint64_t(0);
+    uint64_t mark_previous_ = ~uint64_t(0);
+    uint64_t mark_register_ = ~uint64_t(0);
+    uint64_t pending_register_ = 0;
+    uint64_t served_pops_ = 0;
+    uint64_t debited_ = 0;
+    uint64_t debited_previous_ = 0;
+    uint64_t shaper_eligible_ = ~uint64_t(0);
     uint64_t held_ = 0;
+    uint64_t held_visible_ = 0;
+    uint64_t held_history_[kHeldHistory] = {};
+    bool hold_stages_[2] = {};
+    bool hold_ = false;
+    int excess_floor_ = 0;
+    int held_by_queue_[kQueues] = {};
+    int last_limit_ = -1;
     int accumulator_[kProfiles] = {};
     int carry_[kProfiles] = {};
     int carry_next_[kProfiles] = {};

@@ -29,6 +29,8 @@ void usage(FILE *out)
             "  --no-hot-flows           flows drawn uniformly\n"
             "  --no-shaper              leave every queue unshaped\n"
             "  --shaper-change-us N     mean time between shaper register writes (500)\n"
+            "  --other-queue N          events in a thousand that name a random queue, not their flow's (10)\n"
+            "  --probe-us N             a host's resend interval for each queue with set-aside events (10)\n"
             "  --slow-profiles N        percent of profile draws below a busy queue's arrival rate (10)\n"
             "  --train-length N         mean events in a train of one flow (1, no trains)\n"
             "  --trains N               trains each host interleaves (4)\n"
@@ -127,6 +129,10 @@ int main(int argc, char **argv)
             options.shaper = false;
         } else if (option == "--slow-profiles") {
             options.slow_profile_share = int(number(value(), "--slow-profiles"));
+        } else if (option == "--other-queue") {
+            options.other_queue_permille = int(number(value(), "--other-queue"));
+        } else if (option == "--probe-us") {
+            options.probe_interval = number(value(), "--probe-us") * kCyclesPerMicrosecond;
         } else if (option == "--shaper-change-us") {
             options.shaper_change_interval = number(value(), "--shaper-change-us") * kCyclesPerMicrosecond;
         } else if (option == "--train-length") {
@@ -234,8 +240,12 @@ int main(int argc, char **argv)
     printf("  returned                 %" PRIu64 "\n", device.returned_events);
     printf("  returned bursts          %" PRIu64 "\n", device.returned_bursts);
     printf("  rejected                 %" PRIu64 "\n", counts.rejected);
-    printf("  resent after reject      %" PRIu64 "\n", counts.resent);
-    printf("  spilled                  %" PRIu64 "\n", device.spilled);
+    printf("  probes (accepted)        %" PRIu64 " (%" PRIu64 ")\n", counts.probes, counts.probes_accepted);
+    printf("  resent after a probe     %" PRIu64 "\n", counts.resent);
+    printf("  set-aside peak           %" PRIu64 " events, %" PRIu64 " queues of a host\n", counts.set_aside_peak,
+           counts.aside_queues_peak);
+    printf("  spilled                  %" PRIu64 " (%" PRIu64 " naming a shaped queue)\n", device.spilled,
+           device.spilled_shaped);
     printf("  refilled                 %" PRIu64 "\n", device.refilled);
     printf("  spill episodes           %" PRIu64 "\n", device.spill_episodes);
     printf("  spill peak               %" PRIu64 "\n", device.spill_peak);
@@ -270,6 +280,10 @@ int main(int argc, char **argv)
     printf("  count range              %d to %d\n", device.least_count, device.most_count);
     printf("  slot limit episodes      %" PRIu64 ", HELD peak %" PRIu64 ", cycles with a held queue %" PRIu64 "\n",
            device.limit_episodes, device.held_peak, device.held_cycles);
+    printf("  HELD above the limit     %" PRId64 " at most (limit %d then), cycles out of direct mode %" PRIu64 "\n",
+           device.held_excess_peak, device.held_excess_limit, device.spill_hold_cycles);
+    printf("  the same, queues out of tokens %" PRId64 " at most (limit %d then)\n", device.holdable_excess_peak,
+           device.holdable_excess_limit);
     printf("  counted enqueues         %" PRIu64 " (%" PRIu64 " from the spill, %" PRIu64 " into unshaped queues)\n",
            device.counted_enqueues, device.counted_from_spill, device.counted_unshaped);
     printf("  internal errors          %" PRIu64 "\n", device.internal_errors);

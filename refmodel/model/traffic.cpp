@@ -121,7 +121,6 @@ void Traffic::setup()
                 first = uint64_t(1000 + 700 * host) * kCyclesPerMicrosecond;
             wheel_.schedule(now_, first, Action{kDrop, uint8_t(host), 0});
         }
-        wheel_.schedule(now_, kRetryInterval + host, Action{kRetry, uint8_t(host), 0});
     }
     next_phase();
     fault_armed_ = options_.device.fault == Fault::double_binding;
@@ -260,7 +259,7 @@ void Traffic::generate(Host &host, int index)
         } else {
             flow = draw_flow();
         }
-        uint8_t queue = uint8_t(random_.chance(0.01) ? random_.below(kQueues) : flow_queue_[flow]);
+        uint8_t queue = uint8_t(random_.below(1000) < uint64_t(options_.other_queue_permille) ? random_.below(kQueues) : flow_queue_[flow]);
         uint64_t id = uint64_t(index) << 56 | host.next_id++;
         host.outbox.push_back(Descriptor{id, flow, queue, uint8_t(index)});
         counters_.generated++;
@@ -274,17 +273,18 @@ void Traffic::generate(Host &host, int index)
 
 void Traffic::send(Host &host, int index)
 {
-    if (!host.wire_up || host.outbox.empty())
+    if (!host.wire_up)
         return;
     host.inbound_budget = std::min(host.inbound_budget + kInboundPerCycle, kEventFrameBits);
+    if (host.aside_queues != 0)
+        probe(host, index);
     while (host.inbound_budget >= kEventFrameBits && !host.outbox.empty()) {
         Descriptor event = host.outbox.front();
 
-        // Hold back a flow that has events set aside
-        if (host.set_aside_count[event.flow] > 0) {
+        // Hold back every event of a queue with events set aside, and every later event of their flows
+        if (((host.aside_queues >> event.queue) & 1) || !host.aside[event.flow].empty()) {
             host.outbox.pop_front();
-            host.set_aside.push_back(event);
-            host.set_aside_count[event.flow]++;
+            set_aside(host, event);
             continue;
         }
         if (!device_.ingress_room(index))
@@ -295,8 +295,9 @@ void Traffic::send(Host &host, int index)
         host.inbound_budget -= kEventFrameBits;
         if (device_.rejected(event.queue)) {
             counters_.rejected++;
-            host.set_aside.push_back(event);
-            host.set_aside_count[event.flow]++;
+            host.aside_queues |= uint64_t(1) << event.queue;
+            host.next_probe[event.queue] = now_ + options_.probe_interval;
+            set_aside(host, event);
             continue;
         }
         device_.ingress_push(index, event);
@@ -305,15 +306,102 @@ void Traffic::send(Host &host, int index)
     }
 }
 
-void Traffic::resend_set_aside(Host &host)
+void Traffic::set_aside(Host &host, const Descriptor &event)
 {
-    if (host.set_aside.empty())
-        return;
-    for (const Descriptor &event : host.set_aside)
-        host.set_aside_count[event.flow] = 0;
-    counters_.resent += host.set_aside.size();
-    host.outbox.insert(host.outbox.begin(), host.set_aside.begin(), host.set_aside.end());
-    host.set_aside.clear();
+    FlowAside &flow = host.aside[event.flow];
+    if (flow.empty()) {
+        flow.events.clear();
+        flow.head = 0;
+        host.aside_heads[event.queue].insert({event.id, event.flow});
+    }
+    flow.events.push_back(event);
+    host.aside_events[event.queue]++;
+    host.set_aside++;
+    counters_.set_aside_peak = std::max(counters_.set_aside_peak, host.set_aside);
+    counters_.aside_queues_peak =
+        std::max<uint64_t>(counters_.aside_queues_peak, uint64_t(__builtin_popcountll(host.aside_queues)));
+}
+
+Descriptor Traffic::take_aside(Host &host, uint16_t number)
+{
+    FlowAside &flow = host.aside[number];
+    Descriptor event = flow.front();
+    host.aside_heads[event.queue].erase({event.id, number});
+    flow.head++;
+    if (!flow.empty()) {
+        const Descriptor &next = flow.front();
+        host.aside_heads[next.queue].insert({next.id, number});
+    }
+    host.aside_events[event.queue]--;
+    host.set_aside--;
+    return event;
+}
+
+// Probe each queue with set-aside events at most once per interval, with its oldest event at the head of its flow
+void Traffic::probe(Host &host, int index)
+{
+    uint64_t queues = host.aside_queues;
+    while (queues != 0) {
+        int queue = __builtin_ctzll(queues);
+        queues &= queues - 1;
+        if (now_ < host.next_probe[queue])
+            continue;
+        if (host.aside_events[queue] == 0) {
+            host.aside_queues &= ~(uint64_t(1) << queue);
+            continue;
+        }
+
+        // Wait while every set-aside event of the queue follows an older one of its flow in another queue
+        if (host.aside_heads[queue].empty()) {
+            host.next_probe[queue] = now_ + options_.probe_interval;
+            continue;
+        }
+        if (host.inbound_budget < kEventFrameBits || !device_.ingress_room(index))
+            return;
+
+        host.inbound_budget -= kEventFrameBits;
+        counters_.probes++;
+        uint16_t flow = host.aside_heads[queue].begin()->second;
+        if (device_.rejected(queue)) {
+            counters_.rejected++;
+            host.next_probe[queue] = now_ + options_.probe_interval;
+            continue;
+        }
+
+        // Resend the rest once the probe is taken
+        Descriptor taken = take_aside(host, flow);
+        device_.ingress_push(index, taken);
+        board_.accepted(now_, taken.id, index, taken.flow, taken.queue);
+        counters_.accepted++;
+        counters_.probes_accepted++;
+        host.aside_queues &= ~(uint64_t(1) << queue);
+        release(host);
+    }
+}
+
+// Return to the outbox, in their order, the set-aside events that no held-back queue or older event holds
+void Traffic::release(Host &host)
+{
+    std::vector<Descriptor> released;
+    for (bool again = true; again;) {
+        again = false;
+        for (int queue = 0; queue < kQueues; queue++) {
+            if (((host.aside_queues >> queue) & 1) || host.aside_heads[queue].empty())
+                continue;
+            std::vector<uint16_t> flows;
+            for (const auto &head : host.aside_heads[queue])
+                flows.push_back(head.second);
+            for (uint16_t flow : flows) {
+                while (!host.aside[flow].empty() && !((host.aside_queues >> host.aside[flow].front().queue) & 1))
+                    released.push_back(take_aside(host, flow));
+            }
+            again = true;
+        }
+    }
+    std::sort(released.begin(), released.end(),
+              [](const Descriptor &a, const Descriptor &b) { return a.id < b.id; });
+    counters_.resent += released.size();
+    host.outbox.insert(host.outbox.begin(), released.begin(), released.end());
 }
 
 void Traffic::burst_header(uint64_t now, int core, unsigned tag, int count)
@@ -430,8 +518,6 @@ void Traffic::restore(int index)
     for (const Action &arrival : host.held)
         wheel_.schedule(now_, now_ + random_.between(20, 60), arrival);
     host.held.clear();
-    for (int other = 0; other < kHosts; other++)
-        resend_set_aside(hosts_[other]);
 
     // Schedule the next drop and the return of borrowed queues
     if (options_.drops) {
@@ -479,8 +565,6 @@ void Traffic::reassign()
         counters_.reassignments++;
     }
     device_.update_orphans();
-    for (Host &host : hosts_)
-        resend_set_aside(host);
 }
 
 void Traffic::restore_home(int index)
@@ -533,10 +617,6 @@ void Traffic::handle(const Action &action)
     case kRestoreHome:
         restore_home(action.target);
         break;
-    case kRetry:
-        resend_set_aside(hosts_[action.target]);
-        wheel_.schedule(now_, now_ + kRetryInterval, action);
-        break;
     case kPhase:
         next_phase();
         break;
@@ -551,7 +631,7 @@ bool Traffic::drained() const
     if (generating_ || counters_.accepted != counters_.generated)
         return false;
     for (const Host &host : hosts_)
-        if (!host.wire_up || !host.outbox.empty() || !host.set_aside.empty())
+        if (!host.wire_up || !host.outbox.empty() || host.set_aside != 0)
             return false;
     return device_.empty();
 }

@@ -5,6 +5,8 @@
 
 #include <cstdint>
 #include <deque>
+#include <set>
+#include <utility>
 #include <vector>
 
 #include "device.h"
@@ -30,7 +32,9 @@ struct TrafficOptions {
     int trains = 4;
     bool shaper = true;
     int slow_profile_share = 10;
+    int other_queue_permille = 10;
     uint64_t shaper_change_interval = 500 * kCyclesPerMicrosecond;
+    uint64_t probe_interval = 10 * kCyclesPerMicrosecond;
     uint64_t drop_interval = 15000 * kCyclesPerMicrosecond;
     uint64_t progress = 10000000;
     Device::Config device;
@@ -40,7 +44,11 @@ struct TrafficCounters {
     uint64_t generated = 0;
     uint64_t accepted = 0;
     uint64_t rejected = 0;
+    uint64_t probes = 0;
+    uint64_t probes_accepted = 0;
     uint64_t resent = 0;
+    uint64_t set_aside_peak = 0;
+    uint64_t aside_queues_peak = 0;
     uint64_t delivered = 0;
     uint64_t completions_sent = 0;
     uint64_t completions_held = 0;
@@ -83,7 +91,6 @@ private:
         kRestore,
         kReassign,
         kRestoreHome,
-        kRetry,
         kPhase,
         kShaperChange,
     };
@@ -99,11 +106,24 @@ private:
         int left = 0;
     };
 
+    // A flow's set-aside events in order, taken from the front
+    struct FlowAside {
+        std::vector<Descriptor> events;
+        size_t head = 0;
+        bool empty() const { return head == events.size(); }
+        const Descriptor &front() const { return events[head]; }
+    };
+
+    // Set-aside events by flow, and for each queue the flows whose oldest set-aside event names it
     struct Host {
         std::vector<Train> trains;
         std::deque<Descriptor> outbox;
-        std::deque<Descriptor> set_aside;
-        std::vector<uint32_t> set_aside_count = std::vector<uint32_t>(kFlows);
+        std::vector<FlowAside> aside = std::vector<FlowAside>(kFlows);
+        std::set<std::pair<uint64_t, uint16_t>> aside_heads[kQueues];
+        uint32_t aside_events[kQueues] = {};
+        uint64_t aside_queues = 0;
+        uint64_t next_probe[kQueues] = {};
+        uint64_t set_aside = 0;
         std::vector<Action> held;
         uint64_t next_id = 0;
         uint32_t rate = 0;
@@ -125,7 +145,10 @@ private:
     void generate(Host &host, int index);
     uint16_t draw_flow();
     void send(Host &host, int index);
-    void resend_set_aside(Host &host);
+    void set_aside(Host &host, const Descriptor &event);
+    Descriptor take_aside(Host &host, uint16_t flow);
+    void probe(Host &host, int index);
+    void release(Host &host);
     void send_completion(int core, unsigned tag);
     void deliver_completion(int core, unsigned tag);
     void drop(int host);

@@ -62,7 +62,7 @@ smoke: $(MODEL)
 
 # Each planted fault must make the model exit with status 1
 planted: $(MODEL)
-	@for fault in double-binding reorder loss duplication host-reorder short-burst doubt-loss lost-debits; do \
+	@for fault in double-binding reorder loss duplication host-reorder short-burst doubt-loss lost-debits oldest-probe; do \
 	    echo "planted fault $$fault"; \
 	    $(MODEL) --seed $(SEED) --events 300000 $(TRAFFIC) --plant $$fault > $(BUILD)/planted-$$fault.log 2>&1; \
 	    status=$$?; tail -n 16 $(BUILD)/planted-$$fault.log; \

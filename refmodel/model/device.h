@@ -28,7 +28,7 @@ struct Descriptor {
 
 enum class SpillMode { direct, spilling, draining };
 enum class OrphanRule { tail, park, park_all };
-enum class Fault { none, double_binding, reorder, loss, duplication, host_reorder, short_burst, doubt_loss, lost_debits };
+enum class Fault { none, double_binding, reorder, loss, duplication, host_reorder, short_burst, doubt_loss, lost_debits, oldest_probe };
 
 constexpr int kProfiles = 8;
 constexpr int kRoundCycles = 128;

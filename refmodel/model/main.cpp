@@ -40,7 +40,7 @@ void usage(FILE *out)
             "  --refill-threshold N     free slots from which the spill drains (4096)\n"
             "  --spill-orphan RULE      tail, park or park-all, for events of orphaned queues (park-all)\n"
             "  --plant FAULT            double-binding, reorder, loss, duplication, host-reorder,\n"
-            "                           short-burst, doubt-loss or lost-debits\n"
+            "                           short-burst, doubt-loss, lost-debits or oldest-probe\n"
             "  --abort-on-first         abort at the first violation\n"
             "  --no-append-order        check order per host only, and no burst size\n"
             "  --no-completion-acks     decide bursts in doubt by the flow's next delivery only\n"
@@ -89,6 +89,8 @@ const char *fault_name(Fault fault)
         return "doubt-loss";
     case Fault::lost_debits:
         return "lost-debits";
+    case Fault::oldest_probe:
+        return "oldest-probe";
     default:
         return "none";
     }
@@ -177,6 +179,8 @@ int main(int argc, char **argv)
                 options.device.fault = Fault::doubt_loss;
             else if (fault == "lost-debits")
                 options.device.fault = Fault::lost_debits;
+            else if (fault == "oldest-probe")
+                options.device.fault = Fault::oldest_probe;
             else if (fault != "none") {
                 fprintf(stderr, "refmodel: unknown fault '%s'\n", fault.c_str());
                 return 2;
@@ -286,8 +290,9 @@ int main(int argc, char **argv)
            device.holdable_excess_limit);
     printf("  counted enqueues         %" PRIu64 " (%" PRIu64 " from the spill, %" PRIu64 " into unshaped queues)\n",
            device.counted_enqueues, device.counted_from_spill, device.counted_unshaped);
+    printf("  host order errors        %" PRIu64 "\n", counts.host_order_errors);
     printf("  internal errors          %" PRIu64 "\n", device.internal_errors);
-    printf("  planted faults           %" PRIu64 "\n", device.planted);
+    printf("  planted faults           %" PRIu64 "\n", device.planted + counts.planted);
     printf("scoreboard summary\n");
     board.print_summary(stdout);
 
@@ -299,9 +304,9 @@ int main(int argc, char **argv)
     } else if (options.device.fault != Fault::none && !traffic.fault_placed()) {
         printf("refmodel: FAIL, the planted fault %s found no place to go in\n", fault_name(options.device.fault));
         status = 3;
-    } else if (violations != 0 || device.internal_errors != 0 || idle_errors != 0) {
-        printf("refmodel: FAIL, %" PRIu64 " violations, %" PRIu64 " internal errors\n", violations,
-               device.internal_errors);
+    } else if (violations != 0 || device.internal_errors != 0 || idle_errors != 0 || counts.host_order_errors != 0) {
+        printf("refmodel: FAIL, %" PRIu64 " violations, %" PRIu64 " internal errors, %" PRIu64 " host order errors\n",
+               violations, device.internal_errors, counts.host_order_errors);
         status = 1;
     } else {
         printf("refmodel: PASS\n");

@@ -7,6 +7,7 @@
 #include <cinttypes>
 #include <cmath>
 #include <cstdio>
+#include <iterator>
 
 namespace sched {
 
@@ -52,7 +53,7 @@ Traffic::Traffic(const TrafficOptions &options, Scoreboard &board)
 
 bool Traffic::fault_placed() const
 {
-    return options_.device.fault != Fault::none && device_.counters().planted > 0;
+    return options_.device.fault != Fault::none && device_.counters().planted + counters_.planted > 0;
 }
 
 void Traffic::setup()
@@ -124,6 +125,7 @@ void Traffic::setup()
     }
     next_phase();
     fault_armed_ = options_.device.fault == Fault::double_binding;
+    probe_fault_armed_ = options_.device.fault == Fault::oldest_probe;
 
     // Shape about half of the queues, and change the shaper now and then
     board_.set_shaper_settle_time(2 * kRoundCycles + 4);
@@ -240,7 +242,7 @@ void Traffic::generate(Host &host, int index)
 {
     host.generate_credit += host.rate;
     while (host.generate_credit >= kRateUnit) {
-        if (host.outbox.size() >= kOutboxDepth || counters_.generated >= options_.events) {
+        if (host.outbox.size() + host.resend.size() >= kOutboxDepth || counters_.generated >= options_.events) {
             host.generate_credit = kRateUnit;
             break;
         }
@@ -278,12 +280,20 @@ void Traffic::send(Host &host, int index)
     host.inbound_budget = std::min(host.inbound_budget + kInboundPerCycle, kEventFrameBits);
     if (host.aside_queues != 0)
         probe(host, index);
-    while (host.inbound_budget >= kEventFrameBits && !host.outbox.empty()) {
-        Descriptor event = host.outbox.front();
+    while (host.inbound_budget >= kEventFrameBits && (!host.resend.empty() || !host.outbox.empty())) {
+        bool resent = !host.resend.empty();
+        Descriptor event = resent ? host.resend.front() : host.outbox.front();
 
-        // Hold back every event of a queue with events set aside, and every later event of their flows
-        if (((host.aside_queues >> event.queue) & 1) || !host.aside[event.flow].empty()) {
-            host.outbox.pop_front();
+        // Hold back every event of a queue with events set aside, and every event of their flows behind them
+        const FlowAside &flow = host.aside[event.flow];
+        bool behind = !flow.empty() && flow.front().id < event.id;
+        if (((host.aside_queues >> event.queue) & 1) || behind) {
+            if (resent) {
+                host.resend.pop_front();
+                host.resend_count[event.flow]--;
+            } else {
+                host.outbox.pop_front();
+            }
             set_aside(host, event);
             continue;
         }
@@ -291,7 +301,12 @@ void Traffic::send(Host &host, int index)
             break;
 
         // Send the frame, which the receiver takes or rejects
-        host.outbox.pop_front();
+        if (resent) {
+            host.resend.pop_front();
+            host.resend_count[event.flow]--;
+        } else {
+            host.outbox.pop_front();
+        }
         host.inbound_budget -= kEventFrameBits;
         if (device_.rejected(event.queue)) {
             counters_.rejected++;
@@ -300,21 +315,27 @@ void Traffic::send(Host &host, int index)
             set_aside(host, event);
             continue;
         }
-        device_.ingress_push(index, event);
-        board_.accepted(now_, event.id, index, event.flow, event.queue);
-        counters_.accepted++;
+        accept(host, index, event);
     }
 }
 
+// Keep each flow's set-aside events in the order the host made them
 void Traffic::set_aside(Host &host, const Descriptor &event)
 {
     FlowAside &flow = host.aside[event.flow];
     if (flow.empty()) {
         flow.events.clear();
         flow.head = 0;
-        host.aside_heads[event.queue].insert({event.id, event.flow});
     }
-    flow.events.push_back(event);
+    auto begin = flow.events.begin() + long(flow.head);
+    auto place = std::upper_bound(begin, flow.events.end(), event,
+                                  [](const Descriptor &a, const Descriptor &b) { return a.id < b.id; });
+    bool new_head = place == begin;
+    if (new_head && begin != flow.events.end())
+        host.aside_heads[flow.front().queue].erase({flow.front().id, event.flow});
+    flow.events.insert(place, event);
+    if (new_head)
+        host.aside_heads[event.queue].insert({event.id, event.flow});
     host.aside_events[event.queue]++;
     host.set_aside++;
     counters_.set_aside_peak = std::max(counters_.set_aside_peak, host.set_aside);
@@ -337,7 +358,7 @@ Descriptor Traffic::take_aside(Host &host, uint16_t number)
     return event;
 }
 
-// Probe each queue with set-aside events at most once per interval, with its oldest event at the head of its flow
+// Probe each queue with set-aside events at most once per interval, with its oldest event that heads its flow
 void Traffic::probe(Host &host, int index)
 {
     uint64_t queues = host.aside_queues;
@@ -351,8 +372,14 @@ void Traffic::probe(Host &host, int index)
             continue;
         }
 
-        // Wait while every set-aside event of the queue follows an older one of its flow in another queue
-        if (host.aside_heads[queue].empty()) {
+        // Pass over flows with older events still waiting to be resent
+        uint16_t flow = kNoFlow;
+        for (const auto &head : host.aside_heads[queue])
+            if (host.resend_count[head.second] == 0) {
+                flow = head.second;
+                break;
+            }
+        if (flow == kNoFlow) {
             host.next_probe[queue] = now_ + options_.probe_interval;
             continue;
         }
@@ -361,25 +388,39 @@ void Traffic::probe(Host &host, int index)
 
         host.inbound_budget -= kEventFrameBits;
         counters_.probes++;
-        uint16_t flow = host.aside_heads[queue].begin()->second;
         if (device_.rejected(queue)) {
             counters_.rejected++;
             host.next_probe[queue] = now_ + options_.probe_interval;
             continue;
         }
 
+        // Plant a probe that overtakes an older set-aside event of its flow in another queue
+        Descriptor taken;
+        uint16_t oldest = probe_fault_armed_ ? oldest_of_queue(host, queue) : flow;
+        if (oldest != flow && oldest != kNoFlow) {
+            FlowAside &aside = host.aside[oldest];
+            size_t i = aside.head;
+            while (aside.events[i].queue != queue)
+                i++;
+            taken = aside.events[i];
+            aside.events.erase(aside.events.begin() + long(i));
+            host.aside_events[queue]--;
+            host.set_aside--;
+            counters_.planted++;
+            probe_fault_armed_ = false;
+        } else {
+            taken = take_aside(host, flow);
+        }
+
         // Resend the rest once the probe is taken
-        Descriptor taken = take_aside(host, flow);
-        device_.ingress_push(index, taken);
-        board_.accepted(now_, taken.id, index, taken.flow, taken.queue);
-        counters_.accepted++;
+        accept(host, index, taken);
         counters_.probes_accepted++;
         host.aside_queues &= ~(uint64_t(1) << queue);
         release(host);
     }
 }
 
-// Return to the outbox, in their order, the set-aside events that no held-back queue or older event holds
+// Resend, in their order, the set-aside events that no held-back queue holds behind it
 void Traffic::release(Host &host)
 {
     std::vector<Descriptor> released;
@@ -392,16 +433,50 @@ void Traffic::release(Host &host)
             for (const auto &head : host.aside_heads[queue])
                 flows.push_back(head.second);
             for (uint16_t flow : flows) {
-                while (!host.aside[flow].empty() && !((host.aside_queues >> host.aside[flow].front().queue) & 1))
+                while (!host.aside[flow].empty() && !((host.aside_queues >> host.aside[flow].front().queue) & 1)) {
                     released.push_back(take_aside(host, flow));
+                    host.resend_count[flow]++;
+                }
             }
             again = true;
         }
     }
-    std::sort(released.begin(), released.end(),
-              [](const Descriptor &a, const Descriptor &b) { return a.id < b.id; });
+    auto older = [](const Descriptor &a, const Descriptor &b) { return a.id < b.id; };
+    std::sort(released.begin(), released.end(), older);
+    std::deque<Descriptor> merged;
+    std::merge(host.resend.begin(), host.resend.end(), released.begin(), released.end(), std::back_inserter(merged),
+               older);
+    host.resend.swap(merged);
     counters_.resent += released.size();
-    host.outbox.insert(host.outbox.begin(), released.begin(), released.end());
+}
+
+// Check that a host sends each flow's events in the order it made them
+void Traffic::accept(Host &, int index, const Descriptor &event)
+{
+    uint64_t &through = accepted_through_[size_t(index) * kFlows + event.flow];
+    if (event.id + 1 <= through)
+        counters_.host_order_errors++;
+    through = std::max(through, event.id + 1);
+    device_.ingress_push(index, event);
+    board_.accepted(now_, event.id, index, event.flow, event.queue);
+    counters_.accepted++;
+}
+
+// Find the flow of the oldest set-aside event of a queue, wherever it stands in its flow
+uint16_t Traffic::oldest_of_queue(Host &host, int queue)
+{
+    uint64_t best = ~uint64_t(0);
+    uint16_t chosen = kNoFlow;
+    for (int other = 0; other < kQueues; other++)
+        for (const auto &head : host.aside_heads[other]) {
+            const FlowAside &flow = host.aside[head.second];
+            for (size_t i = flow.head; i < flow.events.size(); i++)
+                if (flow.events[i].queue == queue && flow.events[i].id < best) {
+                    best = flow.events[i].id;
+                    chosen = head.second;
+                }
+        }
+    return chosen;
 }
 
 void Traffic::burst_header(uint64_t now, int core, unsigned tag, int count)
@@ -631,7 +706,7 @@ bool Traffic::drained() const
     if (generating_ || counters_.accepted != counters_.generated)
         return false;
     for (const Host &host : hosts_)
-        if (!host.wire_up || !host.outbox.empty() || host.set_aside != 0)
+        if (!host.wire_up || !host.outbox.empty() || !host.resend.empty() || host.set_aside != 0)
             return false;
     return device_.empty();
 }

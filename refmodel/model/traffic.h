@@ -48,6 +48,8 @@ struct TrafficCounters {
     uint64_t probes_accepted = 0;
     uint64_t resent = 0;
     uint64_t set_aside_peak = 0;
+    uint64_t host_order_errors = 0;
+    uint64_t planted = 0;
     uint64_t aside_queues_peak = 0;
     uint64_t delivered = 0;
     uint64_t completions_sent = 0;
@@ -106,7 +108,7 @@ private:
         int left = 0;
     };
 
-    // A flow's set-aside events in order, taken from the front
+    // A flow's set-aside events in the order the host made them, taken from the front
     struct FlowAside {
         std::vector<Descriptor> events;
         size_t head = 0;
@@ -118,6 +120,8 @@ private:
     struct Host {
         std::vector<Train> trains;
         std::deque<Descriptor> outbox;
+        std::deque<Descriptor> resend;
+        std::vector<uint32_t> resend_count = std::vector<uint32_t>(kFlows);
         std::vector<FlowAside> aside = std::vector<FlowAside>(kFlows);
         std::set<std::pair<uint64_t, uint16_t>> aside_heads[kQueues];
         uint32_t aside_events[kQueues] = {};
@@ -149,6 +153,8 @@ private:
     Descriptor take_aside(Host &host, uint16_t flow);
     void probe(Host &host, int index);
     void release(Host &host);
+    uint16_t oldest_of_queue(Host &host, int queue);
+    void accept(Host &host, int index, const Descriptor &event);
     void send_completion(int core, unsigned tag);
     void deliver_completion(int core, unsigned tag);
     void drop(int host);
@@ -173,6 +179,7 @@ private:
     TrafficCounters counters_;
     uint64_t now_ = 0;
     bool fault_armed_ = false;
+    bool probe_fault_armed_ = false;
     bool generating_ = true;
     bool overload_ = false;
     int slow_factor_ = 1;
@@ -182,6 +189,7 @@ private:
     Host hosts_[kHosts];
     CoreModel cores_[kCores];
     std::vector<uint16_t> flow_queue_ = std::vector<uint16_t>(kFlows);
+    std::vector<uint64_t> accepted_through_ = std::vector<uint64_t>(kHosts * kFlows);
     std::vector<uint16_t> hot_flows_;
     std::vector<uint16_t> warm_flows_;
     uint16_t home_cores_[kQueues] = {};

@@ -350,8 +350,8 @@ burst in doubt is decided at link init.
      - 256 events per link. A host sends only while its buffer has room,
        at up to 12.5 M event frames/s (1.8 Gb/s).
    * - Reject
-     - The orphan vector is checked when the host sends. A rejected event
-       and every later event of its flow are set aside by the host.
+     - The orphan vector, ORed with the held bits of 19 cycles before, is
+       checked when the host sends. The host rule is in the traffic table.
    * - Enqueue
      - One event a cycle from the four buffers in turn, or one refill or
        parking move.
@@ -397,17 +397,28 @@ burst in doubt is decided at link init.
        applied index is 0, or the count is positive and no debit of the
        queue is pending. The dispatch response, and with it the debit,
        comes six cycles after the pop. The count is checked against -8 to
-       31 at every visit and debit.
+       31 at every visit and debit. The carries of round n are taken over
+       at R = 0 of round n + 1, so every visit of a round uses the same
+       carry.
    * - Eligibility and refused pops
      - An assembler chooses among queues that are not empty and whose
-       mark M_q is set (index 0 or a positive count). A refused pop leaves
-       the queue to the other choices of that assembler for five cycles.
+       bit in the shaper's part of queue_eligible is set. That part is a
+       register loaded at the end of every cycle with M_q and not (P_q or
+       S_q), where M_q takes a visit's or debit's result at the end of the
+       following cycle and P_q falls at the end of the cycle after the
+       debit, so a change shows three cycles after it, as in the
+       specification. Every assembler of one cycle chooses from the same
+       register, so a second assembler on the queue that another has just
+       popped is refused. A refused pop leaves the queue to the other
+       choices of that assembler for five cycles.
    * - Slot limit
      - HELD counts the events of counted flows from their enqueue to the
-       completion of their burst, and is compared with the limit at the
-       start of each cycle. Each visit and debit sets the queue's held bit,
-       and the hosts check the orphan vector ORed with the held bits. The
-       spill and parking rules see the orphan vector alone.
+       completion of their burst. The hold condition, HELD above the limit
+       or the spill out of direct mode, passes two registers. A visit sets
+       or clears the held bit from the count before its refill, and a debit
+       can only set it. The links see the held bits 19 cycles late (one
+       register and a crossing of 0.2 us). The spill and parking rules see
+       the orphan vector alone.
 
 .. list-table:: Traffic
    :header-rows: 1
@@ -422,7 +433,7 @@ burst in doubt is decided at link init.
    * - Flows
      - 30 % of events go to 32 hot flows, 40 % to 512 warm flows and the
        rest to any of the 8,192. Each flow has a usual queue, and 1 % of
-       events name a random queue instead.
+       events name a random queue instead (``--other-queue``).
    * - Queues
      - Random priorities. Queues 0 to 31 are served by cores of two hosts,
        queues 32 to 63 by cores of one host only, so a drop orphans them.
@@ -451,7 +462,14 @@ burst in doubt is decided at link init.
        they coalesce into larger bursts. Nine-event trains give a mean
        burst of about four.
    * - Set-aside events
-     - Resent at every reassignment, at link init and every 100 us.
+     - After a reject of an event of queue q the host sets aside every
+       unaccepted event of q and every later event of their flows. It
+       probes q at most every 10 us (``--probe-us``) with the oldest
+       set-aside event of q that heads its flow's set-aside events, and
+       after an accepted probe puts the events of q and those behind them
+       in their flows back at the front of its queue, in their order. A
+       probe costs one event frame of the inbound budget, and the go-back
+       behind a reject is not modelled.
    * - Shaper settings
      - Half of the queues start in a random profile of 1 to 7. Each rate
        is drawn as slow (F_p of 4,000 to 40,000, about 43 k to 430 k
@@ -471,8 +489,10 @@ which the Murphi pipeline model covers. It also leaves out the store reader
 and ECC, resets of single domains, the management unit and the latency
 target. A core reset discards events by design, so the scoreboard would
 report them as lost. Of the shaper it leaves out the register crossings and
-the cycles in which a visit reads ahead, the three cycles before an
-eligibility bit shows a change, the limit of one dispatch response a cycle
+the cycles in which a visit reads ahead, the choice pipeline of the
+assemblers (a choice and its pop fall in one cycle, so a pop is refused
+only when another assembler took the queue in the same cycle or a profile
+change left it without a token), the limit of one dispatch response a cycle
 (the model's debit queue has no bound, and its deepest wait is reported),
 SHAPER_STATUS, and the clearing round after a core reset.
 
@@ -511,12 +531,16 @@ they differ.
    * - what a pass holds
      - Ingress, spill writes and refill reads all wait for the pass.
    * - how a host learns that a queue is served again
-     - The board controller tells the hosts when it reassigns a queue.
+     - By its probes. Neither reassignment nor link init resends
+       set-aside events.
+   * - a queue whose oldest set-aside event follows an older set-aside
+       event of its flow that names another queue
+     - The probe is the oldest set-aside event of the queue that heads
+       its flow's set-aside events. With none, the queue waits for the
+       next interval. Sending the oldest event itself would overtake the
+       older event of its flow.
    * - in-flight limit n
      - A core uses records 0 to n - 1.
-   * - which round a carry belongs to
-     - The advance in cycle R = p of round n - 1 makes the carry of every
-       visit of round n, taken over at R = 0.
    * - shaper writes
      - Take effect in the shaper's copy at once, so a visit uses the
        values of its own cycle.
@@ -610,6 +634,11 @@ Running
    * - ``--shaper-change-us N``, ``--slow-profiles N``
      - mean gap between shaper writes (500) and the percentage of profile
        draws in the slow band (10)
+   * - ``--probe-us N``
+     - a host's resend interval for each queue with set-aside events (10)
+   * - ``--other-queue N``
+     - events in a thousand that name a random queue rather than their
+       flow's usual one (10)
    * - ``--plant FAULT``
      - plant one fault: ``double-binding`` binds the flow of a delivered
        burst to a second core, ``reorder`` swaps the first two events of a
@@ -619,7 +648,9 @@ Running
        a burst, ``short-burst`` takes one event fewer than min(pending, 8),
        ``doubt-loss`` frees, at a drop, a burst whose completion the core
        had sent but the device had not taken, ``lost-debits`` drops every
-       debit after the first 2,000 shaped pops
+       debit after the first 2,000 shaped pops, ``oldest-probe`` lets one
+       host probe a queue with its oldest set-aside event even where an
+       older set-aside event of the same flow names another queue
    * - ``--abort-on-first``
      - abort at the first violation
    * - ``--progress N``
@@ -637,7 +668,8 @@ and the scoreboard's counts at the end.
    * - 0
      - drained with no violation and no internal error
    * - 1
-     - violations, or an internal inconsistency of the model
+     - violations, an internal inconsistency of the model, or a host
+       that had a flow's events accepted out of the order it made them
    * - 2
      - the device stopped moving for 50 ms of model time, or a bad option
    * - 3
@@ -679,6 +711,34 @@ check, and it judges any queue that a case puts in a profile.
 
 Results
 -------
+
+The runs below were made at commit dc8ddb2, with the model and hosts of
+the revised Rate shaper section, and are recorded in
+runs/2026-12-21-refmodel-long-shaper, section Revised specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Result
+   * - ``make -C refmodel test``
+     - 58 passed, 0 failed.
+   * - ``make -C refmodel planted``
+     - Every planted fault caught, lost-debits as conformance 25, and the
+       new oldest-probe as 10 host order errors with no scoreboard
+       violation, because the scoreboard takes the acceptance order as the
+       flow's order.
+   * - ``make -C refmodel long``
+     - 300 million events on three seeds with half of the queues shaped,
+       profile, queue, pause and slot limit writes, drops, spill and
+       orphaned queues. No violation, no host order error, every burst
+       sized exactly, 21.0 to 21.6 million shaped pops a seed judged with a
+       least slack of 0, and refused pops down from about 2.1 million to
+       about 0.38 million a seed, in 14 min 1 s on three cores. HELD still
+       reached the whole store and exceeded SLOT_LIMIT by up to 7,197, the
+       spill still filled, 88 % of it with events naming shaped queues,
+       and the longest drain was 51.1 ms (see the run record).
 
 The shaper runs below were made at commit 09e64b0 (the model) and 7872a50
 (the testbench), and are recorded in runs/2026-12-21-refmodel-long-shaper.

@@ -184,3 +184,166 @@ return to 0) and never to fall below 0. The delivered rate of each shaped
 queue against its setting is not measured. The conformance check judges
 intervals from the first visit 260 cycles after a change, so the first
 rounds after a change are not judged.
+
+Revised specification
+---------------------
+
+The Rate shaper section of the specification was revised after the run
+above. The model now holds shaped queues while HELD is above SLOT_LIMIT or
+the spill unit is out of direct mode, through two registers. A visit sets
+or clears a queue's held bit from the count before its refill, and a debit
+can only set it. The assemblers choose from a registered vector that keeps
+a served queue out from its pop until the cycle after its debit, and the
+links see the held bits 19 cycles late. The hosts follow the probe rule of
+the interface document: after a reject of queue q a host sets aside every
+unaccepted event of q and every later event of their flows, probes q with
+one event at most every 10 us, and resends the rest when the probe is
+accepted. The host checks that each flow's events are accepted in the
+order it made them, because the scoreboard takes the acceptance order as
+the flow's order and so cannot see a host that reorders. The conformance
+check is unchanged, since the revised condition (no setting written in the
+256 cycles before the interval) is covered by its wait of 260 cycles.
+
+The model was built from commit dc8ddb2 with g++ 12.4.0 at -O2, with the
+same ``make refmodel-long`` and traffic as above. The three processes took
+14 min 1 s of wall time together on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Seed 11
+     - Seed 12
+     - Seed 13
+   * - model time (ms)
+     - 8,647
+     - 8,360
+     - 8,218
+   * - accepted, consumed
+     - 100,000,000
+     - 100,000,000
+     - 100,000,000
+   * - bursts, mean size, sized exactly
+     - 24,759,406, 4.04, 24,758,856
+     - 24,328,599, 4.11, 24,328,035
+     - 24,841,066, 4.03, 24,840,521
+   * - drops, bursts in doubt returned, unresolved
+     - 2,135, 937, 0
+     - 2,077, 948, 0
+     - 2,124, 917, 0
+   * - spill episodes, spilled (naming a shaped queue), peak
+     - 1,820, 27,787,048 (24,393,824), 131,072
+     - 2,147, 26,661,768 (23,478,859), 131,072
+     - 1,897, 24,544,148 (21,695,150), 131,072
+   * - longest drain
+     - 43.0 ms
+     - 51.1 ms
+     - 43.0 ms
+   * - shaper writes: profile, queue, pauses, slot limit
+     - 7,581, 6,911, 841, 2,649
+     - 7,514, 6,697, 835, 2,544
+     - 7,546, 6,558, 820, 2,484
+   * - shaped pops (events), refused pops
+     - 21,532,987 (87,931,889), 369,926
+     - 20,987,709 (87,238,256), 390,599
+     - 21,635,880 (87,985,405), 394,808
+   * - pops judged for conformance, least slack
+     - 21,513,112, 0 (queue 53)
+     - 20,967,066, 0 (queue 52)
+     - 21,614,206, 0 (queue 24)
+   * - count range
+     - -8 to 31
+     - -8 to 31
+     - -7 to 31
+   * - HELD peak, most above SLOT_LIMIT (limit then)
+     - 8,192, 7,164 (517)
+     - 8,192, 7,106 (468)
+     - 8,192, 7,197 (484)
+   * - counted enqueues from the spill
+     - 24,594,133 of 87,951,332
+     - 23,654,839 of 87,243,806
+     - 21,843,300 of 87,978,932
+   * - rejected, probes accepted
+     - 16,132,050, 982,308
+     - 17,954,243, 1,090,518
+     - 17,749,098, 1,167,100
+   * - set-aside peak of a host (queues)
+     - 86,255 (49)
+     - 76,333 (48)
+     - 92,820 (47)
+   * - violations, internal and host order errors
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - wall time
+     - 841 s
+     - 799 s
+     - 788 s
+
+.. list-table:: Before and after the revision, seeds 11 to 13
+   :header-rows: 1
+
+   * - Figure
+     - Specification of afd4dc6
+     - Revised specification
+   * - HELD peak
+     - 8,192 on every seed
+     - 8,192 on every seed
+   * - HELD above SLOT_LIMIT, most
+     - not measured
+     - 7,106 to 7,197, against 1,152
+   * - refused pops
+     - 1,953,441 to 2,290,528
+     - 369,926 to 394,808
+   * - spilled events
+     - 19,973,702 to 23,046,737
+     - 24,544,148 to 27,787,048
+   * - counted enqueues from the spill
+     - about a quarter
+     - about a quarter (21.8 to 24.6 million)
+   * - longest drain
+     - 48.9 ms (seed 11)
+     - 51.1 ms (seed 12)
+   * - violations
+     - 0
+     - 0
+
+Refused pops fell by about a factor of five, because the pending mark now
+keeps a served queue out of the choice. The remaining refusals come from two
+assemblers that choose one queue in the same cycle and from profile changes.
+The model does not have the assemblers' choice pipeline, so the RTL can see
+more of them.
+
+The slot limit still does not keep the store. HELD rose to 8,192 and
+exceeded SLOT_LIMIT by up to 7,197 events, against the 1,152 that the
+specification allows (ingress buffers, register slices, the enqueue
+pipeline and the crossing). The spill still filled through shaped queues
+(88 % of the spilled events named a shaped queue), and draining
+stopped the hosts for up to 51.1 ms. The cause lies in the hold rule, which
+holds only a shaped queue whose count is not positive. A shaped queue whose
+pops are limited by its cores rather than by its tokens keeps a positive
+count, is never held, and adds its whole backlog to HELD. In this traffic
+such backlogs come from the hosts themselves. While the spill is out of
+direct mode every shaped queue out of tokens is held, the hosts set aside
+thousands of events (up to 92,820 on one host), and when the queues are
+released the hosts resend them at the link rate into queues that now have
+tokens. The store fills, the spill starts, and the queues are held again.
+The specification's sum for SLOT_LIMIT counts the backlog B of unshaped
+queues only, so it does not cover this.
+
+On seed 1 with 2 million events the model took 153.3 ms of model time,
+with a longest drain of 18.8 ms and 191,539 of 263,240 spilled events
+naming a shaped queue. The same run with ``--no-shaper`` took 85.2 ms,
+with a longest drain of 0.14 ms. The earlier record gave 234.7 ms and 19.3 ms
+for the shaped run.
+
+Not checked
+~~~~~~~~~~~
+
+The scoreboard still does not judge the slot limit, so HELD above its
+bound fails no run. The choice pipeline of the assemblers, the read-ahead of
+a visit and the core reset are still not modelled. A probe costs one event
+frame in the model, not the go-back of up to 800 ns that the specification
+charges, so the link cost of held queues is not measured. Each host probes
+every 10 us whatever the number of its held queues (the interface
+document asks for 8 us times that number when it is longer).

@@ -29,6 +29,8 @@ void usage(FILE *out)
             "  --no-hot-flows           flows drawn uniformly\n"
             "  --no-shaper              leave every queue unshaped\n"
             "  --shaper-change-us N     mean time between shaper register writes (500)\n"
+            "  --other-queue N          events in a thousand that name a random queue, not their flow's (10)\n"
+            "  --probe-us N             a host's resend interval for each queue with set-aside events (10)\n"
             "  --slow-profiles N        percent of profile draws below a busy queue's arrival rate (10)\n"
             "  --train-length N         mean events in a train of one flow (1, no trains)\n"
             "  --trains N               trains each host interleaves (4)\n"
@@ -38,7 +40,7 @@ void usage(FILE *out)
             "  --refill-threshold N     free slots from which the spill drains (4096)\n"
             "  --spill-orphan RULE      tail, park or park-all, for events of orphaned queues (park-all)\n"
             "  --plant FAULT            double-binding, reorder, loss, duplication, host-reorder,\n"
-            "                           short-burst, doubt-loss or lost-debits\n"
+            "                           short-burst, doubt-loss, lost-debits or oldest-probe\n"
             "  --abort-on-first         abort at the first violation\n"
             "  --no-append-order        check order per host only, and no burst size\n"
             "  --no-completion-acks     decide bursts in doubt by the flow's next delivery only\n"
@@ -87,6 +89,8 @@ const char *fault_name(Fault fault)
         return "doubt-loss";
     case Fault::lost_debits:
         return "lost-debits";
+    case Fault::oldest_probe:
+        return "oldest-probe";
     default:
         return "none";
     }
@@ -127,6 +131,10 @@ int main(int argc, char **argv)
             options.shaper = false;
         } else if (option == "--slow-profiles") {
             options.slow_profile_share = int(number(value(), "--slow-profiles"));
+        } else if (option == "--other-queue") {
+            options.other_queue_permille = int(number(value(), "--other-queue"));
+        } else if (option == "--probe-us") {
+            options.probe_interval = number(value(), "--probe-us") * kCyclesPerMicrosecond;
         } else if (option == "--shaper-change-us") {
             options.shaper_change_interval = number(value(), "--shaper-change-us") * kCyclesPerMicrosecond;
         } else if (option == "--train-length") {
@@ -171,6 +179,8 @@ int main(int argc, char **argv)
                 options.device.fault = Fault::doubt_loss;
             else if (fault == "lost-debits")
                 options.device.fault = Fault::lost_debits;
+            else if (fault == "oldest-probe")
+                options.device.fault = Fault::oldest_probe;
             else if (fault != "none") {
                 fprintf(stderr, "refmodel: unknown fault '%s'\n", fault.c_str());
                 return 2;
@@ -234,8 +244,12 @@ int main(int argc, char **argv)
     printf("  returned                 %" PRIu64 "\n", device.returned_events);
     printf("  returned bursts          %" PRIu64 "\n", device.returned_bursts);
     printf("  rejected                 %" PRIu64 "\n", counts.rejected);
-    printf("  resent after reject      %" PRIu64 "\n", counts.resent);
-    printf("  spilled                  %" PRIu64 "\n", device.spilled);
+    printf("  probes (accepted)        %" PRIu64 " (%" PRIu64 ")\n", counts.probes, counts.probes_accepted);
+    printf("  resent after a probe     %" PRIu64 "\n", counts.resent);
+    printf("  set-aside peak           %" PRIu64 " events, %" PRIu64 " queues of a host\n", counts.set_aside_peak,
+           counts.aside_queues_peak);
+    printf("  spilled                  %" PRIu64 " (%" PRIu64 " naming a shaped queue)\n", device.spilled,
+           device.spilled_shaped);
     printf("  refilled                 %" PRIu64 "\n", device.refilled);
     printf("  spill episodes           %" PRIu64 "\n", device.spill_episodes);
     printf("  spill peak               %" PRIu64 "\n", device.spill_peak);
@@ -270,10 +284,15 @@ int main(int argc, char **argv)
     printf("  count range              %d to %d\n", device.least_count, device.most_count);
     printf("  slot limit episodes      %" PRIu64 ", HELD peak %" PRIu64 ", cycles with a held queue %" PRIu64 "\n",
            device.limit_episodes, device.held_peak, device.held_cycles);
+    printf("  HELD above the limit     %" PRId64 " at most (limit %d then), cycles out of direct mode %" PRIu64 "\n",
+           device.held_excess_peak, device.held_excess_limit, device.spill_hold_cycles);
+    printf("  the same, queues out of tokens %" PRId64 " at most (limit %d then)\n", device.holdable_excess_peak,
+           device.holdable_excess_limit);
     printf("  counted enqueues         %" PRIu64 " (%" PRIu64 " from the spill, %" PRIu64 " into unshaped queues)\n",
            device.counted_enqueues, device.counted_from_spill, device.counted_unshaped);
+    printf("  host order errors        %" PRIu64 "\n", counts.host_order_errors);
     printf("  internal errors          %" PRIu64 "\n", device.internal_errors);
-    printf("  planted faults           %" PRIu64 "\n", device.planted);
+    printf("  planted faults           %" PRIu64 "\n", device.planted + counts.planted);
     printf("scoreboard summary\n");
     board.print_summary(stdout);
 
@@ -285,9 +304,9 @@ int main(int argc, char **argv)
     } else if (options.device.fault != Fault::none && !traffic.fault_placed()) {
         printf("refmodel: FAIL, the planted fault %s found no place to go in\n", fault_name(options.device.fault));
         status = 3;
-    } else if (violations != 0 || device.internal_errors != 0 || idle_errors != 0) {
-        printf("refmodel: FAIL, %" PRIu64 " violations, %" PRIu64 " internal errors\n", violations,
-               device.internal_errors);
+    } else if (violations != 0 || device.internal_errors != 0 || idle_errors != 0 || counts.host_order_errors != 0) {
+        printf("refmodel: FAIL, %" PRIu64 " violations, %" PRIu64 " internal errors, %" PRIu64 " host order errors\n",
+               violations, device.internal_errors, counts.host_order_errors);
         status = 1;
     } else {
         printf("refmodel: PASS\n");

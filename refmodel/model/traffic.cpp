@@ -7,6 +7,7 @@
 #include <cinttypes>
 #include <cmath>
 #include <cstdio>
+#include <iterator>
 
 namespace sched {
 
@@ -52,7 +53,7 @@ Traffic::Traffic(const TrafficOptions &options, Scoreboard &board)
 
 bool Traffic::fault_placed() const
 {
-    return options_.device.fault != Fault::none && device_.counters().planted > 0;
+    return options_.device.fault != Fault::none && device_.counters().planted + counters_.planted > 0;
 }
 
 void Traffic::setup()
@@ -121,10 +122,10 @@ void Traffic::setup()
                 first = uint64_t(1000 + 700 * host) * kCyclesPerMicrosecond;
             wheel_.schedule(now_, first, Action{kDrop, uint8_t(host), 0});
         }
-        wheel_.schedule(now_, kRetryInterval + host, Action{kRetry, uint8_t(host), 0});
     }
     next_phase();
     fault_armed_ = options_.device.fault == Fault::double_binding;
+    probe_fault_armed_ = options_.device.fault == Fault::oldest_probe;
 
     // Shape about half of the queues, and change the shaper now and then
     board_.set_shaper_settle_time(2 * kRoundCycles + 4);
@@ -241,7 +242,7 @@ void Traffic::generate(Host &host, int index)
 {
     host.generate_credit += host.rate;
     while (host.generate_credit >= kRateUnit) {
-        if (host.outbox.size() >= kOutboxDepth || counters_.generated >= options_.events) {
+        if (host.outbox.size() + host.resend.size() >= kOutboxDepth || counters_.generated >= options_.events) {
             host.generate_credit = kRateUnit;
             break;
         }
@@ -260,7 +261,7 @@ void Traffic::generate(Host &host, int index)
         } else {
             flow = draw_flow();
         }
-        uint8_t queue = uint8_t(random_.chance(0.01) ? random_.below(kQueues) : flow_queue_[flow]);
+        uint8_t queue = uint8_t(random_.below(1000) < uint64_t(options_.other_queue_permille) ? random_.below(kQueues) : flow_queue_[flow]);
         uint64_t id = uint64_t(index) << 56 | host.next_id++;
         host.outbox.push_back(Descriptor{id, flow, queue, uint8_t(index)});
         counters_.generated++;
@@ -274,46 +275,208 @@ void Traffic::generate(Host &host, int index)
 
 void Traffic::send(Host &host, int index)
 {
-    if (!host.wire_up || host.outbox.empty())
+    if (!host.wire_up)
         return;
     host.inbound_budget = std::min(host.inbound_budget + kInboundPerCycle, kEventFrameBits);
-    while (host.inbound_budget >= kEventFrameBits && !host.outbox.empty()) {
-        Descriptor event = host.outbox.front();
+    if (host.aside_queues != 0)
+        probe(host, index);
+    while (host.inbound_budget >= kEventFrameBits && (!host.resend.empty() || !host.outbox.empty())) {
+        bool resent = !host.resend.empty();
+        Descriptor event = resent ? host.resend.front() : host.outbox.front();
 
-        // Hold back a flow that has events set aside
-        if (host.set_aside_count[event.flow] > 0) {
-            host.outbox.pop_front();
-            host.set_aside.push_back(event);
-            host.set_aside_count[event.flow]++;
+        // Hold back every event of a queue with events set aside, and every event of their flows behind them
+        const FlowAside &flow = host.aside[event.flow];
+        bool behind = !flow.empty() && flow.front().id < event.id;
+        if (((host.aside_queues >> event.queue) & 1) || behind) {
+            if (resent) {
+                host.resend.pop_front();
+                host.resend_count[event.flow]--;
+            } else {
+                host.outbox.pop_front();
+            }
+            set_aside(host, event);
             continue;
         }
         if (!device_.ingress_room(index))
             break;
 
         // Send the frame, which the receiver takes or rejects
-        host.outbox.pop_front();
+        if (resent) {
+            host.resend.pop_front();
+            host.resend_count[event.flow]--;
+        } else {
+            host.outbox.pop_front();
+        }
         host.inbound_budget -= kEventFrameBits;
         if (device_.rejected(event.queue)) {
             counters_.rejected++;
-            host.set_aside.push_back(event);
-            host.set_aside_count[event.flow]++;
+            host.aside_queues |= uint64_t(1) << event.queue;
+            host.next_probe[event.queue] = now_ + options_.probe_interval;
+            set_aside(host, event);
             continue;
         }
-        device_.ingress_push(index, event);
-        board_.accepted(now_, event.id, index, event.flow, event.queue);
-        counters_.accepted++;
+        accept(host, index, event);
     }
 }
 
-void Traffic::resend_set_aside(Host &host)
+// Keep each flow's set-aside events in the order the host made them
+void Traffic::set_aside(Host &host, const Descriptor &event)
 {
-    if (host.set_aside.empty())
-        return;
-    for (const Descriptor &event : host.set_aside)
-        host.set_aside_count[event.flow] = 0;
-    counters_.resent += host.set_aside.size();
-    host.outbox.insert(host.outbox.begin(), host.set_aside.begin(), host.set_aside.end());
-    host.set_aside.clear();
+    FlowAside &flow = host.aside[event.flow];
+    if (flow.empty()) {
+        flow.events.clear();
+        flow.head = 0;
+    }
+    auto begin = flow.events.begin() + long(flow.head);
+    auto place = std::upper_bound(begin, flow.events.end(), event,
+                                  [](const Descriptor &a, const Descriptor &b) { return a.id < b.id; });
+    bool new_head = place == begin;
+    if (new_head && begin != flow.events.end())
+        host.aside_heads[flow.front().queue].erase({flow.front().id, event.flow});
+    flow.events.insert(place, event);
+    if (new_head)
+        host.aside_heads[event.queue].insert({event.id, event.flow});
+    host.aside_events[event.queue]++;
+    host.set_aside++;
+    counters_.set_aside_peak = std::max(counters_.set_aside_peak, host.set_aside);
+    counters_.aside_queues_peak =
+        std::max<uint64_t>(counters_.aside_queues_peak, uint64_t(__builtin_popcountll(host.aside_queues)));
+}
+
+Descriptor Traffic::take_aside(Host &host, uint16_t number)
+{
+    FlowAside &flow = host.aside[number];
+    Descriptor event = flow.front();
+    host.aside_heads[event.queue].erase({event.id, number});
+    flow.head++;
+    if (!flow.empty()) {
+        const Descriptor &next = flow.front();
+        host.aside_heads[next.queue].insert({next.id, number});
+    }
+    host.aside_events[event.queue]--;
+    host.set_aside--;
+    return event;
+}
+
+// Probe each queue with set-aside events at most once per interval, with its oldest event that heads its flow
+void Traffic::probe(Host &host, int index)
+{
+    uint64_t queues = host.aside_queues;
+    while (queues != 0) {
+        int queue = __builtin_ctzll(queues);
+        queues &= queues - 1;
+        if (now_ < host.next_probe[queue])
+            continue;
+        if (host.aside_events[queue] == 0) {
+            host.aside_queues &= ~(uint64_t(1) << queue);
+            continue;
+        }
+
+        // Pass over flows with older events still waiting to be resent
+        uint16_t flow = kNoFlow;
+        for (const auto &head : host.aside_heads[queue])
+            if (host.resend_count[head.second] == 0) {
+                flow = head.second;
+                break;
+            }
+        if (flow == kNoFlow) {
+            host.next_probe[queue] = now_ + options_.probe_interval;
+            continue;
+        }
+        if (host.inbound_budget < kEventFrameBits || !device_.ingress_room(index))
+            return;
+
+        host.inbound_budget -= kEventFrameBits;
+        counters_.probes++;
+        if (device_.rejected(queue)) {
+            counters_.rejected++;
+            host.next_probe[queue] = now_ + options_.probe_interval;
+            continue;
+        }
+
+        // Plant a probe that overtakes an older set-aside event of its flow in another queue
+        Descriptor taken;
+        uint16_t oldest = probe_fault_armed_ ? oldest_of_queue(host, queue) : flow;
+        if (oldest != flow && oldest != kNoFlow) {
+            FlowAside &aside = host.aside[oldest];
+            size_t i = aside.head;
+            while (aside.events[i].queue != queue)
+                i++;
+            taken = aside.events[i];
+            aside.events.erase(aside.events.begin() + long(i));
+            host.aside_events[queue]--;
+            host.set_aside--;
+            counters_.planted++;
+            probe_fault_armed_ = false;
+        } else {
+            taken = take_aside(host, flow);
+        }
+
+        // Resend the rest once the probe is taken
+        accept(host, index, taken);
+        counters_.probes_accepted++;
+        host.aside_queues &= ~(uint64_t(1) << queue);
+        release(host);
+    }
+}
+
+// Resend, in their order, the set-aside events that no held-back queue holds behind it
+void Traffic::release(Host &host)
+{
+    std::vector<Descriptor> released;
+    for (bool again = true; again;) {
+        again = false;
+        for (int queue = 0; queue < kQueues; queue++) {
+            if (((host.aside_queues >> queue) & 1) || host.aside_heads[queue].empty())
+                continue;
+            std::vector<uint16_t> flows;
+            for (const auto &head : host.aside_heads[queue])
+                flows.push_back(head.second);
+            for (uint16_t flow : flows) {
+                while (!host.aside[flow].empty() && !((host.aside_queues >> host.aside[flow].front().queue) & 1)) {
+                    released.push_back(take_aside(host, flow));
+                    host.resend_count[flow]++;
+                }
+            }
+            again = true;
+        }
+    }
+    auto older = [](const Descriptor &a, const Descriptor &b) { return a.id < b.id; };
+    std::sort(released.begin(), released.end(), older);
+    std::deque<Descriptor> merged;
+    std::merge(host.resend.begin(), host.resend.end(), released.begin(), released.end(), std::back_inserter(merged),
+               older);
+    host.resend.swap(merged);
+    counters_.resent += released.size();
+}
+
+// Check that a host sends each flow's events in the order it made them
+void Traffic::accept(Host &, int index, const Descriptor &event)
+{
+    uint64_t &through = accepted_through_[size_t(index) * kFlows + event.flow];
+    if (event.id + 1 <= through)
+        counters_.host_order_errors++;
+    through = std::max(through, event.id + 1);
+    device_.ingress_push(index, event);
+    board_.accepted(now_, event.id, index, event.flow, event.queue);
+    counters_.accepted++;
+}
+
+// Find the flow of the oldest set-aside event of a queue, wherever it stands in its flow
+uint16_t Traffic::oldest_of_queue(Host &host, int queue)
+{
+    uint64_t best = ~uint64_t(0);
+    uint16_t chosen = kNoFlow;
+    for (int other = 0; other < kQueues; other++)
+        for (const auto &head : host.aside_heads[other]) {
+            const FlowAside &flow = host.aside[head.second];
+            for (size_t i = flow.head; i < flow.events.size(); i++)
+                if (flow.events[i].queue == queue && flow.events[i].id < best) {
+                    best = flow.events[i].id;
+                    chosen = head.second;
+                }
+        }
+    return chosen;
 }
 
 void Traffic::burst_header(uint64_t now, int core, unsigned tag, int count)
@@ -430,8 +593,6 @@ void Traffic::restore(int index)
     for (const Action &arrival : host.held)
         wheel_.schedule(now_, now_ + random_.between(20, 60), arrival);
     host.held.clear();
-    for (int other = 0; other < kHosts; other++)
-        resend_set_aside(hosts_[other]);
 
     // Schedule the next drop and the return of borrowed queues
     if (options_.drops) {
@@ -479,8 +640,6 @@ void Traffic::reassign()
         counters_.reassignments++;
     }
     device_.update_orphans();
-    for (Host &host : hosts_)
-        resend_set_aside(host);
 }
 
 void Traffic::restore_home(int index)
@@ -533,10 +692,6 @@ void Traffic::handle(const Action &action)
     case kRestoreHome:
         restore_home(action.target);
         break;
-    case kRetry:
-        resend_set_aside(hosts_[action.target]);
-        wheel_.schedule(now_, now_ + kRetryInterval, action);
-        break;
     case kPhase:
         next_phase();
         break;
@@ -551,7 +706,7 @@ bool Traffic::drained() const
     if (generating_ || counters_.accepted != counters_.generated)
         return false;
     for (const Host &host : hosts_)
-        if (!host.wire_up || !host.outbox.empty() || !host.set_aside.empty())
+        if (!host.wire_up || !host.outbox.empty() || !host.resend.empty() || host.set_aside != 0)
             return false;
     return device_.empty();
 }

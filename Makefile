@@ -12,7 +12,7 @@ LPF := constraints/mudgee.lpf
         rtl-checks constraint-checks unit-tests trace-check flash flash-test release \
         design-point refmodel-long results clean crossings crossings-test
 
-RELEASE_VERSION := 1.0.0
+RELEASE_VERSION := 1.1.0
 
 # CI: every check that runs on a landing
 ci:

@@ -517,3 +517,134 @@ meant to catch.
      - runs/2026-12-21-core-floorplan and the release run
        (runs/2026-12-21-release-1.0). The aim of 94.5 MHz on every seed is
        not met; see the README.
+
+Findings of the release 1.0 reading
+-----------------------------------
+
+Release 1.0 was read again as a block owner would read it, against its own
+figures. Where two figures disagreed, the external one stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The busy-link latency bound needed hosts to acknowledge outbound
+       frames within 0.25 us, while the interface allowed 0.5 us, a
+       spacing of 0.4 us and wires of 0.2 us. The round trip at the pins,
+       up to 1,164.5 ns, exceeds the 540 ns that 15 frames of the worst
+       mix last, so the window could hold a burst header back and a
+       conforming host could see 1,669 ns.
+     - high
+     - The transmitter keeps four of its fifteen window places for burst
+       headers: event frames go only while fewer than 11 frames are
+       unacknowledged, so an idle core's header never waits for the
+       window whatever the host's acknowledge time. The wires are bounded
+       at 25 ns each way, so 11 event frames per round trip still carry
+       the design point (specification, Retry window and credit loop).
+     - Case latency_ack_limit with every host acknowledging at the
+       interface's limit: 129 headers sent past 11 outstanding frames, no
+       event frame, 937.3 ns against the bound of 1,478.9 ns; seen failing
+       with the plain window (runs/2026-12-21-acknowledge-window). No case
+       has built a closed window.
+   * - F2
+     - The receiver held acknowledges off for 40 link cycles (267 ns) while
+       the specification said 0.4 us, and a hold-off of 0.4 us would put an
+       acknowledge about 0.65 us after its frame. Nothing checked the
+       device's acknowledges.
+     - medium
+     - A hold-off of 36 cycles and a device rule at the pins: acknowledges
+       at least 0.2 us apart, each frame covered within 0.5 us (0.6 us when
+       a go-back resend starts in between), one at least every 2 us. A
+       retry request keeps its kind, so it cannot become an acknowledge
+       inside the hold-off.
+     - The device acknowledge check of every host in every case, seen
+       failing with hold-offs of 20 and 60 cycles and a 2.67 us period; it
+       also found the retry request that became an acknowledge in
+       link_counters.
+   * - F3
+     - After the transmitter began to choose its next frame late, the
+       design-point maximum rose to 1,445.5 ns on testbench seed 81 and
+       1,393.4 ns on seed 84, and spill_latency outran its 4 ms drain.
+       Neither cause was traced.
+     - low
+     - None in the RTL. The slowest events waited for their core's
+       previous burst and for other choices of their assembler, outside
+       the budget's idle-core condition, and the change shortened the
+       transmitter stage by 2 to 30 ns. The drain takes 3.8 to 4.4 ms on
+       seeds 131 to 134 at every commit, set by the cores' holds and the
+       in-flight records, so the case drains for 8 ms.
+     - runs/2026-12-21-latency-trace (release 1.0 against release 1.0
+       with the change reversed, seeds 81 to 84 and 131 to 134).
+   * - F4
+     - One bit error in a two-bit frame type changed a frame's length and
+       misframed the receiver: a type bit of an idle word, bit 142 of an
+       inbound event, bit 34 of an inbound control frame, and outbound
+       the type and kind bits. At a bit error rate of 1e-12 a misframed
+       event that passed its checks replaced a genuine one about once in
+       5 months per device inbound and once in 40 days outbound.
+     - high
+     - Type codes two bit errors from every other length and from the
+       idle word, within the committed frame sizes: 3-bit even-weight
+       codes inbound, and outbound prefixes 00, 1111, 1100000 and
+       1100011, with the outbound event frame leaving out the reserved
+       descriptor bits 15 and 14 (specification, Misframed frames and
+       Changes from release 1.0). A bogus event is now expected once in
+       5.4e10 device-years for independent errors.
+     - Case type_bit_errors in CI (39 flips both ways, each caught, exact
+       type and check error counts), seen failing on a two-bit decode and
+       on a loose host decode (runs/2026-12-21-type-codes).
+   * - F5
+     - clk_link_left had 0.6 % to spare on one seed of the release run, and
+       the link unit reached 186.6 to 197.2 MHz out of context against its
+       200 MHz aim, limited by the retry buffer's block RAM clock-to-output
+       of 4.26 ns.
+     - medium
+     - The retry buffer reads through the block RAM's output register in
+       the same two cycles, and the transmitter registers its slot flags
+       and slot write address.
+     - runs/2026-12-21-link-unit-200: clk_link 209.64 to 224.16 MHz and
+       rx_clk 215.70 to 238.55 MHz out of context on seeds 1 to 4.
+   * - F6
+     - The SRAM budget's smallest margin, the write data setup at
+       0.31 ns, held no stated skew between board lines.
+     - medium
+     - 0.1 ns of board skew, assumed, is a term of every SRAM row and a
+       board rule in the user guide. No capture or forwarded-clock phase
+       raises the smallest margin above 0.30 ns, because the read window
+       leaves 0.61 ns over the flight range and the write data and read
+       setups share 0.62 ns at 1.55 ns of flight. 0.5 ns needs flights of
+       0.29 to 1.34 ns or a read capture calibrated on each board.
+     - runs/2026-12-21-sram-skew and unit tests sram_controller_skew_500
+       and sram_controller_skew_1500. The 0.5 ns aim is not met.
+   * - F7
+     - The release summary printed the trace check's count line as the
+       cases' line.
+     - low
+     - The trace check names its line, and the summary prints both count
+       lines by name and fails when either is missing, repeated or shows
+       a failure.
+     - runs/2026-12-21-release-summary (six logs, five of them failing
+       as intended).
+   * - F8
+     - nextpnr keeps only the low bits of a PLL phase setting without a
+       warning (FPHASE 8 is written as 0), so a simulation and the
+       bitstream could disagree.
+     - low
+     - The testbench's PLL model reports a phase setting that the
+       configuration cannot hold as an error.
+     - An Icarus run with FPHASE 8 (runs/2026-12-21-sram-skew). The build
+       flow does not check it.
+   * - F9
+     - The latency budget's rows from the append to the pop counted no
+       empty pops. At the design point 63 % of pops were empty, up to 21
+       in a row, and an event that met every condition visible in the
+       trace waited 477 ns against 400 ns of rows.
+     - medium
+     - Open.
+     - runs/2026-12-21-latency-trace shows the fault. Open.

@@ -129,8 +129,10 @@ these rules, in addition to the formats.
        Send the present toggle in every event and completion frame,
        resends included.
    * - probe
-     - Resend only the oldest set-aside event of a queue, at most once per
-       resend interval for each queue. The interval is 10 us or more, and
+     - Resend only the oldest set-aside event of a queue that has no older
+       set-aside event of its own flow, at most once per resend interval
+       for each queue. An older event of the same flow can name another
+       queue, and resending past it would break the order of the flow. The interval is 10 us or more, and
        8 us times the number of queues of the link that can be held at
        once when that is longer. When the probe is accepted, resend the
        queue's other set-aside events and those of their flows in their

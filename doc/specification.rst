@@ -1381,7 +1381,8 @@ The host rule for rejects (interface document, section Host links) makes
 that a cost per queue and not per flow. After a reject of an event of queue
 q, the host sets aside every unaccepted event of q, new ones included,
 together with every later event of the flows concerned, and probes the
-queue by resending only the oldest set-aside event of q, at most once per
+queue by resending only the oldest set-aside event of q that has no older
+set-aside event of its flow, which can name another queue, at most once per
 resend interval t of 10 us or more. When a probe is accepted it resends the
 rest in their order. The host cannot tell a held queue from an orphaned
 one, and the rule serves both. The reject rules of the device do not change,

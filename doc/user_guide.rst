@@ -338,7 +338,8 @@ the list below to check your host's link layer against them.
        event frame you hold unaccepted. Set aside every unaccepted event of
        its queue, new ones included, with every later unaccepted event of
        their flows, flip your toggle and resend the rest. Probe the queue
-       by resending only its oldest set-aside event, at most once per
+       by resending only its oldest set-aside event that has no older
+       set-aside event of its flow, at most once per
        resend interval of 10 us or more for each queue, and when a probe is
        accepted resend the rest in their order. Send the present toggle in
        every event and completion frame.

@@ -648,3 +648,179 @@ figures. Where two figures disagreed, the external one stood.
      - medium
      - Open.
      - runs/2026-12-21-latency-trace shows the fault. Open.
+
+Rate shaper
+-----------
+
+The plan of the rate shaper was reviewed against the requirements before
+it was specified (R11 to R15). The specification then departed from the
+plan in two places, and a second review, which had only the requirements,
+the plan and the shaper's specification, worked cases through it (V1 to
+V6). The reference model, written from the specification alone, found the
+rest (M1 to M5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R11
+     - A queue shaped below its arrival rate stops every host: queue 7
+       carries 625 k events/s shaped to 100 k, its backlog fills the store
+       in about 15 ms, every queue spills, the spill fills and credits stop
+       on every link near 6.4 M events/s.
+     - high
+     - A slot limit on the events held by shaped queues. Above it, or
+       while the spill is in use, a shaped queue without a token is held
+       through the links' reject path, and the host probes it once per
+       interval (specification, Rate shaper).
+     - shaper_backlog: queue 7 at 62.6 k events/s (+0.17 %), the other
+       queues at share 1.0000, no spill in 50 ms, about 4,119 rejects a
+       link; with SLOT_LIMIT at 16,383 the fault returns (share 0.26, spill
+       full). A shaped queue limited by its cores is not held (M5), so the
+       cover holds for queues held back by their rate only.
+   * - R12
+     - One read-modify-write pipeline cannot carry the sweep and the
+       debits: the round stretches by 11 % at the design point and 40 % at
+       the dispatch ceiling, and the rate error follows the load.
+     - high
+     - Visits take every second cycle (a round of 128 cycles), debits the
+       others from a FIFO of four, of which at most three ever wait.
+     - Shaper unit testbench: 10 M events/s within 0.13 % with 35.8 M
+       dispatch responses/s, a debit at every offset from -8 to +8 cycles
+       of the visit with the state exact, never more than three debits
+       waiting.
+   * - R13
+     - Four assemblers pop one queue on a stale eligible bit, so five
+       bursts of eight pass on half a token; a disabled queue that is
+       still debited falls without bound.
+     - high
+     - A pop is served only with a positive count and no pending debit,
+       the pending debit keeps the queue out of the eligibility vector, and
+       a queue at index 0 is neither refilled nor debited.
+     - Shaper unit testbench, one burst from one token in 16 trials, the
+       count never below -7 (-8 only after a profile change between a pop
+       and its debit); conformance checked exactly on every shaped queue in
+       the long reference-model run and in every top-level shaper case,
+       with no violation.
+   * - R14
+     - Per-queue fixed-point rate, depth and count take 3,500 to 4,300 bits
+       and about 350 LUT4, beyond the bar of a tenth of the unit.
+     - high
+     - Eight profiles hold rate and depth, with the fraction per profile,
+       and each queue keeps a whole-event count and an index.
+     - runs/2026-12-21-shaper-baseline and runs/2026-12-21-shaper-size.
+       Not met: the unit grows by 523 LUT4 (34.2 %) against a bar of 152,
+       after three attempts and the review's fixes.
+   * - R15
+     - A depth below one round's refill loses rate (depth 4 with bursts of
+       4 at 10 M events/s gives 5.6 M), and depth 0 never dispatches.
+     - medium
+     - The cap is the larger of the depth and one round's yield plus one.
+       A rate of 0 pauses the profile, which the slot limit makes safe.
+     - Shaper unit testbench: depths 0, 1, 4 and 8 at 10 M events/s within
+       0.10 %, and a paused profile held above the slot limit while the
+       other queues run; shaper_reconfigure pauses a profile in
+       mid-traffic.
+   * - V1
+     - The slot count started at the enqueue, so events of shaped queues
+       that went to the spill were not counted: with the spill started by
+       an unshaped overload, a queue shaped to a tenth of 2.5 M events/s
+       filled the spill and the store settled at the spill threshold near
+       8 M events/s.
+     - high
+     - The hold condition is true while the spill unit is out of direct
+       mode as well, and the SLOT_LIMIT rule reserves the ingress buffers
+       and the crossing.
+     - shaper_reconfigure reads the hold condition during a spill phase;
+       the long reference-model run on the revised specification still
+       fills the spill through shaped queues, for the cause in M5.
+   * - V2
+     - The held bit fell at every visit that made the count positive, so a
+       held queue fed at 10 M events/s was open for 69 of 128 cycles and
+       its backlog grew by 1.4 M events/s.
+     - high
+     - The held bit is set at visits from the count before the refill,
+       and a debit can set it but never clear it.
+     - Shaper unit testbench (held bits against its model every cycle);
+       shaper_backlog keeps HELD at 4,108 to 4,143 against a limit of
+       4,096.
+   * - V3
+     - The specification kept a served queue eligible until its debit, so
+       two shaped queues at priority 3 served by other assemblers refused
+       a third assembler every five cycles and starved its unshaped queue
+       at priority 0.
+     - high
+     - The pending debit gates the eligibility register's input, as the
+       plan had it; the cost is 129 LUT4.
+     - Shaper unit testbench (eligibility against its model every cycle);
+       refused pops in the long reference-model run fell from about 2.1 M
+       to 0.38 M a seed. The review's starvation case was not run as a
+       case of its own.
+   * - V4
+     - The cost of a held queue on its link counted per set-aside flow:
+       16 flows each resent every 10 us cost 128 % of the inbound link.
+     - high
+     - The host sets aside every event of a rejected queue and probes the
+       queue once per resend interval, so a held queue costs up to 8 % of
+       the link at 10 us.
+     - shaper_backlog with the probe rule: one probe every 10 us a link,
+       4,118 to 4,120 rejects a link, the other queues at share 1.0000.
+   * - V5
+     - While the hold condition is true, every shaped queue out of tokens
+       is rejected, including a queue that keeps to its rate in bursts.
+     - medium
+     - None; stated in the specification and the user guide, whose depth
+       must cover a queue's bursts.
+     - No test; listed in the README.
+   * - V6
+     - With bursts of one event a shaped queue delivers at most 9 M
+       events/s, 10 % short of the top of the range.
+     - low
+     - None; the limit is stated.
+     - Shaper unit testbench measures 9.000 M events/s. Not met for bursts
+       of one.
+   * - M1
+     - The conformance bound's condition did not cover a change of a
+       profile's fraction, whose carry is used up to 253 cycles later.
+     - low
+     - The bound needs no setting written in the 256 cycles before an
+       interval.
+     - The scoreboard's conformance check waits 260 cycles after any
+       change; no violation in any run.
+   * - M2
+     - The text said both that a round's carry belongs to the next round
+       and that a visit takes it as two cycles before.
+     - low
+     - Two carry banks, stated as built.
+     - Shaper unit testbench, token yields over every window of up to 64
+       rounds.
+   * - M3
+     - A flow counted while its queue was shaped keeps adding to HELD
+       until it is idle, even after its queue moves to index 0.
+     - low
+     - None; stated as a limit.
+     - No test.
+   * - M4
+     - A probe of the oldest set-aside event of a queue could overtake an
+       older set-aside event of its flow that names another queue.
+     - medium
+     - The probe is the oldest set-aside event of the queue that has no
+       older set-aside event of its flow.
+     - The reference model's host order check and its planted fault
+       oldest-probe. The testbench's host keys set-aside events by queue
+       only, which is open.
+   * - M5
+     - A shaped queue whose cores, not its tokens, limit it keeps a
+       positive count and is never held, so HELD has no bound: in the long
+       reference-model run HELD reached 8,192, 7,197 over the limit, 88 %
+       of spilled events named shaped queues and draining stopped the hosts
+       for up to 51.1 ms.
+     - high
+     - Open. Holding on HELD alone, or counting such a backlog with the
+       unshaped one, are the candidates.
+     - runs/2026-12-21-refmodel-long-shaper shows the fault. Open.

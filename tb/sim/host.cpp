@@ -1340,33 +1340,9 @@ void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
     if (!check_code_good(frame)) return;
     if (type == CONTROL) {
         int kind = int(frame.get(24, 23));
+        if (kind == OUT_ACK || kind == OUT_RETRY) judge_device_ack(raw_first_bit_ps_, kind, int(frame.get(22, 19)));
         if (kind == OUT_RETRY) tally(RETRIES_SENT, now, true);
         if (kind == OUT_REJECT) tally(REJECTS_SENT, now, true);
-        int kind = int(frame.get(frame.width - 3, frame.width - 5));
-        if (frame.width == 32 && (kind == OUT_ACK || kind == OUT_RETRY))
-            judge_device_ack(raw_first_bit_ps_, kind, int(frame.get(26, 23)));
-        if (frame.width == 32 && kind == OUT_RETRY) tally(RETRIES_SENT, now, true);
-        if (frame.width == 32 && kind == OUT_REJECT) tally(REJECTS_SENT, now, true);
-        if (frame.width == 64 && kind == OUT_INIT) {
-            tally(LINK_INITS, now, true);
-
-            // A link init that the host did not take was followed by its next request, which ended that session
-            if (raw_init_untaken_) tally(SESSION_ENDS, now, true);
-            raw_init_untaken_ = true;
-
-            // Number the frames of the new session from the outbound number it names, taken or not
-            int next_outbound = int(frame.get(54, 51));
-            raw_high_number_ = (raw_high_number_ & ~15L) + 16 + next_outbound - 1;
-            raw_last_number_ = raw_high_number_;
-            raw_acknowledged_ = raw_high_number_ + 1;
-            acks_in_flight_.clear();
-            device_base_estimate_ = raw_acknowledged_;
-
-            // Judge the device's acknowledges of the new session from here
-            device_acked_ = int(frame.get(58, 55));
-            device_last_ack_ps_ = -1;
-            device_session_ps_ = raw_first_bit_ps_;
-        }
         return;
     }
     if (type == LINK_INIT) {
@@ -1381,6 +1357,13 @@ void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
         raw_high_number_ = (raw_high_number_ & ~15L) + 16 + next_outbound - 1;
         raw_last_number_ = raw_high_number_;
         raw_acknowledged_ = raw_high_number_ + 1;
+        acks_in_flight_.clear();
+        device_base_estimate_ = raw_acknowledged_;
+
+        // Judge the device's acknowledges of the new session from here
+        device_acked_ = int(frame.get(56, 53));
+        device_last_ack_ps_ = -1;
+        device_session_ps_ = raw_first_bit_ps_;
         return;
     }
     if (type != HEADER && type != EVENT) return;
@@ -1405,8 +1388,8 @@ void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
     if (previous >= 0 && !resent && device_base_estimate_ >= 0) {
         int open = int(number - device_base_estimate_ + 1);
         counters_.outbound_most_open = std::max(counters_.outbound_most_open, open);
-        if (type == TYPE_01 && open > 11) counters_.outbound_headers_past_events++;
-        if (type == TYPE_10 && open > 11) counters_.outbound_events_past_limit++;
+        if (type == HEADER && open > 11) counters_.outbound_headers_past_events++;
+        if (type == EVENT && open > 11) counters_.outbound_events_past_limit++;
     }
 
     // The first frame after the host aligns has no number to follow

@@ -481,8 +481,11 @@ module link_transmitter (
         else
             s0_near <= s0_index + 4'd3 >= s0_last;
 
+    // Finish the frame in progress through a link fabric reset. Cut short by
+    // idle words, a frame keeps its sequence number and passes its 8-bit
+    // check code once in 256, and the host would take it as an event.
     always @(posedge clk) begin
-        if (reset) begin
+        if (power_on_reset || (reset && s0_end)) begin
             s0_active  <= 1'b0;
             s0_at_last <= 1'b0;
         end else if (s0_take) begin
@@ -523,8 +526,8 @@ module link_transmitter (
     wire [15:0] replay_word;
 
     always @(posedge clk) begin
-        s1_replay  <= !reset && s0_active && s0_replay;
-        s1_store   <= !reset && s0_active && s0_store;
+        s1_replay  <= !power_on_reset && s0_active && s0_replay;
+        s1_store   <= !power_on_reset && s0_active && s0_store;
         s1_word    <= s0_word;
         s1_address <= {s0_number, s0_index};
     end
@@ -542,12 +545,12 @@ module link_transmitter (
     reg [15:0] s2_word;
 
     always @(posedge clk) begin
-        s2_replay <= !reset && s1_replay;
+        s2_replay <= !power_on_reset && s1_replay;
         s2_word   <= s1_word;
     end
 
     always @(posedge clk) begin
-        if (reset)
+        if (power_on_reset)
             tx_word <= IDLE_WORD;
         else
             tx_word <= s2_replay ? replay_word : s2_word;

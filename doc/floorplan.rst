@@ -123,6 +123,12 @@ Logic regions
      - 84 to 110; 70 to 90
      - the registers of the SRAM domain's reset synchronizer, beside the
        SRAM controller
+   * - lists
+     - 42 to 80; 78 to 92
+     - the queue lists with the rate shaper
+   * - inflight
+     - 58 to 92; 6 to 46
+     - the in-flight lists and the four completion slices
 
 The link regions answer the second demand. The link-clock logic of each unit
 sits on the edge of its banks, and its clk_core side (the read side of the
@@ -154,7 +160,18 @@ to 4.6 ns. Round 4 put them in the enqueue and spill region. The script
 committed here is that of round 3, because the release run was placed
 before round 4 ended; round 4 is recorded in run 2026-12-21-core-floorplan.
 
-The burst assemblers, the flow engine logic, the in-flight lists, the store
+The rate shaper grew the queue lists from 2,019 to 3,402 cells, and the
+placer then moved them from the bottom of the core into the middle of the
+enqueue and spill region, which pushed the enqueue unit and the ingress
+slices apart. The in-flight lists went to the top of the die while the
+completion slices stayed beside the link units, so the completion take
+crossed 40 columns in one cycle. clk_core fell to 73.47 to 89.06 MHz (run
+2026-12-21-shaper-closure). The lists region keeps the queue lists at the
+bottom left of the core, where they sat before, and the inflight region
+holds the in-flight lists with the completion slices. The slices take
+registered inputs, so the long wire is left to the completion FIFOs.
+
+The burst assemblers, the flow engine logic, the store
 reader, the sessions unit and the core registers are left to the placer.
 Synthesis merges the four assemblers' copies of the queue priorities and
 their comparisons into one, which feeds all four, so the assemblers cannot

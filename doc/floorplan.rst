@@ -124,7 +124,7 @@ Logic regions
      - the registers of the SRAM domain's reset synchronizer, beside the
        SRAM controller
    * - lists
-     - 42 to 80; 78 to 92
+     - 40 to 84; 74 to 92
      - the queue lists with the rate shaper
    * - inflight
      - 58 to 92; 6 to 46
@@ -169,7 +169,12 @@ crossed 40 columns in one cycle. clk_core fell to 73.47 to 89.06 MHz (run
 2026-12-21-shaper-closure). The lists region keeps the queue lists at the
 bottom left of the core, where they sat before, and the inflight region
 holds the in-flight lists with the completion slices. The slices take
-registered inputs, so the long wire is left to the completion FIFOs.
+registered inputs, so the long wire is left to the completion FIFOs. With
+the lists region at columns 42 to 80 and rows 78 to 92, the placer's
+legalization of seed 1 did not end in 40 minutes on the netlist of
+3ba7352, while seeds 3 and 4 met every clock; the region was widened to
+columns 40 to 84 and rows 74 to 92, with which seed 1 placed in the normal
+time (run 2026-12-21-release-1.1).
 
 The burst assemblers, the flow engine logic, the store
 reader, the sessions unit and the core registers are left to the placer.

@@ -651,20 +651,20 @@ the host, the core and the event id. Every run prints it. Two runs of one
 testbench on one seed give the same digest only if every event reaches the
 same core at the same picosecond, which shows that a change of the device
 changed no scheduling decision. The value that design_point_unshaped
-expects, 0x8937BDE7, is the digest of design_point on the RTL of release
-1.0 (2b1bad1) with the testbench of the case's commit. A change of the
-testbench that moves any host or core pin event, such as the host's
-acknowledge timing, moves the digest too. Take the value again from
-design_point on the release 1.0 RTL with the changed testbench. The
-probes of the shaper name signals that release 1.0 does not have, so take
-tb_top.sv of release 1.0 as well. The probes only watch, so the pins and the
-digest are the same. For example::
+expects, 0x5A0172CB, is the digest of design_point on the same RTL and
+testbench, taken in the release run of release 1.1 at 3ba7352, where both
+cases printed it. The case first expected 0x8937BDE7, the digest of
+design_point on the RTL of release 1.0 (2b1bad1), and failed in that run
+with 0x5A0172CB, because the frame codes and the acknowledge timing of the
+links changed after release 1.0 and moved every pin event. Release 1.0's
+RTL cannot run with this testbench, whose hosts speak the new frame codes,
+so the comparison with release 1.0 at index 0 is left to the shaper's unit
+testbench, which runs the queue lists of release 1.0 beside the new ones
+cycle by cycle. Any change of the testbench or the device that moves a pin
+event moves the digest; take the value again from design_point on the same
+commit::
 
-   mkdir -p build/r10/src && cp -r tb refmodel tests build/r10/src/
-   git archive 2b1bad1 rtl | tar -x -C build/r10/src
-   git show 2b1bad1:tb/tb_top.sv > build/r10/src/tb/tb_top.sv
-   make -C build/r10/src/tb $PWD/build/r10/tb/rtl/Vtb_top BUILD=$PWD/build/r10/tb
-   build/r10/tb/rtl/Vtb_top tests/cases/design_point.case | grep digest
+   build/tb/rtl/Vtb_top tests/cases/design_point.case | grep digest
 
 Append and dispatch probes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -208,7 +208,7 @@ for cell_name, cell in ctx.cells:
 # ingress slices apart and left up to 10 ns of routing in the spill
 # handshake. The lists keep the bottom left of the core, where they sat
 # before the shaper.
-region("lists", 42, 78, 80, 92)
+region("lists", 40, 74, 84, 92)
 lists_cells = 0
 for cell_name, cell in ctx.cells:
     if cell_name.startswith("core.lists.") and cell.type in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):

@@ -10,7 +10,7 @@ LPF := constraints/mudgee.lpf
 
 .PHONY: ci lint pin-check refmodel-test tb-smoke synth pack faults model pnr pnr-seeds cases \
         rtl-checks constraint-checks unit-tests trace-check flash flash-test release \
-        design-point refmodel-long results clean crossings crossings-test
+        design-point refmodel-long results clean crossings crossings-test shaper-long
 
 RELEASE_VERSION := 1.1.0
 
@@ -130,7 +130,11 @@ release:
 	BUILD=$(BUILD) flow/release.sh $(RELEASE_VERSION)
 
 # every full-size result from committed files
-results: release refmodel-long model
+results: release refmodel-long model shaper-long
+
+# the shaper unit testbench's long run, 1,000 events/s over 1.1 s
+shaper-long:
+	$(MAKE) -C tests/unit shaper-long BUILD=$(abspath $(BUILD))/unit
 
 # release checks: line coverage, four-state run, gate-level smoke
 include tb/release.mk

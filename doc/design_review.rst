@@ -609,7 +609,9 @@ figures. Where two figures disagreed, the external one stood.
        the same two cycles, and the transmitter registers its slot flags
        and slot write address.
      - runs/2026-12-21-link-unit-200: clk_link 209.64 to 224.16 MHz and
-       rx_clk 215.70 to 238.55 MHz out of context on seeds 1 to 4.
+       rx_clk 215.70 to 238.55 MHz out of context on seeds 1 to 4. On the
+       whole device clk_link_left reached 158.25, 164.61, 145.52 and
+       167.20 MHz in runs/2026-12-21-release-1.1, so seed 3 misses it.
    * - F6
      - The SRAM budget's smallest margin, the write data setup at
        0.31 ns, held no stated skew between board lines.
@@ -715,7 +717,9 @@ rest (M1 to M5).
        and each queue keeps a whole-event count and an index.
      - runs/2026-12-21-shaper-baseline and runs/2026-12-21-shaper-size.
        Not met: the unit grows by 523 LUT4 (34.2 %) against a bar of 152,
-       after three attempts and the review's fixes.
+       after three attempts and the review's fixes. The whole image grows
+       by 3.3 % in LUT equivalents with the link changes
+       (runs/2026-12-21-release-1.1).
    * - R15
      - A depth below one round's refill loses rate (depth 4 with bursts of
        4 at 10 M events/s gives 5.6 M), and depth 0 never dispatches.

@@ -243,7 +243,18 @@ the link units floorplanned, the lowest of four seeds was 90.08 MHz (run
 rate shaper that will grow the enqueue unit, is met on seeds 1 to 3 of the
 release run and missed on seed 4 by 4.4 %.
 
-The worst clk_core paths that remain are logic and routing inside the
+With the rate shaper and the lists and inflight regions, the release 1.1
+run met every clock on seed 1 only, with clk_core at 90.29, 89.99, 82.84
+and 87.54 MHz on seeds 1 to 4 (run 2026-12-21-release-1.1). Its worst
+paths run between regions: an assembler's pop request at the top of the
+core to the queue lists at the bottom and back, the in-flight lists'
+completion down into the flow table, and a flow-table operation address,
+each with 9.1 to 10.4 ns of routing. The lists and inflight regions put
+those ends apart, and the next plan must keep the assemblers, the queue
+lists, the in-flight lists and the flow table logic together, or give
+those handshakes a register stage.
+
+In release 1.0, the worst clk_core paths that remained were logic and routing inside the
 handshake between the spill unit, the ingress slices and the enqueue unit,
 which runs from the spill unit's parking state or a slice's valid through
 the enqueue choice and the refill pop back into the spill unit's count of

@@ -44,8 +44,17 @@ Stages
      - passed
      - 90
    * - gate-smoke
-     - running
-     - -
+     - passed
+     - 4,032
+
+The summary that ``flow/release_summary.sh`` printed::
+
+    release: pnr        FAILED     2424 s
+    release: cases:       42 passed, 0 failed
+    release: trace check: 10 passed, 0 failed
+    release: coverage: PASS, 97.7% of RTL lines covered, at least 90% required
+    release: 1 stages or count lines failed
+    release: 1.1.0 at 20da7c7e9534c17350135f2afb69df53b75306f6 took 4033 s
 
 Place and route
 ---------------
@@ -171,7 +180,11 @@ the same commit.
 required; crc8.v, secded_decode.v and secded_encode.v hold only functions
 evaluated at elaboration and count as missed. ``make fourstate`` found
 every output known for 50 us after the reset sequence ended at 24.493 us.
-``make gate-smoke`` was still building the netlist model when this record was written.
+``make gate-smoke`` built the netlist model and passed the smoke case on
+it with the same figures as the register-transfer smoke run of ``make
+cases``: 16.62 M events/s over its measurement window and a free-flow
+maximum of 1,031.7 ns. The whole run took 4,033 s, and its summary
+reported one failed stage, pnr.
 
 Flash images
 ------------

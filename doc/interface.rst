@@ -115,7 +115,9 @@ these rules, in addition to the formats.
        every event frame that the device did not accept.
    * - window
      - Keep at most 15 frames unacknowledged, and send at least twelve idle
-       words before every go-back resend.
+       words before the first frame after every go-back, resent or new.
+       Frames already staged, or after an acknowledge that moves a resend
+       forward, may follow with fewer.
    * - acknowledge
      - Start an acknowledge that covers each accepted outbound frame within
        0.5 us of the frame's last bit, start one at least every 2 us, and
@@ -161,9 +163,12 @@ leaves free. These rules hold back more than the reject rule of the link
 protocol requires and change nothing on the device side.
 
 The device starts an acknowledge that covers each accepted inbound frame
-within 0.5 us of the frame's last bit, or within 0.6 us when a go-back
-resend of its own starts in between, starts one at least every 2 us and
-starts them at least 0.2 us apart, all at its pins. It retries after 4 us
+within 0.5 us of the frame's last bit, or within 0.6 us when the first
+frame after one of its go-backs starts in between, starts one at least
+every 2 us and
+starts them at least 0.2 us apart, all at its pins. The spacing applies to
+acknowledge frames only. A retry request or a reject is sent as soon as it
+is owed. It retries after 4 us
 without progress, and declares the link down after 100 us without a clock
 or alignment. It keeps four places of its window of 15 outbound frames for
 burst headers, so a slow acknowledge never holds a burst header back, but
@@ -178,8 +183,8 @@ after link init carries an old epoch and is dropped.
 Release 1.0 allowed wires of 0.2 us each way and asked the device, too, to
 space its acknowledges 0.4 us apart. The wires are now bounded at 25 ns
 because of the window. The device acknowledges at least 0.2 us apart, and
-within 0.6 us when one of its go-back resends starts before the
-acknowledge.
+within 0.6 us when the first frame after one of its go-backs starts
+before the acknowledge.
 
 QSPI target
 -----------

@@ -202,7 +202,7 @@ Registers
    * - 0x0C0 to 0x13F
      - link n at 0x0C0 + 0x20n
      - RO, write clears counters
-     - 0
+     - 0, with LINK_CREDITS at 0x00000100
      - Link counters and status, listed below.
 
 The wide configuration is also available to the scheduler as packed
@@ -212,8 +212,9 @@ holds core c in [4c+3:4c]. QUEUE_PRIORITY n drives queue_priority
 [32n+31:32n], the mask word at 0x010 + w drives queue_mask [32w+31:32w],
 and INFLIGHT_LIMIT n drives inflight_limit [32n+31:32n].
 
-The bits of the shaper registers that are not used read back as they were
-written. A write to SHAPER_PROFILE p or QUEUE_PROFILE n also writes the rate
+The unused bits of QUEUE_PROFILE, SHAPER_PROFILE and SLOT_LIMIT read back
+as they were written. The unused bits of every other register read as
+zero. A write to SHAPER_PROFILE p or QUEUE_PROFILE n also writes the rate
 shaper's own copy, in the cycle in which the write takes effect, and the
 shaper applies it at the visits and advances that follow, as the
 specification describes in section Rate shaper. You choose a profile's rate
@@ -301,7 +302,10 @@ whatever the data. A core reset clears every counter except DISCARDED.
      - Counts
    * - 0x080 to 0x083
      - ENQUEUED n
-     - events taken from the ingress buffer of link n
+     - events that link n passes straight to the enqueue unit. An event
+       that the spill unit writes to the spill FIFO or moves to the parking
+       FIFO is counted in SPILLED or PARKED instead, so after a drain
+       ENQUEUED, REFILLED and PARKED add up to the events accepted.
    * - 0x084
      - REFILLED
      - events taken back from the spill FIFO into the store

@@ -407,9 +407,12 @@ or a control frame of a kind other than 000, 001 and 010, counts as a
 frame with a bad check code. Every 128 words of hunting count as one bad
 frame toward the loss of alignment, so a receiver that has slipped a bit,
 and so never sees an idle word, realigns instead of hunting for ever. A
-sender puts at least twelve idle words in front of every go-back resend,
-and a receiver that discarded a frame sends a retry request, so a hunt
-always ends at the resend.
+sender puts at least twelve idle words in front of the first frame it sends
+after each go-back, whether that frame is resent or new. Frames already
+staged when a retry request arrives, and frames after an acknowledge that
+moves a resend forward past frames the receiver holds, may follow with
+fewer. A receiver that discarded a frame sends a retry request, which is a
+go-back, so a hunt always ends at the frame sent after it.
 
 Misframed frames
 ~~~~~~~~~~~~~~~~
@@ -537,7 +540,8 @@ frame 2^-36. The intervals now scale with the square of the bit error rate,
 and every one is beyond 10,000 device-years: a bogus event, which takes the
 place of a genuine one, is expected once in 5.4e10 years per device, and a
 broken exclusivity once in 4.7e15. The device puts twelve idle words in
-front of its own go-back resends, so a host receiver can hunt the same way,
+front of the first frame after each of its go-backs, so a host receiver can
+hunt the same way,
 because an outbound frame holds at most eight words that equal the outbound
 idle word. A host that takes the word after a stray word as the start of a
 frame, rather than hunting, misframes on a single error again.
@@ -581,9 +585,10 @@ to 12 cycles) and the transmit pipeline (58 ns), and a hold-off of 0.4 us
 would make that 0.65 us. The receiver holds acknowledges off for 36 link
 cycles (240 ns), which gives at least 37 cycles (247 ns) at the pins and
 at most about 491 ns from a frame to its acknowledge. An acknowledge that
-falls due while a go-back resend is staged also waits for the twelve idle
-words in front of it, up to 80 ns more, so the device's limit is 0.6 us
-for a frame whose acknowledge follows the start of a go-back resend. A
+falls due while the first frame after a go-back is staged also waits for
+the twelve idle words in front of it, up to 80 ns more, so the device's
+limit is 0.6 us for a frame whose acknowledge follows the start of that
+frame. A
 shorter hold-off would meet 0.5 us there too, but the more frequent
 acknowledges delay the burst headers of a loaded link: with 24 cycles the
 design point reached 1,738.2 ns on its seed 81, against 1,296.8 ns with
@@ -840,7 +845,8 @@ already has a burst in preparation. For the chosen core it takes the highest
 priority level that has an eligible queue in the core's mask, and within the
 level the next eligible queue after the last one it served at that level, in
 a fixed order of the 64 queues that differs between the four assemblers
-(natural, bit-reversed, halves swapped and descending for links 0 to 3), so
+(natural, bit-reversed, halves swapped and descending for links 0 to 3,
+where halves swapped puts queue 8 x (p mod 8) + p div 8 at position p), so
 that they do not walk the queues in step. It pops the flow at the head of
 that queue's ready list. A pop can find the queue empty, because another
 assembler emptied it first, or be refused by the rate shaper. The assembler
@@ -1576,7 +1582,9 @@ Resets
    * - core
      - Every event on chip is discarded and counted, the flow table is
        cleared, every session ends and each link goes through link init.
-       Epochs and the discarded-event count keep their values. Events in the
+       Epochs and the discarded-event count keep their values, and every
+       link's epoch then increments once, whether or not the link had a
+       session, because the drop recovery runs for every link. Events in the
        ingress buffers and register slices and completions in the completion
        FIFOs are kept. The completions find no record in use after the
        reset, so they are dropped as stale and counted. The spill
@@ -2999,4 +3007,6 @@ than its own copies.
      - none
      - source_clk, source_reset, source_pulse; destination_clk,
        destination_reset, destination_pulse. Toggle based, pulses must be
-       at least three destination cycles apart
+       at least three destination cycles apart. The toggle is never
+       cleared, so a reset of either side alone gives no destination pulse,
+       and a source pulse is dropped while either side is in reset

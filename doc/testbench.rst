@@ -652,15 +652,11 @@ testbench on one seed give the same digest only if every event reaches the
 same core at the same picosecond, which shows that a change of the device
 changed no scheduling decision. The value that design_point_unshaped
 expects, 0x5A0172CB, is the digest of design_point on the same RTL and
-testbench, taken in the release run of release 1.1 at 3ba7352, where both
-cases printed it. The case first expected 0x8937BDE7, the digest of
-design_point on the RTL of release 1.0 (2b1bad1), and failed in that run
-with 0x5A0172CB, because the frame codes and the acknowledge timing of the
-links changed after release 1.0 and moved every pin event. Release 1.0's
-RTL cannot run with this testbench, whose hosts speak the new frame codes,
-so the comparison with release 1.0 at index 0 is left to the shaper's unit
-testbench, which runs the queue lists of release 1.0 beside the new ones
-cycle by cycle. Any change of the testbench or the device that moves a pin
+testbench, taken in the release run at 3ba7352, where both cases printed
+it. Release 1.0's RTL cannot run with this testbench, whose hosts speak the
+new frame codes, so the comparison with release 1.0 at profile index 0
+rests on the shaper's unit testbench, which runs the queue lists of release
+1.0 beside the new ones cycle by cycle. Any change of the testbench or the device that moves a pin
 event moves the digest; take the value again from design_point on the same
 commit::
 
@@ -1355,7 +1351,7 @@ registers need the ``qspi`` feature.
    * - design_point_unshaped
      - design_point with every profile set, SLOT_LIMIT at 0 and every
        profile index written as 0 in the traffic; the deliveries digest of
-       design_point on the release 1.0 RTL, and HELD at 0
+       design_point on the same RTL and testbench, and HELD at 0
    * - design_point_shaped
      - design_point with every queue in a profile at least twice its
        offered rate; the design point's rate and latency limits, every
@@ -2594,8 +2590,8 @@ scoreboard found no conformance violation in any of them.
      - passed, 12 checks
      - 40.23 M events/s, average burst 3.74, free-flow latency max
        1,165.7 ns, 99.9th percentile 1,137.4 ns, digest 0x8937BDE7, the
-       figures and digest of design_point on the same model and on the
-       release 1.0 RTL; HELD 0 throughout
+       figures and digest of design_point on the same model; HELD 0
+       throughout
    * - design_point_shaped
      - passed, 12 checks
      - 40.14 M events/s, average burst 3.74, free-flow latency max

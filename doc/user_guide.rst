@@ -540,9 +540,12 @@ After a core reset, start a new baseline.
    * - Counter
      - Use in diagnosis
    * - ENQUEUED n
-     - The events taken from link n. If it stops while host n has traffic,
-       look at ``status[n]``, the link counters of link n, and the spill
-       mode, because credits stop on every link while the spill drains.
+     - The events that link n passes straight to the enqueue unit, not
+       those that go to the spill or parking FIFO. If it stops while host n
+       has traffic, look at ``status[n]``, the link counters of link n, and
+       the spill mode. While the spill is in use the link still takes
+       events but they count in SPILLED, and credits stop on every link
+       while the spill drains.
    * - SPILLED, REFILLED, SPILL_EVENTS, SPILL_STATUS
      - Spill activity. A spill that fills again as soon as it has drained
        means the cores complete less than the hosts offer, which the spill

@@ -40,29 +40,32 @@ module link_rx_align (
         end
     end
 
-    // Count idle words at each offset
-    reg [3:0] idle_seen;
-    reg [6:0] idle_run [0:3];
+    // Count idle words at each offset. Primed marks 63 in a row, so the
+    // lock is decided in the cycle that shows the 64th and the word after it
+    // is the first one handed on.
+    reg [5:0] idle_run [0:3];
+    reg [3:0] primed;
     reg [3:0] lock_now;
     integer   m, n;
 
-    always @(posedge clk)
-        idle_seen <= idle_match;
-
     always @(*)
         for (m = 0; m < 4; m = m + 1)
-            lock_now[m] = idle_run[m][6];
+            lock_now[m] = idle_match[m] && primed[m];
 
     always @(posedge clk or posedge reset)
-        if (reset)
+        if (reset) begin
             for (n = 0; n < 4; n = n + 1)
-                idle_run[n] <= 7'd0;
-        else
-            for (n = 0; n < 4; n = n + 1)
-                if (aligned || !idle_seen[n])
-                    idle_run[n] <= 7'd0;
-                else if (!idle_run[n][6])
+                idle_run[n] <= 6'd0;
+            primed <= 4'd0;
+        end else begin
+            for (n = 0; n < 4; n = n + 1) begin
+                if (aligned || !idle_match[n])
+                    idle_run[n] <= 6'd0;
+                else if (idle_run[n] != 6'd63)
                     idle_run[n] <= idle_run[n] + 1'b1;
+                primed[n] <= !aligned && idle_match[n] && idle_run[n][5:1] == 5'b11111;
+            end
+        end
 
     // Lock on 64 idle words, unlock after 16 bad frames in a row
     reg [3:0] bad_run;

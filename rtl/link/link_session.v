@@ -81,9 +81,14 @@ module link_session (
             link_init_owed <= 1'b0;
             receive_open   <= 1'b1;
         end
-        if (start)
-            epoch <= grant_epoch;
     end
+
+    // Keep the epoch of the last session through a link reset
+    always @(posedge clk)
+        if (power_on_reset)
+            epoch <= 6'd0;
+        else if (start)
+            epoch <= grant_epoch;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -278,9 +278,14 @@ module link_unit #(
         free_slots         <= 9'd256 - occupancy_snapshot;
         freed_last         <= freed_total;
         freed_changed      <= freed_total != freed_last;
-        if (link_init_sent)
-            freed_base <= freed_total;
     end
+
+    // Keep the base of the freed count through a link reset
+    always @(posedge clk_link)
+        if (link_power_on)
+            freed_base <= 9'd0;
+        else if (link_init_sent)
+            freed_base <= freed_total;
 
     wire [8:0] freed_since_init = freed_total - freed_base;
 
@@ -429,7 +434,9 @@ module link_unit #(
         aligned_last    <= aligned;
         clock_seen_last <= clock_seen;
         link_down_last  <= link_down;
-        if (aligned && aligned_last)
+        if (link_power_on)
+            alignment_offset <= 2'd0;
+        else if (aligned && aligned_last)
             alignment_offset <= offset_sync;
     end
 

@@ -243,7 +243,7 @@ module link_transmitter (
         load_control   <= choose_control;
         load_nak       <= nak_owed;
         load_replay    <= choose_replay;
-        load_gap       <= (choose_replay || choose_new) && gap_owed;
+        load_gap       <= choose_sequenced && gap_owed;
         load_new       <= choose_new;
         load_event     <= choose_replay ? replay_event : pick_event;
         load_number    <= choose_replay ? send_position : sent_end;
@@ -402,12 +402,14 @@ module link_transmitter (
     // Owe an idle gap in front of the first frame chosen after a go-back,
     // so the far receiver's hunt ends at that frame. It is a new frame when
     // the retry request named the next new one and nothing is resent.
+    // Clear it as that frame is loaded, a cycle after its choice, to keep
+    // the choice's fan-out down. No frame is chosen in that cycle.
     always @(posedge clk) begin
         if (reset || !in_session)
             gap_owed <= 1'b0;
         else if (apply_retry || timeout_now)
             gap_owed <= 1'b1;
-        else if (choose_replay || choose_new)
+        else if (load_pending && (load_replay || load_new))
             gap_owed <= 1'b0;
     end
 

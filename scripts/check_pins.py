@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin map check: constraints against the pin table, the top level and the package"""
+"""Pin map check: constraints against the pin table, the clock plan, the top level and the package"""
 import argparse
 import csv
 import json
@@ -21,6 +21,14 @@ SIDE_BANKS = {2, 3, 6, 7}
 # termination, so that the pair is terminated on the board.
 SINGLE_ENDED_VCCIO = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVCMOS18": 1.8}
 
+HOST_LINKS = 4
+
+# input clock ports and the clocks of the clock plan that they carry
+CLOCK_PORTS = [
+    (re.compile(r"osc_25m"), r"osc_25m"),
+    (re.compile(r"link_rx_clk\[(\d+)\]"), r"eclk_rx[\1]"),
+]
+
 # pins that must sit on a particular function of the package
 PIN_FUNCTIONS = [
     (re.compile(r"link_rx_clk\[\d+\]"), re.compile(r"PCLKT[2367]_[01]$"), "a side-bank PCLKT pin"),
@@ -41,9 +49,56 @@ class Check:
         print(f"check_pins: {name}: {'ok' if count == 0 else f'{count} failure(s)'}")
 
 
+def read_clock_plan(path):
+    """Planned frequency in MHz of every clock in the Clocks table of the pin plan"""
+    text = Path(path).read_text()
+    section = re.search(r"\nClocks\n-+\n(.*?)(?=\n[^\n]+\n[-=~]{3,}\n|\Z)", text, re.S)
+    if not section:
+        raise ValueError(f"{path}: no Clocks section")
+    table = re.search(r"\.\. list-table::\n(?:   :.*\n)*\n((?:(?:   .*)?\n)+)", section.group(1) + "\n")
+    if not table:
+        raise ValueError(f"{path}: the Clocks section has no table")
+
+    # gather the cells of each row, continuation lines joined
+    rows = []
+    for line in table.group(1).splitlines():
+        if line.startswith("   * - "):
+            rows.append([line[7:].strip()])
+        elif line.startswith("     - ") and rows:
+            rows[-1].append(line[7:].strip())
+        elif line.startswith("       ") and rows:
+            rows[-1][-1] += " " + line.strip()
+        elif line.strip():
+            raise ValueError(f"{path}: unparsed line in the Clocks table: {line.strip()}")
+    if not rows or rows[0][:2] != ["Clock", "Frequency"]:
+        raise ValueError(f"{path}: the Clocks table does not begin with the columns Clock and Frequency")
+
+    # expand "eclk_tx, left and right" and "clk_rx n" into one clock each
+    plan = {}
+    for row in rows[1:]:
+        frequency = re.fullmatch(r"([0-9]+(?:\.[0-9]+)?) MHz(?:, [+-][0-9]+ degrees)?", row[1] if len(row) > 1 else "")
+        if not frequency:
+            raise ValueError(f"{path}: unparsed frequency in the Clocks table: {' | '.join(row[:2])}")
+        sided = re.fullmatch(r"([a-z][a-z0-9_]*), left and right", row[0])
+        per_link = re.fullmatch(r"([a-z][a-z0-9_]*) n", row[0])
+        if sided:
+            names = [f"{sided.group(1)}_{side}" for side in ("left", "right")]
+        elif per_link:
+            names = [f"{per_link.group(1)}[{link}]" for link in range(HOST_LINKS)]
+        else:
+            names = [name.strip() for name in row[0].split(",")]
+            if not all(re.fullmatch(r"[a-z][a-z0-9_]*", name) for name in names):
+                raise ValueError(f"{path}: unparsed clock name in the Clocks table: {row[0]}")
+        for name in names:
+            if name in plan:
+                raise ValueError(f"{path}: clock {name} is listed twice in the Clocks table")
+            plan[name] = float(frequency.group(1))
+    return plan
+
+
 def read_lpf(path, check):
-    """Return LOCATE sites, IOBUF attributes and bank supplies of an LPF file"""
-    sites, buffers, banks = {}, {}, {}
+    """Return LOCATE sites, IOBUF attributes, bank supplies and clock frequencies of an LPF file"""
+    sites, buffers, banks, frequencies = {}, {}, {}, {}
     text = path.read_text()
     statements = re.sub(r"#[^\n]*", "", text)
     for number, raw in enumerate(statements.split(";"), 1):
@@ -67,10 +122,15 @@ def read_lpf(path, check):
         if match:
             banks[int(match.group(1))] = float(match.group(2))
             continue
-        if re.fullmatch(r'FREQUENCY (PORT|NET) "[^"]+" [0-9.]+ MHZ', statement):
+        match = re.fullmatch(r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9]+(?:\.[0-9]+)?) MHZ', statement)
+        if match:
+            key = f"{match.group(1)} {match.group(2)}"
+            if key in frequencies:
+                check.fail(f"{match.group(2)} has two FREQUENCY statements")
+            frequencies[key] = float(match.group(3))
             continue
         check.fail(f"{path}: statement {number} is not understood: {statement}")
-    return sites, buffers, banks
+    return sites, buffers, banks, frequencies
 
 
 def read_table(path, check):
@@ -126,10 +186,11 @@ def main():
     parser.add_argument("--table", default="constraints/pin_table.csv", type=Path)
     parser.add_argument("--top", default="rtl/top/mudgee_top.v", type=Path)
     parser.add_argument("--iodb", default=os.environ.get("TRELLIS_IODB", DEFAULT_IODB), type=Path)
+    parser.add_argument("--plan", default="doc/pin_plan.rst", type=Path)
     args = parser.parse_args()
     check = Check()
 
-    for path in (args.lpf, args.table, args.top, args.iodb):
+    for path in (args.lpf, args.table, args.top, args.iodb, args.plan):
         if not path.exists():
             check.fail(f"{path} does not exist")
     if check.failures:
@@ -147,7 +208,7 @@ def main():
     print(f"check_pins: {len(package)} user pins in {DEVICE} {PACKAGE}")
 
     before = check.failures
-    sites, buffers, banks = read_lpf(args.lpf, check)
+    sites, buffers, banks, frequencies = read_lpf(args.lpf, check)
     table = read_table(args.table, check)
     print(f"check_pins: {len(sites)} located ports in {args.lpf}, {len(table)} rows in {args.table}")
     check.step("constraint and table syntax", before)
@@ -260,6 +321,36 @@ def main():
                 if not function_pattern.match(function):
                     check.fail(f"{port}: {row['ball']} ({function or 'no function'}) is not {wanted}")
     check.step("clock pins", before)
+
+    # input clock frequencies against the clock plan
+    before = check.failures
+    try:
+        plan = read_clock_plan(args.plan)
+    except ValueError as error:
+        check.fail(str(error))
+        plan = None
+    if plan is not None:
+        print(f"check_pins: {len(plan)} clocks in the Clocks table of {args.plan}, "
+              f"{len(frequencies)} FREQUENCY statements in {args.lpf}")
+        wanted = {}
+        for port in table:
+            for port_pattern, clock in CLOCK_PORTS:
+                if port_pattern.fullmatch(port):
+                    wanted[port] = port_pattern.sub(clock, port)
+        for key, value in sorted(frequencies.items()):
+            kind, port = key.split(" ", 1)
+            if kind != "PORT" or port not in wanted:
+                check.fail(f"FREQUENCY {kind} {port} {value:g} MHz is not on an input clock of the clock plan")
+            elif wanted[port] not in plan:
+                check.fail(f"{port} carries {wanted[port]}, which the Clocks table of {args.plan} does not list")
+            elif abs(value - plan[wanted[port]]) > 0.005:
+                check.fail(f"{port} is constrained at {value:g} MHz, the clock plan gives {plan[wanted[port]]:g} MHz "
+                           f"for {wanted[port]}")
+        for port, clock in sorted(wanted.items()):
+            if f"PORT {port}" not in frequencies:
+                planned = f"{plan[clock]:g} MHz" if clock in plan else "no frequency"
+                check.fail(f"{port} has no FREQUENCY statement, the clock plan gives {planned} for {clock}")
+    check.step("clock frequencies match the clock plan", before)
 
     if check.failures:
         print(f"check_pins: {check.failures} failure(s)")

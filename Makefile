@@ -87,8 +87,11 @@ pnr: $(BUILD)/synth/mudgee_top.json
 
 # crossing check of one routed seed; a run routed without an SDF gets one
 # from its routed netlist, which nextpnr reloads without changing it
+# The bounds come from the constrained periods, so the clock constraints
+# are compared with the clock plan first.
 crossings:
 	@test -f $(BUILD)/pnr/seed$(SEED)/routed.json || (echo "crossings: FAIL: no $(BUILD)/pnr/seed$(SEED)/routed.json"; exit 1)
+	python3 scripts/pnr_summary.py --plan-only $(BUILD)/pnr/seed$(SEED)
 	test -f $(BUILD)/pnr/seed$(SEED)/routed.sdf || nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) \
 	    --json $(BUILD)/pnr/seed$(SEED)/routed.json --no-pack --no-place --no-route -q \
 	    --sdf $(BUILD)/pnr/seed$(SEED)/routed.sdf --log $(BUILD)/pnr/seed$(SEED)/sdf.log >/dev/null

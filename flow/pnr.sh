@@ -32,14 +32,18 @@ if [ -f "$out/routed.json" ]; then
 fi
 
 # compare the routed delay of every clock-domain crossing with its bound
+# The bounds are taken from the constrained periods, so the check runs only
+# when every clock constraint is the clock plan's.
 crossings=1
-if [ -f "$out/routed.sdf" ]; then
-    crossings=0
-    python3 scripts/check_crossings.py "$out" > "$out/crossings.txt" || crossings=$?
-    cat "$out/crossings.txt"
+if [ ! -f "$out/routed.sdf" ]; then
+    echo "pnr: FAIL: no routed.sdf, so the crossings are not checked" > "$out/crossings.txt"
+elif ! python3 scripts/pnr_summary.py --plan-only "$out" > "$out/crossings.txt"; then
+    echo "pnr: FAIL: the crossings are not checked, because the clock constraints differ from the clock plan" >> "$out/crossings.txt"
 else
-    echo "pnr: FAIL: no routed.sdf, so the crossings are not checked"
+    crossings=0
+    python3 scripts/check_crossings.py "$out" >> "$out/crossings.txt" || crossings=$?
 fi
+cat "$out/crossings.txt"
 
 # pack the bitstream when routing met every clock
 if [ "$status" -eq 0 ]; then

@@ -18,9 +18,32 @@ for name in synth pnr flash cases coverage fourstate gate-smoke; do
     printf 'release: %-10s %-8s %6s s\n' "$name" "$([ "$status" = 0 ] && echo passed || echo "FAILED")" "$seconds"
 done
 
-# clocks and crossings of each seed
+# clock table, hold count and results of every seed; a missing table or
+# result line fails the release
 for seed in 1 2 3 4; do
-    grep -h -E "^(clk|Max frequency|crossing)" "$build/pnr/seed$seed/summary.txt" 2>/dev/null | sed "s/^/release: seed $seed: /"
+    summary=$build/pnr/seed$seed/summary.txt
+    crossings=$build/pnr/seed$seed/crossings.txt
+    table=$(sed -n '/^clock .* result$/,/^hold violations: [0-9]*$/p' "$summary" 2>/dev/null)
+    if [ "$(grep -c . <<< "$table")" -lt 3 ] || ! grep -q "^hold violations: [0-9]*$" <<< "$table"; then
+        echo "release: seed $seed: clocks: FAILED, no clock table with a hold count in $summary"
+        failed=$((failed + 1))
+    else
+        sed "s/^/release: seed $seed: /" <<< "$table"
+    fi
+    result=$(grep -E "^pnr_summary: (PASS|FAIL)" "$summary" 2>/dev/null)
+    if [ -z "$result" ]; then
+        echo "release: seed $seed: clocks: FAILED, no result line in $summary"
+        failed=$((failed + 1))
+    else
+        sed "s/^pnr_summary: /release: seed $seed: clocks: /" <<< "$result"
+    fi
+    result=$(grep -E "^(check_crossings|pnr): (PASS|FAIL)" "$crossings" 2>/dev/null | tail -1)
+    if [ -z "$result" ]; then
+        echo "release: seed $seed: crossings: FAILED, no result line in $crossings"
+        failed=$((failed + 1))
+    else
+        echo "release: seed $seed: crossings: ${result#*: }"
+    fi
 done
 
 # take one count line from the cases log; a missing, repeated or failing line fails the release
@@ -50,5 +73,5 @@ count_line "trace check" '^traces: [0-9]+ passed, [0-9]+ failed$'
 
 grep -h -E "^coverage: .*%" "$out/coverage.log" 2>/dev/null | tail -1 | sed 's/^/release: /'
 [ -f "$build/flash/sha256.txt" ] && sed 's/^/release: sha256 /' "$build/flash/sha256.txt"
-echo "release: $failed stages or count lines failed"
+echo "release: $failed stages, count lines or seed lines failed"
 [ "$failed" -eq 0 ]

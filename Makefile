@@ -10,7 +10,7 @@ LPF := constraints/mudgee.lpf
 
 .PHONY: ci lint pin-check refmodel-test tb-smoke synth pack faults model pnr pnr-seeds cases \
         rtl-checks constraint-checks unit-tests trace-check flash flash-test release \
-        design-point refmodel-long results clean crossings crossings-test shaper-long
+        design-point refmodel-long results clean crossings crossings-test signoff-test shaper-long
 
 RELEASE_VERSION := 1.1.0
 
@@ -100,6 +100,10 @@ crossings:
 # crossing check on its own good and bad inputs
 crossings-test:
 	BUILD=$(BUILD) scripts/test_check_crossings.sh
+
+# clock plan, pin and release summary checks on their own good and bad inputs
+signoff-test:
+	BUILD=$(BUILD) scripts/test_signoff.sh
 
 # four seeds side by side
 pnr-seeds: $(BUILD)/synth/mudgee_top.json

@@ -5,7 +5,7 @@ mkdir -p build
 export CCACHE_DIR=${CCACHE_DIR:-$PWD/build/ccache}
 command -v ccache >/dev/null && export OBJCACHE=ccache
 
-stages=(lint pin-check crossings-test refmodel-test unit-tests tb-smoke trace-check fourstate flash-test)
+stages=(lint pin-check crossings-test signoff-test refmodel-test unit-tests tb-smoke trace-check fourstate flash-test)
 passed=0
 failed=0
 failures=()

@@ -9,8 +9,11 @@ one row in ``constraints/pin_table.csv`` and the same ball and I/O type in
 ``constraints/mudgee.lpf``. ``scripts/check_pins.py`` fails when the two
 disagree, when a top-level port has no pin, when a ball is not a user pin of
 the package, when an I/O type does not fit its bank supply, or when a
-differential pin is not a true pair. Run it as ``python3 scripts/check_pins.py``
-(the default top level is ``rtl/top/mudgee_top.v``).
+differential pin is not a true pair. It also compares the FREQUENCY
+statement of every input clock (osc_25m and link_rx_clk[n]) with the Clocks
+table below, and fails on a changed, missing or extra statement. Run it as
+``python3 scripts/check_pins.py`` (the default top level is
+``rtl/top/mudgee_top.v``).
 
 The plan was placed and routed as a skeleton that holds the real port list,
 the PLLs, the PHYs and one register loop per clock domain. The figures in this
@@ -247,6 +250,16 @@ All clocks come from the 25 MHz oscillator through four PLLs.
      - 50 MHz
      - left link PLL CLKOS3
      - management, receive PHY sequencers
+
+This table is the clock plan that the place and route summary
+(``scripts/pnr_summary.py``) reads. The summary fails a run when a clock
+that nextpnr constrains, from a FREQUENCY statement or derived through a PLL
+or clock divider, differs from the table by more than nextpnr's printed
+precision and one picosecond of period. It also fails when a clock of the
+table is missing from the log or a clock of the log is not in the table.
+The phases are not compared, because nextpnr does not report them. The
+crossing check runs only after this comparison passes, because its bounds
+are computed from the constrained periods.
 
 The link fabric is two clock domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

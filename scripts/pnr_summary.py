@@ -142,7 +142,10 @@ def main():
         print(f"{name:18s} {planned:>9s} {constraint:>15s} {achieved:>12s}  {result}")
     holds = re.findall(r"Hold/min time violation for path", log)
     hold_count = re.search(r"(\d+) Hold/min time violations", log)
-    print(f"hold violations: {hold_count.group(1) if hold_count else len(holds)}")
+    hold_violations = int(hold_count.group(1)) if hold_count else len(holds)
+    print(f"hold violations: {hold_violations}")
+    if hold_violations:
+        errors.append(f"{hold_violations} hold violations")
 
     # report cross-domain maximum delays of the routed design only
     routed = log.rfind("Routing complete")

@@ -93,6 +93,9 @@ summary slow_path slow_path fail "clocks below their constraints: clk_core"
 # an unparsed clock line, an unfinished run and a missing log
 log_variant unparsed '/clk_sram'"'"'/s/(PASS at 133\.33 MHz)/(PASS at 133.33MHz)/'
 summary unparsed unparsed fail "unparsed line: .*clk_sram"
+log_variant hold '/Routing complete/a\
+Info: 2 Hold/min time violations (showing 10 worst paths):'
+summary hold hold fail "FAIL: 2 hold violations"
 log_variant unrouted '/Routing complete/d'
 summary unrouted unrouted fail "FAIL: routing did not finish"
 mkdir -p "$work/summary/no_log"

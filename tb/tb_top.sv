@@ -37,7 +37,8 @@ module tb_top (
     output wire [63:0] probe_orphan,
     output wire [8:0]  probe_first_cycle,
     output wire [31:0] probe_reject_windows,
-    output wire [31:0] probe_early_pops
+    output wire [31:0] probe_early_pops,
+    output wire [3:0]  probe_grant
 );
     // Drive the 25 MHz board oscillator
     reg osc_25m = 1'b0;
@@ -110,6 +111,7 @@ module tb_top (
                           dut.ring.link_left_reset, dut.ring.rx_reset};
     assign probe_qspi_drive = dut.qspi_io_oe;
     assign probe_orphan = dut.link[0].unit.orphan_sync;
+    assign probe_grant = dut.grant;
     assign sram_device_drive = ~dut.ring.sram.dq_pad_off;
 
     // Name what each domain is offered in a cycle
@@ -349,6 +351,7 @@ module tb_top (
     assign probe_qspi_drive = 1'b0;
     assign probe_orphan = 64'd0;
     assign probe_first_cycle = 9'd0;
+    assign probe_grant = 4'd0;
     assign sram_device_drive = 36'd0;
 `endif
 endmodule

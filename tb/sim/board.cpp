@@ -234,6 +234,15 @@ void Board::start_next(double now) {
     busy_ = true;
     previous_start_ps_ = action_start_ps_;
     action_start_ps_ = now;
+    if (action.kind == RegisterAction::BOARD_RESET || action.kind == RegisterAction::PAUSE) {
+        bool reset = action.kind == RegisterAction::BOARD_RESET;
+        printf("board: %.3f us: %s %s for %.3f us\n", now * 1e-6, action.where.c_str(),
+               reset ? "board_reset_n low" : "pause", action.length_ps * 1e-6);
+        if (reset && on_board_reset) on_board_reset(true, now);
+        timed_ = true;
+        next_pin_ps_ = uint64_t(now + action.length_ps);
+        return;
+    }
     if (action.kind == RegisterAction::WAIT_IRQ) {
         printf("board: %.3f us: %s waiting for irq_n\n", now * 1e-6, action.where.c_str());
         waiting_irq_ = true;
@@ -250,6 +259,30 @@ void Board::start_next(double now) {
 
 void Board::finish_action(double now) {
     const RegisterAction& action = config_.actions[next_action_];
+    if (action.kind == RegisterAction::BOARD_RESET) {
+        board_reset_done_ = true;
+        printf("board: %.3f us: board_reset_n high\n", now * 1e-6);
+        if (on_board_reset) on_board_reset(false, now);
+    }
+
+    // Read again 1 us later until the value comes, within the limit
+    if (action.poll && action.kind == RegisterAction::READ && read_value_ != action.expect) {
+        if (poll_start_ps_ < 0) poll_start_ps_ = action_start_ps_;
+        polls_++;
+        if (now - poll_start_ps_ <= action.within_ps) {
+            busy_ = false;
+            ready_ps_ = now + 1e6;
+            next_pin_ps_ = uint64_t(ready_ps_);
+            return;
+        }
+        error(now, "%s: 0x%03X read 0x%08X, not 0x%08X, for %.1f us", action.where.c_str(), action.address, read_value_,
+              action.expect, action.within_ps * 1e-6);
+    }
+    if (action.poll && poll_start_ps_ >= 0)
+        printf("board: %.3f us: 0x%03X answered after %ld reads in %.3f us\n", now * 1e-6, action.address, polls_ + 1,
+               (now - poll_start_ps_) * 1e-6);
+    poll_start_ps_ = -1;
+    polls_ = 0;
     if (action.kind == RegisterAction::WAIT_IRQ) {
         waiting_irq_ = false;
         if (irq_n_) error(now, "%s: irq_n stayed high for %.1f us", action.where.c_str(), action.within_ps * 1e-6);
@@ -300,7 +333,9 @@ void Board::finish_action(double now) {
             int link = (action.address - LINK_BLOCK_BASE) >> 5;
             uint32_t expected = 0, mask = ~0u;
             std::string why;
-            if (action.address < LINK_BLOCK_BASE || action.address > LINK_BLOCK_END) {
+            if (board_reset_done_) {
+                error(now, "%s: the hosts' view of the links ends at the board reset", action.where.c_str());
+            } else if (action.address < LINK_BLOCK_BASE || action.address > LINK_BLOCK_END) {
                 error(now, "%s: 0x%03X is not in a link counter block", action.where.c_str(), action.address);
             } else if (offset < 0x10) {
                 LinkRead read;
@@ -362,6 +397,11 @@ void Board::fire(uint64_t now_ps) {
     }
     if (waiting_irq_) {
         if (now >= irq_deadline_ps_) finish_action(now);
+        return;
+    }
+    if (timed_) {
+        timed_ = false;
+        finish_action(now);
         return;
     }
     const RegisterAction& action = config_.actions[next_action_];

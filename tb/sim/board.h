@@ -48,6 +48,7 @@ public:
 
     // Hooks: a write to the domain reset register took effect, and named expectations
     std::function<void(uint32_t domains, double now)> on_domain_reset;
+    std::function<void(bool low, double now)> on_board_reset;
     std::function<bool(const std::string& name, uint32_t* low, uint32_t* high)> expected_range;
     std::function<double(int host)> resend_time;
     std::function<double(int flow, double since_ps)> park_time;
@@ -95,6 +96,10 @@ private:
     uint64_t next_pin_ps_ = ~uint64_t(0);
     bool waiting_irq_ = false;
     double irq_deadline_ps_ = 0;
+    bool timed_ = false;          // a board reset or pause runs until next_pin_ps_
+    bool board_reset_done_ = false;
+    double poll_start_ps_ = -1;
+    long polls_ = 0;
     bool holding_ = false;
     double hold_since_ps_ = 0;
     double last_step_ps_ = 0;

@@ -193,6 +193,11 @@ void parse_action_tail(Line& line, RegisterAction& action) {
             action.cut = true;
         } else if (line.take("within")) {
             action.within_ps = line.time();
+        } else if (line.take("until")) {
+            if (action.kind != RegisterAction::READ) line.fail("only a read can wait for a value");
+            action.poll = true;
+            action.check = true;
+            action.expect = parse_value(line, 0xFFFFFFFFull, "value");
         } else {
             line.fail("unexpected '" + line.words[line.next] + "'");
         }
@@ -306,6 +311,13 @@ void parse_host(Config& config, Line& line) {
             if (!line.take("at")) line.fail("expected 'at'");
             flip.at_ps = line.take("startup") ? -1 : line.time();
             host.type_flips.push_back(flip);
+        } else if (key == "start_after") {
+            host.start_after = line.word();
+            if (host.start_after != "ready" && host.start_after != "startup") line.fail("start_after takes ready or startup");
+            if (line.take("idles")) {
+                host.start_idles = int(line.integer());
+                if (host.start_idles < 1 || host.start_idles > 1000) line.fail("idles must be 1 to 1000");
+            }
         } else if (key == "ppm") {
             host.ppm = line.real();
             if (line.more()) {
@@ -466,6 +478,16 @@ Config load_case(const std::string& path) {
         } else if (key == "drop") {
             config.drops.push_back(parse_window(line, HOSTS, "host"));
             continue;
+        } else if (key == "spoil_go_back") {
+            Window spoil;
+            spoil.host = int(line.integer());
+            if (spoil.host < 0 || spoil.host >= HOSTS) line.fail("host out of range");
+            if (!line.take("at")) line.fail("expected 'at'");
+            spoil.at_ps = line.time();
+            config.go_back_spoils.push_back(spoil);
+        } else if (key == "mute_acks") {
+            config.ack_mutes.push_back(parse_window(line, HOSTS, "host"));
+            continue;
         } else if (key == "expect") {
             std::string what = line.word();
             if (what == "delivered_min") config.expect.delivered_min = line.integer();
@@ -557,6 +579,7 @@ Config load_case(const std::string& path) {
                 config.expect.resend_gaps = true;
                 config.expect.resend_gaps_retry_min = line.integer();
                 config.expect.resend_gaps_timeout_min = line.integer();
+                if (line.more()) config.expect.resend_gaps_follow_min = line.integer();
                 if (config.expect.resend_gaps_retry_min + config.expect.resend_gaps_timeout_min < 1)
                     line.fail("resend_gaps_min needs at least one go-back");
             }
@@ -568,6 +591,15 @@ Config load_case(const std::string& path) {
             }
             else if (what == "queue_rate" || what == "queue_share" || what == "queue_burst")
                 config.expect.queue_checks.push_back(parse_queue_check(line, what));
+            else if (what == "first_request") {
+                int host = int(line.integer());
+                if (host < 0 || host >= HOSTS) line.fail("host out of range");
+                config.expect.first_request.push_back(host);
+            }
+            else if (what == "hunts_end") {
+                config.expect.hunts_end = true;
+                if (line.more()) config.expect.hunts_end_min = line.integer();
+            }
             else if (what == "digest") {
                 config.expect.digest = true;
                 config.expect.digest_value = parse_value(line, 0xFFFFFFFFull, "digest");
@@ -602,6 +634,16 @@ Config load_case(const std::string& path) {
             while (line.more() && line.words[line.next] != "at") action.data |= 1u << reset_bit(line, line.word());
             if (action.data == 0) line.fail("reset needs at least one domain");
             parse_action_tail(line, action);
+            config.actions.push_back(action);
+        } else if (key == "board_reset" || key == "pause") {
+            RegisterAction action;
+            action.kind = key == "pause" ? RegisterAction::PAUSE : RegisterAction::BOARD_RESET;
+            action.where = path + ":" + std::to_string(number);
+            action.length_ps = line.time();
+            parse_action_tail(line, action);
+            if (action.length_ps <= 0) line.fail(key + " needs a length above 0");
+            if (action.kind == RegisterAction::BOARD_RESET && action.when != RegisterAction::END)
+                line.fail("a board reset is made after the drain, at end");
             config.actions.push_back(action);
         } else if (key == "wait_irq") {
             RegisterAction action;
@@ -662,17 +704,19 @@ Config load_case(const std::string& path) {
             if (line.take("idles")) cross.idles = int(line.integer());
             if (cross.idles < 12) line.fail("a receiver hunts for twelve idle words, so idles must be at least 12");
             config.retry_crosses.push_back(cross);
-        } else if (key == "hunt_probe" || key == "embedded_completion") {
+        } else if (key == "hunt_probe" || key == "embedded_completion" || key == "realign_probe") {
             HuntProbe probe;
             probe.host = int(line.integer());
             if (probe.host < 0 || probe.host >= HOSTS) line.fail("host out of range");
             if (!line.take("at")) line.fail("expected 'at'");
             probe.at_ps = line.time();
             probe.embedded = key == "embedded_completion";
+            probe.realign = key == "realign_probe";
             if (!probe.embedded) {
                 if (!line.take("idles")) line.fail("expected 'idles'");
                 probe.idles = int(line.integer());
-                if (probe.idles < 0 || probe.idles > 64) line.fail("idles must be 0 to 64");
+                int most = probe.realign ? 200 : 64;
+                if (probe.idles < 0 || probe.idles > most) line.fail("idles must be 0 to " + std::to_string(most));
             }
             config.hunt_probes.push_back(probe);
         } else {

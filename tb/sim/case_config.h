@@ -47,6 +47,8 @@ struct HostSettings {
     double init_pair_ps = 0;       // a second link init request this long after each one, zero: none
     double ack_delay_ps = 0.25e6;  // acknowledge this long after the first frame it covers is accepted
     double ack_spacing_ps = 0;     // and no sooner than this after the last acknowledge
+    std::string start_after;       // ready or startup: stray words from power-on until then, empty: none
+    int start_idles = 64;          // and then these idle words in front of the first link init request
     std::vector<BadFrames> bad_frames;
     std::vector<TypeFlip> type_flips;
 };
@@ -132,10 +134,14 @@ struct Expectations {
     std::vector<std::pair<int, double>> ack_latest_min;   // host and how late its latest acknowledge must be
     std::vector<std::pair<int, long>> reserve_headers_min;  // host and the burst headers that must find more
                                                             // than 11 frames unacknowledged
-    bool resend_gaps = false;      // every outbound go-back has twelve idle words in front
+    bool resend_gaps = false;      // go-backs after retry requests and after timeouts must be seen
     long resend_gaps_retry_min = 0;    // go-backs after a retry request that must be seen
     long resend_gaps_timeout_min = 0;  // go-backs after an acknowledge timeout that must be seen
+    long resend_gaps_follow_min = 0;   // go-backs whose first frame followed the last one that must be seen
     std::vector<QueueCheck> queue_checks;
+    std::vector<int> first_request;    // hosts whose link must come up on their first link init request
+    bool hunts_end = false;        // no host still hunts when the first frame after a go-back starts
+    long hunts_end_min = 0;        // go-backs at a frame that follows the last after a retry request sent in a hunt
     bool digest = false;           // the deliveries must hash to this value
     uint64_t digest_value = 0;
 };
@@ -155,6 +161,7 @@ struct HuntProbe {
     double at_ps = 0;
     int idles = 0;
     bool embedded = false;
+    bool realign = false;          // sixteen bad frames and stray words in front of the idle words
 };
 
 struct StubFault {
@@ -169,7 +176,7 @@ const char* probe_domain_name(int domain);
 
 // Board controller step, run in file order through the QSPI port
 struct RegisterAction {
-    enum Kind { WRITE, READ, WAIT_IRQ } kind = WRITE;
+    enum Kind { WRITE, READ, WAIT_IRQ, BOARD_RESET, PAUSE } kind = WRITE;
     enum When { STARTUP, TRAFFIC, END } when = TRAFFIC;
     double at_ps = 0;              // from the start of the traffic
     int address = 0;
@@ -189,6 +196,8 @@ struct RegisterAction {
     int park_flow = -1;            // or until an event of this flow is written to the parking FIFO
     double release_offset_ps = 0;
     bool cut = false;              // raise qspi_cs_n before the last data clock
+    bool poll = false;             // read again until the value equals expect
+    double length_ps = 0;          // board reset and pause: how long
     double within_ps = 100e6;      // wait_irq limit, and the longest hold for on_parked
     std::string where;             // file and line
 };
@@ -210,6 +219,8 @@ struct Config {
     bool frame_error_type = false;  // let flips hit the bits that set the frame length
     std::vector<Window> stalls;
     std::vector<Window> drops;
+    std::vector<Window> ack_mutes;     // the host sends no acknowledges
+    std::vector<Window> go_back_spoils;    // from at_ps the host spoils the first frame of the next go-back
     Expectations expect;
     std::vector<std::string> requires_features;
     std::vector<StubFault> stub_faults;

@@ -11,6 +11,7 @@ constexpr int ALIGN_IDLES = 64;
 constexpr size_t WINDOW = 15;
 constexpr double RETRY_TIMEOUT_PS = 4e6;
 constexpr double DOWN_PS = 100e6;
+constexpr int GAP_IDLES = 12;
 }  // namespace
 
 DeviceStub& DeviceStub::instance() {
@@ -105,6 +106,7 @@ void DeviceStub::rx_frame(int link, const std::vector<uint16_t>& words, double n
             out_advance(state, value, now);
             state.next_out = 0;
             state.last_progress_ps = now;
+            state.gap_owed = true;
         }
         return;
     }
@@ -279,6 +281,13 @@ uint16_t DeviceStub::tx_word(int link) {
     double now = now_();
     Link& state = links_[link];
     if (state.tx_position < state.tx_words.size()) return state.tx_words[state.tx_position++];
+    uint16_t word = next_word(link, now);
+    state.quiet = word == OUTBOUND_IDLE ? state.quiet + 1 : 0;
+    return word;
+}
+
+uint16_t DeviceStub::next_word(int link, double now) {
+    Link& state = links_[link];
 
     // Declare the link down after 100 us without clock or alignment
     if (state.offset >= 0) state.unaligned_since_ps = now;
@@ -299,6 +308,7 @@ uint16_t DeviceStub::tx_word(int link) {
         state.retry_blocked = false;
         state.rejecting = false;
         state.toggle = false;
+        state.gap_owed = false;
         frame = outbound_link_init(state.expected_in, state.base_out, 256, state.epoch);
         printf("stub: link %d session started at %.3f us, epoch %d\n", link, now * 1e-6, state.epoch);
     } else if (!state.in_session) {
@@ -317,6 +327,7 @@ uint16_t DeviceStub::tx_word(int link) {
         if (!state.retry_buffer.empty() && state.next_out > 0 && now - state.last_progress_ps > RETRY_TIMEOUT_PS) {
             state.next_out = 0;
             state.last_progress_ps = now;
+            state.gap_owed = true;
         }
         dispatch(link, now);
         if (state.next_out == state.retry_buffer.size() && state.retry_buffer.size() < WINDOW) {
@@ -333,6 +344,10 @@ uint16_t DeviceStub::tx_word(int link) {
             }
         }
         if (state.next_out >= state.retry_buffer.size()) return OUTBOUND_IDLE;
+
+        // Put twelve idle words in front of the first frame after a go-back, resent or new
+        if (state.gap_owed && state.quiet < GAP_IDLES) return OUTBOUND_IDLE;
+        state.gap_owed = false;
         if (state.next_out == 0) state.last_progress_ps = now;
         frame = state.retry_buffer[state.next_out++];
         if (state.next_out > state.sent_high) state.sent_high = state.next_out;

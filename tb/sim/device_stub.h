@@ -87,11 +87,14 @@ private:
         size_t next_out = 0;
         size_t sent_high = 0;
         double last_progress_ps = 0;
+        bool gap_owed = false;
+        int quiet = 0;
         std::vector<uint16_t> tx_words;
         size_t tx_position = 0;
         int next_core = 0;
     };
 
+    uint16_t next_word(int link, double now);
     void rx_frame(int link, const std::vector<uint16_t>& words, double now);
     void accept_event(int link, const Bits& frame, double now);
     void accept_completion(int link, const Bits& frame, double now);

@@ -25,6 +25,8 @@ constexpr int ALIGN_IDLES = 64;
 constexpr int LOSS_FRAMES = 16;
 constexpr int HUNT_COUNT_WORDS = 128;
 constexpr uint16_t TYPE_ERROR_WORD = 0xFFF;
+constexpr int REALIGN_STRAYS = 16;
+constexpr double PENDING_LIMIT_PS = 1e6;
 
 // What the interface requires of the device's acknowledges, from the frame's last bit or the last
 // acknowledge's first bit to an acknowledge's first bit at the pins
@@ -70,6 +72,7 @@ Host::Host(int index, const Config& config, Checker& checker, uint64_t seed)
 
     // The receive domains leave power-on reset 640 ns after the link fabric, which the watch counts as a stop
     tally(CLOCK_LOSSES, 0, true);
+    start_held_ = !settings_.start_after.empty();
 
     for (const HuntProbe& probe : config.hunt_probes) {
         if (probe.host != index_) continue;
@@ -196,6 +199,26 @@ void Host::restart(double now) {
     printf("host %d: link restarting at %.3f us\n", index_, now * 1e-6);
 }
 
+// Send the case's idle words and then the first link init request
+void Host::release_start(double now) {
+    start_held_ = false;
+    phase_ = ALIGNING;
+    align_words_left_ = settings_.start_idles + 1;
+    printf("host %d: stray words end at %.3f us, %d idle words and a link init request follow\n", index_, now * 1e-6,
+           settings_.start_idles);
+}
+
+// Send stray words from now on and take nothing from the device, whose state the reset has cleared
+void Host::board_reset(double now) {
+    silent_ = true;
+    phase_ = DOWN;
+    tx_words_.clear();
+    tx_position_ = 0;
+    checker_.host_disturbed(index_);
+    checker_.link_down(index_, now);
+    printf("host %d: board reset at %.3f us, stray words from now on\n", index_, now * 1e-6);
+}
+
 void Host::start_traffic(double start_ps, double end_ps) {
     traffic_on_ = settings_.active;
     traffic_start_ps_ = start_ps;
@@ -286,6 +309,7 @@ void Host::start_frame(const Bits& frame) {
 
 uint16_t Host::next_word(double now) {
     now_ps_ = now;
+    if (start_held_ || silent_) return TYPE_ERROR_WORD;
     if (tx_position_ < tx_words_.size()) return tx_words_[tx_position_++];
     generate(now);
     run_cores(now);
@@ -386,14 +410,14 @@ bool Host::choose_frame(double now) {
         retry_due_ = false;
         retry_sent_ps_ = now;
         counters_.retries_sent++;
-        retry_since_go_back_ = true;
-        retry_named_ = expected_outbound_;
+        retry_sent(expected_outbound_, now);
         outbound_acknowledged(expected_outbound_, now);
         first_unacked_ps_ = -1;
         start_frame(inbound_control(IN_RETRY, expected_outbound_));
         return true;
     }
-    if (!crossing_due && ((ack_due_ && now >= ack_due_ps_) || now - last_ack_ps_ > ACK_INTERVAL_PS)) {
+    bool muted = in_window(config_.ack_mutes, now);
+    if (!crossing_due && !muted && ((ack_due_ && now >= ack_due_ps_) || now - last_ack_ps_ > ACK_INTERVAL_PS)) {
         // Note how late and how close the host's own acknowledges are
         if (first_unacked_ps_ >= 0) counters_.ack_latest_ps = std::max(counters_.ack_latest_ps, now - first_unacked_ps_);
         if (counters_.acks_sent > 0 && (counters_.ack_least_spacing_ps < 0 || now - last_ack_ps_ < counters_.ack_least_spacing_ps))
@@ -750,6 +774,7 @@ void Host::run_cores(double now) {
 
 // Sample on both edges of the forwarded clock, with the data as it was just before the edge
 void Host::observe(uint64_t now_ps, bool clock, unsigned data) {
+    if (silent_) return;
     double now = double(now_ps);
     if (data != seen_data_) {
         if (now - edge_ps_ < config_.rx_hold_ps && phase_ != DOWN) {
@@ -825,6 +850,9 @@ void Host::rx_word(double now, uint16_t word, double first_bit_ps) {
             rx_flip_bit_ = type == IDLE ? 15 - flips_[index].flip.bit : rx_length_ * 16 - 1 - flips_[index].flip.bit;
             if (type == HEADER) flips_[index].sequence = (word >> 8) & 15;
             if (type == EVENT) flips_[index].sequence = (word >> 6) & 15;
+        } else if (spoil_due(now, word)) {
+            rx_flip_bit_ = rx_length_ * 16 - 1;
+            counters_.errors_injected_out++;
         } else if (rx_length_ > 0 && config_.frame_error_out > 0
                    && std::uniform_real_distribution<double>(0, 1)(random_) < config_.frame_error_out) {
             // The type code sets an outbound frame's length, so keep it unless asked
@@ -1028,6 +1056,7 @@ void Host::link_init(double now, const Bits& frame) {
     last_ack_ps_ = now;
     phase_ = UP;
     ever_up_ = true;
+    if (requests_at_first_init_ < 0) requests_at_first_init_ = counters_.link_init_requests;
     counters_.link_inits++;
     if (free_slots > 256) checker_.error(now, "host %d: link init offers %d credits", index_, free_slots);
     printf("host %d: link up at %.3f us, epoch %d, inbound from %d, outbound from %d, %d credits, %zu frames to resend\n",
@@ -1114,6 +1143,19 @@ bool Host::probe_turn(double now, bool* frame_loaded) {
         tx_words_ = bad_acknowledge(expected_outbound_);
         tx_position_ = 0;
         counters_.frames_sent++;
+
+        // Make the receiver lose alignment with sixteen bad frames, each behind the twelve idle words that end its
+        // hunt, and keep it hunting with stray words until it has unlocked
+        if (trial.probe.realign) {
+            std::vector<uint16_t> bad = tx_words_;
+            tx_words_.clear();
+            for (int i = 0; i < LOSS_FRAMES; i++) {
+                tx_words_.insert(tx_words_.end(), HUNT_IDLES, INBOUND_IDLE);
+                tx_words_.insert(tx_words_.end(), bad.begin(), bad.end());
+            }
+            tx_words_.insert(tx_words_.end(), REALIGN_STRAYS, TYPE_ERROR_WORD);
+            counters_.frames_sent += LOSS_FRAMES - 1;
+        }
         probe_idles_left_ = trial.probe.idles;
         probe_stage_ = PROBE_GAP;
         *frame_loaded = true;
@@ -1196,6 +1238,10 @@ void Host::probe_event(double now) {
     if (trial.probe.embedded)
         printf("host %d: hunt probe at %.3f us: bad frame, then an event with sequence %d that holds a completion of "
                "core %d tag %d behind two idle words\n", index_, now * 1e-6, trial.sequence, trial.core, trial.tag);
+    else if (trial.probe.realign)
+        printf("host %d: realign probe at %.3f us: %d bad frames, %d stray words, %d idle words, then event %u with "
+               "sequence %d\n", index_, now * 1e-6, LOSS_FRAMES, REALIGN_STRAYS, trial.probe.idles, trial.id,
+               trial.sequence);
     else
         printf("host %d: hunt probe at %.3f us: bad frame, %d idle words, then event %u with sequence %d\n", index_,
                now * 1e-6, trial.probe.idles, trial.id, trial.sequence);
@@ -1213,13 +1259,15 @@ void Host::probe_quiet_end(double now) {
         return;
     }
     bool accepted = trial.accepted_ps >= 0;
-    printf("host %d: hunt probe event %u %s within %.0f us, retry request naming %d %s\n", index_, trial.id,
-           accepted ? "acknowledged" : "not acknowledged", PROBE_QUIET_PS * 1e-6, trial.sequence,
-           trial.retry_named ? "seen" : "not seen");
-    if (trial.probe.idles >= HUNT_IDLES) {
+    int needed = trial.probe.realign ? ALIGN_IDLES : HUNT_IDLES;
+    printf("host %d: %s probe event %u %s within %.0f us, retry request naming %d %s\n", index_,
+           trial.probe.realign ? "realign" : "hunt", trial.id, accepted ? "acknowledged" : "not acknowledged",
+           PROBE_QUIET_PS * 1e-6, trial.sequence, trial.retry_named ? "seen" : "not seen");
+    if (trial.probe.idles >= needed) {
         if (!accepted) {
             trial.finished = true;
-            trial.verdict = "not acknowledged although twelve idle words came before it";
+            trial.verdict = trial.probe.realign ? "not acknowledged although 64 idle words came before it"
+                                                : "not acknowledged although twelve idle words came before it";
             go_back(0, now);
         }
         probe_stage_ = PROBE_WAIT;
@@ -1228,12 +1276,15 @@ void Host::probe_quiet_end(double now) {
     }
     if (accepted) {
         trial.finished = true;
-        trial.verdict = "acknowledged, so the hunt ended too early";
+        trial.verdict = trial.probe.realign ? "acknowledged, so the receiver aligned too early"
+                                            : "acknowledged, so the hunt ended too early";
         probe_stage_ = PROBE_WAIT;
         trial_++;
         return;
     }
-    if (!trial.retry_named) {
+
+    // An unaligned receiver never sees the event, so only a hunt draws a retry request
+    if (!trial.retry_named && !trial.probe.realign) {
         trial.finished = true;
         trial.verdict = "no retry request named its sequence number";
     }
@@ -1264,7 +1315,7 @@ void Host::finish_probes(double) {
             continue;
         }
         int deliveries = checker_.deliveries(trial.id);
-        if (trial.probe.idles >= HUNT_IDLES) {
+        if (trial.probe.idles >= (trial.probe.realign ? ALIGN_IDLES : HUNT_IDLES)) {
             trial.passed = trial.accepted_ps >= 0 && trial.resend_ps < 0 && deliveries == 1;
             trial.verdict = trial.passed ? "accepted directly" : "not delivered exactly once";
         } else if (trial.resend_ps < 0) {
@@ -1275,7 +1326,8 @@ void Host::finish_probes(double) {
             trial.verdict = "not accepted exactly once after the go-back";
         } else {
             trial.passed = true;
-            trial.verdict = "not accepted in the hunt, accepted once after the go-back";
+            trial.verdict = trial.probe.realign ? "not accepted before alignment, accepted once after the go-back"
+                                                : "not accepted in the hunt, accepted once after the go-back";
         }
     }
 }
@@ -1314,8 +1366,28 @@ void Host::finish_flips() {
     }
 }
 
+// Take the first frame of the device's next go-back, a resent frame that does not follow the last one, as spoilt
+// when the case asks, so that the host hunts through the frames behind it
+bool Host::spoil_due(double now, uint16_t first_word) {
+    const std::vector<Window>& spoils = config_.go_back_spoils;
+    while (next_spoil_ < spoils.size() && spoils[next_spoil_].host != index_) next_spoil_++;
+    if (next_spoil_ >= spoils.size() || traffic_start_ps_ <= 0 || now < traffic_start_ps_ + spoils[next_spoil_].at_ps)
+        return false;
+    FrameType type = outbound_type(first_word);
+    if ((type != HEADER && type != EVENT) || raw_last_number_ < 0 || phase_ != UP) return false;
+    int sequence = type == HEADER ? (first_word >> 8) & 15 : (first_word >> 6) & 15;
+    long number = raw_high_number_ + 1 - ((raw_high_number_ + 1 - sequence) & 15);
+    if (number > raw_high_number_ || number == raw_last_number_ + 1) return false;
+    next_spoil_++;
+    printf("host %d: outbound frame %d at %.3f us, the first of a go-back, spoilt in its check code\n", index_,
+           sequence, now * 1e-6);
+    return true;
+}
+
 // Find outbound go-backs in the words the device sent and count the idle words in front of each
 void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
+    // Judge a held frame once no copy of it has followed for 1 us
+    if (pending_number_ >= 0 && now - pending_ps_ > PENDING_LIMIT_PS) settle_pending(-1, false, now);
     if (raw_words_.empty()) {
         if (word == OUTBOUND_IDLE) {
             // Frames are cut from the words only after twelve idle words, as the device hunts, before they are
@@ -1331,6 +1403,7 @@ void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
         raw_gap_ = raw_idles_;
         raw_idles_ = 0;
         raw_first_bit_ps_ = first_bit_ps;
+        raw_hunting_ = rx_hunting_ && phase_ == UP;
     }
     raw_words_.push_back(word);
     if (int(raw_words_.size()) < raw_length_) return;
@@ -1359,6 +1432,8 @@ void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
         raw_acknowledged_ = raw_high_number_ + 1;
         acks_in_flight_.clear();
         device_base_estimate_ = raw_acknowledged_;
+        retry_watch_number_ = -1;
+        pending_number_ = -1;
 
         // Judge the device's acknowledges of the new session from here
         device_acked_ = int(frame.get(56, 53));
@@ -1399,32 +1474,107 @@ void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
     } else {
         tally(resent ? FRAMES_RESENT : FRAMES_SENT, now, true);
     }
-    if (previous < 0 || number == previous + 1 || !resent) return;
+    bool go_back_start = previous >= 0 && resent && number != previous + 1;
+    settle_pending(number, go_back_start, now);
+    if (previous < 0) return;
 
-    // A resent frame ahead of the last one that the host had already acknowledged is left over from a resend
-    // that an acknowledge cut short, and starts no go-back
-    if (number > previous + 1 && number < raw_acknowledged_) {
+    // A frame ahead of the last one that no retry request named is left over from a resend that an acknowledge
+    // moved forward, or was staged before the go-back, and needs no gap
+    bool watching = retry_watch_decided_ && retry_watch_number_ >= 0;
+    bool named = watching && number == retry_watch_number_;
+    if (resent && number > previous + 1 && !named) {
         tally(GO_BACKS, now, false);
         counters_.outbound_stale++;
-        printf("host %d: outbound frame %d after %ld at %.3f us was acknowledged before, %d idle words in front\n",
-               index_, sequence, previous & 15, now * 1e-6, raw_gap_);
+        printf("host %d: outbound frame %d after %ld at %.3f us skips ahead without a go-back, %d idle words in "
+               "front\n", index_, sequence, previous & 15, now * 1e-6, raw_gap_);
         return;
     }
 
-    // Any other resent frame that does not follow the last one starts a go-back
-    raw_go_back_ps_ = raw_first_bit_ps_;
-    bool after_retry = retry_since_go_back_ && sequence == retry_named_;
-    retry_since_go_back_ = false;
+    // Any other resent frame that does not follow the last one starts a go-back, the retry request's when it lands
+    // at the named frame or at one that an acknowledge moved it forward to
+    if (go_back_start) {
+        bool after_retry = watching && number >= retry_watch_number_;
+        judge_go_back(now, number, previous, raw_gap_, after_retry, raw_hunting_, false, raw_first_bit_ps_);
+        return;
+    }
+
+    // A frame that follows the last one, new or resent, is the first after the go-back of a retry request that
+    // named it. It cannot be if it started sooner after the request than an acknowledge can reach the window and a
+    // frame chosen then the pins, and it was not if a go-back to it or past it follows.
+    if (named && pending_number_ < 0 && raw_first_bit_ps_ >= retry_watch_ps_ + ACK_REACH_PS) {
+        pending_number_ = number;
+        pending_previous_ = previous;
+        pending_gap_ = raw_gap_;
+        pending_hunting_ = raw_hunting_;
+        pending_retry_hunting_ = retry_watch_hunting_;
+        pending_ps_ = raw_first_bit_ps_;
+        raw_go_back_ps_ = raw_first_bit_ps_;
+    }
+}
+
+// Note the frame that a retry request names, numbered as the outbound frames are
+void Host::retry_sent(int expected, double now) {
+    retry_watch_number_ = raw_last_number_ < 0 ? -1 : raw_high_number_ + 1 - ((raw_high_number_ + 1 - expected) & 15);
+    retry_watch_ps_ = now;
+    retry_watch_decided_ = false;
+    retry_watch_hunting_ = rx_hunting_;
+}
+
+// Settle a held frame. A copy of it or another go-back within 1 us leaves open whether the device had chosen it
+// before the retry request took effect, so it is not judged. With neither it was the first frame after the go-back.
+void Host::settle_pending(long number, bool go_back_start, double now) {
+    if (pending_number_ < 0) return;
+    if (number == pending_number_ || go_back_start) {
+        counters_.outbound_staged++;
+        printf("host %d: outbound frame %ld at %.3f us is not judged, a go-back followed within 1 us\n", index_,
+               pending_number_ & 15, pending_ps_ * 1e-6);
+        pending_number_ = -1;
+        return;
+    }
+    if (now - pending_ps_ <= PENDING_LIMIT_PS) return;
+    long held = pending_number_;
+    pending_number_ = -1;
+    if (pending_retry_hunting_) counters_.go_backs_new_hunting++;
+    judge_go_back(now, held, pending_previous_, pending_gap_, true, pending_hunting_, true, pending_ps_);
+}
+
+// Count the idle words in front of the first frame after a go-back, and note a frame that the host's hunt
+// swallowed because they were too few
+void Host::judge_go_back(double now, long number, long previous, int gap, bool after_retry, bool hunting, bool follows,
+                         double first_bit_ps) {
+    raw_go_back_ps_ = std::max(raw_go_back_ps_, first_bit_ps);
+    if (after_retry) retry_watch_number_ = -1;
     tally(GO_BACKS, now, true);
     (after_retry ? counters_.outbound_go_backs_retry : counters_.outbound_go_backs_timeout)++;
-    if (counters_.outbound_least_gap < 0 || raw_gap_ < counters_.outbound_least_gap) counters_.outbound_least_gap = raw_gap_;
-    if (raw_gap_ < HUNT_IDLES) counters_.outbound_short_gaps++;
-    printf("host %d: outbound go-back from %ld to %d at %.3f us after %s, %d idle words in front\n", index_,
-           previous & 15, sequence, now * 1e-6, after_retry ? "a retry request" : "a timeout", raw_gap_);
+    if (follows) counters_.outbound_go_backs_new++;
+    if (counters_.outbound_least_gap < 0 || gap < counters_.outbound_least_gap) counters_.outbound_least_gap = gap;
+    if (gap < HUNT_IDLES) counters_.outbound_short_gaps++;
+    printf("host %d: outbound go-back from %ld to %ld at %.3f us after %s, %d idle words in front%s\n", index_,
+           previous & 15, number & 15, first_bit_ps * 1e-6, after_retry ? "a retry request" : "a timeout", gap,
+           follows ? ", a frame that follows the last one" : "");
+
+    // A device timeout that ends a hunt which swallowed the first frame after a go-back shows the time lost
+    if (!after_retry && hunt_loss_ps_ >= 0) {
+        double wait = first_bit_ps - hunt_loss_ps_;
+        counters_.timeouts_after_hunt++;
+        counters_.timeout_wait_ps = std::max(counters_.timeout_wait_ps, wait);
+        printf("host %d: the device's timeout resend at %.3f us came %.3f us after the frame lost in the hunt\n",
+               index_, first_bit_ps * 1e-6, wait * 1e-6);
+    }
+    hunt_loss_ps_ = -1;
+    if (hunting && gap < HUNT_IDLES) {
+        counters_.hunts_over_go_back++;
+        hunt_loss_ps_ = first_bit_ps;
+        printf("host %d: outbound frame %ld at %.3f us, the first after a go-back, started inside the host's hunt\n",
+               index_, number & 15, first_bit_ps * 1e-6);
+    }
 }
 
 void Host::reset_outbound_watch() {
     raw_words_.clear();
+    retry_watch_number_ = -1;
+    pending_number_ = -1;
+    hunt_loss_ps_ = -1;
     raw_idles_ = 0;
     raw_last_number_ = -1;
     raw_acknowledged_ = 0;
@@ -1600,7 +1750,10 @@ void Host::mirror_frame(double now) {
     }
     mirror_bad_run_ = 0;
     if (type != CONTROL) tally(SEQUENCED_DECIDED, now, sure);
-    else if (kind == IN_RETRY) tally(RETRIES_RECEIVED, now, sure);
+    else if (kind == IN_RETRY) {
+        tally(RETRIES_RECEIVED, now, sure);
+        if (sure) retry_watch_decided_ = true;
+    }
     else if (kind == IN_INIT_REQUEST) tally(LINK_INIT_REQUESTS, now, sure);
 }
 
@@ -1633,6 +1786,10 @@ void Host::domain_reset(uint32_t domains, double now) {
     // A link fabric or core reset ends the session, and the frame the transmitter had chosen may never reach the
     // pins. Frames that reach the receiver around a link fabric reset may be lost before the link fabric decides
     // them.
+    if ((domains >> index_) & 1 || domains & 0x30) {
+        retry_watch_number_ = -1;
+        pending_number_ = -1;
+    }
     if (domains & 0x30) {
         tally(SESSION_ENDS, now, phase_ == UP);
         for (int counter : {RETRIES_SENT, REJECTS_SENT, FRAMES_SENT, FRAMES_RESENT, LINK_INITS})

@@ -45,6 +45,12 @@ struct HostCounters {
     long outbound_go_backs_timeout = 0;
     long outbound_short_gaps = 0;
     long outbound_stale = 0;
+    long outbound_go_backs_new = 0;     // first frames after a go-back that followed the last frame, mostly new ones
+    long outbound_staged = 0;           // frames named by a retry request that went out before it took effect
+    long hunts_over_go_back = 0;        // first frames after a go-back that started inside the host's hunt
+    long go_backs_new_hunting = 0;      // go-backs at a frame that follows the last, after a retry request sent in a hunt
+    long timeouts_after_hunt = 0;       // device timeouts that ended such a hunt
+    double timeout_wait_ps = 0;         // longest wait from the frame lost in the hunt to the timeout resend
     int outbound_least_gap = -1;
 
     // The host's own acknowledges: latest after the frame they cover, least spacing
@@ -149,6 +155,10 @@ public:
     void observe(uint64_t now, bool clock, unsigned data);
 
     // Run control
+    void release_start(double now);
+    bool start_held() const { return start_held_; }
+    long requests_at_first_init() const { return requests_at_first_init_; }
+    void board_reset(double now);
     bool up() const { return phase_ == UP; }
     bool ever_up() const { return ever_up_; }
     void start_traffic(double start_ps, double end_ps);
@@ -243,8 +253,13 @@ private:
     bool probe_turn(double now, bool* frame_loaded);
     void probe_quiet_end(double now);
     void probe_event(double now);
+    bool spoil_due(double now, uint16_t first_word);
     void watch_outbound(double now, uint16_t word, double first_bit_ps);
     void reset_outbound_watch();
+    void retry_sent(int expected, double now);
+    void settle_pending(long number, bool go_back_start, double now);
+    void judge_go_back(double now, long number, long previous, int gap, bool after_retry, bool hunting, bool follows,
+                       double first_bit_ps);
     void outbound_acknowledged(int expected, double now);
     void judge_device_ack(double first_bit_ps, int kind, int named);
     bool bad_frame_turn(double now, bool* frame_loaded);
@@ -300,6 +315,11 @@ private:
     bool rx_hunting_ = false;
     int rx_idle_run_ = 0;
     int rx_hunt_words_ = 0;
+
+    // Stray words from power-on until released, and after a board reset for good
+    bool start_held_ = false;
+    bool silent_ = false;
+    long requests_at_first_init_ = -1;
 
     // Link state
     Phase phase_ = ALIGNING;
@@ -363,10 +383,26 @@ private:
     long raw_last_number_ = -1;     // -1 until the first sequenced frame after alignment
     long raw_high_number_ = 15;
     long raw_acknowledged_ = 0;     // first frame number that no acknowledge or retry request of the host covers
-    bool retry_since_go_back_ = false;
+    bool raw_hunting_ = false;      // the host was hunting when the frame in hand started
     std::deque<std::pair<double, long>> acks_in_flight_;  // the host's acknowledges, first bit and number covered
     long device_base_estimate_ = -1;                       // the window base the device had at the latest, -1 unknown
-    int retry_named_ = -1;
+
+    // The frame number that the host's last retry request named, until the first frame after its go-back, and
+    // whether the device's receiver decided that request as the words sent imply
+    long retry_watch_number_ = -1;
+    double retry_watch_ps_ = -1;
+    bool retry_watch_decided_ = false;
+    bool retry_watch_hunting_ = false;  // the host was hunting when it sent the request
+
+    // A frame named by the retry request that followed the last one, held until the frames behind it show
+    // whether the device had chosen it before the request took effect
+    long pending_number_ = -1;
+    long pending_previous_ = -1;
+    int pending_gap_ = 0;
+    bool pending_hunting_ = false;
+    bool pending_retry_hunting_ = false;
+    double pending_ps_ = -1;
+    double hunt_loss_ps_ = -1;      // first bit of the last first frame after a go-back lost in a hunt
 
     int expected_outbound_ = 0;
     bool retry_due_ = false;
@@ -409,6 +445,9 @@ private:
     double drop_start_ps_ = -1;
     int epoch_ = 0;
     double last_change_ps_ = 0;
+
+    // The case's next spoilt go-back
+    size_t next_spoil_ = 0;
 
     // Bad frames of the case: the next group, frames left in it and idle words before the next one
     size_t next_bad_ = 0;

@@ -32,6 +32,13 @@ namespace {
 long design_errors = 0;
 VerilatedContext* context = nullptr;
 
+// A run from random register values counts the design's ERROR lines only from the end of the power-on reset
+// sequence. Until then flops with a synchronous reset keep their random values, because the PLL that clocks them
+// has not locked, and the design's own checks read them.
+bool random_start = false;
+bool power_on_done = false;
+long early_design_errors = 0;
+
 double now_ps() { return double(context->time()); }
 tb::Checker* probe_checker = nullptr;
 
@@ -184,7 +191,8 @@ int tb_printf(const char* format, ...) {
     va_end(arguments);
     // The SRAM model's errors have a check of their own
     bool sram_model = strncmp(buffer, "ERROR: SRAM model", 17) == 0;
-    if (!sram_model && (strstr(buffer, "ERROR") || strstr(buffer, "%Error") || strstr(buffer, "%Fatal"))) design_errors++;
+    if (!sram_model && (strstr(buffer, "ERROR") || strstr(buffer, "%Error") || strstr(buffer, "%Fatal")))
+        (random_start && !power_on_done ? early_design_errors : design_errors)++;
     fputs(buffer, stdout);
     return length;
 }
@@ -245,6 +253,10 @@ int main(int argc, char** argv) {
     std::vector<const char*> arguments(argv, argv + argc);
     for (const std::string& plusarg : config.plusargs) arguments.push_back(plusarg.c_str());
     context->commandArgs(int(arguments.size()), arguments.data());
+    const char* rand_reset = context->commandArgsPlusMatch("verilator+rand+reset+");
+    random_start = rand_reset && *rand_reset && strcmp(rand_reset, "+verilator+rand+reset+0") != 0;
+    bool power_on_reset_seen = false;
+    long early_simulator_errors = 0;
     context->fatalOnError(false);
     context->errorLimit(1000000);
     auto top = std::make_unique<Vtb_top>(context, "tb_top");
@@ -280,6 +292,11 @@ int main(int argc, char** argv) {
         if (domains & 0x20) core_reset_written = true;
         for (auto& host : hosts) host->domain_reset(domains, now);
         if (domains & 0x30) sessions_end_at.push_back(now + 1e6);
+    };
+    board.on_board_reset = [&](bool low, double now) {
+        top->board_reset_n = !low;
+        if (low)
+            for (auto& host : hosts) host->board_reset(now);
     };
     board.resend_time = [&](int host) { return hosts[host]->next_resend_ps(); };
     board.link_status = [&](int link, int offset, double now, uint32_t* value, uint32_t* mask, std::string* why) {
@@ -331,6 +348,8 @@ int main(int argc, char** argv) {
     bool links_came_up = false;
     bool drained = false;
     double traffic_start = 0, traffic_end = 0, next_progress = progress_ps;
+    double reset_release_ps = -1;
+    double ready_since_ps[tb::HOSTS] = {-1, -1, -1, -1};
     auto wall_start = std::chrono::steady_clock::now();
     const uint64_t NEVER = ~uint64_t(0);
     uint64_t stage_time = uint64_t(config.reset_ps);
@@ -376,6 +395,17 @@ int main(int argc, char** argv) {
         }
         top->eval();
         board.observe(now, top->qspi_in, top->irq_n, top->probe_qspi_drive, top->probe_reset);
+        if (!power_on_done) {
+            if (top->probe_reset != 0) {
+                power_on_reset_seen = true;
+            } else if (power_on_reset_seen) {
+                power_on_done = true;
+                if (random_start) early_simulator_errors = long(context->errorCount());
+                if (random_start)
+                    printf("power-on reset sequence ended at %.3f us, %ld ERROR lines of the design before it from the "
+                           "random initial values, not judged\n", now * 1e-6, early_design_errors);
+            }
+        }
 
         // Time a core reset from its assertion inside the device
         bool core_reset_now = (top->probe_reset >> tb::PROBE_CORE) & 1;
@@ -385,6 +415,19 @@ int main(int argc, char** argv) {
             core_reset_written = false;
         }
         core_in_reset = core_reset_now;
+
+        // Release a host held to stray words 1 us after its receive domain has left reset and the core has granted
+        // its link a session, or once the start-up accesses are done
+        for (int h = 0; h < tb::HOSTS; h++) {
+            if (!hosts[h]->start_held()) continue;
+            bool after_startup = config.hosts[h].start_after == "startup";
+            bool ready = after_startup
+                ? stage == STARTUP && board.startup_done() && now >= reset_release_ps + config.startup_wait_ps
+                : !((top->probe_reset >> h) & 1) && ((top->probe_grant >> h) & 1);
+            if (!ready) ready_since_ps[h] = -1;
+            else if (ready_since_ps[h] < 0) ready_since_ps[h] = now;
+            if (ready && now >= ready_since_ps[h] + (after_startup ? 0 : 1e6)) hosts[h]->release_start(now);
+        }
 
         // Sessions end at a link fabric or core reset, whatever the hosts have noticed yet
         if (!sessions_end_at.empty() && now >= sessions_end_at.front()) {
@@ -450,6 +493,7 @@ int main(int argc, char** argv) {
             case RESET:
                 top->board_reset_n = 1;
                 board.begin_startup(now);
+                reset_release_ps = now;
                 printf("board reset released at %.3f us\n", now * 1e-6);
                 stage = STARTUP;
                 stage_time = uint64_t(now + config.start_limit_ps);
@@ -571,15 +615,18 @@ int main(int argc, char** argv) {
     printf("deliveries digest 0x%08X\n", meter.digest());
 
     // Hunt probes, one line a trial
-    long hunt_trials = 0, hunt_passed = 0, embedded_trials = 0, embedded_passed = 0;
+    long hunt_trials = 0, hunt_passed = 0, embedded_trials = 0, embedded_passed = 0, realign_trials = 0,
+         realign_passed = 0;
     for (int h = 0; h < tb::HOSTS; h++) {
         hosts[h]->finish_probes(end_ps);
         for (const tb::HuntTrial& trial : hosts[h]->hunt_trials()) {
             std::string kind = trial.probe.embedded ? "embedded completion" : std::to_string(trial.probe.idles) + " idle words";
-            printf("hunt probe host %d at %.1f us, %s: %s, %s\n", h, trial.probe.at_ps * 1e-6, kind.c_str(),
-                   trial.passed ? "passed" : "FAILED", trial.verdict.c_str());
-            (trial.probe.embedded ? embedded_trials : hunt_trials)++;
-            if (trial.passed) (trial.probe.embedded ? embedded_passed : hunt_passed)++;
+            printf("%s probe host %d at %.1f us, %s: %s, %s\n", trial.probe.realign ? "realign" : "hunt", h,
+                   trial.probe.at_ps * 1e-6, kind.c_str(), trial.passed ? "passed" : "FAILED", trial.verdict.c_str());
+            long& trials = trial.probe.embedded ? embedded_trials : trial.probe.realign ? realign_trials : hunt_trials;
+            long& passes = trial.probe.embedded ? embedded_passed : trial.probe.realign ? realign_passed : hunt_passed;
+            trials++;
+            if (trial.passed) passes++;
         }
     }
     // Bit flips, one line each
@@ -593,19 +640,31 @@ int main(int argc, char** argv) {
             if (trial.passed) flip_passed++;
         }
     }
-    long go_backs_retry = 0, go_backs_timeout = 0, short_gaps = 0, stale = 0;
+    long go_backs_retry = 0, go_backs_timeout = 0, go_backs_new = 0, short_gaps = 0, stale = 0, staged = 0;
+    long hunt_losses = 0, hunt_timeouts = 0, hunt_new = 0;
+    double hunt_wait_ps = 0;
     int least_gap = -1;
     for (auto& host : hosts) {
         const tb::HostCounters& c = host->counters();
         go_backs_retry += c.outbound_go_backs_retry;
         go_backs_timeout += c.outbound_go_backs_timeout;
+        go_backs_new += c.outbound_go_backs_new;
         short_gaps += c.outbound_short_gaps;
         stale += c.outbound_stale;
+        staged += c.outbound_staged;
+        hunt_losses += c.hunts_over_go_back;
+        hunt_new += c.go_backs_new_hunting;
+        hunt_timeouts += c.timeouts_after_hunt;
+        hunt_wait_ps = std::max(hunt_wait_ps, c.timeout_wait_ps);
         if (c.outbound_least_gap >= 0 && (least_gap < 0 || c.outbound_least_gap < least_gap)) least_gap = c.outbound_least_gap;
     }
-    printf("outbound go-backs: %ld after retry requests, %ld after timeouts, %ld with fewer than 12 idle words in "
-           "front, least %d; %ld acknowledged frames sent ahead of the last\n", go_backs_retry, go_backs_timeout, short_gaps,
-           least_gap, stale);
+    printf("outbound go-backs: %ld after retry requests, %ld of them at a frame that follows the last, %ld after "
+           "timeouts, %ld with fewer than 12 idle words in front, least %d; %ld frames ahead of the last without a "
+           "go-back, %ld frames named by a retry request not judged\n", go_backs_retry, go_backs_new,
+           go_backs_timeout, short_gaps, least_gap, stale, staged);
+    printf("hunts: %ld first frames after a go-back started inside a host's hunt, %ld device timeouts ended such a "
+           "hunt, longest wait %.3f us; %ld go-backs at a frame that follows the last after a retry request sent in a "
+           "hunt\n", hunt_losses, hunt_timeouts, hunt_wait_ps * 1e-6, hunt_new);
 
     // Acknowledges of both sides, one line a host
     long device_acks = 0, device_judged = 0, device_violations = 0;
@@ -643,7 +702,8 @@ int main(int argc, char** argv) {
     } else {
         add("shared scoreboard", false, "the reference model's scoreboard library is not built in");
     }
-    long simulator_errors = long(context->errorCount()) + (context->gotError() ? 1 : 0);
+    long simulator_errors = long(context->errorCount()) - early_simulator_errors;
+    if (context->gotError() && (early_simulator_errors == 0 || simulator_errors > 0)) simulator_errors++;
     snprintf(text, sizeof text, "%ld ERROR lines, %ld simulator errors", tb_design_errors(), simulator_errors);
     add("design assertions", tb_design_errors() == 0 && simulator_errors == 0, text);
     long sram_violations = sram_control.violations + sram_data.violations;
@@ -658,6 +718,9 @@ int main(int argc, char** argv) {
     snprintf(text, sizeof text, "%ld acknowledges, %ld frames judged, %ld outside the interface's spacing, period or "
              "time", device_acks, device_judged, device_violations);
     add("device acknowledges", links_came_up && device_acks > 0 && device_judged > 0 && device_violations == 0, text);
+    snprintf(text, sizeof text, "%ld go-backs, %ld of them at a frame that follows the last, %ld with fewer than 12 "
+             "idle words in front, least %d", go_backs_retry + go_backs_timeout, go_backs_new, short_gaps, least_gap);
+    add("resend gap", short_gaps == 0, text);
     for (const tb::LatencyLimit& limit : config.expect.latency_limits) {
         double latency = checker.latency_max_ps(limit.host, limit.core);
         std::string where = limit.host < 0 ? "" : " on host " + std::to_string(limit.host);
@@ -817,6 +880,10 @@ int main(int argc, char** argv) {
         snprintf(text, sizeof text, "%ld of %ld trials met their rule", hunt_passed, hunt_trials);
         add("hunt after a bad frame", hunt_passed == hunt_trials, text);
     }
+    if (realign_trials > 0) {
+        snprintf(text, sizeof text, "%ld of %ld trials met their rule", realign_passed, realign_trials);
+        add("alignment after a loss", realign_passed == realign_trials, text);
+    }
     if (embedded_trials > 0) {
         snprintf(text, sizeof text, "%ld of %ld trials kept the burst bound until its genuine completion", embedded_passed,
                  embedded_trials);
@@ -827,12 +894,27 @@ int main(int argc, char** argv) {
         add("type bit errors", flip_passed == flip_trials, text);
     }
     if (config.expect.resend_gaps) {
-        snprintf(text, sizeof text, "%ld go-backs after retry requests and %ld after timeouts, at least %ld and %ld "
-                 "expected, %ld with fewer than 12 idle words in front, least %d", go_backs_retry, go_backs_timeout,
-                 config.expect.resend_gaps_retry_min, config.expect.resend_gaps_timeout_min, short_gaps, least_gap);
-        add("resend gap", short_gaps == 0 && go_backs_retry + go_backs_timeout > 0
+        snprintf(text, sizeof text, "%ld after retry requests, %ld of them at a frame that follows the last, and %ld "
+                 "after timeouts, at least %ld, %ld and %ld expected", go_backs_retry, go_backs_new, go_backs_timeout,
+                 config.expect.resend_gaps_retry_min, config.expect.resend_gaps_follow_min,
+                 config.expect.resend_gaps_timeout_min);
+        add("go-backs seen", go_backs_retry + go_backs_timeout > 0
             && go_backs_retry >= config.expect.resend_gaps_retry_min
+            && go_backs_new >= config.expect.resend_gaps_follow_min
             && go_backs_timeout >= config.expect.resend_gaps_timeout_min, text);
+    }
+    if (config.expect.hunts_end) {
+        snprintf(text, sizeof text, "%ld first frames after a go-back started inside a hunt, %ld device timeouts ended "
+                 "such a hunt, longest wait %.3f us; %ld go-backs at a frame that follows the last after a retry "
+                 "request sent in a hunt, at least %ld expected", hunt_losses, hunt_timeouts, hunt_wait_ps * 1e-6,
+                 hunt_new, config.expect.hunts_end_min);
+        add("hunt ended at every go-back", links_came_up && hunt_losses == 0 && hunt_new >= config.expect.hunts_end_min,
+            text);
+    }
+    for (int host : config.expect.first_request) {
+        long requests = hosts[host]->requests_at_first_init();
+        snprintf(text, sizeof text, "link init came after %ld link init requests, 1 expected", requests);
+        add("link " + std::to_string(host) + " up on its first request", requests == 1, text);
     }
 
     // Queue rates over their windows, counted at the host pins

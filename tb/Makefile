@@ -81,7 +81,7 @@ smoke: $(RTL_MODEL)
 	$(TB)/run_cases.sh $(RTL_MODEL) $(BUILD)/rtl/logs $(CASES)/smoke.case
 
 # short cases that every landing runs, a few seconds each once built
-CI_CASES := smoke registers core_reset core_reset_spill link_reset link_drop reject_orphan reject_retry_cross reject_lost spill_orphan r3_enqueue_after_dispatch misframing shared_flows reject_retry_unorphan link_init_request_late hunt_length hunt_embedded_completion resend_gap link_counters type_bit_errors shaper_drop
+CI_CASES := smoke registers core_reset core_reset_spill link_reset link_drop reject_orphan reject_retry_cross reject_lost spill_orphan r3_enqueue_after_dispatch misframing shared_flows reject_retry_unorphan link_init_request_late hunt_length hunt_embedded_completion resend_gap link_counters type_bit_errors shaper_drop align_64_idle realign_64_idle go_back_new_frame go_back_gap_errors board_reset_link_registers power_up_link_registers
 
 ci-cases: $(RTL_MODEL)
 	RESULTS=$(BUILD)/rtl/ci_results.txt $(TB)/run_cases.sh $(RTL_MODEL) $(BUILD)/rtl/logs $(addprefix $(CASES)/,$(addsuffix .case,$(CI_CASES)))

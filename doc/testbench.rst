@@ -77,8 +77,11 @@ non-zero if any check fails.
        one or more than 2 us after the last one or the session's link init
        frame, an acknowledge or retry request was the first to cover an
        inbound frame more than 0.5 us after the end of that frame's last
-       copy (0.6 us when an outbound go-back resend started in between), or
-       no acknowledge was seen (see Device acknowledges)
+       copy (0.6 us when the first frame after an outbound go-back started
+       in between), or no acknowledge was seen (see Device acknowledges)
+   * - resend gap
+     - the first frame after an outbound go-back, resent or new, had fewer
+       than twelve idle words directly in front (see Outbound go-backs)
 
 A case can add the checks below.
 
@@ -157,11 +160,21 @@ A case can add the checks below.
        start, the device took a frame inside the hunt, or the held burst's
        flow was given another burst before the genuine completion, or was
        not released by it
-   * - resend gap
-     - an outbound go-back had fewer than twelve idle words directly in
-       front of its first resent frame, or fewer go-backs after retry
-       requests or after timeouts than the case's minimum were seen, or
-       none at all
+   * - go-backs seen
+     - fewer outbound go-backs after retry requests, at a frame that
+       follows the last one or after timeouts than the case's minimum were
+       seen, or none at all
+   * - hunt ended at every go-back
+     - the first frame after an outbound go-back started while its host
+       was still hunting, or fewer go-backs at a frame that follows the
+       last one, after a retry request that a hunting host sent, than the
+       case's minimum were seen
+   * - link H up on its first request
+     - host H took its first link init frame after more than one link init
+       request
+   * - alignment after a loss
+     - added to every run with realign probes. A probe did not start, or
+       did not meet its requirement (see Hunt probes)
    * - link counters
      - added to every run with a read marked ``expect link``. A read of a
        link counter lies outside the range that the frames at the pins
@@ -286,11 +299,15 @@ Link layer
 
 The host link layer follows the Link protocol section of the specification.
 
-* After a restart the host sends 128 idle words, then a link init request
+* After a restart the host sends 127 idle words, then a link init request
   every 2 us (or a pair of them, see ``init_pair``) until a link init frame
-  arrives. It sends no request once the
-  link init frame has arrived, and a request that starts more than 1 us
-  after it is a host error. It then clears its reject toggle, resends every
+  arrives. With ``start_after`` its lanes carry stray words (12'hFFF) from
+  power-on instead, until its receive domain has been out of reset and its
+  link granted a session for 1 us, as the probes show, or until the
+  start-up accesses are done. It then sends exactly the case's number of
+  idle words and at once its first link init request. It sends no request
+  once the link init frame has arrived, and a request that starts more than
+  1 us after it is a host error. It then clears its reject toggle, resends every
   unaccepted frame from the named inbound number, adopts the outbound
   numbering and sets its credits to the free count.
 * Event and completion frames share one window of at most 15 unacknowledged
@@ -334,15 +351,46 @@ The host link layer follows the Link protocol section of the specification.
   past the frames the host has sent is a host error.
 * If no acknowledge, retry request or reject arrives for 10 us, the host
   takes the session as ended and requests link init again.
-* The host also frames the outbound words as the device sent them, before
-  any bit error that the case injects, and numbers the sequenced frames on
-  from the highest sent. A resent frame that does not follow the last one
-  starts an outbound go-back, and the host counts the idle words directly
-  in front of it. A resent frame ahead of the last one that the host had
-  already acknowledged is a leftover of a resend that the acknowledge cut
-  short, and is printed but starts no go-back. A go-back counts as one
-  after a retry request when the host has sent a retry request naming that
-  frame since the last go-back, and as one after a timeout otherwise.
+* ``mute_acks`` stops the host's acknowledges for the case's time. Its
+  retry requests and frames go on, and so does its acceptance of frames.
+* After a board reset the host sends stray words for the rest of the run
+  and takes nothing from the device.
+
+Outbound go-backs
+~~~~~~~~~~~~~~~~~
+
+The host also frames the outbound words as the device sent them, before any
+bit error that the case injects, and numbers the sequenced frames on from
+the highest sent. It judges the first frame that the device chose after
+each go-back, resent or new, by the idle words directly in front of it. A
+go-back is a retry request that names a frame from the oldest
+unacknowledged one to the next new one, or 4 us without the acknowledges
+advancing, as GO_BACKS in the register map counts them.
+
+* A resent frame that goes back to or before the last one starts a
+  go-back. It counts as one after a retry request when the host's last
+  retry request, which the device decided, named that frame or one before
+  it, and as one after a timeout otherwise.
+* A resent frame ahead of the last one starts a go-back only when that
+  retry request named it. Any other one is left over from a resend that an
+  acknowledge moved forward, or was chosen before the go-back, and is
+  printed without a judgement.
+* A frame that follows the last one, new or resent, is the first after the
+  go-back of a retry request that named it, when the device decided the
+  request, the frame started at least 170 ns after the request's first bit
+  (the bound under Device acknowledges, so the device cannot have chosen it
+  before the request took effect), and no other go-back followed within
+  1 us. A go-back that follows that soon shows that the device may have
+  chosen the frame before the request took effect, and the frame is then
+  printed without a judgement.
+
+The host takes a retry request as decided when its copy of the device
+receiver (see Link counters) decides it with a good check code. Frames that
+the device had already staged when a retry request arrived, and frames
+after an acknowledge that moved a resend forward, may follow with fewer
+idle words, and none of them is judged. The host also notes a judged frame
+that starts while it is still hunting, and the device's next timeout
+go-back, which then ends the hunt, with the time from the frame to it.
 
 Device acknowledges
 ~~~~~~~~~~~~~~~~~~~
@@ -352,10 +400,10 @@ words the device sent, before any bit error that the case injects. It keeps
 the end of the last copy of every inbound sequence number it sent. An
 acknowledge or retry request names the next number the device expects, so
 it is the first to cover the frames from the number named before it, and
-each of them must end no more than 0.5 us before its first bit, or
-0.6 us when an outbound go-back resend started in between. The end of
-the last copy is no earlier than that of the copy the device accepted, so
-the check cannot fail a device that keeps the rule. Acknowledges alone must
+each of them must end no more than 0.5 us before its first bit, or 0.6 us
+when the first frame after an outbound go-back started in between. The end
+of the last copy is no earlier than that of the copy the device accepted,
+so the check cannot fail a device that keeps the rule. Acknowledges alone must
 start at least 0.2 us apart and at most 2 us after the last one or after
 the link init frame of their session. A link init frame starts a new
 session, with the inbound number it names. A host that realigns can cut
@@ -398,6 +446,28 @@ knows by then whether the event was accepted.
        go-back resend (16 idle words), and it is accepted and delivered
        exactly once after it
    * - 12 or more
+     - The event is acknowledged within the 2 us without a resend and is
+       delivered once
+
+A realign probe times the receiver's alignment in a session the same way.
+In place of the one bad acknowledge the host sends sixteen of them, each
+behind the twelve idle words that end the hunt of the one before, so the
+receiver loses alignment, and then sixteen stray words (12'hFFF), which it
+ignores while it unlocks. Exactly k idle words follow, then the event and
+the 2 us.
+
+.. list-table:: What a realign probe requires
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Idle words k
+     - Requirement
+   * - up to 63
+     - No acknowledge passes the event within the 2 us, it is not delivered
+       before the host's go-back resend, and it is accepted and delivered
+       exactly once after it. The receiver never sees the event, so no
+       retry request need name it
+   * - 64 or more
      - The event is acknowledged within the 2 us without a resend and is
        delivered once
 
@@ -532,6 +602,15 @@ pin scoreboard at the moment the probe sees the core domain enter reset. The
 controller prints every host's credits and waiting events at each domain
 reset.
 
+A board reset is made only after the drain, so the scoreboards have judged
+every event before the device loses the state that it held. The controller
+holds ``board_reset_n`` low for the case's time, and from then on every host
+sends stray words and takes nothing from the device. A read marked
+``until`` is repeated every 1 us until it returns its value, which finds
+the moment at which the device answers again, and ``pause`` waits before
+the next access. Reads marked ``expect link`` are refused after a board
+reset, because the hosts' view of the links ends there.
+
 Probes
 ------
 
@@ -568,6 +647,9 @@ models tie them off.
        acceptance of such an event is printed as an ERROR
    * - QSPI drive
      - the device's output enable of ``qspi_io``, for the contention check
+   * - session grants
+     - the core's grant of a new session to each link, which releases a
+       host held by ``start_after ready``
    * - SRAM drive
      - the output enables of the device's ``sram_dq`` pads, for the SRAM
        model's contention check
@@ -811,10 +893,11 @@ count has a possible event for every reset and long drop.
      - good retry requests and link init requests that the receiver copy
        decides
    * - GO_BACKS
-     - at least the resent frames that do not follow the last frame, at
-       most these plus the good retry requests received and the resends
-       taken for leftovers, because a retry request that names the next
-       new frame is a go-back that resends nothing
+     - at least the first frames after a go-back that the host judged (see
+       Outbound go-backs), at most these plus the good retry requests
+       received and the frames ahead of the last one that were not judged,
+       because a retry request can name a frame that the device goes back
+       to without a frame that the host can tell from the others
    * - SESSION_ENDS
      - link fabric and core resets written while the host was in a
        session, drops of 110 us or more, and link init frames that the host
@@ -1122,13 +1205,26 @@ know stops the run with its file and line number.
        words (16, at least 12) in front of its next new event frame of
        queue Q, and then sends only idle words until a retry request
        arrives, for at most 1 us
-   * - ``hunt_probe H at T idles K``, ``embedded_completion H at T``
-     - a hunt probe of host H with K idle words after the bad frame, or an
-       embedded-completion probe, from T (see Hunt probes). A case with
-       probes must keep ``resend_idles`` at 12 or more
-   * - ``expect resend_gaps_min R T``
-     - the resend gap check, with at least R go-backs after retry requests
-       and T after timeouts
+   * - ``hunt_probe H at T idles K``, ``embedded_completion H at T``,
+       ``realign_probe H at T idles K``
+     - a hunt probe of host H with K idle words after the bad frame, an
+       embedded-completion probe, or a realign probe with K idle words after
+       the stray words, from T (see Hunt probes). A case with probes must
+       keep ``resend_idles`` at 12 or more
+   * - ``expect resend_gaps_min R T [F]``
+     - the go-backs seen check, with at least R go-backs after retry
+       requests, F of them at a frame that follows the last one, and T after
+       timeouts
+   * - ``expect hunts_end [N]``
+     - the hunt ended at every go-back check, with at least N go-backs at a
+       frame that follows the last one after a retry request that a hunting
+       host sent
+   * - ``mute_acks H at T for D``
+     - host H sends no acknowledge
+   * - ``spoil_go_back H at T``
+     - from T, host H takes the first frame of the device's next go-back (a
+       resent frame that does not follow the last one) as if a bit error had
+       spoilt its check code, so it hunts through the frames behind it
    * - ``expect rejected_twice_min N``
      - the check of the same name above
    * - ``expect lost_rejects_min N within T``
@@ -1177,6 +1273,19 @@ know stops the run with its file and line number.
        frame), and the event is delivered once or the completion accepted,
        or, outbound, the host's hunt ends and the frame is accepted after
        the resend
+   * - ``host H|all start_after ready|startup [idles N]``
+     - host H sends stray words from power-on until 1 us after its receive
+       domain has left reset and its link has been granted a session
+       (``ready``), or until the start-up accesses are done (``startup``),
+       then exactly N idle words (64) and its first link init request
+   * - ``expect first_request H``
+     - the link H up on its first request check above
+   * - ``board_reset D at end``, ``pause D at WHEN``
+     - the board controller holds ``board_reset_n`` low for D after the
+       drain, or makes no access for D
+   * - ``read ADDR at WHEN until VALUE [within T]``
+     - a read repeated every 1 us until it returns VALUE, for at most T
+       (100 us)
 
 Cases
 -----
@@ -1253,6 +1362,28 @@ registers need the ``qspi`` feature.
    * - resend_gap
      - twelve idle words in front of every outbound go-back, after retry
        requests and after timeouts, see below
+   * - go_back_new_frame
+     - twelve idle words in front of a new frame that is the first after a
+       go-back, when a retry request names the next new frame during a
+       timeout resend, once with the host hunting, see below
+   * - go_back_gap_errors
+     - one outbound frame in fifty spoilt at 5 M events/s a host for
+       300 us; twelve idle words in front of the first frame after every
+       go-back, and no host still hunting when such a frame starts
+   * - align_64_idle
+     - a link init request straight after exactly 64 idle words at
+       power-up, and after 65 to 67 on the other links; each link up on its
+       first request with no check or type error counted, see below
+   * - realign_64_idle
+     - the first event after 64 or 65 idle words that realign the receiver
+       in a session is accepted without a resend, and one after 63 is not,
+       see below
+   * - board_reset_link_registers
+     - LINK_STATUS and LINK_CREDITS of every link at their reset values
+       after a board reset that follows two sessions, see below
+   * - power_up_link_registers
+     - the same status words after power-up from random register values,
+       see below
    * - core_reset
      - design review fault R6: a core reset at 6 M events/s a host with
        bursts held and late completions of the old epoch; no double
@@ -1611,6 +1742,76 @@ times for 6 us while bursts are on the wire, so the device goes back after
 has a sender put at least twelve idle words in front of every go-back
 resend. The case checks every outbound go-back at the pins and needs at
 least 40 after retry requests and 8 after timeouts.
+
+The new-frame case offers 5 M events/s a host, and each host sends no
+acknowledge for 6 us, twice. The device's window fills with frames that the
+host has accepted, and 4 us after its last acknowledge advanced the device
+goes back and resends them back to back. The host discards the first one
+and sends a retry request, which names the next new frame because the host
+has accepted every frame before it. The request reaches the device while
+the resend is still under way. It is a go-back that has nothing to resend
+(register map, GO_BACKS), so the device drops the rest of the resend and
+sends the new frame, which must have twelve idle words in front, as the
+first frame after every go-back must. In the second
+round the host takes the first resent frame as spoilt, so it hunts through
+the resend and sends the retry request from inside its hunt. Without the
+gap the new frame starts inside the hunt and the host ignores it, and
+because the host may send no second retry request for 4 us, only the
+device's own timeout resend ends the wait. The case needs 8 go-backs at a
+new frame, 4 of them after a retry request sent in a hunt, and 8 after
+timeouts.
+
+In go_back_gap_errors each host offers 5 M events/s for 300 us, and one
+outbound frame in fifty, acknowledges included, has a bit flipped outside
+its type code. A flipped control frame makes the host hunt and send a retry
+request that names the next new frame. The case needs at least 40 go-backs
+after retry requests and 3 at a frame that follows the last one after a
+retry request sent in a hunt.
+
+The alignment case keeps the lanes of every host on stray words from
+power-on, so the receivers cannot align, and releases host n 1 us after its
+receive domain has left reset and the core has granted its link a session.
+Host 0 then sends exactly 64 idle words and at once a link init request,
+and hosts 1 to 3 send 65, 66 and 67. Specification, section Alignment, has
+the receiver aligned after 64 successive idle words, so each request must
+be decoded and answered, and the host's next request, 2 us later, must not
+be needed. After the drain LINK_INIT_REQUESTS and LINK_INITS of every link
+must read 1, and CHECK_ERRORS and TYPE_ERRORS 0. The bit offset of each
+link's alignment is printed from LINK_STATUS, whose other fields are judged
+as under Link counters.
+
+The realignment case runs four realign probes on each host, 10 us apart at
+1 M events/s a host, with k = 64 twice, 63 and 65 in a different order on
+each. The receiver loses alignment after sixteen bad frames in a row and is
+aligned again after 64 successive idle words, so the event is the first
+frame after the alignment for k = 64 and must be accepted without the
+go-back that would otherwise recover it.
+
+The board reset case runs 3 M events/s a host for 30 us, with a link fabric
+reset at 12 us, so every link goes through link init twice and its second
+session starts with slots already freed. After the drain the board
+controller holds ``board_reset_n`` low for 1 us, and the hosts send stray
+words from then on, so no link aligns and no session starts. The
+controller reads IMAGE_ID until it answers 0x4D5301FF, waits 10 us, more
+than the 2.5 us that a status word takes to reach the core once the link
+fabric has left reset, and reads LINK_STATUS and LINK_CREDITS of every
+link. The register map gives the link block the reset value 0, and the
+free count of LINK_CREDITS is then 256, the empty ingress buffer. With the
+receive clock running and nothing else, LINK_STATUS must read 0x00000002,
+with epoch 0 and bit offset 0, and LINK_CREDITS 0x00000100, with a freed
+count of 0.
+
+The power-up case starts every register of the model from a random value
+(``plusarg verilator+rand+reset+2`` with a fixed ``verilator+seed``), keeps
+the hosts on stray words until the start-up accesses are done, and makes
+the same reads at start-up. Until the power-on reset sequence ends, flops
+with a synchronous reset keep their random values, because their PLL has
+not locked, and the design's own checks report them, for example a receive
+FIFO whose write count exceeds its depth. A run from random values
+therefore counts the design's ERROR lines only from the end of that
+sequence, as the probes show it, and prints how many came before. On the
+device every flop starts from its initial value at configuration, so the
+board reset case is the one that a board can meet.
 
 The type-bit case flips one bit at a time, 6 us apart on each host and
 direction, at 2 M events/s a host. Inbound, host 0 flips each of the three
@@ -2254,7 +2455,8 @@ from that run.
        0xB2ACFE00 and equal to the complement of the XOR of the other
        three, before and after a write to each. 507 us simulated in 8.6 s
 
-The resend gap is printed in every run, checked or not. In the same run
+The resend gap was then printed in every run and checked only in
+resend_gap. In the same run
 misframing saw 245 go-backs after retry requests and 5 after timeouts and
 link_drop 144 and 2, and random_traffic, run alone on the same model, 112
 and 6, every one with at least 12 idle words in front. Misframing and
@@ -2917,8 +3119,28 @@ Limitations
   declared down. The bit offset is never judged, and neither are the
   alignment, toggle and next inbound number of a link without a clock.
 * The resend gap check sorts go-backs into those after retry requests and
-  after timeouts from the retry requests that the host sent, not from the
-  device. A resent frame ahead of the last one that the host had already
-  acknowledged is taken for a leftover and not checked, so a device that
-  started a go-back at such a frame without its gap would not be caught.
+  after timeouts from the retry requests that the host sent and that its
+  copy of the receiver decided, not from the device. A resent frame ahead
+  of the last one that no retry request named is taken for a leftover and
+  not judged, so a device that went back after a timeout to such a frame
+  without its gap would not be caught. A timeout goes back to the oldest
+  unacknowledged frame, which is never ahead of the last one.
+* The first frame after a retry request's go-back that follows the last
+  frame is judged only when no other go-back comes within 1 us. In runs
+  with many bit errors a second go-back can come that soon, and that frame
+  is then printed without a judgement.
+* The host takes a frame that starts less than 170 ns after its retry
+  request as chosen before the request took effect. A device whose receive
+  path is faster than the specification's would have such a frame judged
+  by nobody.
+* go_back_gap_errors reaches a first frame after a go-back that starts
+  while its host hunts only by chance, so go_back_new_frame builds that
+  situation four times.
+* The alignment, board reset and power-up cases need the probes, to release
+  the hosts at the session grant and to count the design's errors from the
+  end of the power-on reset sequence.
+* The power-up case shows the random state of one seed. Registers that only
+  an event loads reach a register read with whatever value that seed gives
+  them, and a register whose random value happens to be the reset value is
+  not caught.
 

@@ -371,18 +371,18 @@ advancing, as GO_BACKS in the register map counts them.
   go-back. It counts as one after a retry request when the host's last
   retry request, which the device decided, named that frame or one before
   it, and as one after a timeout otherwise.
-* A resent frame ahead of the last one starts a go-back only when that
-  retry request named it. Any other one is left over from a resend that an
-  acknowledge moved forward, or was chosen before the go-back, and is
-  printed without a judgement.
-* A frame that follows the last one, new or resent, is the first after the
-  go-back of a retry request that named it, when the device decided the
-  request, the frame started at least 170 ns after the request's first bit
-  (the bound under Device acknowledges, so the device cannot have chosen it
-  before the request took effect), and no other go-back followed within
-  1 us. A go-back that follows that soon shows that the device may have
-  chosen the frame before the request took effect, and the frame is then
-  printed without a judgement.
+* Any other frame that the host's last retry request named, new,
+  following the last one or ahead of it, is the first after the go-back of
+  that request, when the device decided the request, the frame started at
+  least 170 ns after the request's first bit (the bound under Device
+  acknowledges, so the device cannot have chosen it before the request
+  took effect), and no other go-back followed within 1 us. A go-back that
+  follows that soon shows that the device may have chosen the frame before
+  the request took effect, and the frame is then printed without a
+  judgement.
+* Any other resent frame ahead of the last one is left over from a resend
+  that an acknowledge moved forward, or was chosen before the go-back, and
+  is printed without a judgement.
 
 The host takes a retry request as decided when its copy of the device
 receiver (see Link counters) decides it with a good check code. Frames that

@@ -1478,37 +1478,39 @@ void Host::watch_outbound(double now, uint16_t word, double first_bit_ps) {
     settle_pending(number, go_back_start, now);
     if (previous < 0) return;
 
-    // A frame ahead of the last one that no retry request named is left over from a resend that an acknowledge
-    // moved forward, or was staged before the go-back, and needs no gap
+    // A resent frame at or before the last one starts a go-back, the retry request's when it lands at the named
+    // frame or at one that an acknowledge moved it forward to
     bool watching = retry_watch_decided_ && retry_watch_number_ >= 0;
-    bool named = watching && number == retry_watch_number_;
-    if (resent && number > previous + 1 && !named) {
-        tally(GO_BACKS, now, false);
-        counters_.outbound_stale++;
-        printf("host %d: outbound frame %d after %ld at %.3f us skips ahead without a go-back, %d idle words in "
-               "front\n", index_, sequence, previous & 15, now * 1e-6, raw_gap_);
-        return;
-    }
-
-    // Any other resent frame that does not follow the last one starts a go-back, the retry request's when it lands
-    // at the named frame or at one that an acknowledge moved it forward to
-    if (go_back_start) {
+    if (resent && number <= previous) {
         bool after_retry = watching && number >= retry_watch_number_;
         judge_go_back(now, number, previous, raw_gap_, after_retry, raw_hunting_, false, raw_first_bit_ps_);
         return;
     }
 
-    // A frame that follows the last one, new or resent, is the first after the go-back of a retry request that
-    // named it. It cannot be if it started sooner after the request than an acknowledge can reach the window and a
-    // frame chosen then the pins, and it was not if a go-back to it or past it follows.
-    if (named && pending_number_ < 0 && raw_first_bit_ps_ >= retry_watch_ps_ + ACK_REACH_PS) {
-        pending_number_ = number;
-        pending_previous_ = previous;
-        pending_gap_ = raw_gap_;
-        pending_hunting_ = raw_hunting_;
-        pending_retry_hunting_ = retry_watch_hunting_;
-        pending_ps_ = raw_first_bit_ps_;
-        raw_go_back_ps_ = raw_first_bit_ps_;
+    // Any other frame that a retry request named is the first after its go-back, new, resent or ahead of the last.
+    // It cannot be if it started sooner after the request than an acknowledge can reach the window and a frame
+    // chosen then the pins, and it is held until the frames behind it show whether a go-back followed.
+    if (watching && number == retry_watch_number_ && raw_first_bit_ps_ >= retry_watch_ps_ + ACK_REACH_PS) {
+        if (pending_number_ < 0) {
+            pending_number_ = number;
+            pending_previous_ = previous;
+            pending_gap_ = raw_gap_;
+            pending_hunting_ = raw_hunting_;
+            pending_retry_hunting_ = retry_watch_hunting_;
+            pending_follows_ = !resent || number == previous + 1;
+            pending_ps_ = raw_first_bit_ps_;
+            raw_go_back_ps_ = raw_first_bit_ps_;
+        }
+        return;
+    }
+
+    // A resent frame ahead of the last one that is not judged is left over from a resend that an acknowledge
+    // moved forward, or was staged before the go-back, and needs no gap
+    if (resent && number > previous + 1) {
+        tally(GO_BACKS, now, false);
+        counters_.outbound_stale++;
+        printf("host %d: outbound frame %d after %ld at %.3f us skips ahead without a go-back, %d idle words in "
+               "front\n", index_, sequence, previous & 15, now * 1e-6, raw_gap_);
     }
 }
 
@@ -1534,8 +1536,8 @@ void Host::settle_pending(long number, bool go_back_start, double now) {
     if (now - pending_ps_ <= PENDING_LIMIT_PS) return;
     long held = pending_number_;
     pending_number_ = -1;
-    if (pending_retry_hunting_) counters_.go_backs_new_hunting++;
-    judge_go_back(now, held, pending_previous_, pending_gap_, true, pending_hunting_, true, pending_ps_);
+    if (pending_retry_hunting_ && pending_follows_) counters_.go_backs_new_hunting++;
+    judge_go_back(now, held, pending_previous_, pending_gap_, true, pending_hunting_, pending_follows_, pending_ps_);
 }
 
 // Count the idle words in front of the first frame after a go-back, and note a frame that the host's hunt

@@ -394,13 +394,14 @@ private:
     bool retry_watch_decided_ = false;
     bool retry_watch_hunting_ = false;  // the host was hunting when it sent the request
 
-    // A frame named by the retry request that followed the last one, held until the frames behind it show
-    // whether the device had chosen it before the request took effect
+    // A frame named by the retry request that did not go back, held until the frames behind it show whether the
+    // device had chosen it before the request took effect
     long pending_number_ = -1;
     long pending_previous_ = -1;
     int pending_gap_ = 0;
     bool pending_hunting_ = false;
     bool pending_retry_hunting_ = false;
+    bool pending_follows_ = false;     // new, or following the last frame, rather than ahead of it
     double pending_ps_ = -1;
     double hunt_loss_ps_ = -1;      // first bit of the last first frame after a go-back lost in a hunt
 

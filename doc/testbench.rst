@@ -161,14 +161,14 @@ A case can add the checks below.
        flow was given another burst before the genuine completion, or was
        not released by it
    * - go-backs seen
-     - fewer outbound go-backs after retry requests, at a frame that
-       follows the last one or after timeouts than the case's minimum were
-       seen, or none at all
+     - fewer outbound go-backs after retry requests, at a new frame or one
+       that follows the last, or after timeouts than the case's minimum
+       were seen, or none at all
    * - hunt ended at every go-back
      - the first frame after an outbound go-back started while its host
-       was still hunting, or fewer go-backs at a frame that follows the
-       last one, after a retry request that a hunting host sent, than the
-       case's minimum were seen
+       was still hunting, or fewer go-backs at a new frame or one that
+       follows the last, after a retry request that a hunting host sent,
+       than the case's minimum were seen
    * - link H up on its first request
      - host H took its first link init frame after more than one link init
        request
@@ -1213,12 +1213,12 @@ know stops the run with its file and line number.
        keep ``resend_idles`` at 12 or more
    * - ``expect resend_gaps_min R T [F]``
      - the go-backs seen check, with at least R go-backs after retry
-       requests, F of them at a frame that follows the last one, and T after
-       timeouts
+       requests, F of them at a new frame or one that follows the last, and
+       T after timeouts
    * - ``expect hunts_end [N]``
      - the hunt ended at every go-back check, with at least N go-backs at a
-       frame that follows the last one after a retry request that a hunting
-       host sent
+       new frame or one that follows the last after a retry request that a
+       hunting host sent
    * - ``mute_acks H at T for D``
      - host H sends no acknowledge
    * - ``spoil_go_back H at T``
@@ -1765,8 +1765,8 @@ In go_back_gap_errors each host offers 5 M events/s for 300 us, and one
 outbound frame in fifty, acknowledges included, has a bit flipped outside
 its type code. A flipped control frame makes the host hunt and send a retry
 request that names the next new frame. The case needs at least 40 go-backs
-after retry requests and 3 at a frame that follows the last one after a
-retry request sent in a hunt.
+after retry requests and 3 at a new frame or one that follows the last
+after a retry request sent in a hunt.
 
 The alignment case keeps the lanes of every host on stray words from
 power-on, so the receivers cannot align, and releases host n 1 us after its
@@ -3125,8 +3125,8 @@ Limitations
   not judged, so a device that went back after a timeout to such a frame
   without its gap would not be caught. A timeout goes back to the oldest
   unacknowledged frame, which is never ahead of the last one.
-* The first frame after a retry request's go-back that follows the last
-  frame is judged only when no other go-back comes within 1 us. In runs
+* The first frame after a retry request's go-back that does not go back
+  is judged only when no other go-back comes within 1 us. In runs
   with many bit errors a second go-back can come that soon, and that frame
   is then printed without a judgement.
 * The host takes a frame that starts less than 170 ns after its retry

@@ -1553,7 +1553,7 @@ void Host::judge_go_back(double now, long number, long previous, int gap, bool a
     if (gap < HUNT_IDLES) counters_.outbound_short_gaps++;
     printf("host %d: outbound go-back from %ld to %ld at %.3f us after %s, %d idle words in front%s\n", index_,
            previous & 15, number & 15, first_bit_ps * 1e-6, after_retry ? "a retry request" : "a timeout", gap,
-           follows ? ", a frame that follows the last one" : "");
+           follows ? ", a new frame or one that follows the last" : "");
 
     // A device timeout that ends a hunt which swallowed the first frame after a go-back shows the time lost
     if (!after_retry && hunt_loss_ps_ >= 0) {

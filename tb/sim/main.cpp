@@ -658,12 +658,12 @@ int main(int argc, char** argv) {
         hunt_wait_ps = std::max(hunt_wait_ps, c.timeout_wait_ps);
         if (c.outbound_least_gap >= 0 && (least_gap < 0 || c.outbound_least_gap < least_gap)) least_gap = c.outbound_least_gap;
     }
-    printf("outbound go-backs: %ld after retry requests, %ld of them at a frame that follows the last, %ld after "
+    printf("outbound go-backs: %ld after retry requests, %ld of them at a new frame or one that follows the last, %ld after "
            "timeouts, %ld with fewer than 12 idle words in front, least %d; %ld frames ahead of the last without a "
            "go-back, %ld frames named by a retry request not judged\n", go_backs_retry, go_backs_new,
            go_backs_timeout, short_gaps, least_gap, stale, staged);
     printf("hunts: %ld first frames after a go-back started inside a host's hunt, %ld device timeouts ended such a "
-           "hunt, longest wait %.3f us; %ld go-backs at a frame that follows the last after a retry request sent in a "
+           "hunt, longest wait %.3f us; %ld go-backs at a new frame or one that follows the last after a retry request sent in a "
            "hunt\n", hunt_losses, hunt_timeouts, hunt_wait_ps * 1e-6, hunt_new);
 
     // Acknowledges of both sides, one line a host
@@ -718,7 +718,7 @@ int main(int argc, char** argv) {
     snprintf(text, sizeof text, "%ld acknowledges, %ld frames judged, %ld outside the interface's spacing, period or "
              "time", device_acks, device_judged, device_violations);
     add("device acknowledges", links_came_up && device_acks > 0 && device_judged > 0 && device_violations == 0, text);
-    snprintf(text, sizeof text, "%ld go-backs, %ld of them at a frame that follows the last, %ld with fewer than 12 "
+    snprintf(text, sizeof text, "%ld go-backs, %ld of them at a new frame or one that follows the last, %ld with fewer than 12 "
              "idle words in front, least %d", go_backs_retry + go_backs_timeout, go_backs_new, short_gaps, least_gap);
     add("resend gap", short_gaps == 0, text);
     for (const tb::LatencyLimit& limit : config.expect.latency_limits) {
@@ -894,7 +894,7 @@ int main(int argc, char** argv) {
         add("type bit errors", flip_passed == flip_trials, text);
     }
     if (config.expect.resend_gaps) {
-        snprintf(text, sizeof text, "%ld after retry requests, %ld of them at a frame that follows the last, and %ld "
+        snprintf(text, sizeof text, "%ld after retry requests, %ld of them at a new frame or one that follows the last, and %ld "
                  "after timeouts, at least %ld, %ld and %ld expected", go_backs_retry, go_backs_new, go_backs_timeout,
                  config.expect.resend_gaps_retry_min, config.expect.resend_gaps_follow_min,
                  config.expect.resend_gaps_timeout_min);
@@ -905,7 +905,7 @@ int main(int argc, char** argv) {
     }
     if (config.expect.hunts_end) {
         snprintf(text, sizeof text, "%ld first frames after a go-back started inside a hunt, %ld device timeouts ended "
-                 "such a hunt, longest wait %.3f us; %ld go-backs at a frame that follows the last after a retry "
+                 "such a hunt, longest wait %.3f us; %ld go-backs at a new frame or one that follows the last after a retry "
                  "request sent in a hunt, at least %ld expected", hunt_losses, hunt_timeouts, hunt_wait_ps * 1e-6,
                  hunt_new, config.expect.hunts_end_min);
         add("hunt ended at every go-back", links_came_up && hunt_losses == 0 && hunt_new >= config.expect.hunts_end_min,

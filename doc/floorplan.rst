@@ -254,6 +254,14 @@ those ends apart, and the next plan must keep the assemblers, the queue
 lists, the in-flight lists and the flow table logic together, or give
 those handshakes a register stage.
 
+On the same core RTL and floorplan with the link mends, the layout run at
+b5ef64f gave clk_core 96.04, 94.98, 93.84 and 91.28 MHz on seeds 1 to 4
+(run 2026-12-21-link-defects-layout), so the pull between regions costs
+more on some placements than on others. Its worst clk_core paths are the
+discarded-event count on seed 1 and, on seeds 2 to 4, the spill unit's
+link state into the enable of an ingress register slice, with 7.3 to
+8.9 ns of routing.
+
 In release 1.0, the worst clk_core paths that remained were logic and routing inside the
 handshake between the spill unit, the ingress slices and the enqueue unit,
 which runs from the spill unit's parking state or a slice's valid through
